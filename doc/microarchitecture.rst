@@ -196,14 +196,23 @@ move the bucket by one credit, and the bucket saturates at 0 and at
 8. Grant packer
 ===============
 
-The packer holds up to two grant cycles of records. It compacts the records
-that arrive in one clock (up to eight, one per bank) into the lowest free
-lanes of its buffer, and sends one beat of up to eight words a clock. It
-stamps each word with ``chip_id`` and ``match_sequence`` as it arrives.
-``packer_room`` is computed so that, with ``grant_ready`` held high, a cycle
-starts every 6 clocks, and so that the buffer never overflows when
-``grant_ready`` is low. The beat that leaves in a clock is counted as free
-room in that clock.
+The packer holds 48 records in six rows of eight. Row 0 is the beat on
+``grant_data``, and the other rows queue behind it. When a beat leaves,
+every row moves up by one, so no wide read multiplexer is needed. The packer
+compacts the records that arrive in one clock (up to eight, one per bank)
+into the lowest free positions, and stamps each with ``chip_id`` and
+``match_sequence`` as it arrives.
+
+The matcher samples ``packer_room`` in c5, so the decision to start cycle
+N+1 is taken before any record of cycle N has arrived, and while the second
+beat of cycle N-1 is still being formed. If ``grant_ready`` then stays low,
+the packer must hold three cycles of records (48). ``packer_room`` is 1 when
+the positions in use after the current edge, plus the records still to come,
+come to 32 or less. A beat that leaves at the edge counts as free, and a beat
+holding any word counts as eight. Records still to come are 16 for the
+current cycle, plus 16 for the previous cycle up to c3, 8 in c4 and none in
+c5. With ``grant_ready`` high, the count in c4 is exactly 32 (eight in use,
+24 to come), so a cycle starts every 6 clocks.
 
 9. Clock gating
 ===============

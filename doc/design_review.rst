@@ -1,0 +1,181 @@
+.. ============================================================================
+.. design_review.rst   findings of the design review and their fixes
+.. ============================================================================
+
+============================================
+Tephroite-SCH credit scheduler design review
+============================================
+
+1. Findings
+===========
+
+The architecture of the block was reviewed against its requirements before
+design work began. Each finding below was shown with a failing case, worked
+through the architecture step by step, and the architecture was fixed before
+design. Findings R1 to R10 came from the first review, and R11 to R13 from a
+second review of the same architecture. A serious finding breaks a requirement
+or a target of the block, and a minor one breaks a stated figure or rule with
+a small effect. Sections cited as "spec" are those of *Tephroite-SCH credit
+scheduler specification*, "interface" those of *Tephroite-SCH credit scheduler
+interface* and "units" those of *Tephroite-SCH credit scheduler units*.
+
+The findings are given in the following table, with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 9 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``core_rst_n`` falls 0.3 ns after an edge at which ``req_valid`` and
+       ``req_ready`` are both 1. A synchronously reset ready flop is still 1
+       at the next edge, so the source counts a transfer that the ingest,
+       cleared at that edge, loses. With the clock stopped, ready stays 1
+       for the whole reset. ``arr_ready`` fails alike.
+     - serious
+     - ``req_ready``, ``arr_ready`` and ``grant_valid`` are ANDed with the
+       core reset synchronizer's output, which falls with the pin
+       (interface 7, spec 3.2).
+     - ``core_reset``, with the reset asserted mid-clock while valid and
+       ready are 1, and with ``core_clk`` stopped. No transfer may be
+       counted.
+   * - R2
+     - A pair has cap 0 and nothing outstanding, so "below cap" is 0. It
+       requests, and the cap is written to 32. A cap applied only at the
+       next arrival report does not reach the pair, because with nothing
+       outstanding no report will come. Caps reset to 0, so all pairs
+       would stall at start-up.
+     - serious
+     - A cap write makes the bank pass over the port's 32 rows and
+       recompute "below cap", within 256 clocks (interface 5.6).
+     - ``cap_raise``, and the configuration after reset that starts each
+       run.
+   * - R3
+     - Counted from c0 of cycle N, cycle N's second beat leaves at clock 11,
+       the c5 of cycle N+1 at which the room for N+2 is sampled. The buffer
+       of 32 holds those 8 records, and 16 of N+1 are in flight, so
+       32 - 24 = 8 is under 16 and N+2 is not started. At full load one
+       cycle in two is lost, 16 grants in 12 clocks or 1,333 per 1,000.
+     - serious
+     - The beat that leaves in a clock counts as free room in that clock,
+       giving 32 - 16 = 16 (units 8).
+     - ``workload``, with ``bench_grants_per_kcycle`` at 2,600 or more, and
+       the assertion ``full_rate_room`` in ``grant_packer``.
+   * - R4
+     - No power budget was given. The macros alone draw 24 mW on
+       0.016 mm2, about 40 mW or 2.5 W/mm2 in all. A drop of 2.7% at
+       1.6 W/mm2 with one feed point a bump on a 50 um pitch scales to
+       4.2%, over the 3% limit.
+     - serious
+     - Power estimate, bump model with points along the M9 straps under
+       each 16 um pad, 1.6 um straps on M8 and M9, and an M9 strap over
+       each bank tile. The estimate becomes 2.0% (spec 5).
+     - Sign-off ``ir`` on the routed base with ``power.sources`` at the
+       bump model's points, and the run record in ``runs/`` with the drop
+       of each rail.
+   * - R5
+     - The centre held the matrix, matcher and pacers (about 17,500 cells,
+       2,340 um2) in 4,500 um2 at 52%. The drop's 8% of the block (about
+       520 um2) lands there alone and, with scan, takes it to about 69%. A
+       placement at 65% has lost 130 ps in legalisation on this platform,
+       more than the 100 ps kept on the pointer loop.
+     - serious
+     - The pacers move to the north band. The centre region keeps
+       4,500 um2, about 41% in the base and 52% with the drop. The drop is
+       placed on trial before the outline is frozen (spec 4.2, 9).
+     - Placement run record in ``runs/`` with the region's density,
+       the drop's trial placement record in ``runs/``, and
+       ``scripts/check_floorplan``.
+   * - R6
+     - The 52% target counted cells over the core outside the macros,
+       6,500 / 12,500 um2. Sign-off's ``utilisation_pct`` counts the macros
+       too, (6,500 + 3,745) / 16,250 = 63%. Left open, the frozen outline
+       would be judged on the wrong figure.
+     - serious
+     - Utilization is defined as standard-cell area with taps over the core
+       outside the macros, at floorplan with scan flops. Both figures are
+       reported (spec 4.1).
+     - ``scripts/check_floorplan``, which prints both figures and fails
+       outside the target.
+   * - R7
+     - A matched pair was to be eligible again for iteration 2 of the next
+       cycle. Traced through the bank schedule, the even port's grant-done
+       arrived in time for iteration 3 of the next cycle, and the odd port's
+       only for the cycle after. A pair's peak was 1 grant in 6 or in 12
+       clocks, depending on its port.
+     - minor
+     - A matched pair sits out the next cycle on either port, by each
+       port's last match in the matrix (interface 5.2, units 5). The peak is
+       1 grant in 12 clocks, 1.37 times the port rate.
+     - The assertion ``pair_rest`` in ``matcher``, and the reference model
+       in all bench runs.
+   * - R8
+     - After a core reset the synchronized Gray count reads 0000 and then
+       the live count, say 1010 (12 ticks), so a pacer adding the step
+       would gain 12 x 0.3125 = 3.75 credits for time that did not pass.
+       After a reference reset the count falls from, say, 11 to 0, read as a
+       step of 5, while the running flag crosses apart from the count.
+     - minor
+     - Only a step of one tick adds ``RATE``. A larger step, or the flag at
+       0, sets a new base, taken once the flag is 1 and two samples agree
+       (units 7).
+     - ``core_reset`` and ``ref_reset`` on pacer-limited ports, with grants
+       checked against the rate within one bucket depth.
+   * - R9
+     - A cap is lowered below the outstanding counts of 31 of a port's 32
+       pairs, whose "below cap" stays 1 until the pass reaches them. Each of
+       their matches spends a token and is dropped at the check, so the one
+       pair still under the cap wins 1 match in 32, and the port loses
+       nearly all of the 16 tokens that it gains in 256 clocks.
+     - minor
+     - A dropped grant is marked in its grant-done, and its token returns
+       to the pacer. The pass ends the window within 256 clocks. The delay
+       itself is accepted, as no credit above the cap is granted
+       (interface 5.6).
+     - ``cap_lower``.
+   * - R10
+     - The unit cell counts summed to 47,220, not the stated 48,500, and
+       the matrix count left out each port's last match (16 x 6 flops and
+       their logic).
+     - minor
+     - Matrix 2,500 cells, total about 47,700 (spec 8). The first synthesis
+       sets ``UPDATE_QUEUE_DEPTH`` (spec 2.2).
+     - Cell count by unit in the first synthesis run record in ``runs/``.
+   * - R11
+     - A pair has 20 credits outstanding when the core alone is reset. After
+       the reset the pair is granted 4, and then the 20 late reports
+       arrive. The 16-bit count underflows from 4 to 65,520, above any cap,
+       and no further report will bring it down, so the pair is never
+       granted again.
+     - serious
+     - The count is held at zero. After a core reset, sources drop their
+       record of earlier grants and send no request until those credits are
+       reported (interface 3.2, 7).
+     - ``core_reset``, with arrival reports of grants from before the reset
+       still in flight.
+   * - R12
+     - A source asks one pair and class for 200 and then 100 credits. The
+       overflow of the 8-bit counter was undefined. Wrapped, the counter
+       holds 44, and the source waits for 256 credits that will not come. A
+       carry could also reach the next class's counter in the same row.
+     - serious
+     - Class counters saturate at 255, and a source keeps at most 255
+       ungranted credits for each port and class (interface 3.1).
+     - ``saturation``.
+   * - R13
+     - A port's bucket holds 1.0 credit at c0 of cycle N, and the port is
+       matched. Its token is spent at c0 of N+1, where the registered
+       ``token_one`` still shows 1, so the port is matched again with
+       another source. The bucket stops at 0, and one token gave two
+       grants, up to twice the port's rate.
+     - serious
+     - A port matched in the previous cycle needs ``token_two``, two credits
+       or more, and the token decision is held for the cycle (interface 5.4,
+       units 4).
+     - ``traffic``, with pacer-limited ports at depths 1 and 2, and the
+       assertion ``token_rule`` in ``matcher``.

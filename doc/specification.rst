@@ -1,0 +1,591 @@
+.. ============================================================================
+.. specification.rst   block specification, floorplan and budgets
+.. ============================================================================
+
+============================================
+Tephroite-SCH credit scheduler specification
+============================================
+
+1. Function
+===========
+
+``credit_scheduler`` is the egress credit grant scheduler of a fabric-access
+chip. No cell leaves a source chip without a 1 KB credit from its
+destination, and this block issues the credits for the chip's 16 egress
+ports of 400 Gb/s each to up to 32 source chips. It is one flat level in
+ASAP7 at 800 MHz, with about 48,000 cells and 16 ``fakeregfile_64x64``
+register file macros.
+
+Sources ask for credits with request records on a 64-bit stream that also
+carries configuration writes. The egress buffer reports arrived credits on a
+32-bit stream, and the egress port scheduler can pause any port. Every 6 core
+clocks a grant cycle matches sources to ports in three iterations of request,
+grant and accept, with at most one match for each source and each port. Each
+match becomes a 32-bit grant of one credit on the 256-bit grant stream. The
+matching is the iSLIP scheme, in which a port's round-robin pointer moves only
+when its grant is accepted in the first iteration (*The GLIMPS Terabit Packet
+Switching Engine*, section "Legacy scheduling algorithms"). A pair of source
+and port takes part only while it has a request, its outstanding credits are
+below the port's cap, and the port's token bucket and pause bit allow it.
+
+Ports, record formats, registers, ordering and reset behaviour are specified
+in *Tephroite-SCH credit scheduler interface* (the interface specification).
+Units, inter-unit signals and the pipeline by clock are described in
+*Tephroite-SCH credit scheduler units* (the units description). Neither is
+repeated here.
+
+The requirements left some rules open, and the interface specification
+settles them. Verification takes them from the sections given in the
+following table.
+
+=======  =============================================================
+Section  Rule
+=======  =============================================================
+3.1      Class request counters saturate at 255. A source keeps at most
+         255 ungranted credits for each port and class.
+3.2      The outstanding count is held at zero, and credits reported
+         beyond it are ignored.
+7        After a core reset, sources drop their record of earlier grants
+         and send no request until those credits have been reported.
+5.4      A port matched in the previous cycle takes part only with two
+         credits or more in its bucket.
+5.2      A pair matched in one grant cycle is not matched in the next.
+4        Caps reset to 0, and nothing is granted until they are written.
+5.6      A cap write reaches every pair of its port within 256 clocks.
+6        The outcome of two events on one pair or resource is given.
+=======  =============================================================
+
+2. Main figures
+===============
+
+2.1 Rates and throughput
+------------------------
+
+The figures that size the block follow from the port rate and the grant
+cycle. They are given in the following table.
+
+=============================  ======================  ==============================================
+Figure                         Value                   Derivation
+=============================  ======================  ==============================================
+Port rate in credits           48.83 M/s               400 Gb/s over 8,192 bits a credit
+Credits per core clock, port   0.0610                  48.83 M/s over 800 MHz
+Credits per reference tick     0.3125                  48.83 M/s over 156.25 MHz, ``RATE`` 1,280
+                                                       in 4.12 fixed point
+Egress rate, 16 ports          781 M/s                 16 x 48.83 M/s, 0.977 credits a clock
+Peak grants                    2,667 per 1,000 clocks  16 grants a 6-clock cycle, 2.133 G/s
+Peak over egress rate          2.73                    2.133 G/s over 781 M/s
+Peak for one pair              1 grant per 12 clocks   A matched pair sits out the next cycle,
+                                                       66.7 M/s or 1.37 times the port rate
+Last accept to grant stream    5 and 6 clocks          First and second beat, against a bound of 7
+=============================  ======================  ==============================================
+
+The sustained workload must show at least 2,600 grants per 1,000 clocks,
+which leaves 2.5% of the peak for the start and end of the run. Because the
+peak for one pair exceeds the port rate, a single source can keep a port
+busy.
+
+2.2 Bank updates and queue depth
+--------------------------------
+
+A bank performs one operation a clock in a fixed 6-clock schedule, with two
+grant slots and four update slots (units description, section 6). Updates are
+request records, arrival reports and the steps of a cap pass. The bank's
+capacity is set against the offered load in the following table.
+
+=================================  ===========  ===============================================
+Quantity                           Value        Derivation
+=================================  ===========  ===============================================
+Update capacity, one bank          0.667/clock  4 slots in 6 clocks
+Update capacity, block             5.33/clock   8 banks
+Offered load, block, peak          2/clock      One request record and one report a clock
+Offered load, one bank, peak       1/clock      One update a bank a clock from the ingest
+                                                (units description, section 3)
+Offered load, one bank, sustained  0.244/clock  2 ports, one record and one report for each
+                                                credit at 0.0610 credits a clock
+Cap pass of one port, queue full   96 clocks    32 steps alternating with 32 updates, 4 slots
+                                                in 6 clocks, and 192 clocks for both ports
+=================================  ===========  ===============================================
+
+The sustained load uses 37% of a bank's capacity even with one credit in
+each record, so the update queue only absorbs bursts. A queue of
+``UPDATE_QUEUE_DEPTH`` entries (D) absorbs D updates beyond the bank's rate
+before the ingest holds the stream. With one bank offered one update a clock,
+the queue grows by a third of an entry a clock, so it fills after 3D clocks
+and drains in 1.5D clocks. Each entry is 18 bits. The following table gives
+the accepted range, with the flop area from the scan flop ``SDFHx1`` at
+0.3645 um2 (an estimate that leaves out the read multiplexers).
+
+=====  ======================  ============  ===========  ===========
+Depth  Burst before hold       Drain time    Queue flops  Flop area
+=====  ======================  ============  ===========  ===========
+4      12 clocks, 12 updates   6 clocks      576          210 um2
+8      24 clocks, 24 updates   12 clocks     1,152        420 um2
+12     36 clocks, 36 updates   18 clocks     1,728        630 um2
+=====  ======================  ============  ===========  ===========
+
+Each step of four entries moves the cell area by about 3% and the
+utilization by about 1.7 points, more than any other parameter. The depth
+starts at 8 and is fixed from the first synthesis within 4 to 12.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two modes, functional (``func``) and scan shift (``shift``).
+Their clocks are given in the following table. In ``func`` both
+``scan_en`` and ``test_mode`` are 0 by case analysis, and in ``shift`` both
+are 1.
+
+==========  =====  ==================================  =================
+Clock       Mode   Period                              Uncertainty
+==========  =====  ==================================  =================
+core_clk    func   1.25 ns (800 MHz)                   setup 40, hold 8
+ref_clk     func   6.4 ns (156.25 MHz), asynchronous   setup 40, hold 8
+core_clk    shift  10 ns, from the tester              setup 40, hold 8
+ref_clk     shift  10 ns, from the tester              setup 40, hold 8
+==========  =====  ==================================  =================
+
+Uncertainties are in ps. Setup is checked at the slow corner (SS, 0.63 V,
+100 C) and hold at the slow and fast corners, with 5% OCV.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released in step with its clock by
+a ``reset_synchronizer``. Every other flop of the domain is reset
+synchronously from the synchronizer's output, so that it has a scan twin (no
+scan flop of the kit has an asynchronous reset). The two stages of each reset
+synchronizer are the only flops with an asynchronous reset, and they are not
+on a scan chain. The core synchronizer's output also gates ``req_ready``,
+``arr_ready`` and ``grant_valid``, so they fall with the reset pin, even with
+the clock stopped. With ``test_mode`` at 1 each synchronizer passes its reset
+pin straight through, so the tester controls reset in test. What a reset of
+one domain alone does is given in the interface specification, section 7.
+
+3.3 Crossings
+-------------
+
+The crossings are given in the following table. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.25 ns with
+``set_false_path -hold``. The constraints use no clock groups and no blanket
+false paths.
+
+==================================  ========================  ================
+Signal                              From, to                  Scheme
+==================================  ========================  ================
+Gray tick count, 4 bits             ref_clk, core_clk         synchronizer
+Reference running flag              ref_clk, core_clk         synchronizer
+``core_rst_n``                      pin, core_clk             reset
+``ref_rst_n``                       pin, ref_clk              reset
+==================================  ========================  ================
+
+The bound keeps the four count bits within one core period of each other at
+the first synchronizer stages. A tick lasts 5.12 core clocks, so successive
+samples differ by one Gray step at most, and a larger step is only seen
+across a reset (units description, section 7).
+
+3.4 Scan and clock gating
+-------------------------
+
+The block has full scan. The core domain has 16 chains balanced within one
+flop, and the reference domain one short chain, chain 16. Chains do not cross
+a clock domain. Scan replacement (``DFFHQN`` to ``SDFH``) and chain stitching
+by location are done by the project's odb scripts, the first after synthesis
+and the second after placement. They also write the chain map of lengths and
+polarities. In ``shift`` the scan ports have 40% of the 10 ns period (4 ns)
+outside the block.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper. They gate the configuration registers by group, the update queue
+entries and the packer's buffer entries. Their test enable is tied to
+``scan_en``, so every flop is clocked during shift.
+
+4. Floorplan
+============
+
+4.1 Outline and utilization
+---------------------------
+
+The outline is a 3:2 rectangle with its wide side north. Utilization in this
+project is the standard-cell area, taps included and fill excluded, over the
+core area outside the macros' footprints. It is taken at floorplan on the
+scan netlist. The target is 52% for the base revision, and the final drop
+must fit the same outline at about 56%. The core follows from the cell and
+macro areas:
+
+.. code-block:: text
+
+   A_free = A_cells / 0.52
+   A_core = A_free + A_macros
+   W      = sqrt(1.5 x A_core)
+   H      = W / 1.5
+
+Sign-off's ``utilisation_pct`` counts the macros as well, giving
+(A_cells + A_macros) / A_core, and the project's floorplan check reports both
+figures. The first estimate is given in the following table. The cell area
+rests on a mean of 0.135 um2 a cell and is an estimate.
+
+==============================  ==============  ======================================
+Quantity                        First estimate  Derivation
+==============================  ==============  ======================================
+A_cells                         6,500 um2       About 48,000 cells with scan and taps
+A_macros                        3,745 um2       16 x 8.36 x 28 um
+A_free                          12,500 um2      A_cells / 0.52
+A_core                          16,250 um2      A_free + A_macros
+W x H                           156 x 104 um    3:2
+Sign-off ``utilisation_pct``    63%             (A_cells + A_macros) / A_core
+Final drop in the same outline  56%             (A_cells + 520 um2) / A_free
+==============================  ==============  ======================================
+
+Only A_cells changes when the first synthesis is in. It is then the scan
+netlist's cell area plus the taps that the outline needs, which are about
+1.5% of the cell area. W and H are rounded up to whole sites (0.054 um) and
+rows (0.27 um), and the outline joins the sign-off limits at RTL freeze.
+Cell area grows by the clock tree and repair after floorplan (by 8 to 24% on
+this platform), so the placed figure is higher and is reported at each stage.
+
+4.2 Regions
+-----------
+
+Requests enter at the north edge and go out to the banks. Eligibility comes
+from the banks into the centre, matches go back out to the banks, and grant
+records go from the banks to the packer at the north edge. The regions follow
+that flow, as given in the following table.
+
+=============  =====================================================  ==============
+Region         Contents                                               Size
+=============  =====================================================  ==============
+Bank tile      Two macros upright, pins facing each other across a    29 x 28 um
+               column of the bank's logic. The rest of the bank's
+               logic sits in front of the tile, towards the centre.
+South row      Bank tiles 2 to 5 along the south edge                 116 x 28 um
+West column    Bank tiles 0 and 1, above the south row                29 x 56 um
+East column    Bank tiles 6 and 7, above the south row                29 x 56 um
+Centre         Eligibility matrix and matcher, laid out as 16 port    4,500 um2
+               columns by 32 source rows, by a placement region
+North band     Ingest, configuration registers, 16 pacers and the     full width
+               packer, whose 257 output flops line the north edge
+South centre   Reference ticker and reset synchronizers, beside the   small
+               clock and scan pins
+=============  =====================================================  ==============
+
+The final drop adds its logic to the centre only, so the centre is sized for
+it. The matrix and matcher (about 13,500 cells, 1,830 um2) fill about 41% of
+the region in the base revision, and about 52% with the drop's 520 um2. The
+rest of the block is then near 58% (4,670 um2 of cells on 8,000 um2). These
+figures are estimates from the mean cell area. The pacers sit in the north
+band, and each reaches the matcher through registered token bits.
+
+4.3 Macros
+----------
+
+The 16 macros are placed by script from queries on the bank instances, two to
+a tile, mirrored so that their pins (M4, along one 28 um edge) face the
+tile's logic column. Each keeps a halo on its pin edge wide enough for about
+five hold buffers an input, because the macro needs 50 ps of hold at each
+corner. Where two macros are stacked, the rows between them are at least
+14 um tall or are blocked. Both clock pins of each macro take ``core_clk``
+from the register tree (section 6).
+
+4.4 Pins
+--------
+
+Pins are placed by side as given in the following table. North and south
+pins are on M5, east pins on M4, and no pin is on the west edge.
+
+===============  ============================================  ====
+Side             Ports                                         Pins
+===============  ============================================  ====
+North, west      ``req_valid``, ``req_data``, ``req_ready``    66
+North, east      ``grant_valid``, ``grant_data``,              258
+                 ``grant_ready``
+East, upper      ``arr_valid``, ``arr_data``, ``arr_ready``,   50
+                 ``pause``
+South, centre    Clocks, resets, ``scan_en``, ``test_mode``,   40
+                 ``scan_in``, ``scan_out``
+===============  ============================================  ====
+
+The 258 grant pins share the east half of the north edge, about 0.3 um
+apart or six M5 tracks.
+
+5. Power grid and IR drop
+=========================
+
+5.1 Grid
+--------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has
+M1 and M2 rails along the rows, a macro grid on M5 that reaches the macros'
+M4 supply pins, and a mesh of 1.6 um straps on M8 and M9 over the whole
+block, with an M9 strap over each bank tile. Any strap below M8 that the via
+stacks need is counted against the signal tracks.
+
+5.2 Power estimate
+------------------
+
+The first power estimate is given in the following table. The macro figure
+is the 1.5 mW a macro that the IR drop limit prescribes. All figures are
+estimates until the workload's power is measured on the final netlist.
+
+=====================================  ==========
+Consumer                               Estimate
+=====================================  ==========
+16 macros, 1.5 mW each                 24 mW
+Clock network and flop clock pins      8 mW
+Logic switching and leakage            8 mW
+Total                                  40 mW
+Current a rail at 0.7 V                57 mA
+=====================================  ==========
+
+Over 16,250 um2 this is about 2.5 W/mm2. The bank tiles are the densest
+part, near 3.7 W/mm2 from their two macros alone, but each is smaller than
+one bump cell.
+
+5.3 IR drop budget and bump model
+---------------------------------
+
+The static drop on each rail must stay within 3% of the supply, 21 mV at the
+typical corner's 0.7 V, at the workload's power with 1.5 mW for each macro.
+The block is one level and its feed points stand for the chip's bumps, so the
+whole 3% covers the path from bump to cell.
+
+Each rail's bumps lie on a 50 um pitch over the block, about six a rail at
+10 mA each on the first estimate. Each bump is modelled as feed points along the
+rail's M9 straps under its 16 um pad, given to sign-off as ``power.sources``.
+The M9 straps of each rail are placed so that each pad of that rail covers
+one of them, which a pitch of 16 um or less ensures wherever the bumps fall.
+The following table scales drops recorded on this platform at 1.6 W/mm2 and
+the same bump pitch to this block's density. Both figures are estimates.
+
+=====================================  ==========  ==========
+Feed model                             1.6 W/mm2   2.5 W/mm2
+=====================================  ==========  ==========
+One point a bump                       2.7%        4.2%
+Points on the straps under each pad    1.3%        2.0%
+=====================================  ==========  ==========
+
+A single point a bump would fail the limit, which is why the straps are
+1.6 um wide and the pad model is used.
+
+6. Clock trees
+==============
+
+The ``core_clk`` tree is rooted at the clock pin in the centre of the south
+edge and built from LVT buffers. Clock wires are estimated on M5 during tree
+synthesis, since the platform's default clock wire resistance (51 ohm/um) is
+more than twice M5's (19 ohm/um). The macros' clock pins are left off the
+tree while it is built and are then connected to the register tree, because
+a separate macro tree clocks the macros well apart from their flops. The
+``ref_clk`` tree serves a handful of flops beside its pin.
+
+The targets are given in the following table. They are measured at the slow
+corner on the routed database by the project's script.
+
+=================  ========
+Figure             Target
+=================  ========
+Skew               40 ps
+Insertion delay    300 ps
+=================  ========
+
+7. Timing budgets
+=================
+
+7.1 Ports
+---------
+
+Port budgets apply in ``func`` at the slow corner and count from the mean
+clock arrival at the registers. Each port is driven by ``BUFx2_ASAP7_75t_L``
+and loaded with 5 fF outside the block. The internal budget is the period
+less the outside delay and the 40 ps of uncertainty, and it holds with the
+5% late derate applied. The budgets are given in the following table.
+
+=================================  ==============  ========  ================
+Ports                              Outside delay   Budget    Before derate
+=================================  ==============  ========  ================
+``req_valid``, ``req_data``        input 650 ps    560 ps    533 ps
+``grant_ready``                    input 650 ps    560 ps    533 ps
+``arr_valid``, ``arr_data``        input 500 ps    710 ps    676 ps
+``pause``                          input 450 ps    760 ps    724 ps
+``grant_valid``, ``grant_data``    output 625 ps   585 ps    557 ps
+``arr_ready``                      output 625 ps   585 ps    557 ps
+``req_ready``                      output 600 ps   610 ps    581 ps
+=================================  ==============  ========  ================
+
+An input budget covers the input buffer, the wire and the pin flop's setup.
+An output budget covers clock to output, the AND gate on the ready and valid
+outputs, the wire and the output buffer. Hold is checked with zero minimum
+outside delay.
+
+7.2 Internal paths
+------------------
+
+The internal budgets at the slow corner are given in the following table.
+All paths carry a 5% derate, early and late, and the macro's timing 10%
+in place of 5%, since the kit gives it a typical view only. Figures that
+rest on that view are estimates.
+
+=================================  ===================  =======================================
+Path                               Budget               Derivation
+=================================  ===================  =======================================
+Flop to flop, ``core_clk``         1,210 ps             1,250 ps less 40 ps
+Matcher phase, grant or accept     1,210 ps, with       Registered masks through one
+                                   100 ps of slack      round-robin arbiter. The slack is kept
+                                   at placement         for the final drop's priority level.
+Memory read to class choice        970 ps after the     1,250 less 40 less 240 ps clock to
+                                   macro's output       output (218 ps plus 10%). It ends at
+                                                        the macro's write data (50 ps setup)
+                                                        or the record register.
+Bank to centre and back            one clock each way   Registered at both ends
+Crossing                           1,250 ps             Section 3.3
+=================================  ===================  =======================================
+
+The pointer loop from the first accept phase to the next grant phase cannot
+be pipelined, so the matcher phases set the clock. A placement at 65% of the
+free area has lost 130 ps in legalisation on this platform, more than the
+100 ps kept, so the centre region stays near 52% even with the drop.
+
+8. Area and threshold voltage
+=============================
+
+The block is sized for about 48,000 cells as placed. The first estimate by
+unit is given in the following table, with ``UPDATE_QUEUE_DEPTH`` at 8. The
+first synthesis replaces it with counts by unit.
+
+============================================================  ============
+Unit                                                          Cells
+============================================================  ============
+Message ingest and configuration registers                    3,000
+Bank pipelines, 8 x 2,800                                     22,400
+Eligibility matrix with each port's last match                2,500
+Port pacers, 16 x 280                                         4,480
+Reference ticker and tick receiver                            40
+Matcher with 16 grant and 32 accept arbiters                  11,000
+Grant packer                                                  4,000
+Clock gate, synchronizer and reset synchronizer wrappers      300
+Total                                                         about 47,700
+============================================================  ============
+
+At most 28% of the placed logic cells may be SLVT, counted without taps, fill
+and decap. LVT is unrestricted and RVT is allowed for leakage recovery. The
+clock tree is built in LVT (section 6).
+
+9. Final RTL drop
+=================
+
+The drop adds a second 32 x 16 eligibility plane for high-priority requests,
+those of classes 0 and 1. In each iteration every grant arbiter grants a
+high-priority requester ahead of the others, and each accept arbiter accepts
+a high-priority grant first. Both levels use the arbiter's one round-robin
+pointer. The banks already know whether a pair has a class 0 or 1 request,
+since they choose those classes by strict priority. A configuration bit
+enables the drop, and with the bit at 0 the block behaves as the base
+revision. The bit's address is added to the register map of the interface
+specification with the drop, and the base revision ignores writes to it.
+
+The drop keeps the pins, the outline, the 6-clock grant cycle, the 7-clock
+latency and all other targets. It adds about 8% of the block's logic
+(about 520 um2), all of it in the centre region and on the matcher's phase
+paths. The following table gives the room kept for it.
+
+===========================  ================  ===============
+Budget                       Base revision     Final drop
+===========================  ================  ===============
+Utilization, whole block     52%               about 56%
+Utilization, centre region   about 41%         about 52%
+Matcher phase slack          100 ps at         0 ps or more
+                             placement         at sign-off
+===========================  ================  ===============
+
+A trial placement of the drop in the base floorplan is run before the base
+outline is frozen. The drop is a patch in ``eco/`` applied to a copy of the
+frozen design, implemented in the frozen outline, pins and macro placement,
+and signed off by ``signoff/credit_scheduler_priority.toml``, which includes
+the same limits and adds a ``[frozen]`` table and the drop's own targets.
+
+10. Verification and sign-off
+=============================
+
+10.1 Testbench
+--------------
+
+A SystemVerilog reference model and the self-checking top-level testbench are
+written from this specification and the interface specification, not from
+the RTL. The testbench has at most twelve runs, which take under 40 s
+together. The named runs are given in the following table.
+
+==============  ==========================================================================
+Run             Content
+==============  ==========================================================================
+``workload``    All 512 pairs backlogged, caps and pacers not limiting, arrivals
+                returned. Prints ``FIGURE grants_per_kcycle N`` (read as
+                ``bench_grants_per_kcycle``, at least 2,600) and gives the activity for
+                power.
+``traffic``     Mixed requests, reports, pauses and configuration writes, with
+                ``grant_ready`` stalls, bursts into one bank until the ingest holds the
+                stream, and pacer-limited ports at depths 1 and 2. Grants per port are
+                checked against rate and depth.
+``core_reset``  Core reset alone in mid-traffic, asserted mid-clock with valid and
+                ready both 1, with ``core_clk`` stopped for part of the reset, and with
+                arrival reports of earlier grants delivered after it. A transfer is
+                made on the first edge at which ready is 1 again. Pacer-limited ports
+                must gain no tokens from the reset.
+``ref_reset``   Reference reset alone in mid-traffic on pacer-limited ports. Grants
+                are checked against the rate within one bucket depth, and ticks must
+                resume after the release without a burst.
+``cap_raise``   A pair drained at cap 0 requests, then the cap is raised. With its pacer
+                not limiting, the pair must be granted within 256 clocks of the write
+                and two grant cycles, with no further request or report.
+``cap_lower``   A cap is lowered below the outstanding counts of 31 pairs of a port in
+                mid-traffic. Dropped grants must return their tokens, and the remaining
+                pair must be served at the port's rate once the pass ends.
+``saturation``  A class counter is driven past 255. Exactly 255 credits are granted,
+                and the neighbouring class counters of the row are unchanged.
+==============  ==========================================================================
+
+Each run starts by configuring caps after the core reset, and the reference
+model checks each grant word, including the rule that a pair is not matched
+in two consecutive cycles.
+
+10.2 Assertions
+---------------
+
+The RTL carries the assertions given in the following table.
+
+====================  ================  =====================================================
+Assertion             Module            Rule
+====================  ================  =====================================================
+``cycle_length``      ``matcher``       ``phase`` runs 0 to 5 in turn, a cycle starts only at
+                                        c0 and lasts six clocks, and ``match_valid`` is high
+                                        in c0 only
+``single_match``      ``matcher``       At most one match for each source and each port in a
+                                        cycle
+``pair_rest``         ``matcher``       A pair matched in one cycle is not matched in the next
+``token_rule``        ``matcher``       A port matched in the previous cycle is matched only
+                                        with ``token_two`` at c0
+``full_rate_room``    ``grant_packer``  ``packer_room`` is 1 at each c5 after 12 clocks of
+                                        ``grant_ready`` at 1
+``grant_latency``     ``grant_packer``  With ``grant_ready`` at 1 since the cycle's c0, all
+                                        records of the cycle leave within 7 clocks of its
+                                        last accept
+====================  ================  =====================================================
+
+10.3 Scripts and sign-off
+-------------------------
+
+The project's scripts cover what sign-off does not measure: a scan shift
+simulation through all 17 chains, a four-state simulation in Icarus in which
+no control output is unknown after reset, the floorplan check
+(``scripts/check_floorplan``, with both utilization figures, keep-outs, pin
+sides, macro orientation, chains and routing layers), the Vt mix, and clock
+skew and insertion delay.
+
+The base revision is signed off by
+``signoff run signoff/credit_scheduler.toml`` in both modes at the slow and
+fast corners, and the final drop by its own configuration. Each landing runs
+the lock, design and bench checks, the flow through global placement, the
+early check on the placed database and the floorplan check. ``make signoff``
+rebuilds the design from a clean checkout to GDS and runs sign-off and the
+scripts, outside continuous integration.
