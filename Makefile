@@ -1,0 +1,60 @@
+# ============================================================================
+# Makefile   build, check and sign-off targets of credit_scheduler
+# ============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eo pipefail -c
+ROOT           := $(abspath .)
+BUILD          := $(ROOT)/build
+CONFIG         := signoff/credit_scheduler.toml
+SIGNOFF_CORES  ?= 8
+
+export TMPDIR  := /tmp
+
+.PHONY: help test ci lint bench mutants early check-floorplan signoff
+
+help:
+	@echo "make test       what CI runs: bench, mutants, flow to placement, early sign-off"
+	@echo "make bench      lock, design and bench checks of the sign-off command"
+	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
+	@echo "make early      early sign-off on the placed database"
+	@echo "make signoff    the whole flow to GDS and a full sign-off run"
+
+# ============================================================================
+# Function
+# ============================================================================
+
+# The kit's cell models are read for the clock gate and warn on their own
+# lines, so only findings in the project's files fail the lint.
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --timescale 1ns/1ps scripts/lint.vlt \
+	  --top-module credit_scheduler \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  macros/fakeregfile_64x64.sv $(KIT_CELLS) 2> $(BUILD)/lint/lint.log || true
+	! grep -E '^%(Warning|Error)[^:]*: (rtl|macros)/' $(BUILD)/lint/lint.log
+	! grep -E '^%Error' $(BUILD)/lint/lint.log | grep -v -F '$(KIT_CELLS)'
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants \
+	  --out $(BUILD)/signoff/mutants
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+include flow/flow.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: bench mutants early check-floorplan
+
+test: ci
