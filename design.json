@@ -28,12 +28,13 @@
   "more_resets": [{"port": "ref_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "credit_scheduler_tb",
-    "files": ["model/credit_scheduler_model.sv", "tb/credit_scheduler_tb.sv"],
+    "files": ["model/credit_scheduler_model.sv", "tb/credit_scheduler_bench_pkg.sv", "tb/credit_scheduler_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=core_reset",
+                 "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing"]
   },
   "spec": "doc/interface.rst",
   "model": "model/credit_scheduler_model.sv",

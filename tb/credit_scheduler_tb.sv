@@ -1,0 +1,1128 @@
+// ============================================================================
+// credit_scheduler_tb.sv   self-checking top-level testbench
+// ============================================================================
+
+module credit_scheduler_tb;
+  import credit_scheduler_model_pkg::*;
+  import credit_scheduler_bench_pkg::*;
+
+  localparam int INIT_MIN     = 64;
+  localparam int READY_LIMIT  = 400;
+  localparam int CAP_PASS     = 256;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real   core_period_ns;
+  real   ref_period_ns;
+  real   ref_offset_ns;
+  logic  core_clk;
+  logic  ref_clk;
+  bit    core_clock_enable;
+
+  string test_name;
+  int    seed;
+
+  initial begin
+    core_period_ns    = 1.25;
+    ref_period_ns     = 6.4;
+    ref_offset_ns     = 0.7317;
+    core_clk          = 1'b0;
+    ref_clk           = 1'b0;
+    core_clock_enable = 1'b1;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    fork
+      forever begin
+        #(core_period_ns / 2.0);
+        if (core_clock_enable || core_clk) begin
+          core_clk = ~core_clk;
+        end
+      end
+      begin
+        #(ref_offset_ns);
+        forever begin
+          ref_clk = ~ref_clk;
+          #(ref_period_ns / 2.0);
+        end
+      end
+    join
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic          core_rst_n;
+  logic          ref_rst_n;
+  logic          req_valid;
+  logic [63:0]   req_data;
+  logic          req_ready;
+  logic          arr_valid;
+  logic [31:0]   arr_data;
+  logic          arr_ready;
+  logic [15:0]   pause;
+  logic          grant_valid;
+  logic [255:0]  grant_data;
+  logic          grant_ready;
+  logic          scan_en;
+  logic          test_mode;
+  logic [16:0]   scan_in;
+  logic [16:0]   scan_out;
+
+  credit_scheduler dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ref_clk      (ref_clk),
+    .ref_rst_n    (ref_rst_n),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .req_ready    (req_ready),
+    .arr_valid    (arr_valid),
+    .arr_data     (arr_data),
+    .arr_ready    (arr_ready),
+    .pause        (pause),
+    .grant_valid  (grant_valid),
+    .grant_data   (grant_data),
+    .grant_ready  (grant_ready),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  grant_checker  scoreboard;
+  traffic_source traffic;
+  int           now;
+  bit           monitor_armed;
+  bit           ready_up;
+  int           release_edge;
+  int           ready_edge;
+  bit           grant_hold_pending;
+  logic [255:0] grant_hold_data;
+  bit           driver_hold;
+  bit           driver_reload;
+  int           first_request_edge;
+  int           first_arrival_edge;
+  int           last_request_edge;
+  int           last_arrival_edge;
+
+  // Stream drivers
+  int           req_gap_pct;
+  int           arr_gap_pct;
+  int           grant_ready_pct;
+  int           grant_ready_burst;
+  logic [15:0]  pause_value;
+  logic [15:0]  pause_random_mask;
+  int           pause_toggle_pct;
+
+  // Reference ticks seen while the reference domain runs
+  int           ticks;
+
+  // ==========================================================================
+  // Monitor and stream drivers
+  // ==========================================================================
+
+  function automatic void observe_beat();
+    scoreboard.beat(now, grant_data);
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] word;
+      word = grant_data[32*lane +: 32];
+      if (word[31]) begin
+        int source;
+        int port;
+        source = int'(word[30:26]);
+        port   = int'(word[25:22]);
+        traffic.granted[source][port][word[21:19]]++;
+        traffic.delivered[source][port]++;
+        traffic.last_grant_time[source][port] = now;
+        traffic.last_chip = int'(word[18:14]);
+        traffic.schedule_return(source, port, 1);
+      end
+    end
+  endfunction
+
+  function automatic void observe_request();
+    if (first_request_edge < 0) begin
+      first_request_edge = now;
+    end
+    last_request_edge = now;
+    if (req_data[63:62] == 2'b01) begin
+      scoreboard.request(now, int'(req_data[28:24]), int'(req_data[19:16]), int'(req_data[10:8]),
+                      int'(req_data[7:0]));
+    end else if (req_data[63:62] == 2'b10) begin
+      scoreboard.configure(now, int'(req_data[47:32]), req_data[31:0]);
+    end
+  endfunction
+
+  function automatic void observe_arrival();
+    if (first_arrival_edge < 0) begin
+      first_arrival_edge = now;
+    end
+    last_arrival_edge = now;
+    scoreboard.arrival(now, int'(arr_data[28:24]), int'(arr_data[19:16]), int'(arr_data[7:0]));
+  endfunction
+
+  function automatic logic [31:0] next_arrival();
+    int pair;
+    int source;
+    int port;
+    int credits;
+    if (traffic.arr_queue.size() > 0) begin
+      return traffic.arr_queue.pop_front();
+    end
+    pair    = traffic.return_fifo.pop_front();
+    source  = pair / PORTS;
+    port    = pair % PORTS;
+    credits = traffic.due_credits[source][port] > COUNTER_MAX ? COUNTER_MAX : traffic.due_credits[source][port];
+    traffic.due_credits[source][port] -= credits;
+    traffic.reported[source][port]    += credits;
+    traffic.in_return_fifo[source][port] = 1'b0;
+    traffic.queue_return(source, port);
+    return traffic.noisy_arrival(source, port, credits);
+  endfunction
+
+  function automatic void drive_streams(bit req_fire, bit arr_fire);
+
+    if (driver_reload) begin
+      driver_reload = 1'b0;
+      driver_hold   = 1'b0;
+      if (traffic.req_queue.size() > 0) begin
+        req_valid <= 1'b1;
+        req_data  <= traffic.req_queue.pop_front();
+      end else begin
+        req_valid <= 1'b0;
+      end
+      if (traffic.arr_queue.size() > 0 || traffic.return_fifo.size() > 0) begin
+        arr_valid <= 1'b1;
+        arr_data  <= next_arrival();
+      end else begin
+        arr_valid <= 1'b0;
+      end
+    end else if (!driver_hold) begin
+      if (req_valid && !req_fire) begin
+      end else if (traffic.req_queue.size() > 0 && !traffic.chance(req_gap_pct)) begin
+        req_valid <= 1'b1;
+        req_data  <= traffic.req_queue.pop_front();
+      end else begin
+        req_valid <= 1'b0;
+        req_data  <= {traffic.random_next(), traffic.random_next()};
+      end
+
+      if (arr_valid && !arr_fire) begin
+      end else if ((traffic.arr_queue.size() > 0 || traffic.return_fifo.size() > 0) && !traffic.chance(arr_gap_pct)) begin
+        arr_valid <= 1'b1;
+        arr_data  <= next_arrival();
+      end else begin
+        arr_valid <= 1'b0;
+        arr_data  <= traffic.random_next();
+      end
+    end
+
+    if (grant_ready_burst <= 1 || traffic.random_range(1, grant_ready_burst) == 1) begin
+      grant_ready <= traffic.chance(grant_ready_pct);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (pause_random_mask[p] && traffic.chance(pause_toggle_pct)) begin
+        pause_value[p] = ~pause_value[p];
+      end
+    end
+    pause <= pause_value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit req_fire;
+    bit arr_fire;
+    bit grant_fire;
+
+    now++;
+    traffic.now = now;
+    req_fire   = req_valid && req_ready;
+    arr_fire   = arr_valid && arr_ready;
+    grant_fire = grant_valid && grant_ready;
+
+    if (monitor_armed) begin
+      if (!core_rst_n) begin
+        if (req_ready || arr_ready || grant_valid) begin
+          scoreboard.error(now, "req_ready, arr_ready or grant_valid high during core reset");
+        end
+        req_fire   = 1'b0;
+        arr_fire   = 1'b0;
+        grant_fire = 1'b0;
+      end else if (!ready_up) begin
+        if (req_ready || arr_ready) begin
+          if (now - release_edge < INIT_MIN) begin
+            scoreboard.error(now, $sformatf("ready raised %0d clocks after the core reset, before the memories can be cleared",
+                                         now - release_edge));
+          end
+          ready_up   = 1'b1;
+          ready_edge = now;
+          scoreboard.ready_rise(now);
+        end else if (now - release_edge == READY_LIMIT) begin
+          scoreboard.error(now, "ready still low after the core reset");
+        end
+        if (grant_valid) begin
+          scoreboard.error(now, "grant_valid before the block raised its ready outputs");
+        end
+      end
+      if (grant_hold_pending && core_rst_n && (!grant_valid || grant_data != grant_hold_data)) begin
+        scoreboard.error(now, "grant beat changed before it was transferred");
+      end
+    end
+    grant_hold_pending = monitor_armed && core_rst_n && grant_valid && !grant_ready;
+    grant_hold_data    = grant_data;
+
+    scoreboard.clock(now, grant_ready, pause);
+    if (monitor_armed) begin
+      if (grant_fire) begin
+        observe_beat();
+      end
+      if (req_fire) begin
+        observe_request();
+      end
+      if (arr_fire) begin
+        observe_arrival();
+      end
+    end
+    traffic.returns_due();
+    traffic.feed_backlog();
+    traffic.feed_random();
+    drive_streams(req_fire, arr_fire);
+    if (now % 16 == 0) begin
+      scoreboard.retire(now);
+    end
+  end
+
+  always @(posedge ref_clk) begin
+    if (ref_rst_n && monitor_armed) begin
+      ticks++;
+      scoreboard.tick(now);
+    end
+  end
+
+  // Ready outputs and grant_valid fall with core_rst_n, clock or no clock
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (monitor_armed && (req_ready || arr_ready || grant_valid)) begin
+      scoreboard.error(now, "req_ready, arr_ready or grant_valid did not fall at once with core_rst_n");
+    end
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_clocks(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready();
+    while (!ready_up) begin
+      @(posedge core_clk);
+      if (now - release_edge > READY_LIMIT + 10) begin
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic release_core();
+    #(core_period_ns * 0.37);
+    core_rst_n         = 1'b1;
+    release_edge       = now;
+    ready_up           = 1'b0;
+    first_request_edge = -1;
+    first_arrival_edge = -1;
+  endtask
+
+  task automatic power_on();
+    core_rst_n  = 1'b0;
+    ref_rst_n   = 1'b0;
+    req_valid   = 1'b0;
+    req_data    = '0;
+    arr_valid   = 1'b0;
+    arr_data    = '0;
+    pause       = '0;
+    grant_ready = 1'b1;
+    wait_clocks(6);
+    monitor_armed = 1'b1;
+    scoreboard.reset(now);
+    wait_clocks(4);
+    #(core_period_ns * 0.61);
+    ref_rst_n = 1'b1;
+    wait_clocks(3);
+    release_core();
+    wait_ready();
+  endtask
+
+  // Asserted between edges, so that the outputs must fall without a clock
+  task automatic assert_core_reset();
+    core_rst_n         = 1'b0;
+    traffic.backlog_enabled    = 1'b0;
+    traffic.random_traffic     = 1'b0;
+    driver_hold        = 1'b1;
+    grant_hold_pending = 1'b0;
+    ready_up           = 1'b0;
+    scoreboard.reset(now);
+    traffic.source_reset();
+  endtask
+
+  // Present the first records before ready rises, so that they transfer on
+  // the first edge with ready high
+  task automatic reload_streams();
+    driver_reload = 1'b1;
+    @(posedge core_clk);
+  endtask
+
+  task automatic check_first_transfers(bit arrival_too);
+    if (first_request_edge != ready_edge) begin
+      scoreboard.error(now, $sformatf("first request record transferred at clock %0d, ready rose at %0d",
+                                   first_request_edge, ready_edge));
+    end
+    if (arrival_too && first_arrival_edge != ready_edge) begin
+      scoreboard.error(now, $sformatf("first arrival report transferred at clock %0d, ready rose at %0d",
+                                   first_arrival_edge, ready_edge));
+    end
+  endtask
+
+  task automatic configure_ports(int rate, int depth, int cap);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, rate);
+      traffic.write_register(ADDRESS_DEPTH + p, depth);
+      traffic.write_register(ADDRESS_CAP + p, cap);
+    end
+  endtask
+
+  task automatic wait_streams_idle(int limit);
+    int start;
+    start = now;
+    while (traffic.req_queue.size() > 0 || traffic.arr_queue.size() > 0 || req_valid) begin
+      @(posedge core_clk);
+      if (now - start > limit) begin
+        scoreboard.error(now, "request stream did not drain");
+        return;
+      end
+    end
+  endtask
+
+  // Lift every limit, return every credit and require every traffic.requested
+  // credit to be traffic.granted
+  task automatic drain(int limit);
+    int start;
+    int quiet;
+    int last_grants;
+    traffic.backlog_enabled = 1'b0;
+    traffic.random_traffic  = 1'b0;
+    pause_random_mask = '0;
+    pause_value     = '0;
+    grant_ready_pct = 100;
+    req_gap_pct     = 0;
+    arr_gap_pct     = 0;
+    traffic.return_delay_min = 2;
+    traffic.return_delay_max = 20;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 4096);
+      traffic.write_register(ADDRESS_DEPTH + p, 255);
+      traffic.write_register(ADDRESS_CAP + p, 4000);
+    end
+    traffic.flush_returns();
+    start       = now;
+    quiet       = 0;
+    last_grants = scoreboard.total_grants;
+    while (quiet < 300 && now - start < limit) begin
+      @(posedge core_clk);
+      if (scoreboard.total_grants != last_grants || req_valid || arr_valid || traffic.return_fifo.size() > 0) begin
+        quiet       = 0;
+        last_grants = scoreboard.total_grants;
+      end else begin
+        quiet++;
+      end
+    end
+    if (now - start >= limit) begin
+      scoreboard.error(now, "grants did not stop within the drain time");
+    end
+    if (scoreboard.undrained(now) > 0) begin
+      scoreboard.error(now, "requested credits were never granted");
+    end
+  endtask
+
+  task automatic finish_test();
+    $display("clock %0d: %0d grants in %0d beats, %0d reference ticks", now, scoreboard.total_grants,
+             scoreboard.beats, ticks);
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", scoreboard.errors);
+    end
+    $finish;
+  endtask
+
+  function automatic int expected_grants(int port, int from, int to);
+    return int'((scoreboard.credit_until(port, to) - scoreboard.credit_until(port, from)) / ONE_CREDIT);
+  endfunction
+
+  // Grants of a port limited only by its pacer, against the rate
+  task automatic check_pacer_rate(string label, int port, int from, int to, int depth);
+    int seen;
+    int expected;
+    seen     = scoreboard.port_grants_between(port, from, to);
+    expected = expected_grants(port, from - 12, to - 12);
+    $display("%s: port %0d granted %0d credits in clocks %0d to %0d, rate allows %0d", label, port, seen, from,
+             to, expected);
+    // A bucket of depth 1 loses the ticks that arrive while it waits for a cycle start
+    if (seen < expected - depth - 3 - (depth == 1 ? expected / 4 : 0) || seen > expected + depth + 2) begin
+      scoreboard.error(now, $sformatf("%s: port %0d granted %0d credits against %0d from its rate", label, port, seen,
+                                   expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int window_start;
+    int window_clocks;
+    int grants_start;
+    int sequence_start;
+    int grants;
+    int cycles;
+    int figure;
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 5);
+    for (int c = 2; c < CLASSES; c++) begin
+      traffic.write_register(ADDRESS_QUANTUM + c, c - 1);
+    end
+    configure_ports(4096, 255, 1000);
+
+    // Two classes for every pair, all 512 pairs backlogged
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int first;
+        int second;
+        first  = (s + 3 * p) % CLASSES;
+        second = 2 + (s + p) % 6;
+        if (second == first) begin
+          second = 2 + (second - 1) % 6;
+        end
+        traffic.backlog[s][p][first]  = 6;
+        traffic.backlog[s][p][second] = 6;
+      end
+    end
+    traffic.return_delay_min = 100;
+    traffic.return_delay_max = 400;
+    traffic.return_batch     = 4;
+    traffic.backlog_enabled  = 1'b1;
+
+    wait_clocks(1400);
+    window_clocks  = 3000;
+    window_start   = now;
+    grants_start   = scoreboard.total_grants;
+    sequence_start = scoreboard.max_sequence;
+    wait_clocks(window_clocks);
+    grants = scoreboard.total_grants - grants_start;
+    cycles = scoreboard.max_sequence - sequence_start;
+    figure = grants * 1000 / window_clocks;
+    $display("workload: %0d grants and %0d grant cycles in %0d clocks from clock %0d", grants, cycles,
+             window_clocks, window_start);
+    $display("FIGURE grants_per_kcycle %0d", figure);
+    if (cycles * 6 < window_clocks - 12 || cycles * 6 > window_clocks + 12) begin
+      scoreboard.error(now, $sformatf("%0d grant cycles in %0d clocks with grant_ready high, expected one every 6",
+                                   cycles, window_clocks));
+    end
+    if (figure < 2600) begin
+      scoreboard.error(now, $sformatf("sustained workload gave %0d grants per 1,000 clocks, below 2,600", figure));
+    end
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Random traffic with backpressure
+  // ==========================================================================
+
+  task automatic randomize_port(int port);
+    int rates  [6] = '{600, 1280, 2500, 4096, 8000, 4096};
+    int depths [5] = '{1, 2, 3, 8, 255};
+    traffic.write_register(ADDRESS_RATE + port, rates[traffic.random_range(0, 5)]);
+    traffic.write_register(ADDRESS_DEPTH + port, depths[traffic.random_range(0, 4)]);
+    traffic.write_register(ADDRESS_CAP + port, traffic.random_range(1, 6));
+  endtask
+
+  task automatic test_random(bit heavy);
+    power_on();
+    traffic.noise_enabled = 1'b1;
+    traffic.write_register(ADDRESS_CHIP_ID, traffic.random_range(0, 31));
+    for (int c = 2; c < CLASSES; c++) begin
+      traffic.write_register(ADDRESS_QUANTUM + c, traffic.random_range(0, 5));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      randomize_port(p);
+      traffic.port_budget[p] = 120;
+    end
+
+    traffic.random_pair_count = heavy ? 40 : 160;
+    for (int i = 0; i < traffic.random_pair_count; i++) begin
+      traffic.random_pairs.push_back(traffic.random_range(0, PAIRS - 1));
+    end
+    traffic.random_request_pct = heavy ? 70 : 50;
+    traffic.random_credit_max  = heavy ? 24 : 8;
+    traffic.random_traffic     = 1'b1;
+    req_gap_pct        = heavy ? 40 : 25;
+    arr_gap_pct        = heavy ? 40 : 25;
+    grant_ready_pct    = heavy ? 45 : 70;
+    grant_ready_burst  = heavy ? 6 : 2;
+    traffic.return_delay_min   = 4;
+    traffic.return_delay_max   = 300;
+    traffic.return_batch       = 1;
+    pause_random_mask  = 16'hFFFF;
+    pause_toggle_pct   = 1;
+
+    for (int step = 0; step < 6; step++) begin
+      wait_clocks(500);
+      case (traffic.random_range(0, 3))
+        0: traffic.write_register(ADDRESS_CHIP_ID, traffic.random_range(0, 31));
+        1: traffic.write_register(ADDRESS_QUANTUM + traffic.random_range(2, 7), traffic.random_range(0, 6));
+        2: randomize_port(traffic.random_range(0, PORTS - 1));
+        default: traffic.write_register(ADDRESS_CAP + traffic.random_range(0, PORTS - 1), traffic.random_range(0, 8));
+      endcase
+    end
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Core reset in mid-traffic
+  // ==========================================================================
+
+  localparam int PACED_PORT = 3;
+
+  task automatic reset_traffic();
+    traffic.write_register(ADDRESS_CHIP_ID, 9);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, p == PACED_PORT ? 1280 : 4096);
+      traffic.write_register(ADDRESS_DEPTH + p, p == PACED_PORT ? 4 : 16);
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.backlog[s][PACED_PORT][2 + s % 6] = 3;
+      traffic.backlog[s][(s + 5) % PORTS][s % 3] = 2;
+      traffic.backlog[s][(s + 9) % PORTS][4]     = 2;
+    end
+    traffic.backlog_enabled = 1'b1;
+  endtask
+
+  task automatic reset_caps();
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_CAP + p, 6);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int released;
+
+    power_on();
+    reset_caps();
+    reset_traffic();
+    traffic.return_delay_min = 30;
+    traffic.return_delay_max = 200;
+    traffic.return_batch     = 1;
+    req_gap_pct      = 10;
+    arr_gap_pct      = 10;
+    wait_clocks(1200);
+    check_pacer_rate("before the first core reset", PACED_PORT, now - 1000, now, 4);
+
+    // Reset between edges while both input streams are in a transfer
+    traffic.arr_queue.push_back(arrival_record(31, 15, 0));
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      if (req_valid && req_ready && arr_valid && arr_ready) begin
+        break;
+      end
+      if (traffic.arr_queue.size() == 0) begin
+        traffic.arr_queue.push_back(arrival_record(31, 15, 0));
+      end
+    end
+    if (!(req_valid && req_ready && arr_valid && arr_ready)) begin
+      scoreboard.error(now, "no clock with both input streams in a transfer");
+    end
+    $display("clock %0d: core reset asserted with req_valid %0d req_ready %0d arr_valid %0d arr_ready %0d",
+             now, req_valid, req_ready, arr_valid, arr_ready);
+    assert_core_reset();
+    wait_clocks(3);
+
+    // Clock stopped during the reset
+    #(core_period_ns * 0.2);
+    core_clock_enable = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      #(3.1);
+      if (req_ready || arr_ready || grant_valid) begin
+        scoreboard.error(now, "ready or grant_valid high with the clock stopped in reset");
+      end
+    end
+    core_clock_enable = 1'b1;
+    wait_clocks(5);
+
+    // The cap write goes first and the late reports follow at once
+    traffic.backlog_enabled = 1'b0;
+    reset_caps();
+    for (int i = 0; i < traffic.late_reports.size(); i++) begin
+      if (i % 2 == 0) begin
+        traffic.arr_queue.push_back(traffic.late_reports[i]);
+      end
+    end
+    $display("clock %0d: %0d late reports held by the sources", now, traffic.late_reports.size());
+    reload_streams();
+    release_core();
+    released = now;
+    wait_ready();
+    wait_clocks(2);
+    check_first_transfers(traffic.late_reports.size() > 0);
+    reset_traffic();
+    wait_clocks(400);
+
+    // Reports for credits traffic.granted before the reset arrive after new grants
+    for (int i = 0; i < traffic.late_reports.size(); i++) begin
+      if (i % 2 == 1) begin
+        traffic.arr_queue.push_back(traffic.late_reports[i]);
+      end
+    end
+    wait_clocks(1000);
+    check_pacer_rate("after the first core reset", PACED_PORT, now - 1000, now, 4);
+
+    // Reset with the clock running and the grant stream traffic.held
+    grant_ready_pct = 0;
+    wait_clocks(30);
+    if (!grant_valid) begin
+      scoreboard.error(now, "no grant beat waiting with grant_ready low");
+    end
+    #(core_period_ns * 0.55);
+    assert_core_reset();
+    grant_ready_pct = 100;
+    wait_clocks(20);
+    traffic.backlog_enabled = 1'b0;
+    reset_caps();
+    reload_streams();
+    release_core();
+    wait_ready();
+    wait_clocks(2);
+    check_first_transfers(1'b0);
+    reset_traffic();
+    wait_clocks(1200);
+    check_pacer_rate("after the second core reset", PACED_PORT, now - 1000, now, 4);
+    drain(3000);
+  endtask
+
+  // ==========================================================================
+  // Reference reset in mid-traffic
+  // ==========================================================================
+
+  task automatic test_ref_reset();
+    int asserted;
+    int released;
+    int during;
+
+    power_on();
+    reset_caps();
+    reset_traffic();
+    traffic.return_delay_min = 30;
+    traffic.return_delay_max = 200;
+    traffic.return_batch     = 1;
+    wait_clocks(1200);
+    check_pacer_rate("before the reference reset", PACED_PORT, now - 1000, now, 4);
+
+    // No tokens accrue while the reference domain is in reset
+    #(1.713);
+    ref_rst_n = 1'b0;
+    asserted  = now;
+    wait_clocks(500);
+    during = scoreboard.port_grants_between(PACED_PORT, asserted + 30, now);
+    $display("port %0d granted %0d credits during the reference reset", PACED_PORT, during);
+    if (during > 5) begin
+      scoreboard.error(now, $sformatf("port %0d granted %0d credits with the reference domain in reset", PACED_PORT,
+                                   during));
+    end
+
+    // Both streams transfer on the first core edge after the release
+    req_gap_pct = 100;
+    arr_gap_pct = 100;
+    wait_clocks(8);
+    #(core_period_ns * 0.3);
+    traffic.req_queue.push_front(config_record(ADDRESS_CHIP_ID, 12));
+    traffic.arr_queue.push_front(arrival_record(0, 0, 0));
+    req_gap_pct = 0;
+    arr_gap_pct = 0;
+    @(posedge core_clk);
+    #(0.29);
+    ref_rst_n = 1'b1;
+    released  = now;
+    wait_clocks(2);
+    if (last_request_edge != released + 1 || last_arrival_edge != released + 1) begin
+      scoreboard.error(now, $sformatf("no transfer on the first core edge after the reference reset (%0d, %0d, %0d)",
+                                   released + 1, last_request_edge, last_arrival_edge));
+    end
+    wait_clocks(1100);
+    check_pacer_rate("after the reference reset", PACED_PORT, released + 100, now, 4);
+
+    // A short reset of a few reference periods
+    #(0.91);
+    ref_rst_n = 1'b0;
+    wait_clocks(13);
+    #(0.43);
+    ref_rst_n = 1'b1;
+    released  = now;
+    wait_clocks(1100);
+    check_pacer_rate("after the short reference reset", PACED_PORT, released + 100, now, 4);
+    drain(3000);
+  endtask
+
+  // ==========================================================================
+  // Cap changes
+  // ==========================================================================
+
+  task automatic test_caps();
+    int written;
+    int late;
+    int kept;
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 3);
+    configure_ports(4096, 255, 8);
+    traffic.write_register(ADDRESS_CAP + 2, 4);
+    traffic.return_delay_min = 20;
+    traffic.return_delay_max = 40;
+    traffic.return_batch     = 1;
+
+    // Port 2: cap 4, then 0 until nothing is outstanding, then 8
+    for (int s = 0; s < 8; s++) begin
+      traffic.send_request(s, 2, 2 + s % 6, 60);
+    end
+    wait_clocks(500);
+    traffic.write_register(ADDRESS_CAP + 2, 0);
+    wait_streams_idle(100);
+    written = now;
+    wait_clocks(500);
+    late = scoreboard.port_grants_between(2, written + 60, now);
+    if (late != 0) begin
+      scoreboard.error(now, $sformatf("port 2 granted %0d credits with its cap at 0", late));
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (traffic.delivered[s][2] != traffic.reported[s][2] || traffic.ungranted(s, 2, 2 + s % 6) == 0) begin
+        scoreboard.error(now, $sformatf("source %0d port 2 not drained to zero outstanding with requests left", s));
+      end
+    end
+    traffic.write_register(ADDRESS_CAP + 2, 8);
+    wait_streams_idle(100);
+    written = now;
+    wait_clocks(CAP_PASS + 150);
+    for (int s = 0; s < 8; s++) begin
+      if (traffic.last_grant_time[s][2] < written) begin
+        scoreboard.error(now, $sformatf("source %0d port 2 not granted within %0d clocks of the cap raise", s,
+                                     CAP_PASS + 150));
+      end
+    end
+    $display("port 2: %0d grants within %0d clocks of raising the cap from 0", scoreboard.port_grants_between(2,
+             written, now), CAP_PASS + 150);
+
+    // Port 4: 31 pairs hold 3 credits, then the cap falls from 8 to 2
+    for (int s = 1; s < SOURCES; s++) begin
+      traffic.return_hold[s][4] = 1'b1;
+      traffic.send_request(s, 4, 3, 3);
+    end
+    wait_clocks(800);
+    for (int s = 1; s < SOURCES; s++) begin
+      if (traffic.held[s][4] != 3) begin
+        scoreboard.error(now, $sformatf("source %0d port 4 holds %0d credits instead of 3", s, traffic.held[s][4]));
+      end
+    end
+    traffic.return_delay_min = 4;
+    traffic.return_delay_max = 6;
+    traffic.backlog[0][4][5] = 20;
+    traffic.backlog_enabled  = 1'b1;
+    for (int s = 1; s < SOURCES; s++) begin
+      traffic.send_request(s, 4, 3, 10);
+    end
+    traffic.write_register(ADDRESS_CAP + 4, 2);
+    wait_streams_idle(200);
+    written = now;
+    wait_clocks(CAP_PASS + 650);
+    kept = scoreboard.port_grants_between(4, written + CAP_PASS + 50, written + CAP_PASS + 650);
+    $display("port 4: the remaining pair got %0d grants in 600 clocks after the cap pass", kept);
+    if (kept < 20) begin
+      scoreboard.error(now, $sformatf("port 4 granted its pair under the lowered cap only %0d times in 600 clocks",
+                                   kept));
+    end
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Counter limits and configuration writes against traffic
+  // ==========================================================================
+
+  task automatic test_limits();
+    int start;
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 21);
+    configure_ports(4096, 255, 1000);
+    traffic.write_register(ADDRESS_CAP + 7, 4);
+    traffic.return_delay_min = 20;
+    traffic.return_delay_max = 120;
+    traffic.return_batch     = 1;
+
+    // Requests past 255 while the port is paused
+    pause_value = 16'h0040;
+    wait_clocks(10);
+    traffic.send_request(9, 6, 4, 200);
+    traffic.send_request(9, 6, 4, 200);
+    traffic.send_request(10, 6, 0, 255);
+    traffic.send_request(10, 6, 0, 1);
+    for (int i = 0; i < 30; i++) begin
+      traffic.send_request(11, 6, 7, 10);
+    end
+    wait_streams_idle(200);
+    wait_clocks(UPDATE_LATENCY + 100);
+    pause_value = '0;
+
+    // Oversized arrival reports, outstanding traffic.held at zero
+    traffic.return_hold[12][7] = 1'b1;
+    traffic.return_hold[13][7] = 1'b1;
+    traffic.send_request(12, 7, 2, 10);
+    traffic.arr_queue.push_back(arrival_record(13, 7, 50));
+    traffic.arr_queue.push_back(arrival_record(13, 7, 0));
+    wait_clocks(200);
+    if (traffic.held[12][7] != 4) begin
+      scoreboard.error(now, $sformatf("source 12 port 7 granted %0d credits at cap 4", traffic.held[12][7]));
+    end
+    traffic.arr_queue.push_back(arrival_record(12, 7, 200));
+    traffic.held[12][7] = 0;
+    traffic.send_request(13, 7, 1, 4);
+    wait_clocks(200);
+    if (traffic.held[12][7] != 4 || traffic.held[13][7] != 4) begin
+      scoreboard.error(now, $sformatf("after oversized reports sources 12 and 13 hold %0d and %0d credits, expected 4",
+                                   traffic.held[12][7], traffic.held[13][7]));
+    end
+    traffic.arr_queue.push_back(arrival_record(12, 7, 255));
+    traffic.held[12][7] = 0;
+    wait_clocks(100);
+
+    // Chip identifier and quantum writes against backlogged traffic
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 0; p < 6; p++) begin
+        traffic.backlog[s][p][2 + (s + p) % 6] = 4;
+        traffic.backlog[s][p][2 + (s + 2 * p + 1) % 6] = 4;
+      end
+    end
+    traffic.backlog_enabled = 1'b1;
+    wait_clocks(300);
+    traffic.write_register(ADDRESS_QUANTUM + 2, 3);
+    traffic.write_register(ADDRESS_QUANTUM + 5, 0);
+    traffic.write_register(ADDRESS_CHIP_ID, 30);
+    wait_clocks(150);
+    traffic.write_register(ADDRESS_CHIP_ID, 10);
+    traffic.write_register(ADDRESS_QUANTUM + 7, 9);
+    wait_clocks(150);
+    traffic.write_register(ADDRESS_QUANTUM + 3, 255);
+    traffic.write_register(ADDRESS_CHIP_ID, 31);
+    wait_clocks(300);
+
+    // Unlisted addresses and discarded record types change nothing
+    traffic.write_register('h0001, 7);
+    traffic.write_register('h0020, 8);
+    traffic.write_register('h1000, 9);
+    traffic.write_register('h0011, 0);
+    traffic.write_register('h0018, 0);
+    traffic.write_register('h00FF, 0);
+    traffic.write_register('h0110, 0);
+    traffic.write_register('h0111, 0);
+    traffic.write_register('h0210, 0);
+    traffic.write_register('h0212, 0);
+    traffic.write_register('h0310, 0);
+    traffic.write_register('h0313, 0);
+    traffic.write_register('h0400, 0);
+    traffic.write_register('h1300, 0);
+    traffic.write_register('h8300, 0);
+    traffic.write_register('h8304, 0);
+    traffic.write_register('hFFFF, 0);
+    traffic.req_queue.push_back(retyped(config_record(ADDRESS_CAP + 1, 0), 2'b00));
+    traffic.req_queue.push_back(retyped(config_record(ADDRESS_CHIP_ID, 1), 2'b11));
+    traffic.req_queue.push_back(retyped(request_record(0, 0, 0, 255), 2'b00));
+    traffic.req_queue.push_back(retyped(request_record(1, 1, 0, 255), 2'b11));
+    traffic.write_register(ADDRESS_CAP + 5, 'hFFFF_0003);
+    wait_streams_idle(200);
+    start = now;
+    wait_clocks(400);
+
+    // Every backlogged port still traffic.granted, with the identifier written last
+    for (int p = 0; p < 6; p++) begin
+      if (scoreboard.port_grants_between(p, start + 100, now) == 0) begin
+        scoreboard.error(now, $sformatf("port %0d not granted after writes to unlisted addresses", p));
+      end
+    end
+    if (traffic.last_chip != 31) begin
+      scoreboard.error(now, $sformatf("grant words carry chip identifier %0d, 31 was written last", traffic.last_chip));
+    end
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Pacing and pause
+  // ==========================================================================
+
+  task automatic test_pacing();
+    int start;
+    int pause_grants;
+
+    power_on();
+    traffic.write_register(ADDRESS_RATE + 12, 0);
+    traffic.write_register(ADDRESS_CHIP_ID, 17);
+    configure_ports(4096, 8, 1000);
+    traffic.write_register(ADDRESS_RATE + 12, 0);
+    traffic.write_register(ADDRESS_DEPTH + 8, 1);
+    traffic.write_register(ADDRESS_DEPTH + 9, 2);
+    traffic.write_register(ADDRESS_RATE + 10, 1280);
+    traffic.write_register(ADDRESS_DEPTH + 10, 4);
+    traffic.write_register(ADDRESS_RATE + 11, 700);
+    traffic.write_register(ADDRESS_DEPTH + 11, 1);
+    traffic.write_register(ADDRESS_RATE + 12, 0);
+    traffic.write_register(ADDRESS_DEPTH + 13, 8);
+    traffic.return_delay_min = 10;
+    traffic.return_delay_max = 60;
+    traffic.return_batch     = 1;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 8; p < 14; p++) begin
+        traffic.backlog[s][p][(s + p) % CLASSES] = 3;
+      end
+    end
+    traffic.backlog_enabled = 1'b1;
+    wait_clocks(200);
+    scoreboard.port_single_credit[8]  = 1'b1;
+    scoreboard.port_single_credit[11] = 1'b1;
+
+    // Port 13 paused in random stretches
+    for (int step = 0; step < 40; step++) begin
+      pause_value[13] = ~pause_value[13];
+      pause_value[14] = traffic.random_next();
+      wait_clocks(traffic.random_range(3, 80));
+    end
+    pause_value = '0;
+    start = now;
+    wait_clocks(1500);
+    check_pacer_rate("rate 1280, depth 4", 10, start, now, 4);
+    check_pacer_rate("rate 700, depth 1", 11, start, now, 1);
+    $display("port 8 (depth 1) %0d grants, port 9 (depth 2) %0d grants, %0d matches in consecutive cycles",
+             scoreboard.port_grants_between(8, start, now), scoreboard.port_grants_between(9, start, now),
+             scoreboard.consecutive_port_matches[9]);
+    if (scoreboard.consecutive_port_matches[9] < 20) begin
+      scoreboard.error(now, $sformatf("port 9 with two credits matched in consecutive cycles only %0d times",
+                                   scoreboard.consecutive_port_matches[9]));
+    end
+    if (scoreboard.port_grants_between(12, 0, now) > 6) begin
+      scoreboard.error(now, "port 12 at rate 0 granted more than the credits of its first ticks");
+    end
+
+    // Long pause of a backlogged port
+    pause_value[13] = 1'b1;
+    start = now;
+    wait_clocks(300);
+    pause_grants = scoreboard.port_grants_between(13, start + 20, now);
+    if (pause_grants != 0) begin
+      scoreboard.error(now, $sformatf("paused port 13 granted %0d credits", pause_grants));
+    end
+    pause_value[13] = 1'b0;
+    start = now;
+    wait_clocks(100);
+    if (scoreboard.port_grants_between(13, start, now) == 0) begin
+      scoreboard.error(now, "port 13 not granted after its pause ended");
+    end
+    scoreboard.port_single_credit[8]  = 1'b0;
+    scoreboard.port_single_credit[11] = 1'b0;
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    scoreboard            = new();
+    traffic               = new();
+    now                = 0;
+    ticks              = 0;
+    monitor_armed      = 1'b0;
+    ready_up           = 1'b0;
+    release_edge       = 0;
+    ready_edge         = 0;
+    grant_hold_pending = 1'b0;
+    grant_hold_data    = '0;
+    driver_hold        = 1'b0;
+    driver_reload      = 1'b0;
+    first_request_edge = -1;
+    first_arrival_edge = -1;
+    last_request_edge  = -1;
+    last_arrival_edge  = -1;
+    traffic.last_chip          = -1;
+    traffic.return_delay_min   = 10;
+    traffic.return_delay_max   = 100;
+    traffic.return_batch       = 1;
+    traffic.backlog_enabled    = 1'b0;
+    traffic.feeder_cursor      = 0;
+    req_gap_pct        = 0;
+    arr_gap_pct        = 0;
+    grant_ready_pct    = 100;
+    grant_ready_burst  = 1;
+    pause_value        = '0;
+    pause_random_mask  = '0;
+    pause_toggle_pct   = 0;
+    traffic.noise_enabled      = 1'b0;
+    traffic.random_traffic     = 1'b0;
+    traffic.random_request_pct = 0;
+    traffic.random_credit_max  = 1;
+    traffic.random_pair_count  = 0;
+    scan_en            = 1'b0;
+    test_mode          = 1'b0;
+    scan_in            = '0;
+    core_rst_n         = 1'b0;
+    ref_rst_n          = 1'b0;
+    req_valid          = 1'b0;
+    req_data           = '0;
+    arr_valid          = 1'b0;
+    arr_data           = '0;
+    pause              = '0;
+    grant_ready        = 1'b1;
+    traffic.source_init();
+
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    traffic.random_state    = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    scoreboard.verbose = $test$plusargs("verbose");
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random(1'b0);
+      "stress":     test_random(1'b1);
+      "core_reset": test_core_reset();
+      "ref_reset":  test_ref_reset();
+      "caps":       test_caps();
+      "limits":     test_limits();
+      "pacing":     test_pacing();
+      default:      scoreboard.error(now, {"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+  // Watchdog
+  initial begin
+    #(20us);
+    $display("ERROR: watchdog expired at clock %0d", now);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
