@@ -190,7 +190,9 @@ iteration, the port's pointer moves to one beyond the source and the
 source's pointer to one beyond the port. Pointers do not move in later
 iterations. A cycle issues at most one grant to each source and each port.
 
-A pair that is matched in one grant cycle is not matched in the next one.
+A pair that is matched in one grant cycle is not matched in the next cycle
+that is started. A cycle slot that is skipped for lack of room on the grant
+stream does not count.
 
 A cycle is started only when the grant stream has room for its 16 possible
 grants. With ``grant_ready`` held high, a cycle is started every 6 clocks.

@@ -181,12 +181,17 @@ recomputes ``below_cap``, and sends a plain message for each.
 ============================
 
 The reference ticker counts ``ref_clk`` periods in a 4-bit Gray code, and
-raises ``running`` one clock after its reset is released. The tick receiver
+raises ``running`` one clock after its reset is released. The count starts
+one clock after ``running`` rises, so that the first step never crosses
+together with ``running``. The tick receiver
 passes each of the five bits through a ``synchronizer``. It takes the count as
 its base once ``running`` is 1 and two successive samples agree. After that a
 step of exactly one gives a tick, no step gives nothing, and any larger step,
 or ``running`` at 0, makes the sample the new base (or drops the base) with
-no tick.
+no tick. A step of one becomes a tick two clocks later, and is dropped if
+``running`` has fallen meanwhile, because a reference reset clears the count
+and ``running`` at one edge but their samples can arrive up to two clocks
+apart.
 
 A pacer's bucket is 20 bits, 8 integer and 12 fractional. A tick adds
 ``rate`` and saturates at ``depth`` credits. ``spend`` and ``refund`` each

@@ -15,6 +15,7 @@ module tick_receiver (
   logic [3:0]          previous;
   logic                base_valid;
   logic                step_seen;
+  logic                step_held;
   logic [3:0]          previous_binary;
   logic [3:0]          step_binary;
   logic [3:0]          step_gray;
@@ -52,20 +53,23 @@ module tick_receiver (
   assign step_binary        = previous_binary + 4'd1;
   assign step_gray          = step_binary ^ (step_binary >> 1);
 
-  // A step of one waits a clock and is dropped if running falls. A reference
-  // reset clears the count and running at one edge, but their samples can
-  // arrive a clock apart.
+  // A step of one waits two clocks and is dropped if running falls. A
+  // reference reset clears the count and running at one edge, but their
+  // samples can arrive a clock apart, and one more if a synchronizer
+  // resolves late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous   <= '0;
       base_valid <= 1'b0;
       step_seen  <= 1'b0;
+      step_held  <= 1'b0;
       tick       <= 1'b0;
     end else begin
       previous   <= sample;
       base_valid <= sample_running && (base_valid || sample == previous);
       step_seen  <= sample_running && base_valid && sample == step_gray;
-      tick       <= sample_running && step_seen;
+      step_held  <= step_seen;
+      tick       <= sample_running && step_held;
     end
   end
 
