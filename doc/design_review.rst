@@ -12,8 +12,9 @@ Tephroite-SCH credit scheduler design review
 The architecture of the block was reviewed against its requirements before
 design work began. Each finding below was shown with a failing case, worked
 through the architecture step by step, and the architecture was fixed before
-design. Findings R1 to R10 came from the first review, and R11 to R13 from a
-second review of the same architecture. A serious finding breaks a requirement
+design. Findings R1 to R10 came from the first review, R11 to R13 from a
+second review of the same architecture, and R14 from the design of the
+packer. A serious finding breaks a requirement
 or a target of the block, and a minor one breaks a stated figure or rule with
 a small effect. Sections cited as "spec" are those of *Tephroite-SCH credit
 scheduler specification*, "interface" those of *Tephroite-SCH credit scheduler
@@ -53,7 +54,7 @@ covers each.
      - serious
      - A cap write makes the bank pass over the port's 32 rows and
        recompute "below cap", within 256 clocks (interface 5.6).
-     - ``cap_raise``, and the configuration after reset that starts each
+     - ``caps``, and the configuration after reset that starts each
        run.
    * - R3
      - Counted from c0 of cycle N, cycle N's second beat leaves at clock 11,
@@ -65,7 +66,7 @@ covers each.
      - The beat that leaves in a clock counts as free room in that clock,
        giving 32 - 16 = 16 (units 8).
      - ``workload``, with ``bench_grants_per_kcycle`` at 2,600 or more, and
-       the assertion ``full_rate_room`` in ``grant_packer``.
+       the assertion ``a_full_rate_room`` in ``grant_packer``.
    * - R4
      - No power budget was given. The macros alone draw 24 mW on
        0.016 mm2, about 40 mW or 2.5 W/mm2 in all. A drop of 2.7% at
@@ -137,7 +138,7 @@ covers each.
        to the pacer. The pass ends the window within 256 clocks. The delay
        itself is accepted, as no credit above the cap is granted
        (interface 5.6).
-     - ``cap_lower``.
+     - ``caps``.
    * - R10
      - The unit cell counts summed to 47,220, not the stated 48,500, and
        the matrix count left out each port's last match (16 x 6 flops and
@@ -166,7 +167,7 @@ covers each.
      - serious
      - Class counters saturate at 255, and a source keeps at most 255
        ungranted credits for each port and class (interface 3.1).
-     - ``saturation``.
+     - ``limits``.
    * - R13
      - A port's bucket holds 1.0 credit at c0 of cycle N, and the port is
        matched. Its token is spent at c0 of N+1, where the registered
@@ -177,5 +178,20 @@ covers each.
      - A port matched in the previous cycle needs ``token_two``, two credits
        or more, and the token decision is held for the cycle (interface 5.4,
        units 4).
-     - ``traffic``, with pacer-limited ports at depths 1 and 2, and the
-       assertion ``token_rule`` in ``matcher``.
+     - ``pacing``, with pacer-limited ports at depths 1 and 2: a depth-1 port
+       must never be matched in two cycles running.
+   * - R14
+     - Found while the packer was designed. The matcher samples
+       ``packer_room`` in c5 of cycle N, because ``grant_ready`` cannot reach
+       the arbiters of c0 within one clock from its 650 ps input delay. At
+       that edge none of cycle N's 16 records has arrived and the second
+       beat of cycle N-1 is still being formed. With 32 places and
+       ``grant_ready`` then held low, 8 + 16 + 16 = 40 records must fit, so a
+       32-place packer either overflows or starts a cycle only every
+       12 clocks (1,333 grants per 1,000 clocks).
+     - serious
+     - The packer holds 48 records (units 8), and its room rule counts the
+       records still to come of both cycles in flight.
+     - ``workload`` (2,666 grants per 1,000 clocks), ``stress`` with
+       ``grant_ready`` low 55% of the time, and the assertions
+       ``a_no_overflow`` and ``a_full_rate_room`` in ``grant_packer``.

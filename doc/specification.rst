@@ -523,26 +523,30 @@ Run             Content
                 returned. Prints ``FIGURE grants_per_kcycle N`` (read as
                 ``bench_grants_per_kcycle``, at least 2,600) and gives the activity for
                 power.
-``traffic``     Mixed requests, reports, pauses and configuration writes, with
-                ``grant_ready`` stalls, bursts into one bank until the ingest holds the
-                stream, and pacer-limited ports at depths 1 and 2. Grants per port are
-                checked against rate and depth.
+``random``      Random requests, reports, pauses and configuration writes on 160
+                pairs, with gaps on both input streams and ``grant_ready`` low 30% of
+                the time.
+``stress``      As ``random`` on 40 pairs with larger requests, longer gaps and
+                ``grant_ready`` low 55% of the time, so that update queues fill and
+                the ingest holds the streams.
 ``core_reset``  Core reset alone in mid-traffic, asserted mid-clock with valid and
                 ready both 1, with ``core_clk`` stopped for part of the reset, and with
                 arrival reports of earlier grants delivered after it. A transfer is
-                made on the first edge at which ready is 1 again. Pacer-limited ports
-                must gain no tokens from the reset.
+                made on the first edge at which ready is 1 again. A pacer-limited port
+                is checked against its rate across each reset.
 ``ref_reset``   Reference reset alone in mid-traffic on pacer-limited ports. Grants
                 are checked against the rate within one bucket depth, and ticks must
                 resume after the release without a burst.
-``cap_raise``   A pair drained at cap 0 requests, then the cap is raised. With its pacer
-                not limiting, the pair must be granted within 256 clocks of the write
-                and two grant cycles, with no further request or report.
-``cap_lower``   A cap is lowered below the outstanding counts of 31 pairs of a port in
-                mid-traffic. Dropped grants must return their tokens, and the remaining
-                pair must be served at the port's rate once the pass ends.
-``saturation``  A class counter is driven past 255. Exactly 255 credits are granted,
-                and the neighbouring class counters of the row are unchanged.
+``caps``        A cap drained to 0 and raised with nothing outstanding (grants must
+                follow with no further request or report), and a cap lowered below the
+                outstanding counts of 31 pairs of a port in mid-traffic (the remaining
+                pair must still be served).
+``limits``      Class counters driven past 255 while the port is paused, oversized
+                arrival reports, chip identifier and quantum writes against
+                backlogged traffic, and writes to unlisted addresses and discarded
+                record types.
+``pacing``      Ports at several rates and bucket depths of 1 and 2 (the two-credit
+                rule after a match), and a port paused in random stretches.
 ==============  ==========================================================================
 
 Each run starts by configuring caps after the core reset, and the reference
@@ -554,23 +558,31 @@ in two consecutive cycles.
 
 The RTL carries the assertions given in the following table.
 
-====================  ================  =====================================================
-Assertion             Module            Rule
-====================  ================  =====================================================
-``cycle_length``      ``matcher``       ``phase`` runs 0 to 5 in turn, a cycle starts only at
-                                        c0 and lasts six clocks, and ``match_valid`` is high
-                                        in c0 only
-``single_match``      ``matcher``       At most one match for each source and each port in a
-                                        cycle
-``pair_rest``         ``matcher``       A pair matched in one cycle is not matched in the next
-``token_rule``        ``matcher``       A port matched in the previous cycle is matched only
-                                        with ``token_two`` at c0
-``full_rate_room``    ``grant_packer``  ``packer_room`` is 1 at each c5 after 12 clocks of
-                                        ``grant_ready`` at 1
-``grant_latency``     ``grant_packer``  With ``grant_ready`` at 1 since the cycle's c0, all
-                                        records of the cycle leave within 7 clocks of its
-                                        last accept
-====================  ================  =====================================================
+=======================  ==================  =====================================================
+Assertion                Module              Rule
+=======================  ==================  =====================================================
+``cycle_length``         ``matcher``         ``phase`` runs 0 to 5 in turn, so a grant cycle
+                                             lasts six clocks
+``cycle_whole``          ``matcher``         A cycle is started or skipped as a whole
+``cycle_follows``        ``matcher``         With room at c5, the next cycle starts at once
+``match_in_c0``          ``matcher``         ``match_valid`` is high in c0 only
+``single_match``         ``matcher``         No source is matched to two ports in one cycle
+``one_grant``            ``matcher``         Each port grants at most one source a phase
+``one_accept``           ``matcher``         Each source accepts at most one port a phase
+``pair_rest``            ``matcher``         A pair matched in one cycle is not matched in the
+                                             next
+``a_full_rate_room``     ``grant_packer``    ``packer_room`` is 1 at each c5 once ``grant_ready``
+                                             has been 1 for 12 clocks, so cycles start 6
+                                             clocks apart
+``a_record_window``      ``grant_packer``    Records arrive only in c4 and c5 after an active
+                                             cycle, 4 and 5 clocks after its last accept
+``a_two_clock_wait``     ``grant_packer``    With ``grant_ready`` at 1, a record leaves within 2
+                                             clocks of its arrival, so within 7 of the accept
+``grant_within_cap``     ``bank_pipeline``   A grant never takes the outstanding count past
+                                             the cap
+``request_forwarded``,   ``bank_pipeline``   A row read at the edge that writes it takes the
+``credit_forwarded``                         written data from the pipeline
+=======================  ==================  =====================================================
 
 10.3 Scripts and sign-off
 -------------------------

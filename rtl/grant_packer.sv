@@ -315,6 +315,11 @@ module grant_packer (
       if (ready_run == 4'd12 && grant_ready) begin
         a_two_clock_wait: assert (tail_next <= 6'd8);
       end
+
+      // The matcher samples the room in c5, so full rate needs it there
+      if (ready_run == 4'd12 && phase == 3'd5) begin
+        a_full_rate_room: assert (packer_room);
+      end
     end
   end
 

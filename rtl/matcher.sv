@@ -307,11 +307,11 @@ module matcher (
   // follows at once while the packer has room
   always_ff @(posedge clk) begin
     if (rst_n && check_run) begin
-      assert (phase == (check_phase == 3'd5 ? 3'd0 : check_phase + 3'd1));
-      assert (phase <= 3'd5);
-      assert (check_phase == 3'd5 || cycle_active == check_active);
-      assert (!check_start || cycle_active);
-      assert (match_valid == '0 || phase == 3'd0);
+      cycle_length: assert (phase == (check_phase == 3'd5 ? 3'd0 : check_phase + 3'd1));
+      phase_range: assert (phase <= 3'd5);
+      cycle_whole: assert (check_phase == 3'd5 || cycle_active == check_active);
+      cycle_follows: assert (!check_start || cycle_active);
+      match_in_c0: assert (match_valid == '0 || phase == 3'd0);
     end
   end
 
@@ -319,9 +319,9 @@ module matcher (
   for (genvar port = 0; port < 16; port++) begin : g_port_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert ((grant[port] & (grant[port] - 32'd1)) == '0);
-        assert ((accept_by_port[port] & (accept_by_port[port] - 32'd1)) == '0);
-        assert (!(match_valid[port] && check_valid[port] && match_source[port] == check_source[port]));
+        one_grant: assert ((grant[port] & (grant[port] - 32'd1)) == '0);
+        one_accept_per_port: assert ((accept_by_port[port] & (accept_by_port[port] - 32'd1)) == '0);
+        pair_rest: assert (!(match_valid[port] && check_valid[port] && match_source[port] == check_source[port]));
       end
     end
   end
@@ -330,8 +330,8 @@ module matcher (
   for (genvar source = 0; source < 32; source++) begin : g_source_check
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert ((accept[source] & (accept[source] - 16'd1)) == '0);
-        assert (!(source_matched[source] && source_granted[source]));
+        one_accept: assert ((accept[source] & (accept[source] - 16'd1)) == '0);
+        matched_not_granted: assert (!(source_matched[source] && source_granted[source]));
       end
     end
   end
@@ -341,7 +341,7 @@ module matcher (
     for (genvar other = port + 1; other < 16; other++) begin : g_other
       always_ff @(posedge clk) begin
         if (rst_n) begin
-          assert (!(match_valid[port] && match_valid[other] && match_source[port] == match_source[other]));
+          single_match: assert (!(match_valid[port] && match_valid[other] && match_source[port] == match_source[other]));
         end
       end
     end
