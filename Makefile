@@ -52,6 +52,28 @@ mutants:
 include flow/flow.mk
 
 # ============================================================================
+# Own checks on a placed or final database
+# ============================================================================
+
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: check-scan check-reset check-vt check-cases
+
+check-scan:
+	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
+	  --chains $(FLOW_WORK)/scan_chains.txt --out $(BUILD)/checks/scan_shift
+
+check-reset:
+	python3 scripts/check_reset_x.py --db $(CHECK_DB) --out $(BUILD)/checks/reset_x
+
+check-vt:
+	python3 scripts/check_vt_mix.py --db $(CHECK_DB) --out $(BUILD)/checks/vt_mix
+
+# Each check run on a damaged copy of the database must fail
+check-cases:
+	python3 tests/cases/run_case.py --db $(CHECK_DB) --chains $(FLOW_WORK)/scan_chains.txt
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
