@@ -34,7 +34,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=core_reset",
-                 "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing"]
+                 "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing", "+test=matching",
+                 "+test=ports"]
   },
   "spec": "doc/interface.rst",
   "model": "model/credit_scheduler_model.sv",

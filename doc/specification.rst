@@ -540,13 +540,21 @@ Run             Content
 ``caps``        A cap drained to 0 and raised with nothing outstanding (grants must
                 follow with no further request or report), and a cap lowered below the
                 outstanding counts of 31 pairs of a port in mid-traffic (the remaining
-                pair must still be served).
+                pair must still be served). Caps of both ports of every bank written
+                back to back with busy update queues must take effect within 256
+                clocks, and a bank must keep its update capacity during a pass.
 ``limits``      Class counters driven past 255 while the port is paused, oversized
                 arrival reports, chip identifier and quantum writes against
-                backlogged traffic, and writes to unlisted addresses and discarded
-                record types.
+                backlogged traffic, writes to unlisted addresses and discarded record
+                types, and deficit rounds with quanta of 70 to 130 on every bank.
 ``pacing``      Ports at several rates and bucket depths of 1 and 2 (the two-credit
                 rule after a match), and a port paused in random stretches.
+``matching``    Exact matches of every cycle against the round-robin rules, in
+                phases loaded while the ports are paused: each port alone, sources
+                alone on several ports, contention, the grant stream held low for up
+                to 200 clocks, and pairs held at their cap.
+``ports``       A distinct cap, rate and depth on every port, each measured on its
+                own port, and depths of 1 and 0.
 ==============  ==========================================================================
 
 Each run starts by configuring caps after the core reset, and the reference

@@ -594,9 +594,7 @@ package credit_scheduler_bench_pkg;
 
     function void beat(int now, logic [255:0] data);
       bit seen_empty;
-      int beat_max;
       seen_empty = 1'b0;
-      beat_max   = max_sequence;
       beats++;
       if (!data[31]) begin
         error(now, "grant beat with an empty lane 0");
@@ -613,12 +611,12 @@ package credit_scheduler_bench_pkg;
           if (seen_empty) begin
             error(now, $sformatf("valid word in lane %0d after an empty lane", lane));
           end
-          word_check(now, word, beat_max);
+          word_check(now, word);
         end
       end
     endfunction
 
-    function void word_check(int now, logic [31:0] word, int beat_max);
+    function void word_check(int now, logic [31:0] word);
       int source;
       int port;
       int class_index;
@@ -647,8 +645,10 @@ package credit_scheduler_bench_pkg;
       if (!initialized) begin
         error(now, "grant word before the block raised its ready outputs");
       end
-      if (have_sequence && sequence_number < beat_max - 1) begin
-        error(now, $sformatf("sequence %0d is older than the recent cycle %0d", sequence_number, beat_max));
+      // Grants of one cycle may come in any order, but a later cycle's grants
+      // never come before an earlier cycle's
+      if (have_sequence && sequence_number < max_sequence) begin
+        error(now, $sformatf("grant of cycle %0d after a grant of cycle %0d", sequence_number, max_sequence));
       end
       if (sequence_number < 0 || (initialized && sequence_number > (now - init_time) / 6 + 2)) begin
         error(now, $sformatf("sequence %0d is ahead of the cycles that can have started since clock %0d",
@@ -658,10 +658,12 @@ package credit_scheduler_bench_pkg;
         max_sequence  = sequence_number;
         have_sequence = 1'b1;
       end
+      // No cycle starts before ready rises, and the first beat of a cycle is
+      // on the pins in its clock 10 at the earliest
       if (ready_high_since_init) begin
         int offset;
         offset = now - 6 * sequence_number - init_time;
-        if (offset < 2 || offset > 24) begin
+        if (offset < 8 || offset > 24) begin
           error(now, $sformatf("sequence %0d seen %0d clocks after its nominal cycle start", sequence_number,
                                offset));
         end
@@ -856,6 +858,17 @@ package credit_scheduler_bench_pkg;
       return count;
     endfunction
 
+    function int ticks_between(int from, int to);
+      int count;
+      count = 0;
+      foreach (tick_times[i]) begin
+        if (i > 0 && tick_times[i] >= from && tick_times[i] < to) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
     function int port_grants_between(int port, int from, int to);
       int count;
       count = 0;
@@ -865,6 +878,273 @@ package credit_scheduler_bench_pkg;
         end
       end
       return count;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Match predictor
+  // ==========================================================================
+
+  // While every port holds tokens and none is paused, the matches of each
+  // started cycle follow exactly from the pointers, each port's previous
+  // match and the eligible pairs. A listed pair is eligible while credits
+  // are left, and a pair whose returns are held only while it is below its
+  // port's cap.
+  class match_predictor;
+    int  remaining      [SOURCES][PORTS];
+    int  outstanding    [SOURCES][PORTS];
+    bit  held           [SOURCES][PORTS];
+    int  cap            [PORTS];
+    int  port_pointer   [PORTS];
+    int  source_pointer [SOURCES];
+    int  previous       [PORTS];
+    int  expected       [$];
+    int  cycles;
+
+    // Grant words of the phase, by sequence number and port
+    int  observed       [int];
+    int  first_sequence;
+    int  first_time;
+    int  last_sequence;
+
+    // Arbiter paths taken, for the summary
+    bit  grant_wrap     [PORTS][SOURCES];
+    bit  grant_upper    [PORTS][SOURCES];
+    bit  accept_wrap    [SOURCES][PORTS];
+    bit  accept_upper   [SOURCES][PORTS];
+    int  later_matches;
+    int  total_cycles;
+
+    function new();
+      for (int s = 0; s < SOURCES; s++) begin
+        source_pointer[s] = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          remaining[s][p]    = 0;
+          outstanding[s][p]  = 0;
+          held[s][p]         = 1'b0;
+          accept_wrap[s][p]  = 1'b0;
+          accept_upper[s][p] = 1'b0;
+          grant_wrap[p][s]   = 1'b0;
+          grant_upper[p][s]  = 1'b0;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        cap[p]          = 1 << 20;
+        port_pointer[p] = 0;
+        previous[p]     = -1;
+      end
+      later_matches  = 0;
+      total_cycles   = 0;
+      first_sequence = 0;
+      first_time     = -1;
+      last_sequence  = -1;
+    endfunction
+
+    // Returns of the pair are held from now, with none outstanding
+    function void hold(int source, int port);
+      held[source][port]        = 1'b1;
+      outstanding[source][port] = 0;
+    endfunction
+
+    function bit eligible(int source, int port);
+      return remaining[source][port] > 0 && (!held[source][port] || outstanding[source][port] < cap[port]);
+    endfunction
+
+    function bit any_eligible();
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (eligible(s, p)) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Three iterations of request, grant and accept
+    function void cycle();
+      bit port_matched   [PORTS];
+      bit source_matched [SOURCES];
+      int match          [PORTS];
+      int offer          [PORTS];
+
+      for (int p = 0; p < PORTS; p++) begin
+        port_matched[p] = 1'b0;
+        match[p]        = -1;
+      end
+      for (int s = 0; s < SOURCES; s++) begin
+        source_matched[s] = 1'b0;
+      end
+
+      for (int iteration = 0; iteration < 3; iteration++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          offer[p] = -1;
+          for (int step = 0; step < SOURCES && offer[p] < 0 && !port_matched[p]; step++) begin
+            int s;
+            s = (port_pointer[p] + step) % SOURCES;
+            if (!source_matched[s] && s != previous[p] && eligible(s, p)) begin
+              offer[p] = s;
+              if (s < port_pointer[p]) begin
+                grant_wrap[p][s] = 1'b1;
+              end else begin
+                grant_upper[p][s] = 1'b1;
+              end
+            end
+          end
+        end
+
+        for (int s = 0; s < SOURCES; s++) begin
+          int accepted;
+          accepted = -1;
+          for (int step = 0; step < PORTS && accepted < 0; step++) begin
+            int p;
+            p = (source_pointer[s] + step) % PORTS;
+            if (offer[p] == s) begin
+              accepted = p;
+            end
+          end
+          if (accepted >= 0) begin
+            if (accepted < source_pointer[s]) begin
+              accept_wrap[s][accepted] = 1'b1;
+            end else begin
+              accept_upper[s][accepted] = 1'b1;
+            end
+            source_matched[s]      = 1'b1;
+            port_matched[accepted] = 1'b1;
+            match[accepted]        = s;
+            if (iteration == 0) begin
+              port_pointer[accepted] = (s + 1) % SOURCES;
+              source_pointer[s]      = (accepted + 1) % PORTS;
+            end else begin
+              later_matches++;
+            end
+          end
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        previous[p] = match[p];
+        expected.push_back(match[p]);
+        if (match[p] >= 0) begin
+          remaining[match[p]][p]--;
+          if (held[match[p]][p]) begin
+            outstanding[match[p]][p]++;
+          end
+        end
+      end
+    endfunction
+
+    // Cycles until no listed pair is eligible. The idle cycles after them
+    // clear every port's previous match.
+    function int plan();
+      expected.delete();
+      cycles = 0;
+      while (any_eligible() && cycles < 4000) begin
+        cycle();
+        cycles++;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        previous[p] = -1;
+      end
+      total_cycles += cycles;
+      observed.delete();
+      first_time    = -1;
+      last_sequence = -1;
+      return cycles;
+    endfunction
+
+    function void observe(int now, int sequence_number, int port, int source);
+      if (sequence_number < first_sequence) begin
+        return;
+      end
+      if (first_time < 0) begin
+        first_time = now;
+      end
+      if (sequence_number > last_sequence) begin
+        last_sequence = sequence_number;
+      end
+      observed[sequence_number * PORTS + port] = source;
+    endfunction
+
+    function int start_sequence();
+      int lowest;
+      lowest = -1;
+      foreach (observed[key]) begin
+        if (lowest < 0 || key / PORTS < lowest) begin
+          lowest = key / PORTS;
+        end
+      end
+      return lowest;
+    endfunction
+
+    function bit done();
+      int start;
+      start = start_sequence();
+      return start >= 0 && last_sequence >= start + cycles - 1;
+    endfunction
+
+    // The phase's words against the prediction, from the first cycle that
+    // carried a word
+    function int compare(grant_checker board, int now, string label);
+      int start;
+      int mismatches;
+      start      = start_sequence();
+      mismatches = 0;
+      if (start < 0) begin
+        if (cycles > 0) begin
+          board.error(now, $sformatf("%s: no grant seen, %0d cycles of matches predicted", label, cycles));
+        end
+        return cycles;
+      end
+      for (int k = 0; k < cycles; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int key;
+          int seen;
+          key  = (start + k) * PORTS + p;
+          seen = observed.exists(key) ? observed[key] : -1;
+          if (seen != expected[k * PORTS + p]) begin
+            mismatches++;
+            if (mismatches <= 6) begin
+              board.error(now, $sformatf("%s: cycle %0d (%0d of the phase) port %0d matched source %0d, expected %0d",
+                                         label, start + k, k, p, seen, expected[k * PORTS + p]));
+            end
+          end
+        end
+      end
+      foreach (observed[key]) begin
+        if (key / PORTS >= start + cycles) begin
+          mismatches++;
+          if (mismatches <= 6) begin
+            board.error(now, $sformatf("%s: cycle %0d port %0d matched source %0d after the last predicted match",
+                                       label, key / PORTS, key % PORTS, observed[key]));
+          end
+        end
+      end
+      return mismatches;
+    endfunction
+
+    function string summary();
+      int wraps_granted;
+      int wraps_accepted;
+      int uppers_granted;
+      int uppers_accepted;
+      wraps_granted   = 0;
+      wraps_accepted  = 0;
+      uppers_granted  = 0;
+      uppers_accepted = 0;
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          wraps_granted   += grant_wrap[p][s];
+          uppers_granted  += grant_upper[p][s];
+          wraps_accepted  += accept_wrap[s][p];
+          uppers_accepted += accept_upper[s][p];
+        end
+      end
+      return {$sformatf("%0d cycles predicted, %0d matches in later iterations, ", total_cycles, later_matches),
+              $sformatf("pairs granted below the pointer %0d of 496 and at or above it %0d of 512, ", wraps_granted,
+                        uppers_granted),
+              $sformatf("accepted below the pointer %0d of 480 and at or above it %0d of 512", wraps_accepted,
+                        uppers_accepted)};
     endfunction
   endclass
 
@@ -879,6 +1159,7 @@ package credit_scheduler_bench_pkg;
 
   class traffic_source;
     int unsigned  random_state;
+
     // Sources
     int           requested   [SOURCES][PORTS][CLASSES];
     int           granted     [SOURCES][PORTS][CLASSES];
@@ -911,10 +1192,35 @@ package credit_scheduler_bench_pkg;
     int           random_pair_count;
     int           random_pairs [$];
 
+    // Zero-credit records that keep chosen banks busy
+    bit           flood_enabled;
+    logic [15:0]  flood_request_ports;
+    logic [15:0]  flood_arrival_ports;
+    int           flood_cursor;
+
     int           last_chip;
     int           last_grant_time [SOURCES][PORTS];
     int           now;
 
+    function new();
+      random_state       = 1;
+      now                = 0;
+      last_chip          = -1;
+      return_delay_min   = 10;
+      return_delay_max   = 100;
+      return_batch       = 1;
+      backlog_enabled    = 1'b0;
+      feeder_cursor      = 0;
+      noise_enabled      = 1'b0;
+      random_traffic     = 1'b0;
+      random_request_pct = 0;
+      random_credit_max  = 1;
+      random_pair_count  = 0;
+      flood_enabled      = 1'b0;
+      flood_request_ports = '0;
+      flood_arrival_ports = '0;
+      flood_cursor       = 0;
+    endfunction
 
     function int unsigned random_next();
       random_state ^= random_state << 13;
@@ -971,6 +1277,15 @@ package credit_scheduler_bench_pkg;
 
     function int ungranted(int source, int port, int class_index);
       return requested[source][port][class_index] - granted[source][port][class_index];
+    endfunction
+
+    function int pair_pending(int source, int port);
+      int total;
+      total = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        total += ungranted(source, port, c);
+      end
+      return total;
     endfunction
 
     function int port_pending(int port);
@@ -1069,6 +1384,32 @@ package credit_scheduler_bench_pkg;
       if (ungranted(source, port, class_index) + credits <= COUNTER_MAX &&
           port_pending(port) + credits <= port_budget[port]) begin
         send_request(source, port, class_index, credits);
+      end
+    endfunction
+
+    // Zero-credit requests and reports change no count, so they load the
+    // update queues of the chosen ports' banks without changing any pair. A
+    // report recomputes its pair's cap test, so none goes to a pair with
+    // credits waiting, which only a cap pass may make eligible.
+    function void feed_flood();
+      if (!flood_enabled) begin
+        return;
+      end
+      for (int step = 0; step < 2 * PAIRS && req_queue.size() < 2 && flood_request_ports != '0; step++) begin
+        int port;
+        flood_cursor = (flood_cursor + 1) % PAIRS;
+        port         = flood_cursor % PORTS;
+        if (flood_request_ports[port]) begin
+          send_request(flood_cursor / PORTS, port, flood_cursor % CLASSES, 0);
+        end
+      end
+      for (int step = 0; step < 2 * PAIRS && arr_queue.size() < 2 && flood_arrival_ports != '0; step++) begin
+        int port;
+        flood_cursor = (flood_cursor + 1) % PAIRS;
+        port         = flood_cursor % PORTS;
+        if (flood_arrival_ports[port] && pair_pending(flood_cursor / PORTS, port) == 0) begin
+          arr_queue.push_back(arrival_record(flood_cursor / PORTS, port, 0));
+        end
       end
     endfunction
 

@@ -95,8 +95,10 @@ module credit_scheduler_tb;
   // Bench state
   // ==========================================================================
 
-  grant_checker  scoreboard;
-  traffic_source traffic;
+  grant_checker   scoreboard;
+  traffic_source  traffic;
+  match_predictor predictor;
+  bit             predicting;
   int           now;
   bit           monitor_armed;
   bit           ready_up;
@@ -123,6 +125,11 @@ module credit_scheduler_tb;
   // Reference ticks seen while the reference domain runs
   int           ticks;
 
+  // Stream transfers and cap writes
+  int           request_transfers;
+  int           arrival_transfers;
+  int           cap_write_time [PORTS];
+
   // ==========================================================================
   // Monitor and stream drivers
   // ==========================================================================
@@ -140,8 +147,11 @@ module credit_scheduler_tb;
         traffic.granted[source][port][word[21:19]]++;
         traffic.delivered[source][port]++;
         traffic.last_grant_time[source][port] = now;
-        traffic.last_chip = int'(word[18:14]);
+        traffic.last_chip                     = int'(word[18:14]);
         traffic.schedule_return(source, port, 1);
+        if (predicting) begin
+          predictor.observe(now, scoreboard.unwrap(int'(word[13:0])), port, source);
+        end
       end
     end
   endfunction
@@ -151,6 +161,10 @@ module credit_scheduler_tb;
       first_request_edge = now;
     end
     last_request_edge = now;
+    request_transfers++;
+    if (req_data[63:62] == 2'b10 && req_data[47:36] == 12'(ADDRESS_CAP >> 4)) begin
+      cap_write_time[req_data[35:32]] = now;
+    end
     if (req_data[63:62] == 2'b01) begin
       scoreboard.request(now, int'(req_data[28:24]), int'(req_data[19:16]), int'(req_data[10:8]),
                       int'(req_data[7:0]));
@@ -164,6 +178,7 @@ module credit_scheduler_tb;
       first_arrival_edge = now;
     end
     last_arrival_edge = now;
+    arrival_transfers++;
     scoreboard.arrival(now, int'(arr_data[28:24]), int'(arr_data[19:16]), int'(arr_data[7:0]));
   endfunction
 
@@ -242,9 +257,9 @@ module credit_scheduler_tb;
 
     now++;
     traffic.now = now;
-    req_fire   = req_valid && req_ready;
-    arr_fire   = arr_valid && arr_ready;
-    grant_fire = grant_valid && grant_ready;
+    req_fire    = req_valid && req_ready;
+    arr_fire    = arr_valid && arr_ready;
+    grant_fire  = grant_valid && grant_ready;
 
     if (monitor_armed) begin
       if (!core_rst_n) begin
@@ -263,6 +278,7 @@ module credit_scheduler_tb;
           ready_up   = 1'b1;
           ready_edge = now;
           scoreboard.ready_rise(now);
+          $display("clock %0d: ready raised %0d clocks after the core reset", now, now - release_edge);
         end else if (now - release_edge == READY_LIMIT) begin
           scoreboard.error(now, "ready still low after the core reset");
         end
@@ -292,6 +308,7 @@ module credit_scheduler_tb;
     traffic.returns_due();
     traffic.feed_backlog();
     traffic.feed_random();
+    traffic.feed_flood();
     drive_streams(req_fire, arr_fire);
     if (now % 16 == 0) begin
       scoreboard.retire(now);
@@ -361,12 +378,12 @@ module credit_scheduler_tb;
 
   // Asserted between edges, so that the outputs must fall without a clock
   task automatic assert_core_reset();
-    core_rst_n         = 1'b0;
+    core_rst_n                 = 1'b0;
     traffic.backlog_enabled    = 1'b0;
     traffic.random_traffic     = 1'b0;
-    driver_hold        = 1'b1;
-    grant_hold_pending = 1'b0;
-    ready_up           = 1'b0;
+    driver_hold                = 1'b1;
+    grant_hold_pending         = 1'b0;
+    ready_up                   = 1'b0;
     scoreboard.reset(now);
     traffic.source_reset();
   endtask
@@ -409,19 +426,16 @@ module credit_scheduler_tb;
     end
   endtask
 
-  // Lift every limit, return every credit and require every traffic.requested
-  // credit to be traffic.granted
+  // Lift every limit, return every credit and require every requested
+  // credit to be granted
   task automatic drain(int limit);
-    int start;
-    int quiet;
-    int last_grants;
-    traffic.backlog_enabled = 1'b0;
-    traffic.random_traffic  = 1'b0;
-    pause_random_mask = '0;
-    pause_value     = '0;
-    grant_ready_pct = 100;
-    req_gap_pct     = 0;
-    arr_gap_pct     = 0;
+    traffic.backlog_enabled  = 1'b0;
+    traffic.random_traffic   = 1'b0;
+    pause_random_mask        = '0;
+    pause_value              = '0;
+    grant_ready_pct          = 100;
+    req_gap_pct              = 0;
+    arr_gap_pct              = 0;
     traffic.return_delay_min = 2;
     traffic.return_delay_max = 20;
     for (int p = 0; p < PORTS; p++) begin
@@ -430,12 +444,40 @@ module credit_scheduler_tb;
       traffic.write_register(ADDRESS_CAP + p, 4000);
     end
     traffic.flush_returns();
+    wait_quiet(limit);
+    if (scoreboard.undrained(now) > 0) begin
+      scoreboard.error(now, "requested credits were never granted");
+    end
+
+    // Nothing is outstanding now, so one credit for every pair at a cap of
+    // one must be granted. A lost arrival report shows here.
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_CAP + p, 1);
+    end
+    wait_streams_idle(200);
+    wait_clocks(CAP_PASS + 20);
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic.send_request(s, p, (s + p) % CLASSES, 1);
+      end
+    end
+    wait_quiet(limit);
+    if (scoreboard.undrained(now) > 0) begin
+      scoreboard.error(now, "pairs at a cap of one not granted after every credit was reported");
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int start;
+    int quiet;
+    int last_grants;
     start       = now;
     quiet       = 0;
     last_grants = scoreboard.total_grants;
     while (quiet < 300 && now - start < limit) begin
       @(posedge core_clk);
-      if (scoreboard.total_grants != last_grants || req_valid || arr_valid || traffic.return_fifo.size() > 0) begin
+      if (scoreboard.total_grants != last_grants || req_valid || arr_valid || traffic.return_fifo.size() > 0 ||
+          traffic.req_queue.size() > 0) begin
         quiet       = 0;
         last_grants = scoreboard.total_grants;
       end else begin
@@ -444,9 +486,6 @@ module credit_scheduler_tb;
     end
     if (now - start >= limit) begin
       scoreboard.error(now, "grants did not stop within the drain time");
-    end
-    if (scoreboard.undrained(now) > 0) begin
-      scoreboard.error(now, "requested credits were never granted");
     end
   endtask
 
@@ -474,9 +513,18 @@ module credit_scheduler_tb;
     $display("%s: port %0d granted %0d credits in clocks %0d to %0d, rate allows %0d", label, port, seen, from,
              to, expected);
     // A bucket of depth 1 loses the ticks that arrive while it waits for a cycle start
-    if (seen < expected - depth - 3 - (depth == 1 ? expected / 4 : 0) || seen > expected + depth + 2) begin
+    if (seen < expected - depth - 2 - (depth == 1 ? expected / 4 : 0) || seen > expected + depth + 1) begin
       scoreboard.error(now, $sformatf("%s: port %0d granted %0d credits against %0d from its rate", label, port, seen,
                                    expected));
+    end
+  endtask
+
+  // Every port has backlogged pairs, so a lost cap write shows here
+  task automatic check_ports_granted(string label, int from);
+    for (int p = 0; p < PORTS; p++) begin
+      if (scoreboard.port_grants_between(p, from, now) == 0) begin
+        scoreboard.error(now, $sformatf("%s: port %0d never granted", label, p));
+      end
     end
   endtask
 
@@ -572,15 +620,15 @@ module credit_scheduler_tb;
     traffic.random_request_pct = heavy ? 70 : 50;
     traffic.random_credit_max  = heavy ? 24 : 8;
     traffic.random_traffic     = 1'b1;
-    req_gap_pct        = heavy ? 40 : 25;
-    arr_gap_pct        = heavy ? 40 : 25;
-    grant_ready_pct    = heavy ? 45 : 70;
-    grant_ready_burst  = heavy ? 6 : 2;
+    req_gap_pct                = heavy ? 40 : 25;
+    arr_gap_pct                = heavy ? 40 : 25;
+    grant_ready_pct            = heavy ? 45 : 70;
+    grant_ready_burst          = heavy ? 6 : 2;
     traffic.return_delay_min   = 4;
     traffic.return_delay_max   = 300;
     traffic.return_batch       = 1;
-    pause_random_mask  = 16'hFFFF;
-    pause_toggle_pct   = 1;
+    pause_random_mask          = 16'hFFFF;
+    pause_toggle_pct           = 1;
 
     for (int step = 0; step < 6; step++) begin
       wait_clocks(500);
@@ -599,15 +647,18 @@ module credit_scheduler_tb;
   // ==========================================================================
 
   localparam int PACED_PORT = 3;
+  localparam int FAST_PORT  = 6;
+  localparam int FAST_RATE  = 3000;
 
   task automatic reset_traffic();
     traffic.write_register(ADDRESS_CHIP_ID, 9);
     for (int p = 0; p < PORTS; p++) begin
-      traffic.write_register(ADDRESS_RATE + p, p == PACED_PORT ? 1280 : 4096);
-      traffic.write_register(ADDRESS_DEPTH + p, p == PACED_PORT ? 4 : 16);
+      traffic.write_register(ADDRESS_RATE + p, p == PACED_PORT ? 1280 : (p == FAST_PORT ? FAST_RATE : 4096));
+      traffic.write_register(ADDRESS_DEPTH + p, p == PACED_PORT ? 4 : (p == FAST_PORT ? 8 : 16));
     end
     for (int s = 0; s < SOURCES; s++) begin
       traffic.backlog[s][PACED_PORT][2 + s % 6] = 3;
+      traffic.backlog[s][FAST_PORT][1]          = 2;
       traffic.backlog[s][(s + 5) % PORTS][s % 3] = 2;
       traffic.backlog[s][(s + 9) % PORTS][4]     = 2;
     end
@@ -629,8 +680,8 @@ module credit_scheduler_tb;
     traffic.return_delay_min = 30;
     traffic.return_delay_max = 200;
     traffic.return_batch     = 1;
-    req_gap_pct      = 10;
-    arr_gap_pct      = 10;
+    req_gap_pct              = 10;
+    arr_gap_pct              = 10;
     wait_clocks(1200);
     check_pacer_rate("before the first core reset", PACED_PORT, now - 1000, now, 4);
 
@@ -684,7 +735,7 @@ module credit_scheduler_tb;
     reset_traffic();
     wait_clocks(400);
 
-    // Reports for credits traffic.granted before the reset arrive after new grants
+    // Reports for credits granted before the reset arrive after new grants
     for (int i = 0; i < traffic.late_reports.size(); i++) begin
       if (i % 2 == 1) begin
         traffic.arr_queue.push_back(traffic.late_reports[i]);
@@ -692,14 +743,17 @@ module credit_scheduler_tb;
     end
     wait_clocks(1000);
     check_pacer_rate("after the first core reset", PACED_PORT, now - 1000, now, 4);
+    check_ports_granted("after the first core reset", ready_edge);
 
-    // Reset with the clock running and the grant stream traffic.held
+    // Reset with the clock running and the grant stream held. test_mode is
+    // high through the reset, so the pin reaches the flip-flops directly.
     grant_ready_pct = 0;
     wait_clocks(30);
     if (!grant_valid) begin
       scoreboard.error(now, "no grant beat waiting with grant_ready low");
     end
     #(core_period_ns * 0.55);
+    test_mode = 1'b1;
     assert_core_reset();
     grant_ready_pct = 100;
     wait_clocks(20);
@@ -710,9 +764,11 @@ module credit_scheduler_tb;
     wait_ready();
     wait_clocks(2);
     check_first_transfers(1'b0);
+    test_mode = 1'b0;
     reset_traffic();
     wait_clocks(1200);
     check_pacer_rate("after the second core reset", PACED_PORT, now - 1000, now, 4);
+    check_ports_granted("after the second core reset", ready_edge);
     drain(3000);
   endtask
 
@@ -764,7 +820,23 @@ module credit_scheduler_tb;
       scoreboard.error(now, $sformatf("no transfer on the first core edge after the reference reset (%0d, %0d, %0d)",
                                    released + 1, last_request_edge, last_arrival_edge));
     end
-    wait_clocks(1100);
+    wait_clocks(300);
+
+    // The fast port spent its bucket during the reset, and the reference
+    // count restarts with at least two ticks lost, so no burst may follow
+    begin
+      int burst;
+      int ticks_after;
+      burst       = scoreboard.port_grants_between(FAST_PORT, released, now);
+      ticks_after = scoreboard.ticks_between(released, now - PIPELINE_MIN);
+      $display("port %0d granted %0d credits in the %0d ticks after the reference reset", FAST_PORT, burst,
+               ticks_after);
+      if (burst * ONE_CREDIT > (ticks_after - 2) * FAST_RATE + ONE_CREDIT) begin
+        scoreboard.error(now, $sformatf("port %0d granted %0d credits in %0d ticks after the reference reset",
+                                        FAST_PORT, burst, ticks_after));
+      end
+    end
+    wait_clocks(800);
     check_pacer_rate("after the reference reset", PACED_PORT, released + 100, now, 4);
 
     // A short reset of a few reference periods
@@ -856,11 +928,186 @@ module credit_scheduler_tb;
                                    kept));
     end
     drain(4000);
+    cap_passes();
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Cap passes and bank update slots
+  // ==========================================================================
+
+  localparam int PASS_GRANT_LIMIT = CAP_PASS + 48;
+  localparam int REWRITE_GAP      = 30;
+
+  // Every pair of the ports in the mask has one credit waiting and none
+  // outstanding, so each is granted once its cap is in force
+  task automatic check_pass_grants(string label, logic [15:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2 && ports[p]; i++) begin
+        int granted;
+        granted = traffic.last_grant_time[2 * p + i][p];
+        if (granted < cap_write_time[p] || granted > cap_write_time[p] + PASS_GRANT_LIMIT) begin
+          scoreboard.error(now, $sformatf("%s: source %0d port %0d granted at clock %0d, cap written at clock %0d",
+                                          label, 2 * p + i, p, granted, cap_write_time[p]));
+        end
+      end
+    end
+  endtask
+
+  // Lower the caps of the ports in the mask to 0 and give each of their
+  // pairs one credit to wait with
+  task automatic close_ports(logic [15:0] ports);
+    traffic.flood_enabled = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        traffic.write_register(ADDRESS_CAP + p, 0);
+      end
+    end
+    wait_streams_idle(400);
+    wait_clocks(CAP_PASS + 60);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2 && ports[p]; i++) begin
+        traffic.send_request(2 * p + i, p, 2 + i, 1);
+      end
+    end
+    wait_streams_idle(400);
+    wait_clocks(60);
+  endtask
+
+  // One port of every bank is written once and the other is written again
+  // every REWRITE_GAP clocks, faster than a pass, with the update queues
+  // busy. Each rewrite restarts its own pass, but the port written once must
+  // still take effect in time, and updates must keep flowing.
+  task automatic rewrite_passes(string label, logic [15:0] rewritten);
+    int stretch;
+    int moved;
+    close_ports(~rewritten);
+    traffic.flood_enabled = 1'b1;
+    wait_clocks(30);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rewritten[p]) begin
+        traffic.write_register(ADDRESS_CAP + p, 2);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rewritten[p]) begin
+        traffic.write_register(ADDRESS_CAP + p, 2);
+      end
+    end
+    stretch = now;
+    moved   = request_transfers + arrival_transfers;
+    for (int step = 0; step < 11; step++) begin
+      wait_clocks(REWRITE_GAP);
+      for (int p = 0; p < PORTS; p++) begin
+        if (rewritten[p]) begin
+          traffic.write_register(ADDRESS_CAP + p, 2);
+        end
+      end
+    end
+    // Both streams offer a record every clock, spread over all banks, and a
+    // bank that alternates passes and updates takes two updates a cycle, so
+    // the streams may be held for at most a quarter of the clocks
+    moved = request_transfers + arrival_transfers - moved;
+    $display("%s: %0d records transferred in %0d clocks of repeated passes", label, moved, now - stretch);
+    if (2 * moved < 3 * (now - stretch)) begin
+      scoreboard.error(now, $sformatf("%s: only %0d records transferred in %0d clocks of repeated passes", label,
+                                      moved, now - stretch));
+    end
+    wait_clocks(60);
+    check_pass_grants(label, ~rewritten);
+  endtask
+
+  task automatic cap_passes();
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 8192);
+      traffic.write_register(ADDRESS_DEPTH + p, 255);
+    end
+    traffic.return_delay_min = 4;
+    traffic.return_delay_max = 20;
+    close_ports('1);
+
+    // Both ports of every bank written back to back
+    traffic.flood_request_ports = '1;
+    traffic.flood_arrival_ports = '1;
+    traffic.flood_enabled       = 1'b1;
+    wait_clocks(30);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_CAP + p, 2);
+    end
+    wait_clocks(PASS_GRANT_LIMIT + 20);
+    check_pass_grants("caps of both ports written back to back", '1);
+
+    rewrite_passes("odd ports rewritten", 16'hAAAA);
+    rewrite_passes("even ports rewritten", 16'h5555);
+    traffic.flood_enabled = 1'b0;
+    wait_streams_idle(400);
+    wait_clocks(CAP_PASS + 60);
+
+    // With no pass under way a bank takes an update in each of its four
+    // update slots, two thirds of the clocks, however many are offered
+    for (int round = 0; round < 4; round++) begin
+      int requests;
+      int arrivals;
+      traffic.flood_request_ports = 16'h0003 << (2 * round);
+      traffic.flood_arrival_ports = 16'h0003 << (2 * round + 8);
+      traffic.flood_enabled       = 1'b1;
+      wait_clocks(40);
+      requests = request_transfers;
+      arrivals = arrival_transfers;
+      wait_clocks(150);
+      requests = request_transfers - requests;
+      arrivals = arrival_transfers - arrivals;
+      $display("banks %0d and %0d took %0d requests and %0d reports in 150 clocks", round, round + 4, requests,
+               arrivals);
+      if (requests < 95 || arrivals < 95) begin
+        scoreboard.error(now, $sformatf("banks %0d and %0d took %0d requests and %0d reports in 150 clocks",
+                                        round, round + 4, requests, arrivals));
+      end
+      traffic.flood_enabled = 1'b0;
+      wait_streams_idle(100);
+      wait_clocks(30);
+    end
   endtask
 
   // ==========================================================================
   // Counter limits and configuration writes against traffic
   // ==========================================================================
+
+  // Large quanta on classes 2 to 7, two classes or three a pair and every
+  // class on every bank, loaded while the ports are paused. A full round of
+  // each class is granted before the next, so each grant's class checks
+  // every bit of the deficits it passes through.
+  task automatic deficit_rounds();
+    int quanta [CLASSES] = '{1, 1, 130, 70, 90, 100, 129, 80};
+
+    pause_value = '1;
+    for (int c = 2; c < CLASSES; c++) begin
+      traffic.write_register(ADDRESS_QUANTUM + c, quanta[c]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 8192);
+      traffic.write_register(ADDRESS_CAP + p, 1000);
+      if (p % 2 == 0) begin
+        traffic.send_request(p, p, 2, quanta[2] + 5);
+        traffic.send_request(p, p, 3, quanta[3] + 5);
+        traffic.send_request(p + 16, p, 4, quanta[4] + 5);
+        traffic.send_request(p + 16, p, 5, quanta[5] + 5);
+      end else begin
+        traffic.send_request(p, p, 6, quanta[6] + 5);
+        traffic.send_request(p, p, 7, quanta[7] + 5);
+        traffic.send_request(p + 16, p, 1, 3);
+        traffic.send_request(p + 16, p, 3, quanta[3] + 5);
+        traffic.send_request(p + 16, p, 5, quanta[5] + 5);
+      end
+    end
+    wait_streams_idle(400);
+    wait_clocks(CAP_PASS);
+    pause_value = '0;
+    wait_quiet(4000);
+    if (scoreboard.undrained(now) > 0) begin
+      scoreboard.error(now, "credits of the deficit rounds never granted");
+    end
+  endtask
 
   task automatic test_limits();
     int start;
@@ -887,7 +1134,7 @@ module credit_scheduler_tb;
     wait_clocks(UPDATE_LATENCY + 100);
     pause_value = '0;
 
-    // Oversized arrival reports, outstanding traffic.held at zero
+    // Oversized arrival reports, outstanding held at zero
     traffic.return_hold[12][7] = 1'b1;
     traffic.return_hold[13][7] = 1'b1;
     traffic.send_request(12, 7, 2, 10);
@@ -956,7 +1203,7 @@ module credit_scheduler_tb;
     start = now;
     wait_clocks(400);
 
-    // Every backlogged port still traffic.granted, with the identifier written last
+    // Every backlogged port still granted, with the identifier written last
     for (int p = 0; p < 6; p++) begin
       if (scoreboard.port_grants_between(p, start + 100, now) == 0) begin
         scoreboard.error(now, $sformatf("port %0d not granted after writes to unlisted addresses", p));
@@ -965,6 +1212,8 @@ module credit_scheduler_tb;
     if (traffic.last_chip != 31) begin
       scoreboard.error(now, $sformatf("grant words carry chip identifier %0d, 31 was written last", traffic.last_chip));
     end
+    drain(5000);
+    deficit_rounds();
     drain(5000);
   endtask
 
@@ -987,7 +1236,6 @@ module credit_scheduler_tb;
     traffic.write_register(ADDRESS_DEPTH + 10, 4);
     traffic.write_register(ADDRESS_RATE + 11, 700);
     traffic.write_register(ADDRESS_DEPTH + 11, 1);
-    traffic.write_register(ADDRESS_RATE + 12, 0);
     traffic.write_register(ADDRESS_DEPTH + 13, 8);
     traffic.return_delay_min = 10;
     traffic.return_delay_max = 60;
@@ -1009,7 +1257,7 @@ module credit_scheduler_tb;
       wait_clocks(traffic.random_range(3, 80));
     end
     pause_value = '0;
-    start = now;
+    start       = now;
     wait_clocks(1500);
     check_pacer_rate("rate 1280, depth 4", 10, start, now, 4);
     check_pacer_rate("rate 700, depth 1", 11, start, now, 1);
@@ -1026,14 +1274,14 @@ module credit_scheduler_tb;
 
     // Long pause of a backlogged port
     pause_value[13] = 1'b1;
-    start = now;
+    start           = now;
     wait_clocks(300);
     pause_grants = scoreboard.port_grants_between(13, start + 20, now);
     if (pause_grants != 0) begin
       scoreboard.error(now, $sformatf("paused port 13 granted %0d credits", pause_grants));
     end
     pause_value[13] = 1'b0;
-    start = now;
+    start           = now;
     wait_clocks(100);
     if (scoreboard.port_grants_between(13, start, now) == 0) begin
       scoreboard.error(now, "port 13 not granted after its pause ended");
@@ -1044,63 +1292,407 @@ module credit_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // Per-port registers
+  // ==========================================================================
+
+  // Each port has two sources of its own, so only its registers limit it
+  function automatic int own_source(int port, int index);
+    return port + 16 * index;
+  endfunction
+
+  // Grants against ticks x RATE / 4096, within one bucket depth plus one
+  task automatic check_port_rate(int port, int from, int to, int depth);
+    int seen;
+    int expected;
+    seen     = scoreboard.port_grants_between(port, from, to);
+    expected = expected_grants(port, from - 12, to - 12);
+    $display("port %0d at rate %0d granted %0d credits in clocks %0d to %0d, rate allows %0d", port,
+             scoreboard.rate_history[port].current(), seen, from, to, expected);
+    if (seen < expected - depth - 1 || seen > expected + depth + 1) begin
+      scoreboard.error(now, $sformatf("port %0d granted %0d credits against %0d from its rate", port, seen,
+                                      expected));
+    end
+  endtask
+
+  task automatic test_ports();
+    int start;
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 22);
+    traffic.return_delay_min = 10;
+    traffic.return_delay_max = 40;
+    traffic.return_batch     = 1;
+
+    // A distinct cap on every port, held by each of its pairs exactly. The
+    // last write carries other data, so a register that loads on another
+    // port's write shows.
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 8192);
+      traffic.write_register(ADDRESS_DEPTH + p, 255);
+      traffic.write_register(ADDRESS_CAP + p, p + 1);
+    end
+    traffic.write_register(ADDRESS_CHIP_ID, 'h0000_A5C3);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        traffic.return_hold[own_source(p, i)][p] = 1'b1;
+        traffic.send_request(own_source(p, i), p, (p + i) % CLASSES, 20);
+      end
+    end
+    wait_streams_idle(200);
+    wait_clocks(600);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (traffic.held[own_source(p, i)][p] != p + 1) begin
+          scoreboard.error(now, $sformatf("source %0d port %0d holds %0d credits at a cap of %0d", own_source(p, i), p,
+                                          traffic.held[own_source(p, i)][p], p + 1));
+        end
+        traffic.release_held(own_source(p, i), p);
+      end
+    end
+
+    // A distinct rate on every port, below one grant a cycle, with a depth
+    // that the bucket never reaches, so every tick is granted
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 1000 + 147 * p + (37 * p) % 41);
+      traffic.write_register(ADDRESS_DEPTH + p, 4);
+      traffic.write_register(ADDRESS_CAP + p, 1000);
+      for (int i = 0; i < 2; i++) begin
+        traffic.backlog[own_source(p, i)][p][(p + i) % CLASSES] = 24;
+      end
+    end
+    traffic.write_register(ADDRESS_CHIP_ID, 'h0000_3E1D);
+    traffic.backlog_enabled = 1'b1;
+    wait_streams_idle(200);
+    wait_clocks(300);
+    start = now;
+    wait_clocks(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_rate(p, start, now, 4);
+    end
+
+    // A distinct depth on every port. The buckets fill while the ports are
+    // paused, the rate then drops to 0, and each port must be granted
+    // exactly its depth.
+    pause_value = '1;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 'hFFFF);
+      traffic.write_register(ADDRESS_DEPTH + p, 2 + p);
+    end
+    wait_streams_idle(200);
+    wait_clocks(60);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 0);
+    end
+    traffic.write_register(ADDRESS_CHIP_ID, 'h0000_7F5A);
+    wait_streams_idle(200);
+    wait_clocks(60);
+    start       = now;
+    pause_value = '0;
+    wait_clocks(300);
+    for (int p = 0; p < PORTS; p++) begin
+      int seen;
+      seen = scoreboard.port_grants_between(p, start, now);
+      if (seen != 2 + p) begin
+        scoreboard.error(now, $sformatf("port %0d granted %0d credits from a full bucket of depth %0d at rate 0", p,
+                                        seen, 2 + p));
+      end
+    end
+
+    // Depth 1 on every port: a match every other cycle, never two running
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_DEPTH + p, 1);
+      traffic.write_register(ADDRESS_RATE + p, 8192);
+    end
+    traffic.write_register(ADDRESS_CHIP_ID, 'h0000_1234);
+    wait_streams_idle(200);
+    wait_clocks(60);
+    for (int p = 0; p < PORTS; p++) begin
+      scoreboard.port_single_credit[p] = 1'b1;
+    end
+    start = now;
+    wait_clocks(600);
+    for (int p = 0; p < PORTS; p++) begin
+      int seen;
+      scoreboard.port_single_credit[p] = 1'b0;
+      seen = scoreboard.port_grants_between(p, start, now);
+      if (seen < 48 || seen > 51) begin
+        scoreboard.error(now, $sformatf("port %0d at depth 1 granted %0d credits in 100 cycles", p, seen));
+      end
+    end
+
+    // Depth 0 in mid-traffic empties every bucket, and the spends of matches
+    // still in flight must leave it at 0 instead of wrapping. With rate 0 and
+    // depth 4 after that, no port may be granted again.
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_DEPTH + p, 0);
+    end
+    wait_streams_idle(200);
+    wait_clocks(40);
+    start = now;
+    wait_clocks(100);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 0);
+      traffic.write_register(ADDRESS_DEPTH + p, 4);
+    end
+    traffic.write_register(ADDRESS_CHIP_ID, 'h0000_0C0D);
+    wait_streams_idle(200);
+    wait_clocks(200);
+    for (int p = 0; p < PORTS; p++) begin
+      int seen;
+      seen = scoreboard.port_grants_between(p, start, now);
+      if (seen != 0) begin
+        scoreboard.error(now, $sformatf("port %0d granted %0d credits after depth 0 emptied its bucket", p, seen));
+      end
+    end
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Exact matches
+  // ==========================================================================
+
+  localparam int MATCH_SETTLE = 60;
+  localparam int FIRST_WORD   = 32;
+
+  function automatic void load_pair(int source, int port, int credits);
+    traffic.send_request(source, port, (source + 3 * port) % CLASSES, credits);
+    predictor.remaining[source][port] += credits;
+  endfunction
+
+  // Zero-credit requests to pairs outside the phase leave them ineligible
+  function automatic void load_empty_requests(int offset);
+    for (int p = 0; p < PORTS; p++) begin
+      int source;
+      source = (5 * p + offset) % SOURCES;
+      if (predictor.remaining[source][p] == 0) begin
+        traffic.send_request(source, p, (source + p) % CLASSES, 0);
+      end
+    end
+  endfunction
+
+  // The credits of the phase are queued while every port is paused. Once
+  // they are all in the counters the ports are released together, and the
+  // matches of every cycle from the first that carries a grant must be the
+  // predicted ones.
+  task automatic matching_phase(string label, int hold_start [$], int hold_length [$]);
+    int cycles;
+    int started;
+    int limit;
+    int hold;
+    int mismatches;
+
+    wait_streams_idle(3000);
+    wait_clocks(MATCH_SETTLE);
+    cycles                   = predictor.plan();
+    predictor.first_sequence = scoreboard.max_sequence + 1;
+    predicting               = 1'b1;
+    pause_value              = '0;
+    started                  = now;
+    limit                    = 12 * cycles + 300;
+    foreach (hold_length[i]) begin
+      limit += hold_length[i];
+    end
+
+    hold = 0;
+    while (!predictor.done() && now - started < limit) begin
+      @(posedge core_clk);
+      if (hold < hold_start.size() && now - started == hold_start[hold]) begin
+        grant_ready_pct = 0;
+      end
+      if (hold < hold_start.size() && now - started == hold_start[hold] + hold_length[hold]) begin
+        grant_ready_pct = 100;
+        hold++;
+      end
+    end
+    grant_ready_pct = 100;
+    wait_clocks(40);
+    pause_value = '1;
+    wait_clocks(24);
+    predicting = 1'b0;
+
+    if (predictor.first_time >= 0 && predictor.first_time - started > FIRST_WORD) begin
+      scoreboard.error(now, $sformatf("%s: first grant %0d clocks after the ports were released", label,
+                                      predictor.first_time - started));
+    end
+    mismatches = predictor.compare(scoreboard, now, label);
+    $display("%s: %0d cycles of matches from cycle %0d, %0d differences", label, cycles,
+             predictor.start_sequence(), mismatches);
+  endtask
+
+  task automatic test_matching();
+    int none         [$];
+    int hold_start   [$];
+    int hold_length  [$];
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 14);
+    configure_ports(8192, 255, 4000);
+    traffic.return_delay_min = 4;
+    traffic.return_delay_max = 30;
+    traffic.return_batch     = 1;
+    pause_value              = '1;
+
+    // Each port alone with four sources, eight ports at a time
+    for (int group = 0; group < 2; group++) begin
+      for (int p = 8 * group; p < 8 * group + 8; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          load_pair(group == 0 ? p + 8 * i : 4 * (p - 8) + i, p, 2 + i);
+        end
+      end
+      load_empty_requests(group);
+      matching_phase($sformatf("port rotation %0d", group), none, none);
+    end
+
+    // Each source alone on four ports, four sources at a time
+    for (int group = 0; group < 2; group++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 4; i++) begin
+          load_pair(8 * k + 3 * group + 1, k + 4 * i, 2 + i);
+        end
+      end
+      load_empty_requests(2 + group);
+      matching_phase($sformatf("source rotation %0d", group), none, none);
+    end
+
+    // Contention. Credits rise with the source number on each port, or with
+    // the port number for each source, so that the lowest pair left moves
+    // up as pairs run out and the arbiters start from many pointers.
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        int rank;
+        rank = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if ((p + s / 2 + j) % 4 == 0) begin
+            rank++;
+            load_pair(s, p, rank);
+          end
+        end
+      end
+      load_empty_requests(4 + j);
+      matching_phase($sformatf("sources on four ports %0d", j), none, none);
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int rank;
+        rank = 0;
+        for (int s = 0; s < SOURCES; s++) begin
+          if ((2 * p + s + j) % 8 == 0) begin
+            rank++;
+            load_pair(s, p, rank);
+          end
+        end
+      end
+      load_empty_requests(8 + j);
+      matching_phase($sformatf("ports with four sources %0d", j), none, none);
+    end
+
+    // Sixteen matches a cycle with the grant stream held for long stretches,
+    // so that the packer must stop the cycles instead of losing words
+    for (int p = 0; p < PORTS; p++) begin
+      load_pair(p, p, 30);
+      load_pair(p + 16, p, 30);
+    end
+    hold_start  = '{30, 150, 420};
+    hold_length = '{60, 200, 90};
+    matching_phase("held grant stream", hold_start, hold_length);
+
+    // Ports at a cap of two. A pair whose returns are held stops at the cap
+    // with credits left, and later requests must leave it ineligible.
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_CAP + p, 2);
+      predictor.cap[p] = 2;
+    end
+    wait_streams_idle(200);
+    wait_clocks(CAP_PASS);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.return_hold[(3 * p + 1) % SOURCES][p] = 1'b1;
+      predictor.hold((3 * p + 1) % SOURCES, p);
+      load_pair((3 * p + 1) % SOURCES, p, 5);
+      load_pair((3 * p + 2) % SOURCES, p, 2);
+      load_pair((3 * p + 20) % SOURCES, p, 1);
+    end
+    matching_phase("pairs reaching the cap", none, none);
+
+    // The other pair of each port comes last in its round-robin order, so a
+    // pair at the cap made eligible by a request would be matched first
+    for (int p = 0; p < PORTS; p++) begin
+      int last;
+      last = (predictor.port_pointer[p] + SOURCES - 1) % SOURCES;
+      if (last == (3 * p + 1) % SOURCES) begin
+        last = (last + SOURCES - 1) % SOURCES;
+      end
+      for (int i = 0; i < 3; i++) begin
+        load_pair((3 * p + 1) % SOURCES, p, 1);
+      end
+      load_pair(last, p, 2);
+    end
+    load_empty_requests(16);
+    matching_phase("requests to pairs at the cap", none, none);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        load_pair((p + 8 * i + 2) % SOURCES, p, 1 + i % 2);
+      end
+    end
+    matching_phase("rotation at the cap", none, none);
+
+    $display("matching: %s", predictor.summary());
+    drain(5000);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
-    scoreboard            = new();
-    traffic               = new();
-    now                = 0;
-    ticks              = 0;
-    monitor_armed      = 1'b0;
-    ready_up           = 1'b0;
-    release_edge       = 0;
-    ready_edge         = 0;
-    grant_hold_pending = 1'b0;
-    grant_hold_data    = '0;
-    driver_hold        = 1'b0;
-    driver_reload      = 1'b0;
-    first_request_edge = -1;
-    first_arrival_edge = -1;
-    last_request_edge  = -1;
-    last_arrival_edge  = -1;
-    traffic.last_chip          = -1;
-    traffic.return_delay_min   = 10;
-    traffic.return_delay_max   = 100;
-    traffic.return_batch       = 1;
-    traffic.backlog_enabled    = 1'b0;
-    traffic.feeder_cursor      = 0;
-    req_gap_pct        = 0;
-    arr_gap_pct        = 0;
-    grant_ready_pct    = 100;
-    grant_ready_burst  = 1;
-    pause_value        = '0;
-    pause_random_mask  = '0;
-    pause_toggle_pct   = 0;
-    traffic.noise_enabled      = 1'b0;
-    traffic.random_traffic     = 1'b0;
-    traffic.random_request_pct = 0;
-    traffic.random_credit_max  = 1;
-    traffic.random_pair_count  = 0;
-    scan_en            = 1'b0;
-    test_mode          = 1'b0;
-    scan_in            = '0;
-    core_rst_n         = 1'b0;
-    ref_rst_n          = 1'b0;
-    req_valid          = 1'b0;
-    req_data           = '0;
-    arr_valid          = 1'b0;
-    arr_data           = '0;
-    pause              = '0;
-    grant_ready        = 1'b1;
+    scoreboard                 = new();
+    traffic                    = new();
+    predictor                  = new();
+    predicting                 = 1'b0;
+    request_transfers          = 0;
+    arrival_transfers          = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      cap_write_time[p] = -1;
+    end
+    now                        = 0;
+    ticks                      = 0;
+    monitor_armed              = 1'b0;
+    ready_up                   = 1'b0;
+    release_edge               = 0;
+    ready_edge                 = 0;
+    grant_hold_pending         = 1'b0;
+    grant_hold_data            = '0;
+    driver_hold                = 1'b0;
+    driver_reload              = 1'b0;
+    first_request_edge         = -1;
+    first_arrival_edge         = -1;
+    last_request_edge          = -1;
+    last_arrival_edge          = -1;
+    req_gap_pct                = 0;
+    arr_gap_pct                = 0;
+    grant_ready_pct            = 100;
+    grant_ready_burst          = 1;
+    pause_value                = '0;
+    pause_random_mask          = '0;
+    pause_toggle_pct           = 0;
+    scan_en                    = 1'b0;
+    test_mode                  = 1'b0;
+    scan_in                    = '0;
+    core_rst_n                 = 1'b0;
+    ref_rst_n                  = 1'b0;
+    req_valid                  = 1'b0;
+    req_data                   = '0;
+    arr_valid                  = 1'b0;
+    arr_data                   = '0;
+    pause                      = '0;
+    grant_ready                = 1'b1;
     traffic.source_init();
 
     test_name = "workload";
     seed      = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    traffic.random_state    = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
-    scoreboard.verbose = $test$plusargs("verbose");
+    traffic.random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    scoreboard.verbose   = $test$plusargs("verbose");
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
 
     case (test_name)
@@ -1112,6 +1704,8 @@ module credit_scheduler_tb;
       "caps":       test_caps();
       "limits":     test_limits();
       "pacing":     test_pacing();
+      "matching":   test_matching();
+      "ports":      test_ports();
       default:      scoreboard.error(now, {"unknown test ", test_name});
     endcase
     finish_test();
@@ -1119,7 +1713,7 @@ module credit_scheduler_tb;
 
   // Watchdog
   initial begin
-    #(20us);
+    #(30us);
     $display("ERROR: watchdog expired at clock %0d", now);
     $display("BENCH FAIL: watchdog");
     $finish;
