@@ -18,3 +18,64 @@ sdc  = ["constraints/credit_scheduler_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/credit_scheduler_shift.sdc"]
+
+# flow results, through the last stage of the flow
+[files]
+synth = "build/flow/results/asap7/credit_scheduler/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/credit_scheduler/base/6_final.odb"
+gds   = "build/flow/results/asap7/credit_scheduler/base/6_final.gds"
+
+# scan flip-flops are swapped in and stitched on the placed database
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after floorplan, and chains are stitched after global placement"
+
+# reference time into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ref_count_gray", "ref_running"]
+reason = "Gray-coded reference count and running flag, each through a two-stage synchronizer"
+
+# resets
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "ref_rst_n"]
+reason = "with test_mode high the reset synchronizers pass each pin straight to the flip-flops"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "ref_rst_n"]
+reason = "asynchronous assertion, release through each domain's own reset synchronizer"
+
+# supply bumps in a checkerboard over the block, 50 um apart for each rail,
+# each one modelled as points along the M9 straps under its 16 um pad
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 20.96, 19.0], ["M9", 20.96, 25.0], ["M9", 20.96, 31.0], ["M9", 32.16, 19.0],
+  ["M9", 32.16, 25.0], ["M9", 32.16, 31.0], ["M9", 76.96, 19.0], ["M9", 76.96, 25.0],
+  ["M9", 76.96, 31.0], ["M9", 121.76, 19.0], ["M9", 121.76, 25.0], ["M9", 121.76, 31.0],
+  ["M9", 132.96, 19.0], ["M9", 132.96, 25.0], ["M9", 132.96, 31.0], ["M9", 177.76, 19.0],
+  ["M9", 177.76, 25.0], ["M9", 177.76, 31.0], ["M9", 20.96, 69.0], ["M9", 20.96, 75.0],
+  ["M9", 20.96, 81.0], ["M9", 32.16, 69.0], ["M9", 32.16, 75.0], ["M9", 32.16, 81.0],
+  ["M9", 76.96, 69.0], ["M9", 76.96, 75.0], ["M9", 76.96, 81.0], ["M9", 121.76, 69.0],
+  ["M9", 121.76, 75.0], ["M9", 121.76, 81.0], ["M9", 132.96, 69.0], ["M9", 132.96, 75.0],
+  ["M9", 132.96, 81.0], ["M9", 177.76, 69.0], ["M9", 177.76, 75.0], ["M9", 177.76, 81.0],
+  ["M9", 20.96, 119.0], ["M9", 32.16, 119.0], ["M9", 76.96, 119.0], ["M9", 121.76, 119.0],
+  ["M9", 132.96, 119.0], ["M9", 177.76, 119.0],
+]
+sources.VSS = [
+  ["M9", 4.16, 6.0], ["M9", 48.96, 6.0], ["M9", 93.76, 6.0], ["M9", 104.96, 6.0],
+  ["M9", 149.76, 6.0], ["M9", 4.16, 44.0], ["M9", 4.16, 50.0], ["M9", 4.16, 56.0],
+  ["M9", 48.96, 44.0], ["M9", 48.96, 50.0], ["M9", 48.96, 56.0], ["M9", 93.76, 44.0],
+  ["M9", 93.76, 50.0], ["M9", 93.76, 56.0], ["M9", 104.96, 44.0], ["M9", 104.96, 50.0],
+  ["M9", 104.96, 56.0], ["M9", 149.76, 44.0], ["M9", 149.76, 50.0], ["M9", 149.76, 56.0],
+  ["M9", 4.16, 94.0], ["M9", 4.16, 100.0], ["M9", 4.16, 106.0], ["M9", 48.96, 94.0],
+  ["M9", 48.96, 100.0], ["M9", 48.96, 106.0], ["M9", 93.76, 94.0], ["M9", 93.76, 100.0],
+  ["M9", 93.76, 106.0], ["M9", 104.96, 94.0], ["M9", 104.96, 100.0], ["M9", 104.96, 106.0],
+  ["M9", 149.76, 94.0], ["M9", 149.76, 100.0], ["M9", 149.76, 106.0],
+]

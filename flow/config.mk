@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk   OpenROAD flow settings of credit_scheduler
+# ============================================================================
+
+export PROJECT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_SCRIPTS      := $(PROJECT_ROOT)/flow/scripts
+export CONSTRAINTS_DIR   := $(PROJECT_ROOT)/constraints
+
+export DESIGN_NAME        = credit_scheduler
+export DESIGN_NICKNAME    = credit_scheduler
+export PLATFORM           = asap7
+export NUM_CORES          = 8
+
+# ============================================================================
+# Sources and libraries
+# ============================================================================
+
+export VERILOG_FILES     := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/design.json))
+export SDC_FILE           = $(CONSTRAINTS_DIR)/credit_scheduler_flow.sdc
+
+# The flow SDC sources the functional one, so the period is given here.
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Flops and clock buffers take the first flavour. RVT stays in for the
+# clock gate wrapper, which instantiates ICGx1_ASAP7_75t_R.
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY    = fake.*
+
+# Slow corner for synthesis, slow and fast for repair. The register file
+# has one typical view only, which serves in both corners.
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE         :=
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# 3:2 outline. The core holds the cells, taps and scan flip-flops at 52%
+# of its area outside the register files.
+export DIE_AREA             = 0 0 185.058 123.390
+export CORE_AREA            = 2.160 2.160 182.898 121.230
+
+# Tiles stand 2.2 to 2.4 um apart, so rows ending 1.2 um above or below
+# and 1.3 um beside a register file leave no row between two tiles.
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1.3
+export MACRO_ROWS_HALO_Y    = 1.2
+
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/io_constraints.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MAX_ROUTING_LAYER    = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl

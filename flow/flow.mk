@@ -1,0 +1,171 @@
+# ============================================================================
+# flow.mk   physical flow targets of credit_scheduler
+# ============================================================================
+
+FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_WORK      := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/credit_scheduler/base
+FLOW_LOGS      := $(FLOW_WORK)/logs/asap7/credit_scheduler/base
+FLOW_STAMPS    := $(FLOW_WORK)/stamps
+FLOW_SUMMARY   := $(FLOW_WORK)/summary
+FLOW_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and repair
+# later swaps the flavour where slack or leakage asks for it.
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+FLOW_MAKE       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+SYNTH_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+                  DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+FLOW_ENV        = cd $(FLOW_ROOT) && env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SUMMARY=$(FLOW_SUMMARY) \
+                  FLOW_HOME=$(FLOW_HOME) CONSTRAINTS_DIR=$(FLOW_ROOT)/constraints
+FLOW_OPENROAD   = openroad -no_init -threads 8 -exit
+
+# ============================================================================
+# Stage stamps by content
+# ============================================================================
+
+# The checkout is laid anew each session, so stages follow a hash of their
+# inputs instead of file dates. A stamp's name holds the hash of its stage
+# and of every stage before it.
+flow_hash = $(shell cd $(FLOW_ROOT) && { echo $(2); cat $(1); } | sha256sum | cut -c1-16)
+
+# Synthesis reads the settings of config.mk up to its floorplan section
+SYNTH_SETTINGS  := $(shell cd $(FLOW_ROOT) && sed -n '1,/^\# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
+
+FLOW_RTL        := $(shell cd $(FLOW_ROOT) && python3 -c \
+                   'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS    := design.json $(FLOW_RTL) \
+                   constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
+                   flow/scripts/report_units.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
+                   flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
+                   flow/scripts/report_floorplan.tcl
+GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
+PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
+                   flow/scripts/layout_image.py constraints/credit_scheduler_shift.sdc
+CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
+CTS_INPUTS      := flow/scripts/post_cts.tcl
+FINAL_INPUTS    := flow/scripts/layer_rc.tcl
+
+SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
+FLOORPLAN_HASH  := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) '$(FLOW_DONT_USE)')
+GLOBAL_HASH     := $(call flow_hash,$(GLOBAL_INPUTS),$(FLOORPLAN_HASH))
+PLACE_HASH      := $(call flow_hash,$(PLACE_INPUTS),$(GLOBAL_HASH))
+CHECK_HASH      := $(call flow_hash,$(CHECK_INPUTS),$(GLOBAL_HASH))
+CTS_HASH        := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
+ROUTE_HASH      := $(call flow_hash,/dev/null,$(CTS_HASH))
+FINAL_HASH      := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+
+SYNTH_STAMP     := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+GLOBAL_STAMP    := $(FLOW_STAMPS)/global-$(GLOBAL_HASH)
+PLACE_STAMP     := $(FLOW_STAMPS)/place-$(PLACE_HASH)
+CHECK_STAMP     := $(FLOW_STAMPS)/check-$(CHECK_HASH)
+CTS_STAMP       := $(FLOW_STAMPS)/cts-$(CTS_HASH)
+ROUTE_STAMP     := $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+FINAL_STAMP     := $(FLOW_STAMPS)/final-$(FINAL_HASH)
+
+# Stage timer: name, then the command
+flow_timed = start=$$(date +%s); $(2); \
+             echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_SUMMARY)/runtimes.txt
+
+.PHONY: synth floorplan global-place place cts route final check-floorplan early flow-clean
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_STAMP)
+place: $(PLACE_STAMP)
+check-floorplan: $(CHECK_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(SYNTH_STAMP):
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+	  $(FLOW_STAMPS) $(FLOW_SUMMARY)
+	mkdir -p $(FLOW_STAMPS) $(FLOW_SUMMARY)
+	$(call flow_timed,synth,$(SYNTH_MAKE) do-yosys-canonicalize do-yosys do-1_synth)
+	$(FLOW_ENV) FLOW_DB=1_synth.odb FLOW_TABLE=synth_units.txt \
+	  $(FLOW_OPENROAD) flow/scripts/report_units.tcl
+	touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/global-* $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/check-* \
+	  $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,floorplan,$(FLOW_MAKE) do-floorplan)
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/scripts/report_floorplan.tcl | grep -v "^\\[\\|^OpenROAD\\|^Features\\|^This\\|^Comp" \
+	  | tee $(FLOW_SUMMARY)/floorplan_summary.txt
+	touch $@
+
+# Global placement without pins, scan stitching, pins, then global placement
+$(GLOBAL_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/global-* $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/check-* \
+	  $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,global_place,$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	touch $@
+
+# Repair of the design rules, detailed placement, then setup repair at both
+# corners with a second legalization
+$(PLACE_STAMP): | $(GLOBAL_STAMP)
+	rm -f $(FLOW_STAMPS)/place-* $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,detail_place,$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/scripts/report_place.tcl | tee $(FLOW_SUMMARY)/place_summary.txt | tail -n 60
+	$(FLOW_ENV) FLOW_DB=3_place.odb FLOW_TABLE=place_units.txt \
+	  $(FLOW_OPENROAD) flow/scripts/report_units.tcl
+	cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/scripts/layout_image.py \
+	  $(FLOW_SUMMARY)/3_place.shapes $(FLOW_WORK)/credit_scheduler_place.png
+	touch $@
+
+# Clock tree, with the constraints read again and repair in POST_CTS_TCL
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,cts,$(FLOW_MAKE) do-cts)
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,route,$(FLOW_MAKE) do-route)
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/final-*
+	$(call flow_timed,final,$(FLOW_MAKE) do-finish)
+	touch $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Constraints, macros and supplies of the globally placed database
+$(CHECK_STAMP): | $(GLOBAL_STAMP)
+	rm -f $(FLOW_STAMPS)/check-*
+	for mode in func shift; do \
+	  $(FLOW_ENV) FLOW_DB=3_3_place_gp.odb FLOW_MODE=$$mode $(FLOW_OPENROAD) \
+	    flow/scripts/check_floorplan.tcl > $(FLOW_SUMMARY)/check_$$mode.txt 2>&1 || true; \
+	  grep -E "^(FAIL|CHECK)" $(FLOW_SUMMARY)/check_$$mode.txt || true; \
+	done
+	! sed -n '/^== constraints/,/^== end of constraints/p' $(FLOW_SUMMARY)/check_func.txt \
+	  $(FLOW_SUMMARY)/check_shift.txt | grep -E "WARNING|ERROR|Error"
+	grep -q "^CHECK PASS func" $(FLOW_SUMMARY)/check_func.txt
+	grep -q "^CHECK PASS shift" $(FLOW_SUMMARY)/check_shift.txt
+	touch $@
+
+early: $(GLOBAL_STAMP)
+	cd $(FLOW_ROOT) && signoff run signoff/credit_scheduler.toml -j 8 \
+	  --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
