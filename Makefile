@@ -11,7 +11,7 @@ SIGNOFF_CORES  ?= 8
 
 export TMPDIR  := /tmp
 
-.PHONY: help test ci lint bench mutants early check-floorplan signoff
+.PHONY: help test ci lint bench mutants coverage signoff
 
 help:
 	@echo "make test       what CI runs: bench, mutants, flow to placement, early sign-off"
@@ -45,6 +45,10 @@ mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants \
 	  --out $(BUILD)/signoff/mutants
 
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage \
+	  --out $(BUILD)/signoff/coverage
+
 # ============================================================================
 # Flow
 # ============================================================================
@@ -57,7 +61,7 @@ include flow/flow.mk
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: check-scan check-reset check-vt check-cases
+.PHONY: check-scan check-reset check-vt check-cases ci-checks
 
 check-scan:
 	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
@@ -77,6 +81,20 @@ check-cases:
 # Continuous integration
 # ============================================================================
 
-ci: bench mutants early check-floorplan
+# Own checks of scan chains and Vt mix on the globally placed database
+ci-checks: global-place
+	$(MAKE) check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci: lint bench mutants coverage early check-floorplan ci-checks
 
 test: ci
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole flow to GDS, then every check of the sign-off command and the
+# project's own checks on the final database
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) check-scan check-reset check-vt CHECK_DB=$(FLOW_RESULTS)/6_final.odb

@@ -25,7 +25,7 @@ set_clock_uncertainty -hold   8 [all_clocks]
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
   # Scan shift is disabled in functional mode
   set_case_analysis 0 [get_ports scan_en]
-  # Reset bypass and test clocking are off in functional mode
+  # Reset synchronizers are not bypassed in functional mode
   set_case_analysis 0 [get_ports test_mode]
 }
 
