@@ -54,8 +54,8 @@ export ADDER_MAP_FILE         :=
 
 # 3:2 outline. The core holds the cells, taps and scan flip-flops at 52%
 # of its area outside the register files.
-export DIE_AREA             = 0 0 185.058 123.390
-export CORE_AREA            = 2.160 2.160 182.898 121.230
+export DIE_AREA             = 0 0 182.250 121.500
+export CORE_AREA            = 2.160 2.160 180.090 119.340
 
 # Tiles stand 2.2 to 2.4 um apart, so rows ending 1.2 um above or below
 # and 1.3 um beside a register file leave no row between two tiles.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module credit_scheduler #(
-  parameter int UPDATE_QUEUE_DEPTH = 8
+  parameter int UPDATE_QUEUE_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
