@@ -239,6 +239,23 @@ Sign-off ``utilisation_pct``    63%             (A_cells + A_macros) / A_core
 Final drop in the same outline  56%             (A_cells + 520 um2) / A_free
 ==============================  ==============  ======================================
 
+The first synthesis at ``UPDATE_QUEUE_DEPTH`` 4 (run place_3) replaced the
+estimate, as given in the following table. The cells are about 37% larger in
+area than the first estimate, because every unit placed more cells than its
+estimate.
+
+==============================  ==============  ======================================
+Quantity                        Run place_3     Derivation
+==============================  ==============  ======================================
+A_cells                         8,904 um2       Scan netlist 8,800 um2, taps 104 um2
+A_free                          17,105 um2      A_core less A_macros
+A_core                          20,850 um2      177.930 x 117.180 um
+Die                             182.250 x       Core plus 2.16 um on each side, 3:2
+                                121.500 um
+Utilization                     52.1%           A_cells / A_free
+Sign-off ``utilisation_pct``    60.7%           (A_cells + A_macros) / A_core
+==============================  ==============  ======================================
+
 Only A_cells changes when the first synthesis is in. It is then the scan
 netlist's cell area plus the taps that the outline needs, which are about
 1.5% of the cell area. W and H are rounded up to whole sites (0.054 um) and
@@ -451,22 +468,28 @@ free area has lost 130 ps in legalisation on this platform, more than the
 =============================
 
 The block is sized for about 48,000 cells as placed. The first estimate by
-unit is given in the following table, with ``UPDATE_QUEUE_DEPTH`` at 8. The
-first synthesis replaces it with counts by unit.
+unit and the placed counts are given in the following table. The estimate
+is at ``UPDATE_QUEUE_DEPTH`` 8, run place_2 at 8 and run place_3 at 4.
 
-============================================================  ============
-Unit                                                          Cells
-============================================================  ============
-Message ingest and configuration registers                    3,000
-Bank pipelines, 8 x 2,800                                     22,400
-Eligibility matrix with each port's last match                2,500
-Port pacers, 16 x 280                                         4,480
-Reference ticker and tick receiver                            40
-Matcher with 16 grant and 32 accept arbiters                  11,000
-Grant packer                                                  4,000
-Clock gate, synchronizer and reset synchronizer wrappers      300
-Total                                                         about 47,700
-============================================================  ============
+============================================================  ========  ========  ========
+Unit                                                          Estimate  place_2   place_3
+============================================================  ========  ========  ========
+Message ingest and configuration registers                    3,000     3,500     3,739
+Bank pipelines, 8 x 2,800                                     22,400    31,321    29,384
+Eligibility matrix with each port's last match                2,500     3,824     3,824
+Port pacers, 16 x 280                                         4,480     7,552     7,557
+Reference ticker and tick receiver                            40        25        25
+Matcher with 16 grant and 32 accept arbiters                  11,000    13,108    13,114
+Grant packer                                                  4,000     6,336     6,327
+Clock gate, synchronizer and reset synchronizer wrappers      300       96        96
+Top-level ties and buffers                                    0         1,472     1,452
+Total                                                         47,720    67,234    65,518
+============================================================  ========  ========  ========
+
+Every unit is over its estimate, so no queue depth from 4 to 12 reaches
+48,000 cells. Depth 4 comes nearest, and one step of depth moves the block
+by about 430 placed cells. The packer holds 48 records rather than 32
+(design review R14).
 
 At most 28% of the placed logic cells may be SLVT, counted without taps, fill
 and decap. LVT is unrestricted and RVT is allowed for leakage recovery. The
