@@ -61,7 +61,7 @@ include flow/flow.mk
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: check-scan check-reset check-vt check-cases ci-checks
+.PHONY: check-scan check-reset check-vt check-targets check-cases ci-checks
 
 check-scan:
 	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
@@ -73,17 +73,26 @@ check-reset:
 check-vt:
 	python3 scripts/check_vt_mix.py --db $(CHECK_DB) --out $(BUILD)/checks/vt_mix
 
+check-targets:
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(FLOW_WORK)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_targets.tcl
+
 # Each check run on a damaged copy of the database must fail
 check-cases:
 	python3 tests/cases/run_case.py --db $(CHECK_DB) --chains $(FLOW_WORK)/scan_chains.txt
+	mkdir -p $(BUILD)/checks/targets_case
+	CASE_DB=$(CHECK_DB) CASE_OUT=$(BUILD)/checks/targets_case/damaged.odb \
+	  openroad -no_init -exit tests/cases/targets_damaged.tcl
+	! $(MAKE) check-targets CHECK_DB=$(BUILD)/checks/targets_case/damaged.odb
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Own checks of scan chains and Vt mix on the globally placed database
+# Own checks of floorplan targets, scan chains and Vt mix on the globally
+# placed database
 ci-checks: global-place
-	$(MAKE) check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-targets check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci: lint bench mutants coverage early check-floorplan ci-checks
 
