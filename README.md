@@ -84,10 +84,11 @@ Debian packages that the scripts use.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: lint, the sign-off checks `lock`, `design`, `bench` and `mutants`, the flow through global placement with its constraint, macro and supply checks, and `signoff run --early` on the placed database |
+| `make test` | What CI runs: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the own checks of floorplan targets, scan chains and Vt mix |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
 | `make place` | Synthesis, floorplan, scan insertion and placement, with reports in `build/flow/summary/` |
-| `make check-scan`, `make check-reset`, `make check-vt` | The project's own checks on the placed database |
+| `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt` | The project's own checks on the placed database (`CHECK_DB` selects another) |
+| `make check-cases` | The same checks on damaged copies, each of which must fail |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
