@@ -2,9 +2,9 @@
 .. interface.rst   ports, records, registers and ordering rules
 .. ============================================================================
 
-=======================================
+========================================
 Tephroite-SCH credit scheduler interface
-=======================================
+========================================
 
 1. Overview
 ===========
@@ -47,6 +47,10 @@ Port               Dir    Width  Side    Description
 ``scan_in``        in     17     south   Scan chain inputs (16 core, 1 reference)
 ``scan_out``       out    17     south   Scan chain outputs
 =================  =====  =====  ======  =============================================
+
+In functional mode the scan ports take the tightest budgets of the table
+(input 650 ps, output 625 ps). In scan shift mode every port is budgeted at
+40% of the 10 ns tester period.
 
 All three streams use the usual valid/ready handshake. A transfer takes place
 on a rising edge of ``core_clk`` at which valid and ready are both 1. A sender
@@ -147,15 +151,15 @@ Registers are written by configuration records only and cannot be read back.
 A write to an address that is not listed has no effect. Every register takes
 its reset value on a core reset. The map is given in the following table.
 
-================  ==============  =====  =======  ==================================================
-Address           Name            Bits   Reset    Meaning
-================  ==============  =====  =======  ==================================================
-``0x0000``        ``CHIP_ID``     4:0    0        Chip identifier placed in every grant word
-``0x0012``-``17`` ``QUANTUM2-7``  7:0    1        Deficit quantum of classes 2 to 7; 0 acts as 1
-``0x0100``-``0F`` ``RATE0-15``    15:0   1280     Port pacing rate, credits per reference tick, 4.12
-``0x0200``-``0F`` ``DEPTH0-15``   7:0    8        Port token bucket depth, whole credits
-``0x0300``-``0F`` ``CAP0-15``     15:0   0        Outstanding credit cap of each pair of the port
-================  ==============  =====  =======  ==================================================
+=====================  ==============  ====  =====  ====================================================
+Address                Name            Bits  Reset  Meaning
+=====================  ==============  ====  =====  ====================================================
+``0x0000``             ``CHIP_ID``     4:0   0      Chip identifier placed in every grant word
+``0x0012``-``0x0017``  ``QUANTUM2-7``  7:0   1      Deficit quantum of classes 2 to 7, where 0 acts as 1
+``0x0100``-``0x010F``  ``RATE0-15``    15:0  1280   Port pacing rate, credits per reference tick, 4.12
+``0x0200``-``0x020F``  ``DEPTH0-15``   7:0   8      Port token bucket depth, whole credits
+``0x0300``-``0x030F``  ``CAP0-15``     15:0  0      Outstanding credit cap of each pair of the port
+=====================  ==============  ====  =====  ====================================================
 
 The reset value of ``RATE`` (1280) is one port at 400 Gb/s, 0.3125 credits a
 reference tick. A cap of 0 allows no grant, so the block grants nothing after

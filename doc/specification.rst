@@ -260,8 +260,10 @@ Only A_cells changes when the first synthesis is in. It is then the scan
 netlist's cell area plus the taps that the outline needs, which are about
 1.5% of the cell area. W and H are rounded up to whole sites (0.054 um) and
 rows (0.27 um), and the outline joins the sign-off limits at RTL freeze.
-Cell area grows by the clock tree and repair after floorplan (by 8 to 24% on
-this platform), so the placed figure is higher and is reported at each stage.
+Global placement removes the synthesis buffers, so the placed figure of run
+place_3 was lower, 49.9%. The clock tree and hold repair add cells again
+after placement (8 to 24% of cell area on this platform), and the figure is
+reported at each stage.
 
 4.2 Regions
 -----------
@@ -324,8 +326,8 @@ South, centre    Clocks, resets, ``scan_en``, ``test_mode``,   40
                  ``scan_in``, ``scan_out``
 ===============  ============================================  ====
 
-The 258 grant pins share the east half of the north edge, about 0.3 um
-apart or six M5 tracks.
+The 258 grant pins share the east half of the north edge. In run place_3
+they lie 0.208 um apart on average and at least 0.096 um.
 
 5. Power grid and IR drop
 =========================
@@ -368,8 +370,10 @@ typical corner's 0.7 V, at the workload's power with 1.5 mW for each macro.
 The block is one level and its feed points stand for the chip's bumps, so the
 whole 3% covers the path from bump to cell.
 
-Each rail's bumps lie on a 50 um pitch over the block, about six a rail at
-10 mA each on the first estimate. Each bump is modelled as feed points along the
+Each rail's bumps lie on a 50 um pitch over the block in a checkerboard
+with the other rail's. The sign-off configuration models twelve pad
+positions a rail, some of them at the die edge, which share the rail's
+current of the first estimate. Each bump is modelled as feed points along the
 rail's M9 straps under its 16 um pad, given to sign-off as ``power.sources``.
 The M9 straps of each rail are placed so that each pad of that rail covers
 one of them, which a pitch of 16 um or less ensures wherever the bumps fall.

@@ -1,0 +1,321 @@
+.. ============================================================================
+.. integration.rst   chip integration notes of the block
+.. ============================================================================
+
+================================================
+Tephroite-SCH credit scheduler integration notes
+================================================
+
+1. Block
+========
+
+``credit_scheduler`` is integrated as one hard macro in ASAP7. It runs on
+``core_clk`` at 800 MHz, paces its ports on ``ref_clk`` at 156.25 MHz, and
+contains 16 ``fakeregfile_64x64`` register files. Ports, records, registers
+and reset behaviour are specified in *Tephroite-SCH credit scheduler
+interface* (the interface specification), and floorplan, power and budgets
+in *Tephroite-SCH credit scheduler specification* (the block specification).
+Figures marked with a run come from that run of the flow. The block is not
+signed off (section 7).
+
+The main figures of the macro are given in the following table.
+
+=========================  ==========================================================
+Figure                     Value
+=========================  ==========================================================
+Outline                    182.250 x 121.500 um, 3:2, wide side north
+Core                       177.930 x 117.180 um, 2.160 um inside each die edge
+Signal pins                414, on the north, east and south edges, none on the west
+Signal layers              M1 to M7
+Supply                     ``VDD`` and ``VSS``, straps on M8 and M9
+Register files             16 ``fakeregfile_64x64``, placed inside the block
+Placed cells               65,518 at ``UPDATE_QUEUE_DEPTH`` 4 (run place_3)
+Power                      about 40 mW, 57 mA a rail at 0.7 V (estimate)
+=========================  ==========================================================
+
+2. Physical view
+================
+
+2.1 Pins
+--------
+
+Pins are placed in four groups, each within a fixed span of one edge. The
+groups are given in the following table, with spans in um from the die's
+lower left corner. North and south pins are on M5, east pins on M4.
+
+=============  ============================================  ====  =====  ==================
+Group          Ports                                         Pins  Layer  Span
+=============  ============================================  ====  =====  ==================
+North, west    ``req_valid``, ``req_data``, ``req_ready``    66    M5     x 8.000 to 89.125
+North, east    ``grant_valid``, ``grant_data``,              258   M5     x 93.125 to 174.250
+               ``grant_ready``
+East, upper    ``arr_valid``, ``arr_data``, ``arr_ready``,   50    M4     y 66.825 to 113.500
+               ``pause``
+South, centre  ``core_clk``, ``ref_clk``, ``core_rst_n``,    40    M5     x 79.125 to 103.125
+               ``ref_rst_n``, ``scan_en``, ``test_mode``,
+               ``scan_in``, ``scan_out``
+=============  ============================================  ====  =====  ==================
+
+The order and exact position of the pins within each span are chosen by the
+pin placer and are not frozen yet. The placed database of run place_3 holds
+their present positions, and the outline and pins join the sign-off limits
+at RTL freeze. The request stream should come from the north-west and the
+grant stream leave to the north-east, because the ingest and the packer sit
+in the block's north band behind those pins.
+
+2.2 Layers and supplies
+-----------------------
+
+Signals inside the block route on M1 to M7, so the chip must treat M1 to M7
+as blocked over the whole outline. M8 and M9 carry only the block's supply
+mesh, and no chip signal can cross the block. The grid is given in the
+following table. Strap positions are centres, in um from the die's lower
+left corner.
+
+=====  ==========  ===========  ======  ==========================================
+Layer  Direction   Width (um)   Pitch   Straps
+=====  ==========  ===========  ======  ==========================================
+M9     vertical    1.600        11.2    16 a rail over the full height, ``VSS`` at
+                                        x 4.16 + 11.2k, ``VDD`` at x 9.76 + 11.2k
+M8     horizontal  1.600        11.2    Over the full width, ``VSS`` at
+                                        y 3.16 + 11.2k, ``VDD`` at y 8.76 + 11.2k
+M7     vertical    0.544        10.8    Inside the core, connecting the rails
+                                        to the mesh
+=====  ==========  ===========  ======  ==========================================
+
+The pitch is that of one rail, and a ``VDD`` strap lies 5.6 um from each
+neighbouring ``VSS`` strap. The M9 straps are the block's supply pins. The
+block is fed from the chip's bumps directly over it, with the bumps of each
+rail on a 50 um pitch and the two rails in a checkerboard. Each 16 um pad
+covers at least one M9 strap of its rail, which the 11.2 um pitch ensures
+wherever the pad falls. The feed points that model the bumps in sign-off
+are the ``power.sources`` of ``signoff/credit_scheduler.toml``. The block's
+IR figure holds only for bumps at those points.
+
+The static drop on each rail may not exceed 3% of the supply, 21 mV at the
+typical 0.7 V, at the workload's power with 1.5 mW for each register file.
+The drops of the chip and the block add, so the 3% is shared between the
+levels. The block's own drop from its feed points is estimated at 2.0% (block
+specification, section 5.3), which leaves about 1% for the bumps and the
+chip's path ahead of them. The drop has not been measured yet, and the
+shares must be agreed before it is judged.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other and need no phase relation at
+the chip level. Both enter at the centre of the south edge. Their crossings
+are inside the block, through two-stage synchronizers. The clocks are given
+in the following table.
+
+============  ================  ===========  =========================================
+Clock         Functional mode   Scan shift   Use
+============  ================  ===========  =========================================
+``core_clk``  800 MHz, 1.25 ns  100 MHz      Every flip-flop but the reference domain's,
+                                             and both clock pins of each register file
+``ref_clk``   156.25 MHz,       100 MHz      Reference ticker and its reset
+              6.4 ns                         synchronizer
+============  ================  ===========  =========================================
+
+The uncertainty is 40 ps for setup and 8 ps for hold in both modes. The
+``core_clk`` tree inside the block targets 40 ps of skew and 300 ps of
+insertion delay at the slow corner. It is not built yet, so the insertion
+delay that the chip must balance against is not known.
+
+3.2 Resets
+----------
+
+Each reset is active low, asserted asynchronously and released in step with
+its own clock by the block's reset synchronizer. Either domain may be reset
+alone, in any order. The behaviour is given in the following table.
+
+==========================  ======================================================================
+Event                       Outcome
+==========================  ======================================================================
+``core_rst_n`` low          ``req_ready``, ``arr_ready`` and ``grant_valid`` fall at once, even
+                            with ``core_clk`` stopped. No transfer takes place, and all registers,
+                            counters and grants in flight of the core domain are lost.
+``core_rst_n`` released     The banks clear their counter memories, which takes about 70 core
+                            clocks with synchronization. ``req_ready`` and ``arr_ready`` then
+                            rise, and a transfer may take place on the first edge at which ready
+                            is 1.
+``ref_rst_n`` low alone     No tokens accrue. The core domain goes on and spends the tokens
+                            already in the buckets.
+``ref_rst_n`` released      Tokens accrue again after two equal samples of the reference count.
+                            None are added for the time in reset.
+==========================  ======================================================================
+
+The reset pins need no synchronization at the chip level. Their paths are
+bounded to 1.25 ns inside the block. After a core reset, sources must drop
+their record of earlier grants and send no request until those credits have
+been reported (interface specification, section 7).
+
+4. Bring-up
+===========
+
+Registers are written by configuration records on the request stream and
+cannot be read back. All registers return to their reset values on a core
+reset, so the sequence below is repeated after each one. A reference reset
+alone leaves the registers as they are.
+
+#. Hold both resets low while the clocks start, then release them in
+   either order.
+#. Wait for ``req_ready``, about 70 core clocks after the core reset is
+   released.
+#. Write ``CHIP_ID``, which every grant word carries.
+#. Write ``RATE`` and ``DEPTH`` of each port whose rate or bucket differs from
+   the reset values, and ``QUANTUM2`` to ``QUANTUM7`` if classes 2 to 7 are
+   to share unequally.
+#. Write ``CAP0`` to ``CAP15``. Caps reset to 0 and a cap of 0 allows no
+   grant, so nothing is granted before this step. A cap write reaches every
+   pair of its port within 256 clocks.
+#. Send credit requests.
+
+The registers are given in the following table.
+
+================  ============  =======  ==========================================================
+Register          Address       Reset    Setting
+================  ============  =======  ==========================================================
+``CHIP_ID``       ``0x0000``    0        Chip identifier, 5 bits
+``QUANTUM2-7``    ``0x0012``    1        Deficit quantum of classes 2 to 7, 8 bits, 0 acts as 1
+                  to ``17``
+``RATE0-15``      ``0x0100``    1280     Credits a reference tick in 4.12 fixed point. 1280 is
+                  to ``0F``              one 400 Gb/s port (0.3125 credits a tick), and the
+                                         value scales with the port rate (320 at 100 Gb/s).
+``DEPTH0-15``     ``0x0200``    8        Token bucket depth in whole credits, 8 bits
+                  to ``0F``
+``CAP0-15``       ``0x0300``    0        Outstanding credit cap of each pair of the port, 16 bits
+                  to ``0F``
+================  ============  =======  ==========================================================
+
+A configuration write has type ``10`` in bits 63:62, the address in bits
+47:32 and the data in bits 31:0. For example, a cap of 32 on port 0 is the
+record ``0x8000_0300_0000_0020``. Writes take effect in the order of
+transfer, and the buckets start empty after a core reset and fill at the
+port's rate.
+
+5. Streams and port budgets
+===========================
+
+All three streams use the valid/ready handshake, and a transfer takes place
+on a rising edge of ``core_clk`` at which valid and ready are both 1. A
+sender must hold valid and data until the transfer. ``pause`` is sampled on
+every clock and needs no handshake. Every input is captured in a flip-flop
+at the pin, and every output is driven from a flip-flop. The only gate after
+an output flip-flop is the AND of ``req_ready``, ``arr_ready`` and
+``grant_valid`` with the core domain's reset, which makes them fall at once
+with ``core_rst_n``.
+
+The budgets are given in the following table. Outside delays apply in
+functional mode at the slow corner and count from the mean clock arrival at
+the block's registers, not from the clock pin. The chip's timing must
+therefore include the block's clock insertion delay.
+
+=================================  =========  =============  ===============
+Ports                              Direction  Outside delay  Inside budget
+=================================  =========  =============  ===============
+``req_valid``, ``req_data``        input      650 ps         560 ps
+``grant_ready``                    input      650 ps         560 ps
+``arr_valid``, ``arr_data``        input      500 ps         710 ps
+``pause``                          input      450 ps         760 ps
+``grant_valid``, ``grant_data``    output     625 ps         585 ps
+``arr_ready``                      output     625 ps         585 ps
+``req_ready``                      output     600 ps         610 ps
+=================================  =========  =============  ===============
+
+Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load
+outside the block, and hold with a minimum outside delay of zero. In
+functional mode ``scan_in`` and ``scan_out`` are constrained as well, with
+650 ps and 625 ps outside, chain 16 against ``ref_clk`` and the others
+against ``core_clk``. In scan shift mode each port has 4 ns of the 10 ns
+period outside the block.
+
+6. Test
+=======
+
+The block has full scan with muxed scan flip-flops. The test controls are
+given in the following table.
+
+==============  ===========  =============  =============================================
+Mode            ``scan_en``  ``test_mode``  Clocks
+==============  ===========  =============  =============================================
+Functional      0            0              ``core_clk`` 800 MHz, ``ref_clk`` 156.25 MHz
+Scan shift      1            1              Both from the tester at 100 MHz
+==============  ===========  =============  =============================================
+
+With ``test_mode`` at 1 each reset synchronizer passes its reset pin
+straight to the flip-flops, so the tester controls both resets directly.
+The two stages of each reset synchronizer are the only flip-flops with an
+asynchronous reset, and they are not on a chain. The test enable of every
+clock gate is tied to ``scan_en``, so all flip-flops are clocked during
+shift.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are
+in the core domain, balanced within one flip-flop, and chain 16 is the
+reference domain's, clocked by ``ref_clk``. The scan flip-flops have
+inverting outputs, so the polarity of a chain depends on its make-up. The
+chain map written by the build gives each chain's length and polarity. Test
+patterns must be generated from the map of the delivered database, because
+the chains are stitched again at each placement.
+The map of run place_3 is given in the following table.
+
+============  ============  ================
+Chains        Flip-flops    Data at scan_out
+============  ============  ================
+0 to 8        512 each      True
+9 to 15       511 each      Inverted
+16            5             Inverted
+============  ============  ================
+
+In functional mode ``scan_out`` reads unknown in a four-state simulation on
+the 10 chains that end on a register file's read-data flip-flop (run
+place_3). This is open, and ``scan_out`` must not be used in functional mode
+until it is resolved.
+
+7. Delivery state
+=================
+
+The block is placed only. The flow has run through placement with scan
+chains (run place_3), and the clock tree, routing and sign-off have not been
+run. The RTL is not frozen. What can be handed over now is given in the
+following table.
+
+==========================================  ===================================================
+Item                                        State
+==========================================  ===================================================
+RTL, top module ``credit_scheduler``        Complete, not frozen, ``UPDATE_QUEUE_DEPTH`` 4
+Constraints, functional and scan shift      Complete, pass early sign-off on the placed
+                                            database
+Register file simulation model              Written from the kit's Liberty view
+Reference model and testbench               10 runs, all pass
+Placed database and scan chain map          Run place_3
+Routed database, GDS                        Not yet
+Abstract (LEF) and timing model (Liberty)   Not yet
+Extracted parasitics, IR drop, DRC, LVS     Not yet
+==========================================  ===================================================
+
+The figures measured so far are given in the following table. Setup is
+taken at the slow corner (SS, 0.63 V, 100 C) with 5% derates and placement
+parasitics. Paths through the register files use their typical-only timing
+view with a 10% derate, so slack on those paths is an estimate.
+
+=====================================  ==============================  ==========
+Figure                                 Value                           Source
+=====================================  ==============================  ==========
+Setup worst slack, ``core_clk``        +130.7 ps, TNS 0                place_3
+Matcher phase slack                    No path under 200 ps            place_3
+Hold                                   Not measured, no clock tree     None
+Clock skew and insertion delay         Not measured, no clock tree     None
+Utilization outside the register       52.1% at floorplan, 49.9%       place_3
+files                                  at placement
+SLVT share of placed cells             0.0%                            place_3
+Sustained grants per 1,000 clocks      2,666                           Testbench
+Static IR drop                         Not measured                    None
+=====================================  ==============================  ==========
+
+The placed cell count of 65,518 is above the 48,000 planned, and the outline
+was sized for it. The pin positions, the clock insertion delay and the
+block's IR share are the figures the chip must still wait for.
