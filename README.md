@@ -57,6 +57,22 @@ estimate.
 | Clock skew and insertion | 40 ps and 300 ps at SS | not measured | open (no clock tree) |
 | Sign-off | SIGNOFF PASS | not run whole | open |
 
+## Known weaknesses
+
+- Two mutants survive: the reset value of `base_valid` in `tick_receiver`
+  and the message filter of a waiting pair in `eligibility_matrix`. Both are
+  argued to change no output, but neither was proved.
+- The bench assumes bounds that the interface does not state: an update
+  reaches the counters within 96 clocks, a configuration write takes effect
+  within 12, and the round-robin pointers are 0 after a core reset.
+- The scan simulation maps every Vt flavour onto the kit's RVT models and
+  does not test capture. The four-state reset check drives no traffic, so
+  its check of `grant_data` has judged nothing yet.
+- The centre region holds the matrix and matcher at 44.5% rather than the
+  40% planned, and two pacers were placed south of it.
+- The whole design is timed with the register file's typical-only view,
+  derated by 10%.
+
 ## Layout of the repository
 
 | Folder | Contents |
