@@ -11,18 +11,21 @@ table. Timing is at the slow corner with 5% derates and 40 ps of setup
 uncertainty. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is placed standard-cell area without taps.
 
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  ===========
+=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
 Run        Commit   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)  Cells   Record
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  ===========
+=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
 place_1    none     placement  -329.0    -39,650    n/r   n/r       n/r  n/k         n/k     place_1.rst
 place_2    d3d4508  placement  +94.9     0          n/r   n/r       n/r  8,766.6     67,234  place_1.rst
 place_3    5cb57b5  placement  +130.7    0          n/r   n/r       n/r  8,438.8     65,518  place_3.rst
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  ===========
+cts_trial  5cb57b5  cts        -28.5     -36.2      met   n/r       n/r  n/k         n/k     cts_trial.rst
+=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
 was not kept. Run place_1 held the centre fence through legalization, and
 place_2 released it before detailed placement, both at a queue depth of 8.
-Run place_3 is at depth 4 in the smaller outline.
+Run place_3 is at depth 4 in the smaller outline. Run cts_trial built a
+first clock tree on place_3, with setup repair against the constraints read
+again after the tree, and hold repair at both corners.
 
 Run place_1 used flow scripts that were changed before they were first
 committed, so it has no commit.

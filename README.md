@@ -22,7 +22,8 @@ in control logic), line and branch coverage (100%), the sustained workload
 placed database, and setup at placement.
 
 Open: the clock tree, hold, routing, DRC, LVS, IR drop and the final timing,
-all not yet run; the cell count, 65,518 placed against about 48,000 planned
+all not yet run beyond a first clock tree trial (run cts_trial), whose
+findings are the next work; the cell count, 65,518 placed against about 48,000 planned
 (every unit is over its first estimate); and `scan_out` reads unknown in
 functional mode on the chains that end on a register file's read-data
 flip-flop (the four-state reset check). The picture shows the placement of
