@@ -77,8 +77,8 @@ covers each.
        each 16 um pad, 1.6 um straps on M8 and M9, and an M9 strap over
        each bank tile. The estimate becomes 2.0% (spec 5).
      - Sign-off ``ir`` on the routed base with ``power.sources`` at the
-       bump model's points, and the run record in ``runs/`` with the drop
-       of each rail.
+       bump model's points, and a run record of the drop of each rail (not
+       run yet, since the base is not routed).
    * - R5
      - The centre held the matrix, matcher and pacers (about 17,500 cells,
        2,340 um2) in 4,500 um2 at 52%. The drop's 8% of the block (about
@@ -89,9 +89,9 @@ covers each.
      - The pacers move to the north band. The centre region keeps
        4,500 um2, about 41% in the base and 52% with the drop. The drop is
        placed on trial before the outline is frozen (spec 4.2, 9).
-     - Placement run record in ``runs/`` with the region's density,
-       the drop's trial placement record in ``runs/``, and
-       ``scripts/check_floorplan``.
+     - Run place_3 (``runs/place_3.rst``, centre density 44.5%),
+       the drop's trial placement (not run yet), and
+       ``scripts/check_targets.tcl``.
    * - R6
      - The 52% target counted cells over the core outside the macros,
        6,500 / 12,500 um2. Sign-off's ``utilisation_pct`` counts the macros
@@ -101,7 +101,7 @@ covers each.
      - Utilization is defined as standard-cell area with taps over the core
        outside the macros, at floorplan with scan flops. Both figures are
        reported (spec 4.1).
-     - ``scripts/check_floorplan``, which prints both figures and fails
+     - ``scripts/check_targets.tcl``, which prints both figures and fails
        outside the target.
    * - R7
      - A matched pair was to be eligible again for iteration 2 of the next
@@ -146,7 +146,8 @@ covers each.
      - minor
      - Matrix 2,500 cells, total about 47,700 (spec 8). The first synthesis
        sets ``UPDATE_QUEUE_DEPTH`` (spec 2.2).
-     - Cell count by unit in the first synthesis run record in ``runs/``.
+     - Cell count by unit of runs place_2 and place_3 (specification,
+       section 8, and ``runs/place_3.rst``).
    * - R11
      - A pair has 20 credits outstanding when the core alone is reset. After
        the reset the pair is granted 4, and then the 20 late reports

@@ -175,7 +175,13 @@ a grant-done message. If the check fails, nothing is written, a grant-done
 message carries the pair's present eligibility, and ``refund`` is pulsed.
 
 A cap pass reads the credit memory row of each of the port's 32 pairs,
-recomputes ``below_cap``, and sends a plain message for each.
+recomputes ``below_cap``, and sends a plain message for each. A cap write to
+the port whose pass is running stops that pass and queues the port again,
+and waiting ports are served in turn, so repeated writes to one port cannot
+hold back the other. The cap is registered with each operation as it reads,
+so a grant check or pass step uses the cap of one clock earlier. With a full
+update queue a pass of both ports ends within 195 clocks, against the 256 of
+the interface specification.
 
 7. Pacers and reference time
 ============================

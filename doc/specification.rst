@@ -625,7 +625,7 @@ Assertion                Module              Rule
 The project's scripts cover what sign-off does not measure: a scan shift
 simulation through all 17 chains, a four-state simulation in Icarus in which
 no control output is unknown after reset, the floorplan check
-(``scripts/check_floorplan``, with both utilization figures, keep-outs, pin
+(``scripts/check_targets.tcl``, with both utilization figures, keep-outs, pin
 sides, macro orientation, chains and routing layers), the Vt mix, and clock
 skew and insertion delay.
 
