@@ -10,6 +10,7 @@ FLOW_LOGS      := $(FLOW_WORK)/logs/asap7/credit_scheduler/base
 FLOW_STAMPS    := $(FLOW_WORK)/stamps
 FLOW_SUMMARY   := $(FLOW_WORK)/summary
 FLOW_PYTHON    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+FLOW_THREADS   ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and repair
@@ -19,15 +20,15 @@ SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 FLOW_MAKE       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
                   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SYNTH_MAKE      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-                  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+                  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
                   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 FLOW_ENV        = cd $(FLOW_ROOT) && env FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SUMMARY=$(FLOW_SUMMARY) \
                   FLOW_HOME=$(FLOW_HOME) CONSTRAINTS_DIR=$(FLOW_ROOT)/constraints
-FLOW_OPENROAD   = openroad -no_init -threads 8 -exit
+FLOW_OPENROAD   = openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # ============================================================================
 # Stage stamps by content
