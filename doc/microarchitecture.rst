@@ -33,7 +33,7 @@ Module                    Instances  Function
 ``grant_packer``          1          Record buffer, beat compaction, grant stream
 ``clock_gate``            many       Wrapper of the kit's ``ICGx1`` integrated clock gate
 ``synchronizer``          5          Two-stage synchronizer
-``reset_synchronizer``    2          Asynchronous assertion, synchronous release, test bypass
+``reset_synchronizer``    3          Asynchronous assertion, synchronous release, test bypass
 ========================  =========  ==============================================================
 
 Every flip-flop of the core domain is reset synchronously by
@@ -41,6 +41,13 @@ Every flip-flop of the core domain is reset synchronously by
 synchronizer's own two stages. A unit may register that reset once locally to
 cut its fanout. Memories are not reset. The reference domain alike uses
 ``ref_rst_n_sync``.
+
+The gate that takes ``req_ready``, ``arr_ready`` and ``grant_valid`` low
+during a core reset is driven by a third synchronizer on ``core_rst_n``
+(``port_rst_n_sync``), which is placed near those pins. Its release can
+differ from the core synchronizer's by one clock. This is harmless, because
+each of these outputs stays low after release until the counter memories are
+cleared.
 
 2. Grant cycle timing
 =====================

@@ -35,6 +35,7 @@ module credit_scheduler #(
   // ==========================================================================
 
   logic                core_rst_n_sync;
+  logic                port_rst_n_sync;
   logic                ref_rst_n_sync;
   logic [3:0]          ref_count_gray;
   logic                ref_running;
@@ -45,6 +46,17 @@ module credit_scheduler #(
     .rst_n_in    (core_rst_n),
     .test_mode   (test_mode),
     .rst_n_out   (core_rst_n_sync)
+  );
+
+  // The ready and grant valid outputs fall with the reset pin and are gated
+  // by their own synchronizer, placed near those pins. Its release may differ
+  // from the core's by a clock, which is harmless because each output stays
+  // low until the core's memories are cleared.
+  reset_synchronizer u_port_reset (
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (port_rst_n_sync)
   );
 
   reset_synchronizer u_ref_reset (
@@ -94,7 +106,7 @@ module credit_scheduler #(
   ) u_message_ingest (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
-    .running         (core_rst_n_sync),
+    .running         (port_rst_n_sync),
     .init_done       (bank_init_done),
     .req_valid       (req_valid),
     .req_data        (req_data),
@@ -230,7 +242,7 @@ module credit_scheduler #(
   grant_packer u_grant_packer (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
-    .running         (core_rst_n_sync),
+    .running         (port_rst_n_sync),
     .scan_en         (scan_en),
     .phase           (phase),
     .cycle_active    (cycle_active),
