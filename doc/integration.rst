@@ -270,10 +270,8 @@ Chains        Flip-flops    Data at scan_out
 16            5             Inverted
 ============  ============  ================
 
-In functional mode ``scan_out`` reads unknown in a four-state simulation on
-the 10 chains that end on a register file's read-data flip-flop (run
-place_3). This is open, and ``scan_out`` must not be used in functional mode
-until it is resolved.
+Each ``scan_out`` is the last flip-flop of its chain gated by ``test_mode``,
+so it is held low in functional mode.
 
 7. Delivery state
 =================

@@ -310,4 +310,4 @@ domain's. The chains are built from inverting scan flip-flops, so a chain
 inverts its data once for every flip-flop that follows an odd number of
 inversions; the chain map in the build gives each chain's length and
 polarity. With ``test_mode`` high each reset pin reaches the flip-flops
-directly.
+directly. With ``test_mode`` low every ``scan_out`` is held low.

@@ -164,6 +164,12 @@ proc output_net {block inst} {
   return $net
 }
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$gate_master eq "NULL" || $test_mode eq "NULL"} {
+  utl::error FLW 924 "no AND2x2_ASAP7_75t_L master or test_mode net"
+}
+
 set map [open $::env(WORK_HOME)/scan_chains.txt w]
 puts $map "# chain length inversions_at_scan_out"
 puts $map "# position inversions_from_scan_in flip_flop"
@@ -183,7 +189,19 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set net [output_net $block $inst]
   }
 
-  # The scan output loses its tie cell and takes the last flip-flop
+  # The scan output loses its tie cell and takes the last flip-flop through
+  # an AND with test_mode, so that it stays low in functional mode instead
+  # of showing register contents that are unknown until first written.
+  set last [lindex $order end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$gate findITerm Y] connect $net
+
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
@@ -207,3 +225,4 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   utl::info FLW 923 "Scan chain $chain: $length flip-flops."
 }
 close $map
+global_connect
