@@ -11,6 +11,10 @@ export DESIGN_NICKNAME    = credit_scheduler
 export PLATFORM           = asap7
 export NUM_CORES          = 8
 
+# The stock metrics report of each stage takes over ten minutes here and
+# reads constraints that predate the tree. Own reports follow each stage.
+export SKIP_REPORT_METRICS = 1
+
 # ============================================================================
 # Sources and libraries
 # ============================================================================
@@ -84,7 +88,16 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
 # Clock tree and repair
 # ============================================================================
 
+# A BUFx12 tree on M5, with the register files hung on its leaves
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ============================================================================
+# Routing and final
+# ============================================================================
+
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -39,31 +39,37 @@ FLOW_OPENROAD   = openroad -no_init -threads $(FLOW_THREADS) -exit
 # and of every stage before it.
 flow_hash = $(shell cd $(FLOW_ROOT) && { echo $(2); cat $(1); } | sha256sum | cut -c1-16)
 
-# Synthesis reads the settings of config.mk up to its floorplan section
-SYNTH_SETTINGS  := $(shell cd $(FLOW_ROOT) && sed -n '1,/^\# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
+# Each stage reads its own sections of config.mk: synthesis up to the
+# floorplan section, floorplan and placement up to the clock tree section,
+# and so on.
+config_hash     = $(shell cd $(FLOW_ROOT) && sed -n '$(1),$(2)p' flow/config.mk | sha256sum | cut -c1-16)
+SYNTH_SETTINGS  := $(call config_hash,1,/^\# Floorplan/)
+PLACE_SETTINGS  := $(call config_hash,/^\# Floorplan/,/^\# Clock tree/)
+CTS_SETTINGS    := $(call config_hash,/^\# Clock tree/,/^\# Routing/)
+ROUTE_SETTINGS  := $(call config_hash,/^\# Routing/,$$)
 
 FLOW_RTL        := $(shell cd $(FLOW_ROOT) && python3 -c \
                    'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS    := design.json $(FLOW_RTL) \
                    constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
                    flow/scripts/report_units.tcl
-FLOORPLAN_INPUTS := flow/config.mk flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
+FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
                    flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
                    flow/scripts/report_floorplan.tcl
 GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
 PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
                    flow/scripts/layout_image.py constraints/credit_scheduler_shift.sdc
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
-CTS_INPUTS      := flow/scripts/post_cts.tcl
+CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
 SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
-FLOORPLAN_HASH  := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) '$(FLOW_DONT_USE)')
+FLOORPLAN_HASH  := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PLACE_SETTINGS) '$(FLOW_DONT_USE)')
 GLOBAL_HASH     := $(call flow_hash,$(GLOBAL_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH      := $(call flow_hash,$(PLACE_INPUTS),$(GLOBAL_HASH))
 CHECK_HASH      := $(call flow_hash,$(CHECK_INPUTS),$(GLOBAL_HASH))
-CTS_HASH        := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
-ROUTE_HASH      := $(call flow_hash,/dev/null,$(CTS_HASH))
+CTS_HASH        := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH) $(CTS_SETTINGS))
+ROUTE_HASH      := $(call flow_hash,/dev/null,$(CTS_HASH) $(ROUTE_SETTINGS))
 FINAL_HASH      := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 SYNTH_STAMP     := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
