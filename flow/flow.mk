@@ -85,7 +85,7 @@ FINAL_STAMP     := $(FLOW_STAMPS)/final-$(FINAL_HASH)
 flow_timed = start=$$(date +%s); $(2); \
              echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_SUMMARY)/runtimes.txt
 
-.PHONY: synth floorplan global-place place cts route final check-floorplan early flow-clean
+.PHONY: synth floorplan global-place place cts route final final-report check-floorplan early flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -151,6 +151,12 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(call flow_timed,final,$(FLOW_MAKE) do-finish)
 	touch $@
+
+# Cells, utilization and the layout picture of the final database
+final-report: $(FINAL_STAMP)
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/scripts/report_final.tcl | tee $(FLOW_SUMMARY)/final_summary.txt | tail -n 12
+	cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/scripts/layout_image.py \
+	  $(FLOW_SUMMARY)/6_final.shapes $(FLOW_WORK)/credit_scheduler_final.png
 
 # ============================================================================
 # Checks
