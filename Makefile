@@ -59,9 +59,11 @@ include flow/flow.mk
 # Own checks on a placed or final database
 # ============================================================================
 
-CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_SPEF    ?=
+CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
-.PHONY: check-scan check-reset check-vt check-targets check-cases ci-checks
+.PHONY: check-scan check-reset check-vt check-targets check-clock check-cases ci-checks
 
 check-scan:
 	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
@@ -77,9 +79,16 @@ check-targets:
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(FLOW_WORK)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_targets.tcl
 
-# Each check run on a damaged copy of the database must fail
+# Without CHECK_SPEF the clock wires are estimated from the placement
+check-clock:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
+
+# Each check run on a damaged copy of the database must fail. The clock case
+# needs a database with a built tree.
 check-cases:
-	python3 tests/cases/run_case.py --db $(CHECK_DB) --chains $(FLOW_WORK)/scan_chains.txt
+	python3 tests/cases/run_case.py --db $(CHECK_DB) --tree-db $(CHECK_TREE_DB) \
+	  --chains $(FLOW_WORK)/scan_chains.txt
 	mkdir -p $(BUILD)/checks/targets_case
 	CASE_DB=$(CHECK_DB) CASE_OUT=$(BUILD)/checks/targets_case/damaged.odb \
 	  openroad -no_init -exit tests/cases/targets_damaged.tcl

@@ -38,17 +38,24 @@ def check(args):
     text = common.run_sim(binary, os.path.join(out_dir, "sim.log"))
 
     figures = {}
+    transfers = {}
     unknown = []
     for line in text.splitlines():
         match = re.match(r"^([A-Z_]+) (-?\d+)$", line)
         if match:
             figures[match.group(1)] = int(match.group(2))
             continue
+        match = re.match(r"^(RECORDS|REPORTS) (\d+) (\d+)$", line)
+        if match:
+            transfers[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+            continue
         match = re.match(r"^XZ (\S+) (\d+) ([\d.]+)$", line)
         if match:
             unknown.append((match.group(1), int(match.group(2)), float(match.group(3))))
-    wanted = ["SAMPLES", "RELEASE_CLOCK", "REQ_READY_AT", "ARR_READY_AT", "GRANT_BEATS", "GRANT_DATA_X"]
-    if "DONE" not in text.splitlines() or any(key not in figures for key in wanted):
+    wanted = ["SAMPLES", "RELEASE_CLOCK", "REQ_READY_AT", "ARR_READY_AT", "GRANT_BEATS", "GRANT_WORDS",
+              "GRANT_DATA_X"]
+    if ("DONE" not in text.splitlines() or any(key not in figures for key in wanted)
+            or sorted(transfers) != ["RECORDS", "REPORTS"]):
         common.fail(f"reset simulation ended early or printed unexpected lines, see {out_dir}/sim.log")
 
     for signal, count, first in unknown:
@@ -57,6 +64,13 @@ def check(args):
     if figures["GRANT_DATA_X"]:
         problems.append(f"grant_data holds X or Z in {figures['GRANT_DATA_X']} of "
                         f"{figures['GRANT_BEATS']} beats with grant_valid high")
+    # Without grant beats the grant_data rule above judged nothing
+    if figures["GRANT_BEATS"] == 0:
+        problems.append(f"no grant beat with grant_valid high in {RUN_CLOCKS} clocks after release")
+    for key, label in (("RECORDS", "request records"), ("REPORTS", "arrival reports")):
+        done, total = transfers[key]
+        if done != total:
+            problems.append(f"{done} of {total} {label} transferred")
     release = figures["RELEASE_CLOCK"]
     ready = {}
     for signal in ("REQ_READY_AT", "ARR_READY_AT"):
@@ -71,7 +85,9 @@ def check(args):
     figure = (f"{signals_unknown} of 20 control outputs ever X or Z in {figures['SAMPLES']} core clocks "
               f"sampled, req_ready up {ready.get('REQ_READY_AT', 'never')} and arr_ready up "
               f"{ready.get('ARR_READY_AT', 'never')} clocks after release, "
-              f"{figures['GRANT_BEATS']} grant beats, {os.path.basename(database)}")
+              f"{transfers['RECORDS'][0]} records and {transfers['REPORTS'][0]} reports sent, "
+              f"{figures['GRANT_BEATS']} grant beats with {figures['GRANT_WORDS']} words, "
+              f"{os.path.basename(database)}")
     if problems:
         return False, f"{NAME}: FAIL {len(problems)} problems; {figure}"
     return True, f"{NAME}: PASS {figure}"

@@ -55,8 +55,25 @@ def read_chain_map(path):
 # Netlist trace
 # ============================================================================
 
+def from_port(netlist, net, port):
+    """True if a net is driven by a port, straight or through buffers."""
+    for _ in range(32):
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return False
+        owner, pin = drivers[0]
+        if owner == "port":
+            return pin == port
+        base = netlist.base(owner)
+        if not common.BUFFERS.match(base) or base.startswith(("INV", "CKINV")):
+            return False
+        net = netlist.net_of(owner, "A")
+    return False
+
+
 def scan_sinks(netlist, net, parity):
-    """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+    """Scan inputs and scan outputs reached from a net through buffers and
+    inverters, and through the AND gates with test_mode ahead of scan_out."""
     found = []
     queue = [(net, parity)]
     seen = set()
@@ -78,6 +95,11 @@ def scan_sinks(netlist, net, parity):
                 output = netlist.net_of(owner, "Y")
                 if output is not None:
                     queue.append((output, parity ^ inverting))
+            elif pin in ("A", "B") and base.startswith("AND2"):
+                other = netlist.net_of(owner, "B" if pin == "A" else "A")
+                output = netlist.net_of(owner, "Y")
+                if output is not None and from_port(netlist, other, "test_mode"):
+                    queue.append((output, parity))
     return found
 
 
