@@ -60,6 +60,7 @@ include flow/flow.mk
 # ============================================================================
 
 CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_CHAINS  ?= $(FLOW_WORK)/scan_chains.txt
 CHECK_SPEF    ?=
 CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
@@ -67,7 +68,7 @@ CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
 check-scan:
 	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
-	  --chains $(FLOW_WORK)/scan_chains.txt --out $(BUILD)/checks/scan_shift
+	  --chains $(CHECK_CHAINS) --out $(BUILD)/checks/scan_shift
 
 check-reset:
 	python3 scripts/check_reset_x.py --db $(CHECK_DB) --out $(BUILD)/checks/reset_x
@@ -76,7 +77,7 @@ check-vt:
 	python3 scripts/check_vt_mix.py --db $(CHECK_DB) --out $(BUILD)/checks/vt_mix
 
 check-targets:
-	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(FLOW_WORK)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_targets.tcl
 
 # Without CHECK_SPEF the clock wires are estimated from the placement
@@ -88,7 +89,7 @@ check-clock:
 # needs a database with a built tree.
 check-cases:
 	python3 tests/cases/run_case.py --db $(CHECK_DB) --tree-db $(CHECK_TREE_DB) \
-	  --chains $(FLOW_WORK)/scan_chains.txt
+	  --chains $(CHECK_CHAINS)
 	mkdir -p $(BUILD)/checks/targets_case
 	CASE_DB=$(CHECK_DB) CASE_OUT=$(BUILD)/checks/targets_case/damaged.odb \
 	  openroad -no_init -exit tests/cases/targets_damaged.tcl
@@ -112,7 +113,14 @@ test: ci
 # ============================================================================
 
 # The whole flow to GDS, then every check of the sign-off command and the
-# project's own checks on the final database
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan check-reset check-vt CHECK_DB=$(FLOW_RESULTS)/6_final.odb
+# project's own checks on the final database. The chains were put in leaf
+# order after the tree, so the final database has its own chain map. Every
+# check runs even when one fails, and the target fails if any did.
+FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock
+
+signoff: final-report
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+	  CHECK_CHAINS=$(FLOW_WORK)/scan_chains_tree.txt || status=1; \
+	exit $$status

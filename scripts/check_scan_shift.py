@@ -21,7 +21,7 @@ SEED         = 20261
 
 # Flip-flops of the reset synchronizers, which are reset asynchronously and
 # stay off the chains
-ASYNC_STAGE  = re.compile(r"^u_(core|ref)_reset/")
+ASYNC_STAGE  = re.compile(r"^u_(core|port|ref)_reset/")
 
 
 # ============================================================================
@@ -284,8 +284,8 @@ def check(args):
     missing = [name for name in storage if name not in on_chain and name not in exempt]
     if missing:
         problems.append(f"{len(missing)} flip-flops are on no chain, e.g. {common.display(missing[0])}")
-    if len(exempt) != 4:
-        problems.append(f"{len(exempt)} reset synchronizer stages off the chains, expected 4")
+    if len(exempt) != 6:
+        problems.append(f"{len(exempt)} reset synchronizer stages off the chains, expected 6")
 
     cycles, compared, mismatches = simulate(netlist, netlist_path, out_dir, chains, problems)
 

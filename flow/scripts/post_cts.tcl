@@ -45,6 +45,8 @@ foreach entry $::regfile_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now. SDC_FILE is unset at this stage, so the path comes from
 # the flow's own variable.
