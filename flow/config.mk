@@ -88,8 +88,12 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
 # Clock tree and repair
 # ============================================================================
 
-# A BUFx12 tree on M5, with the register files hung on its leaves
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# A BUFx12 tree on M5, each register file on a buffer of its own. The
+# flip-flops behind clock gates were the earliest sinks (289 ps against a
+# mean of 313 ps in the first full run), so gated branches are balanced in
+# levels with the free ones.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -balance_levels
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 
 export HOLD_SLACK_MARGIN      = 10

@@ -60,7 +60,8 @@ GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
 PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
                    flow/scripts/layout_image.py constraints/credit_scheduler_shift.sdc
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
-CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl
+CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
+                   flow/scripts/clock_balance.tcl
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
 SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
