@@ -19,11 +19,16 @@ sdc  = ["constraints/credit_scheduler_func.sdc"]
 name = "shift"
 sdc  = ["constraints/credit_scheduler_shift.sdc"]
 
-# flow results, through the last stage of the flow
+# flow results, through the last stage of the flow; a stage's database can
+# be judged early with -D stage=4_cts
+[vars]
+results = "build/flow/results/asap7/credit_scheduler/base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/credit_scheduler/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/credit_scheduler/base/6_final.odb"
-gds   = "build/flow/results/asap7/credit_scheduler/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/$stage.gds"
 
 # scan flip-flops are swapped in and stitched on the placed database
 [[inserted]]

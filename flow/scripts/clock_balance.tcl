@@ -95,7 +95,7 @@ dict for {gate_name arrivals} $gated {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clock_delay_${name}_$stage"]
+    set net [odb::dbNet_create $block "clock_delayed_${name}_$stage"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     incr inserted
