@@ -37,10 +37,23 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones after floorplan, and chains are stitched after global placement"
 
+# record bits that the interface specification lists as ignored
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[29]",
+          "req_data[30]", "req_data[31]", "req_data[48]", "req_data[49]", "req_data[50]",
+          "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]",
+          "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]",
+          "req_data[61]", "arr_data[8]", "arr_data[9]", "arr_data[10]", "arr_data[11]",
+          "arr_data[12]", "arr_data[13]", "arr_data[14]", "arr_data[15]", "arr_data[20]",
+          "arr_data[21]", "arr_data[22]", "arr_data[23]", "arr_data[29]", "arr_data[30]",
+          "arr_data[31]"]
+reason = "ignored bits of the request, configuration and arrival records; no register uses request data bits 23:20 or 31:29"
+
 # reference time into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ref_count_gray", "ref_running"]
+from   = ["u_reference_ticker.count_gray", "u_reference_ticker.running"]
 reason = "Gray-coded reference count and running flag, each through a two-stage synchronizer"
 
 # resets
