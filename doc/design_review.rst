@@ -90,7 +90,9 @@ covers each.
        4,500 um2, about 41% in the base and 52% with the drop. The drop is
        placed on trial before the outline is frozen (spec 4.2, 9).
      - Run place_3 (``runs/place_3.rst``, centre density 44.5%),
-       the drop's trial placement (not run yet), and
+       run drop_trial (``runs/drop_trial.rst``: matcher phases +195.3 ps,
+       centre density 68.8% against about 52%, so the area budget is
+       missed and stays open for the drop), and
        ``scripts/check_targets.tcl``.
    * - R6
      - The 52% target counted cells over the core outside the macros,

@@ -397,12 +397,23 @@ The ``core_clk`` tree is rooted at the clock pin in the centre of the south
 edge and built from LVT buffers. Clock wires are estimated on M5 during tree
 synthesis, since the platform's default clock wire resistance (51 ohm/um) is
 more than twice M5's (19 ohm/um). The macros' clock pins are left off the
-tree while it is built and are then connected to the register tree, because
-a separate macro tree clocks the macros well apart from their flops. The
-``ref_clk`` tree serves a handful of flops beside its pin.
+tree while it is built, because a separate macro tree clocks the macros well
+apart from their flops. Each register file then gets a buffer of its own
+beside its clock pins, fed two levels above the nearest leaf, since its two
+clock pins load a buffer far more than a leaf's flops do. The tree builder
+balances the branches behind clock gates coarsely, so a gate whose flops
+arrive early on average gets up to three buffers ahead of its clock pin.
+The ``ref_clk`` tree serves a handful of flops beside its pin.
+
+After the tree, each scan chain keeps its flops but visits them leaf by
+leaf. Stitched by location alone, most scan paths joined flops on different
+leaves and needed hold buffers.
 
 The targets are given in the following table. They are measured at the slow
-corner on the routed database by the project's script.
+corner on the routed database by the project's script, from the late
+arrivals at every flop and register file clock pin. Insertion delay is the
+latest arrival, which includes the delay of the driving cell that the
+constraints put on the clock pin, and skew is the latest less the earliest.
 
 =================  ========
 Figure             Target
@@ -531,6 +542,17 @@ outline is frozen. The drop is a patch in ``eco/`` applied to a copy of the
 frozen design, implemented in the frozen outline, pins and macro placement,
 and signed off by ``signoff/credit_scheduler_priority.toml``, which includes
 the same limits and adds a ``[frozen]`` table and the drop's own targets.
+
+The first version of the drop (``eco/priority_matching.patch``, enabled by
+bit 16 of ``CHIP_ID``) was placed in the base floorplan in run drop_trial.
+It adds 1,209 um2 of placed cells, 1,099 um2 of them in the centre, against
+the 520 um2 kept for it. The matcher phases keep 195.3 ps of slack, but the
+centre region reaches 68.8% and the block 58.9% at floorplan, so both area
+budgets of the table above are missed. The outline was frozen all the same,
+because the whole block still places at 57.0% with positive slack. Before
+the drop is implemented, either the centre region grows to about
+5,550 um2 (which raises the rest of the block by about four points) or the
+drop's logic shrinks by about 580 um2.
 
 10. Verification and sign-off
 =============================

@@ -15,7 +15,29 @@ testbench was given traffic. The clock case used the clock tree trial
 database, a tree built on a placed database with the register files hung on
 the register tree.
 
-The failing lines are given in the following table.
+``make check-cases`` was then run again on the placed database of run
+full_1 and on its clock tree database, with the checks as committed at
+173d68c and later. Every case failed as intended there, with the failing
+lines below.
+
+================================  ============================================================
+Case                              Failing output on run full_1
+================================  ============================================================
+``scan_si_rewired``               ``check_scan_shift: FAIL 3 problems; 7777 flip-flops in 17
+                                  chains, core 99 to 512, reference 5, 6 off-chain reset
+                                  stages``
+``scan_gate_enable_low``          ``check_scan_shift: FAIL 4 problems; ... 8324 of 8325 SE
+                                  pins on scan_en, ... 303 mismatched``
+``reset_ready_unreset``           ``check_reset_x: FAIL 5 problems; ... req_ready up never ...
+                                  0 records and 0 reports sent, 0 grant beats``
+``vt_slvt_swapped``               ``check_vt_mix: FAIL SLVT share 35.00 % is above 28 %``
+``clock_leaf_delayed``            ``check_clock_tree: FAIL core_clk skew 261.0 ps is above 40
+                                  ps``
+``targets_damaged``               ``TARGETS FAIL (3)``: register file orientation, rows in a
+                                  keep-out, ``req_valid`` on the south edge
+================================  ============================================================
+
+The failing lines of the first runs are given in the following table.
 
 =========================  ====================================  ============================================================
 Case                       Damage                                Failing output
