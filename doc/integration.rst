@@ -29,7 +29,7 @@ Signal pins                414, on the north, east and south edges, none on the 
 Signal layers              M1 to M7
 Supply                     ``VDD`` and ``VSS``, straps on M8 and M9
 Register files             16 ``fakeregfile_64x64``, placed inside the block
-Placed cells               65,518 at ``UPDATE_QUEUE_DEPTH`` 4 (run place_3)
+Placed cells               65,506 at ``UPDATE_QUEUE_DEPTH`` 4 (run full_1)
 Power                      about 40 mW, 57 mA a rail at 0.7 V (estimate)
 =========================  ==========================================================
 
@@ -57,9 +57,8 @@ South, centre  ``core_clk``, ``ref_clk``, ``core_rst_n``,    40    M5     x 79.1
 =============  ============================================  ====  =====  ==================
 
 The order and exact position of the pins within each span are chosen by the
-pin placer and are not frozen yet. The placed database of run place_3 holds
-their present positions, and the outline and pins join the sign-off limits
-at RTL freeze. The request stream should come from the north-west and the
+pin placer. The placed database of run full_1 holds their positions, which
+are frozen with the outline and the RTL. The request stream should come from the north-west and the
 grant stream leave to the north-east, because the ingest and the packer sit
 in the block's north band behind those pins.
 
@@ -259,8 +258,9 @@ reference domain's, clocked by ``ref_clk``. The scan flip-flops have
 inverting outputs, so the polarity of a chain depends on its make-up. The
 chain map written by the build gives each chain's length and polarity. Test
 patterns must be generated from the map of the delivered database, because
-the chains are stitched again at each placement.
-The map of run place_3 is given in the following table.
+the chains are stitched again at each placement and put in clock leaf order
+after the tree (``scan_chains_tree.txt``). The map of run full_2 is given in
+the following table.
 
 ============  ============  ================
 Chains        Flip-flops    Data at scan_out
@@ -276,44 +276,48 @@ so it is held low in functional mode.
 7. Delivery state
 =================
 
-The block is placed only. The flow has run through placement with scan
-chains (run place_3), and the clock tree, routing and sign-off have not been
-run. The RTL is not frozen. What can be handed over now is given in the
-following table.
+The RTL is frozen at commit 1373e5a, and the outline with it. The block has
+been taken through the clock tree and global routing (run full_2), and its
+detailed routing, GDS and sign-off are not finished. What can be handed
+over now is given in the following table.
 
 ==========================================  ===================================================
 Item                                        State
 ==========================================  ===================================================
-RTL, top module ``credit_scheduler``        Complete, not frozen, ``UPDATE_QUEUE_DEPTH`` 4
+RTL, top module ``credit_scheduler``        Frozen at 1373e5a, ``UPDATE_QUEUE_DEPTH`` 4
 Constraints, functional and scan shift      Complete, pass early sign-off on the placed
                                             database
 Register file simulation model              Written from the kit's Liberty view
 Reference model and testbench               10 runs, all pass
-Placed database and scan chain map          Run place_3
+Placed database                             Run full_1
+Clock tree database and scan chain map      Run full_2 (``scan_chains_tree.txt``)
 Routed database, GDS                        Not yet
 Abstract (LEF) and timing model (Liberty)   Not yet
 Extracted parasitics, IR drop, DRC, LVS     Not yet
 ==========================================  ===================================================
 
-The figures measured so far are given in the following table. Setup is
-taken at the slow corner (SS, 0.63 V, 100 C) with 5% derates and placement
+The figures measured so far are given in the following table. Timing is
+taken at the slow corner (SS, 0.63 V, 100 C) with 5% derates and estimated
 parasitics. Paths through the register files use their typical-only timing
 view with a 10% derate, so slack on those paths is an estimate.
 
 =====================================  ==============================  ==========
 Figure                                 Value                           Source
 =====================================  ==============================  ==========
-Setup worst slack, ``core_clk``        +130.7 ps, TNS 0                place_3
-Matcher phase slack                    No path under 200 ps            place_3
-Hold                                   Not measured, no clock tree     None
-Clock skew and insertion delay         Not measured, no clock tree     None
-Utilization outside the register       52.1% at floorplan, 49.9%       place_3
-files                                  at placement
-SLVT share of placed cells             0.0%                            place_3
+Setup worst slack, ``core_clk``        +123.3 ps at placement, TNS 0,  full_1,
+                                       no miss after the tree and at   full_2
+                                       global routing
+Matcher phase slack                    No path under 200 ps            full_1
+Hold                                   Repaired with 10 ps of margin   full_2
+                                       at both corners
+Clock skew and insertion delay         39.5 ps and 336.1 ps            full_2
+Utilization outside the register       52.1% at floorplan, 52.4%       full_1,
+files                                  after global routing            full_2
+SLVT share of placed cells             0.5%                            full_2
 Sustained grants per 1,000 clocks      2,666                           Testbench
 Static IR drop                         Not measured                    None
 =====================================  ==============================  ==========
 
-The placed cell count of 65,518 is above the 48,000 planned, and the outline
-was sized for it. The pin positions, the clock insertion delay and the
-block's IR share are the figures the chip must still wait for.
+The placed cell count of 65,506 is above the 48,000 planned, and the outline
+was sized for it. The clock insertion delay and the block's IR share are
+the figures the chip must still wait for.

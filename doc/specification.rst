@@ -259,7 +259,8 @@ Sign-off ``utilisation_pct``    60.7%           (A_cells + A_macros) / A_core
 Only A_cells changes when the first synthesis is in. It is then the scan
 netlist's cell area plus the taps that the outline needs, which are about
 1.5% of the cell area. W and H are rounded up to whole sites (0.054 um) and
-rows (0.27 um), and the outline joins the sign-off limits at RTL freeze.
+rows (0.27 um). The outline is frozen with the RTL, and its areas join the
+sign-off configuration as goals once a whole sign-off run has reported them.
 Global placement removes the synthesis buffers, so the placed figure of run
 place_3 was lower, 49.9%. The clock tree and hold repair add cells again
 after placement (8 to 24% of cell area on this platform), and the figure is

@@ -11,14 +11,20 @@ table. Timing is at the slow corner with 5% derates and 40 ps of setup
 uncertainty. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is placed standard-cell area without taps.
 
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
-Run        Commit   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)  Cells   Record
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
-place_1    none     placement  -329.0    -39,650    n/r   n/r       n/r  n/k         n/k     place_1.rst
-place_2    d3d4508  placement  +94.9     0          n/r   n/r       n/r  8,766.6     67,234  place_1.rst
-place_3    5cb57b5  placement  +130.7    0          n/r   n/r       n/r  8,438.8     65,518  place_3.rst
-cts_trial  5cb57b5  cts        -28.5     -36.2      met   n/r       n/r  n/k         n/k     cts_trial.rst
-=========  =======  =========  ========  =========  ====  ========  ===  ==========  ======  =============
+==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
+Run         Commit   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC     Area (um2)  Cells   Record
+==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
+place_1     none     placement  -329.0    -39,650    n/r   n/r       n/r     n/k         n/k     place_1.rst
+place_2     d3d4508  placement  +94.9     0          n/r   n/r       n/r     8,766.6     67,234  place_1.rst
+place_3     5cb57b5  placement  +130.7    0          n/r   n/r       n/r     8,438.8     65,518  place_3.rst
+cts_trial   5cb57b5  cts        -28.5     -36.2      met   n/r       n/r     n/k         n/k     cts_trial.rst
+full_1      9cabaa9  global     +16.1     0          met   0         n/r     n/k         65,506  full_1.rst
+                     routing
+drop_trial  02da0d1  placement  +109.3    0          n/r   n/r       n/r     9,648.0     76,886  drop_trial.rst
+cts_2       none     cts        met       0          met   n/r       n/r     n/k         n/k     clock_tree.rst
+full_2      5d9c861  global     met       0          met   0         5,090   8,864.3     68,756  full_2.rst
+                     routing                                         (pass 2)
+==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
 was not kept. Run place_1 held the centre fence through legalization, and
@@ -27,5 +33,15 @@ Run place_3 is at depth 4 in the smaller outline. Run cts_trial built a
 first clock tree on place_3, with setup repair against the constraints read
 again after the tree, and hold repair at both corners.
 
-Run place_1 used flow scripts that were changed before they were first
-committed, so it has no commit.
+Run full_1 was stopped in its first pass of detailed routing, and its
+figures are those after repair at global routing. Its placement is the
+start of cts_2 and full_2. Run drop_trial placed the priority matching drop
+at 4 threads, on a copy of commit 02da0d1 with ``eco/priority_matching.patch``
+applied.
+
+Where no setup miss was left for repair, the WNS column says met, because
+the flow prints no slack when it finds nothing to repair. The DRC column of
+run full_2 is the router's own count after its second pass.
+
+Runs place_1 and cts_2 used flow scripts that were changed before they were
+committed, so they have no commit.

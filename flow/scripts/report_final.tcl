@@ -1,10 +1,11 @@
 # ============================================================================
-# report_final.tcl   cells, utilization and picture of the final block
+# report_final.tcl   cells, utilization and picture of a routed block
 # ============================================================================
 
 # Timing of the final database is sign-off's. This report counts what the
 # tree and repair added and writes the shapes for the layout picture.
-read_db $::env(FLOW_RESULTS)/6_final.odb
+set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "6_final.odb"}]
+read_db $::env(FLOW_RESULTS)/$database
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -62,7 +63,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / $micron / $micron}]
 set free_area [expr {$core_area - [dict get $areas macros]}]
 set used      [expr {[dict get $areas logic] + [dict get $areas taps]}]
 
-puts "\n== Final cells and utilization"
+puts "\n== Cells and utilization, $database"
 puts [format "Cells %d (taps, fill and macros aside), hold buffers %d, clock buffers %d" \
   [dict get $counts logic] [dict get $counts hold] [dict get $counts clock]]
 puts [format "SLVT %d (%.1f%%)" [dict get $counts slvt] \
@@ -82,4 +83,4 @@ if {$fence ne "NULL"} {
 # ============================================================================
 
 source flow/scripts/layout_shapes.tcl
-write_layout_shapes $block $::env(FLOW_SUMMARY)/6_final.shapes
+write_layout_shapes $block $::env(FLOW_SUMMARY)/[file rootname $database].shapes
