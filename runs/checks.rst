@@ -28,6 +28,10 @@ Case                              Failing output on run full_1
                                   stages``
 ``scan_gate_enable_low``          ``check_scan_shift: FAIL 4 problems; ... 8324 of 8325 SE
                                   pins on scan_en, ... 303 mismatched``
+``scan_out_gate_rewired``         ``check_scan_shift: FAIL 1 problems; ...`` with ``chain 5
+                                  after ... position 512 reaches 0 scan inputs or outputs``
+                                  (the gate ahead of ``scan_out[5]`` takes ``scan_en``
+                                  instead of ``test_mode``)
 ``reset_ready_unreset``           ``check_reset_x: FAIL 5 problems; ... req_ready up never ...
                                   0 records and 0 reports sent, 0 grant beats``
 ``vt_slvt_swapped``               ``check_vt_mix: FAIL SLVT share 35.00 % is above 28 %``
