@@ -3,27 +3,32 @@
 .. ============================================================================
 
 ==========================================================
-Run full_2: balanced clock tree and routing, in progress
+Run full_2: balanced clock tree and routing, not finished
 ==========================================================
 
 Run full_2 took the placed database of run full_1 through the clock tree,
 repair, global routing and detailed routing at 8 threads, with the flow of
 commit 5d9c861. The stages up to placement have the same inputs at both
-commits, so their stamps were reused. Detailed routing was still running
-when this record was written.
+commits, so their stamps were reused.
 
-=====================  ==========  ==============================================
-Stage                  Wall time   Result
-=====================  ==========  ==============================================
-Clock tree and repair  179 s       skew 39.5 ps, insertion 336.1 ps, chains in
-                                   leaf order, 103 delay buffers ahead of 98
-                                   clock gates, no setup miss, 1,233 hold
-                                   buffers for 945 endpoints
-Global routing         n/k         no overflow, 518,662 um, 24.4% of the
-                                   resources, no setup miss, 106 hold buffers
-Detailed routing       running     27,555 violations after the first pass (48
-                                   minutes), 5,090 after the second
-=====================  ==========  ==============================================
+=====================  ==========  ===========  ================================================
+Pass  Violations  Wall time    Main kinds
+====  ==========  ===========  ================================================
+0     27,555      39 min
+1     5,090       47 min       M3 shorts 2,217, M2 end-of-line keep-out 1,374
+2     4,283       37 min       M3 shorts 2,119, M2 end-of-line keep-out 1,008
+3     289         23 min
+4     40          8 min
+5     26          3 min
+6     25          3 min        M3 spacing 13, M3 shorts 12
+7     25          2 min
+====  ==========  ===========  ================================================
+
+Most of the M3 violations of the early passes were shorts, which points at
+M3 tracks that the power grid takes: the M2 rails reach the M7 straps
+through via stacks with M3 to M6 pads under every strap. The router's
+marker file, which would show where they lie, is written only at the end of
+the stage, so this cause is not yet confirmed.
 
 From ``report_final.tcl`` on the globally routed database::
 

@@ -22,8 +22,8 @@ full_1      9cabaa9  global     +16.1     0          met   0         n/r     n/k
                      routing
 drop_trial  02da0d1  placement  +109.3    0          n/r   n/r       n/r     9,648.0     76,886  drop_trial.rst
 cts_2       none     cts        met       0          met   n/r       n/r     n/k         n/k     clock_tree.rst
-full_2      5d9c861  global     met       0          met   0         5,090   8,864.3     68,756  full_2.rst
-                     routing                                         (pass 2)
+full_2      5d9c861  detailed   met       0          met   0         25      8,864.3     68,756  full_2.rst
+                     routing                                         (pass 7)
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -41,7 +41,8 @@ applied.
 
 Where no setup miss was left for repair, the WNS column says met, because
 the flow prints no slack when it finds nothing to repair. The DRC column of
-run full_2 is the router's own count after its second pass.
+run full_2 is the router's own count after its seventh pass; the router had
+not finished, so timing and area are those after global routing.
 
 Runs place_1 and cts_2 used flow scripts that were changed before they were
 committed, so they have no commit.

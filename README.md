@@ -12,10 +12,11 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
 The block is not signed off. The RTL is frozen at commit 1373e5a, and the
 outline with it (see below). Run full_2 has taken the frozen RTL through
-placement, scan, the clock tree, hold repair and global routing, and was in
-detailed routing when these figures were taken (5,090 violations after its
-second pass). No GDS has been written and no whole sign-off run has been
-made yet. Every item that is not met stands in `signoff/pending`.
+placement, scan, the clock tree, hold repair and global routing. Its
+detailed routing came down from 27,555 violations after the first pass to
+25 after the seventh (all on M3) and had not finished when the session
+ended, so no GDS has been written and no whole sign-off run has been made.
+Every item that is not met stands in `signoff/pending`.
 
 Closed so far: the bench (10 runs, all pass), mutants (29 of 30 and 19 of 20
 in control logic), line and branch coverage (100%), the sustained workload
@@ -89,9 +90,10 @@ paths and the register files' share of power and IR drop are estimates.
 
 ## Known weaknesses
 
-- Detailed routing of the full block is slow: run full_2 took 48 minutes
-  for its first pass at 8 threads and had 27,555 violations after it, 5,090
-  after the second.
+- Detailed routing of the full block is slow: the first three passes of
+  run full_2 took 37 to 47 minutes each at 8 threads. Most violations of the
+  early passes were M3 shorts, which may come from the M3 to M6 via pads
+  under every M7 strap; that is not yet confirmed.
 - The clock tree is balanced by own scripts after the tree builder: a
   buffer of its own for each register file, and up to three buffers ahead
   of each early clock gate. The clock check counts in its insertion figure
