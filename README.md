@@ -28,7 +28,8 @@ the clock tree database, the sign-off checks `gatesim`, `equiv`, `rtl`,
 `structure` and `crossings` pass.
 
 Open: detailed routing, GDS, DRC, LVS, IR drop, power and the whole sign-off
-run in both modes at every corner; the clock tree's insertion delay (336.1 ps
+run in both modes at every corner, which `make signoff` runs but which has
+not yet been run end to end; the clock tree's insertion delay (336.1 ps
 against 300 ps, skew 39.5 ps against 40 ps, both on the placement estimate);
 the cell count (65,506 placed against about 48,000 planned); and the final
 drop's area budget in the centre region (68.8% against about 52%).
