@@ -27,8 +27,9 @@ export SDC_FILE           = $(CONSTRAINTS_DIR)/credit_scheduler_flow.sdc
 # The flow SDC sources the functional one, so the period is given here.
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# Flops and clock buffers take the first flavour. RVT stays in for the
-# clock gate wrapper, which instantiates ICGx1_ASAP7_75t_R.
+# Flops take the first flavour; the clock tree's buffers are named in
+# CTS_ARGS. RVT stays in for the clock gate wrapper, which instantiates
+# ICGx1_ASAP7_75t_R.
 export ASAP7_USE_VT       = LVT RVT SLVT
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -91,9 +92,11 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
 # A BUFx12 tree on M5, each register file on a buffer of its own. The
 # flip-flops behind clock gates were the earliest sinks (289 ps against a
 # mean of 313 ps in the first full run), so gated branches are balanced in
-# levels with the free ones.
+# levels with the free ones. The LVT tree of run full_2 took 336.1 ps
+# against the plan's 300 ps, so the tree's buffers are SLVT; they are under
+# 3% of the cells against the SLVT limit of 28%.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_L -balance_levels
+                                -buf_list BUFx12_ASAP7_75t_SL -balance_levels
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 
 export HOLD_SLACK_MARGIN      = 10
@@ -104,4 +107,5 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 # Routing and final
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/pre_grt.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl

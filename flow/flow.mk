@@ -62,6 +62,7 @@ PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl 
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
                    flow/scripts/clock_balance.tcl
+ROUTE_INPUTS    := flow/scripts/pre_grt.tcl
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
 SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
@@ -70,7 +71,7 @@ GLOBAL_HASH     := $(call flow_hash,$(GLOBAL_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH      := $(call flow_hash,$(PLACE_INPUTS),$(GLOBAL_HASH))
 CHECK_HASH      := $(call flow_hash,$(CHECK_INPUTS),$(GLOBAL_HASH))
 CTS_HASH        := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH) $(CTS_SETTINGS))
-ROUTE_HASH      := $(call flow_hash,/dev/null,$(CTS_HASH) $(ROUTE_SETTINGS))
+ROUTE_HASH      := $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH) $(ROUTE_SETTINGS))
 FINAL_HASH      := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 SYNTH_STAMP     := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)

@@ -24,7 +24,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 4.000 -pitch 11.2  -of
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.000 -pitch 11.2  -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Two cuts a level where a rail meets an M7 strap. With the full strap
+# width (seven cuts) each stack left a 0.5 um wrong-way pad on M3 and M5 at
+# every rail, four tracks wide; detailed routing of run full_2 then spent
+# its first passes on about 2,100 M3 shorts. Two cuts leave a pad of about
+# 0.1 um, one track.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -23,7 +23,14 @@ foreach net [$block getNets] {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# The same buffer as the tree's, from the builder's buffer list
+if {![regexp -- {-buf_list\s+(\S+)} $::env(CTS_ARGS) -> buffer_name]} {
+  utl::error FLW 933 "CTS_ARGS names no -buf_list"
+}
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 934 "no master $buffer_name"
+}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set regfiles [dict create]
 foreach entry $::regfile_clock_pins {
