@@ -151,7 +151,7 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
-	$(call flow_timed,final,$(FLOW_MAKE) do-finish)
+	$(call flow_timed,final,$(FLOW_MAKE) do-finish do-gds)
 	touch $@
 
 # Cells, utilization and the layout picture of the final database

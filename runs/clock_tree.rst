@@ -28,6 +28,9 @@ cts_2          none       4           Own buffer per register file, one     58.3
 full_2         d1b386c    8           Own buffer two levels above a leaf,   39.5       336.1      945          1,233
                                       up to three buffers ahead of early
                                       clock gates (103 ahead of 98 gates)
+full_3         c803cd0    8           As full_2, with SLVT BUFx12 in the    32.1       292.0      756          1,015
+                                      tree and the register files' own
+                                      buffers (26 ahead of 26 gates)
 =============  =========  ==========  ====================================  =========  =========  ===========  ============
 
 Tree cts_2 was built from flow scripts that were changed before they were
@@ -45,6 +48,12 @@ The earliest sinks were unchanged, so balancing by levels had not moved the
 gated branches. In tree full_2 the latest sinks are the flops behind the
 packer's entry clock gates (336.1 ps) and the earliest the register files
 of bank 4 (296.6 ps).
+
+Tree full_3 is the second attempt at the 300 ps insertion target: the same
+scripts on a new placement (run full_3, with the two-cut power via stacks)
+and SLVT clock buffers in place of LVT. Its free sinks are clocked at
+275.2 ps on average, against 313 ps in full_1. The SLVT buffers add to the
+Vt check's SLVT share, which the final database reports.
 
 Chains in leaf order cross 1,731 leaf boundaries over all 17 chains (61 to
 142 leaves a core chain). Before run full_2, the chains of tree full_1's
