@@ -90,6 +90,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ref_clk] -to $ref_sam
 set_false_path -hold -from [get_clocks ref_clk] -to $ref_samples
 
 # The reset pins stay asynchronous to the tester clocks, with the same bound
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
+# to the registers. With test_mode high the synchronizers pass each reset
+# pin straight on, so it also reaches the ready and valid outputs through
+# their gates; those paths keep the port budgets of this mode, since a bound
+# of one functional period left nothing of the 4,000 ps output delay (run
+# full_3: -3,260 ps at SS on a 260 ps path).
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] \
+  -to [all_registers]
 # An asynchronous reset pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]

@@ -58,11 +58,12 @@ FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints
                    flow/scripts/report_floorplan.tcl
 GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
 PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
-                   flow/scripts/layout_image.py constraints/credit_scheduler_shift.sdc
+                   flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
                    flow/scripts/clock_balance.tcl
 ROUTE_INPUTS    := flow/scripts/pre_grt.tcl
+ECO_INPUTS      := flow/scripts/eco_route.tcl constraints/credit_scheduler_func.sdc
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
 SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
@@ -72,7 +73,8 @@ PLACE_HASH      := $(call flow_hash,$(PLACE_INPUTS),$(GLOBAL_HASH))
 CHECK_HASH      := $(call flow_hash,$(CHECK_INPUTS),$(GLOBAL_HASH))
 CTS_HASH        := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH) $(CTS_SETTINGS))
 ROUTE_HASH      := $(call flow_hash,$(ROUTE_INPUTS),$(CTS_HASH) $(ROUTE_SETTINGS))
-FINAL_HASH      := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+ECO_HASH        := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+FINAL_HASH      := $(call flow_hash,$(FINAL_INPUTS),$(ECO_HASH))
 
 SYNTH_STAMP     := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -81,13 +83,14 @@ PLACE_STAMP     := $(FLOW_STAMPS)/place-$(PLACE_HASH)
 CHECK_STAMP     := $(FLOW_STAMPS)/check-$(CHECK_HASH)
 CTS_STAMP       := $(FLOW_STAMPS)/cts-$(CTS_HASH)
 ROUTE_STAMP     := $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+ECO_STAMP       := $(FLOW_STAMPS)/eco-$(ECO_HASH)
 FINAL_STAMP     := $(FLOW_STAMPS)/final-$(FINAL_HASH)
 
 # Stage timer: name, then the command
 flow_timed = start=$$(date +%s); $(2); \
              echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_SUMMARY)/runtimes.txt
 
-.PHONY: synth floorplan global-place place cts route final final-report check-floorplan early flow-clean
+.PHONY: synth floorplan global-place place cts route eco final final-report check-floorplan early flow-clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -96,6 +99,7 @@ place: $(PLACE_STAMP)
 check-floorplan: $(CHECK_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 # ============================================================================
@@ -145,11 +149,21 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(call flow_timed,route,$(FLOW_MAKE) do-route)
 	touch $@
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+# Scan input buffers and clock buffer flavours on the routed database,
+# from 5_3_fillcell.odb to 5_route.odb (flow/scripts/eco_route.tcl)
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	$(call flow_timed,eco,$(FLOW_ENV) FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts \
+	  $(FLOW_OPENROAD) flow/scripts/eco_route.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_4_eco.log; exit 1; })
+	grep -E "FLW-09(6[1-4])" $(FLOW_LOGS)/5_4_eco.log | tee $(FLOW_SUMMARY)/eco_summary.txt
+	touch $@
+
+$(FINAL_STAMP): | $(ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(call flow_timed,final,$(FLOW_MAKE) do-finish do-gds)
 	touch $@
