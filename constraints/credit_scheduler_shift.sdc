@@ -89,13 +89,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ref_clk] -to $ref_sam
 # The synchronizers resolve the sample, so no hold relation exists
 set_false_path -hold -from [get_clocks ref_clk] -to $ref_samples
 
-# The reset pins stay asynchronous to the tester clocks, with the same bound
-# to the registers. With test_mode high the synchronizers pass each reset
-# pin straight on, so it also reaches the ready and valid outputs through
-# their gates; those paths keep the port budgets of this mode, since a bound
-# of one functional period left nothing of the 4,000 ps output delay (run
-# full_3: -3,260 ps at SS on a 260 ps path).
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] \
-  -to [all_registers]
+# The reset pins stay asynchronous to the tester clocks, with the same bound.
+# With test_mode high the synchronizers pass each reset pin straight on, so
+# the core reset also reaches the ready and valid outputs through their
+# gates, a path from port to port. That path gets the shift period less the
+# 40% output budget (6,000 ps), since one functional period left nothing of
+# the 4,000 ps output delay (run full_3: -3,260 ps at SS on a 260 ps path).
+# The second bound names both ends, so it takes precedence over the first.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}]
+set_max_delay 6000 -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs]
 # An asynchronous reset pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]

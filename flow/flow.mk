@@ -153,14 +153,16 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(call flow_timed,route,$(FLOW_MAKE) do-route)
 	touch $@
 
-# Scan input buffers and clock buffer flavours on the routed database,
+# Clock buffer flavours of the earliest sinks on the routed database,
 # from 5_3_fillcell.odb to 5_route.odb (flow/scripts/eco_route.tcl)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
-	$(call flow_timed,eco,$(FLOW_ENV) FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts \
-	  $(FLOW_OPENROAD) flow/scripts/eco_route.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
-	  || { tail -n 20 $(FLOW_LOGS)/5_4_eco.log; exit 1; })
-	grep -E "FLW-09(6[1-4])" $(FLOW_LOGS)/5_4_eco.log | tee $(FLOW_SUMMARY)/eco_summary.txt
+	$(call flow_timed,eco,for pass in analyse apply; do \
+	  $(FLOW_ENV) FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts ECO_PASS=$$pass \
+	    $(FLOW_OPENROAD) flow/scripts/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_$$pass.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/5_4_eco_$$pass.log; exit 1; }; done)
+	cat $(FLOW_LOGS)/5_4_eco_analyse.log $(FLOW_LOGS)/5_4_eco_apply.log \
+	  | grep -E "FLW-09(6[1-4])" | tee $(FLOW_SUMMARY)/eco_summary.txt
 	touch $@
 
 $(FINAL_STAMP): | $(ECO_STAMP)

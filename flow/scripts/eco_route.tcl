@@ -4,25 +4,67 @@
 
 # Reads the routed and filled database (5_3_fillcell.odb) and writes
 # 5_route.odb, which the final stage reads, so the stage can run again on
-# the same input. Two fixes, each from the first whole sign-off run on run
-# full_3:
-# - Every scan input port gets a buffer of its own. The flow buffers the
-#   functional ports at floorplan, and the scan ports come later; the
-#   reference chain's input reached its first flip-flop bare, which
-#   sign-off's electrical check refuses, and missed hold at FF by 0.06 ps.
-# - Clock buffers whose sinks are the earliest of the core tree are swapped
-#   from SLVT to LVT, which keeps their footprint and wires. On extracted
-#   parasitics the tree of run full_3 had 43.0 ps of skew against 40 ps.
+# the same input. Clock buffers whose sinks are the earliest of the core
+# tree are swapped from SLVT to LVT, which keeps their footprint and wires.
+# On extracted parasitics the tree of run full_3 had 43.0 ps of skew
+# against 40 ps.
 #
-# Environment: FLOW_RESULTS, FLOW_HOME, CONSTRAINTS_DIR, FLOW_SCRIPTS.
+# Extraction drops the router's patches from the database, so the stage
+# runs twice: with ECO_PASS=analyse it extracts, times the tree and writes
+# the list of buffers to swap (5_4_eco_swaps.txt); with ECO_PASS=apply it
+# reads the routed database afresh, swaps them and writes 5_route.odb.
+#
+# A buffer on the bare scan input of the reference chain was tried here as
+# well, with incremental global and detailed routing. The router then found
+# 767,200 violations at 30% of its first pass over the whole block, and was
+# stopped; that buffer belongs in the scan stitching before placement.
+#
+# Environment: FLOW_RESULTS, FLOW_HOME, CONSTRAINTS_DIR, ECO_PASS.
 
 set results  $::env(FLOW_RESULTS)
+set swaps    $results/5_4_eco_swaps.txt
+set pass     $::env(ECO_PASS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set skew_goal 36.0
 
 proc eco_fail {message} {
   puts "eco_route: FAIL $message"
   exit 1
+}
+
+# ============================================================================
+# Apply: swap the listed buffers on a fresh copy of the routed database
+# ============================================================================
+
+if {$pass eq "apply"} {
+  if {![file readable $swaps]} {
+    eco_fail "no list of swaps $swaps"
+  }
+  read_db $results/5_3_fillcell.odb
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set count 0
+  set file [open $swaps]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line inst_name master_name
+    set inst   [$block findInst $inst_name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      eco_fail "cannot swap $inst_name to $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $file
+  write_db $results/5_route.odb
+  utl::info FLW 964 "5_route.odb written: $count clock buffers to LVT"
+  exit 0
+}
+if {$pass ne "analyse"} {
+  eco_fail "ECO_PASS is '$pass', not analyse or apply"
 }
 
 # ============================================================================
@@ -108,94 +150,16 @@ foreach entry $timed {
   if {$master eq "NULL"} {
     eco_fail "no master ${base}_ASAP7_75t_L"
   }
-  $inst swapMaster $master
-  lappend swapped [$inst getName]
-  utl::info FLW 961 "[$inst getName] to LVT: [get_full_name $pin] at [format %.1f $value] ps against a latest sink at [format %.1f $latest] ps"
-}
-utl::info FLW 962 "[llength $swapped] clock buffers swapped to LVT, bound [format %.1f $bound]"
-
-# ============================================================================
-# Scan input buffers
-# ============================================================================
-
-set buffer_cell [get_lib_cells BUFx2_ASAP7_75t_L]
-set added {}
-foreach port [get_ports scan_in*] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set net   [$bterm getNet]
-  set bare  0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
+  if {[$inst getName] in [lmap listed $swapped {lindex $listed 0}]} {
     continue
   }
-  lassign [$bterm getFirstPinLocation] found x y
-  set micron [$block getDbUnitsPerMicron]
-  set name "scan_in_buffer_[llength $added]"
-  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name $name -net_name "${name}_out"
-  # The resizer may append a number to the names that it is given
-  set found ""
-  foreach inst [$block getInsts] {
-    if {[string match "${name}*" [$inst getName]]} {
-      set found [$inst getName]
-    }
-  }
-  if {$found eq ""} {
-    eco_fail "no buffer named $name after insert_buffer on [get_full_name $port]"
-  }
-  lappend added $found
-  utl::info FLW 963 "[get_full_name $port] buffered by $found"
+  lappend swapped [list [$inst getName] [$master getName]]
+  utl::info FLW 961 "[$inst getName] to LVT: [get_full_name $pin] at [format %.1f $value] ps against a latest sink at [format %.1f $latest] ps"
 }
+utl::info FLW 962 "[llength $swapped] clock buffers to swap to LVT, bound [format %.1f $bound]"
 
-# ============================================================================
-# Legalize and route what changed
-# ============================================================================
-
-if {[llength $added] > 0} {
-  remove_fillers
-  # Only the new buffers move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach name $added {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  source $::env(FLOW_SCRIPTS)/pre_grt.tcl
-  global_route -start_incremental
-  foreach name $added {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1 \
-    -output_drc $results/5_4_eco_drc.rpt
-  filler_placement [concat {*}[lmap flavour {L R SL} {
-    list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour \
-      DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour \
-      DECAPx10_ASAP7_75t_$flavour}]]
-  global_connect
+set file [open $swaps w]
+foreach entry $swapped {
+  puts $file $entry
 }
-
-write_db $results/5_route.odb
-utl::info FLW 964 "5_route.odb written: [llength $swapped] buffers to LVT, [llength $added] scan input buffers"
+close $file
