@@ -259,8 +259,12 @@ Sign-off ``utilisation_pct``    60.7%           (A_cells + A_macros) / A_core
 Only A_cells changes when the first synthesis is in. It is then the scan
 netlist's cell area plus the taps that the outline needs, which are about
 1.5% of the cell area. W and H are rounded up to whole sites (0.054 um) and
-rows (0.27 um). The outline is frozen with the RTL, and its areas join the
-sign-off configuration as goals once a whole sign-off run has reported them.
+rows (0.27 um). The outline is frozen with the RTL. The first whole sign-off
+run (run full_3) reported a die of 182.250 x 121.500 um and a core of
+20,849.8 um2, and the sign-off configuration now holds them as goals (die
+width and height, and the core area as a maximum). A partial run
+(``--only placement,goals``) on the final database of run full_3 passed
+them; no whole run has judged them yet.
 Global placement removes the synthesis buffers, so the placed figure of run
 place_3 was lower, 49.9%. The clock tree and hold repair add cells again
 after placement (8 to 24% of cell area on this platform), and the figure is

@@ -70,3 +70,29 @@ From ``report_final.tcl`` on the final database::
 The hold buffer count of the report takes the cells named ``hold*`` only;
 the flow's logs count 1,177 inserted (1,015 after the tree, 162 at global
 routing).
+
+Routing ECO stage
+=================
+
+The first whole sign-off run on the final database (``signoff.rst``) read
+43.0 ps of clock skew in the own clock tree check on sign-off's SS
+parasitics, against 40 ps. The routing ECO stage of commit e38b2c7
+(``flow/scripts/eco_route.tcl``) times the tree on extracted parasitics and
+swaps to LVT the SLVT clock buffers whose sinks arrive more than 36 ps
+before the latest (bound 234.3 ps against 270.3 ps): the register files'
+own buffers of bank 4 and seven leaf buffers in banks 5 to 7 and the
+matrix. The swap keeps footprints and wires, so the stage writes the
+routed database again without routing. After it, on sign-off's SS
+parasitics::
+
+    check_clock_tree: PASS core_clk skew 35.7 ps insertion 270.3 ps over 8221 sinks,
+      ref_clk skew 15.4 ps insertion 95.4 ps over 7 sinks, slow corner, SS.spef, 6_final.odb
+
+Two earlier forms of the stage failed and are recorded here. One also put a
+buffer on the bare ``scan_in[16]`` and routed it with incremental global
+routing and a detailed routing run; the router took the whole block again
+and stood at 767,200 violations at 30% of its first pass, and was stopped.
+The next wrote the database in the session that had extracted the
+parasitics, which drops the router's patches: sign-off's LVS then found 5
+M2 shapes of the database missing from the GDS. The stage now times the
+tree in one session and swaps the buffers on a fresh copy in another.

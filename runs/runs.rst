@@ -24,6 +24,8 @@ drop_trial  02da0d1  placement  +109.3    0          n/r   n/r       n/r     9,6
 cts_2       none     cts        met       0          met   n/r       n/r     n/k         n/k     clock_tree.rst
 full_2      5d9c861  detailed   met       0          met   0         25      8,864.3     68,756  full_2.rst
                      routing                                         (pass 7)
+full_3      c803cd0  final      +57.5     0          -0.1  0         0       8,845.3     68,502  full_3.rst,
+                                                                                             signoff.rst
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -43,6 +45,13 @@ Where no setup miss was left for repair, the WNS column says met, because
 the flow prints no slack when it finds nothing to repair. The DRC column of
 run full_2 is the router's own count after its seventh pass; the router had
 not finished, so timing and area are those after global routing.
+
+Run full_3 is the first to reach GDS. Its timing, hold and DRC columns are
+sign-off's on the extracted final database at SS after the routing ECO
+stage of commit e38b2c7 (``signoff.rst``): hold is the FF corner's worst,
+on the bare ``scan_in[16]``, and DRC is the router's own count, while
+sign-off's KLayout deck found 33 markers at the register files' power via
+stacks.
 
 Runs place_1 and cts_2 used flow scripts that were changed before they were
 committed, so they have no commit.

@@ -97,3 +97,19 @@ sources.VSS = [
   ["M9", 93.76, 106.0], ["M9", 104.96, 94.0], ["M9", 104.96, 100.0], ["M9", 104.96, 106.0],
   ["M9", 149.76, 94.0], ["M9", 149.76, 100.0], ["M9", 149.76, 106.0],
 ]
+
+# frozen outline (README, RTL freeze and outline): the final drop must fit
+# the same die and core
+[[goal]]
+figure = "die_width_um"
+min    = 182.249
+max    = 182.251
+
+[[goal]]
+figure = "die_height_um"
+min    = 121.499
+max    = 121.501
+
+[[goal]]
+figure = "core_area_um2"
+max    = 20849.9

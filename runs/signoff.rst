@@ -1,0 +1,105 @@
+.. ============================================================================
+.. signoff.rst   whole sign-off runs on the final database of run full_3
+.. ============================================================================
+
+=========================================
+Whole sign-off runs on run full_3
+=========================================
+
+Each run below is ``signoff run signoff/credit_scheduler.toml -j 8
+--record`` from the project's root on the final database of run full_3,
+in both modes (``func`` and ``shift``) at SS, TT and FF. The figures of the
+last run are in ``signoff.csv``, written by the command.
+
+============  ==========================================  ====================================
+Run           Database and constraints                    Verdict
+============  ==========================================  ====================================
+signoff_1     6_final of commit e47881b (no ECO)          SIGNOFF FAIL: 7 passed; 19 failed
+                                                          only on their pending rows (removed
+                                                          since); open: ir, drc, slack,
+                                                          electrical
+signoff_2     after the first ECO stage, commit e2208de   stopped after ``lvs`` failed: 5 M2
+                                                          shapes of the database missing from
+                                                          the GDS (the ECO's extraction had
+                                                          dropped the router's patches)
+signoff_3     after the ECO stage of commit e38b2c7       SIGNOFF OPEN: 24 passed; open: ir,
+                                                          drc, slack, electrical
+============  ==========================================  ====================================
+
+Run signoff_1
+=============
+
+Besides the rows of ``signoff/pending`` that no longer had a failure under
+them, it failed on::
+
+    electrical  port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[16]
+    slack       hold/func/FF and hold/shift/FF: -6.1e-05 ns, scan_in[16] to
+                u_reference_ticker/count_gray[3]$_SDFFE_PN0P_/SI
+    slack       output_setup/shift/SS: -3.2602 ns, core_rst_n to grant_valid
+                (also arr_ready and req_ready; TT -3.1256, FF -3.0529)
+    ir          drop/VDD: 3.3749 % (at most 3), 23.6 mV at
+                g_bank[1].u_bank_pipeline/u_credit_memory/u_regfile (6.34, 46.32)
+    ir          drop/VSS: 6.0481 % (at most 3), 42.3 mV at
+                g_bank[5].u_bank_pipeline/u_request_memory/u_regfile (175.684, 16.08)
+    drc         rule/M6.W.2: 26 of 'Max. vertical width of M6 : 640nm' at (172.10, 36.76),
+                (29.98, 87.16), (9.96, 36.76) and 23 more
+    drc         rule/V7.M7.EN.1: 7 of 'Min. enclosure of V7 by M7 on at least two opposite
+                sides : 11nm' at (172.10, 37.54), (9.96, 37.54), (142.73, 9.54) and 4 more
+
+The shift-mode output misses came from the constraints: the reset ports'
+bound of one functional period also covered their path through the test
+bypass to the ready and valid outputs, whose output delay in shift mode is
+4,000 ps. The shift SDC now gives that port-to-port path 6,000 ps by a
+second set_max_delay that names both ends; the early run on the placed
+database passes ``sdc``, ``constrained`` and ``exceptions`` with it.
+
+Causes read from the run's reports:
+
+- IR drop: the register files draw 95.1 of the 113.0 mW (their
+  typical-only Liberty power). Along the row at y = 28.08 um the VSS drop
+  is 9 to 13 mV in the middle of the core, 21 to 26 mV at x = 8 to 56 um
+  and 128 to 136 um, and 37 to 39 mV at x = 160 to 168 um, between the
+  east register files, where the nearest VSS bump site is 25 um away. The
+  mesh and the register files' connection to it need more metal there.
+- DRC: every marker lies on a register file's via stack from its 0.12 um M5
+  straps to the 1.6 um M8 straps. pdngen fills the whole M8 width, so the
+  M6 pad of each stack is 1.536 um tall (M6 allows 640 nm across) and the
+  M7 pad is no wider than its cuts. A row limit on that connection
+  (``add_pdn_connect -max_rows``) changes the grid and needs a new run
+  from floorplan.
+- Electrical and FF hold: the scan ports are added by the scan stitching
+  after the flow has buffered the functional ports. The other 16 scan
+  inputs reached their flip-flops through hold buffers, ``scan_in[16]``
+  through none.
+
+Run signoff_3
+=============
+
+Every check passes but four, each of which has its row in
+``signoff/pending``::
+
+    SIGNOFF OPEN credit_scheduler (not signed off): 24 passed; open: ir, drc, slack,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open items are those of run signoff_1 less the shift-mode output
+misses: ``ir`` (VSS 6.0477%, VDD 3.3749%), ``drc`` (the same 33 markers),
+``slack`` (hold at FF on ``scan_in[16]``, -0.061 ps, in both modes) and
+``electrical`` (``scan_in[16]`` bare). ``lvs`` passes again now that the
+ECO keeps the router's patches.
+
+=========================  ==========  ==========  ==========
+Figure                     SS          TT          FF
+=========================  ==========  ==========  ==========
+Setup slack, func (ns)     0.0575      0.2071      0.2828
+Hold slack, func (ns)      0.0088      0.0047      -0.0001
+Setup slack, shift (ns)    0.2514      0.4914      0.6075
+=========================  ==========  ==========  ==========
+
+Other figures of the run: 68,502 placed cells, cell area 8,845.3 um2,
+utilization 60.9% with the register files, 396,622 um of signal wire and
+723,907 vias, clock latency 229.6 ps and skew 33.3 ps at SS by sign-off's
+measure, power 113.0 mW at TT with the functional workload (95.1 mW in the
+register files, 7.7 mW clock, 2.2 mW leakage), IR drop 6.05%. The 14
+figures that the command records are in ``signoff.csv``. The run started
+before the outline goals were added to the configuration, so its ``goals``
+check judged the workload goal only.

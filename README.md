@@ -6,35 +6,49 @@ to 32 source chips, matching sources to ports every 6 clocks with three
 iterations of round-robin request, grant and accept. It is one flat block in
 ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
-![Layout after global routing](runs/credit_scheduler_full_2.png)
+![Final layout of run full_3](runs/credit_scheduler_full_3.png)
 
 ## Status
 
 The block is not signed off. The RTL is frozen at commit 1373e5a, and the
-outline with it (see below). Run full_2 has taken the frozen RTL through
-placement, scan, the clock tree, hold repair and global routing. Its
-detailed routing came down from 27,555 violations after the first pass to
-25 after the seventh (all on M3) and had not finished when the session
-ended, so no GDS has been written and no whole sign-off run has been made.
-Every item that is not met stands in `signoff/pending`.
+outline with it (see below). Run full_3 took the frozen RTL from an empty
+build folder to GDS: placement, scan, a balanced clock tree, hold repair,
+global and detailed routing with no violation left, a routing ECO stage
+and the final database, GDS and parasitics. The whole `signoff run` was
+made twice on it (runs/signoff.rst). The second run, on the database after
+the ECO stage and with the corrected shift-mode constraints, ends in
+SIGNOFF OPEN: 24 checks pass, and ir, drc, slack and electrical are open. Every item that is not met stands in
+`signoff/pending`.
 
-Closed so far: the bench (10 runs, all pass), mutants (29 of 30 and 19 of 20
-in control logic), line and branch coverage (100%), the sustained workload
-(2,666 grants per 1,000 clocks), early sign-off of the constraints, setup at
-placement and after the tree, global routing without overflow on M2 to M7,
-and the own checks on the globally routed database: scan shift through all
-17 chains, four-state reset with traffic, Vt mix and floorplan targets. On
-the clock tree database, the sign-off checks `gatesim`, `equiv`, `rtl`,
-`structure` and `crossings` pass.
+Closed: the bench (10 runs, all pass), mutants (29 of 30 and 19 of 20 in
+control logic), line and branch coverage (100%), the sustained workload
+(2,666 grants per 1,000 clocks), and on the final database of run full_3
+every sign-off check but those named below: equivalence, gate-level
+simulation, structure, crossings, placement, macros, supply grid, routing
+(no router violation, no open or short), LVS by tracing, setup at every
+corner in both modes, clocks, constraints, exceptions and power. The own
+checks pass on the final database: scan shift through all 17 chains,
+four-state reset with traffic, Vt mix, floorplan targets, and the clock
+tree (skew 35.7 ps, insertion 270.3 ps on extracted parasitics at SS).
 
-Open: detailed routing, GDS, DRC, LVS, IR drop, power and the whole sign-off
-run in both modes at every corner, which `make signoff` runs but which has
-not yet been run end to end; the clock tree's insertion delay (336.1 ps
-against 300 ps, skew 39.5 ps against 40 ps, both on the placement estimate);
-the cell count (65,506 placed against about 48,000 planned); and the final
-drop's area budget in the centre region (68.8% against about 52%).
+Open:
+- DRC: 26 M6 maximum-width and 7 V7 enclosure markers, all at the
+  register files' via stacks from their M5 straps to the M8 mesh, whose M6
+  and M7 pads take the full 1.6 um width of the M8 strap.
+- IR drop: VSS 6.05% and VDD 3.37% against 3%, worst at the register files
+  and between them at the core's east and west ends, farthest from the
+  bump sites. 95.1 of the 113.0 mW are the register files' typical-only
+  Liberty power, so the figure is an estimate.
+- Hold at FF and an electrical item on `scan_in[16]`, which reaches the
+  reference chain's first flip-flop with no buffer (-0.06 ps).
+- The cell count (68,502 placed against about 48,000 planned) and the final
+  drop's area budget in the centre region (68.8% against about 52%).
 
-The picture shows run full_2 after global routing: register files in dark
+The first three need a new run from floorplan (grid) or placement (scan
+input buffer); a buffer added on the routed database made the router start
+over the whole block and was dropped.
+
+The picture shows run full_3's final database: register files in dark
 blue, banks in light blue, matcher in yellow inside the centre region,
 eligibility matrix in red, packer in purple, pacers in green and ingest in
 orange.
@@ -61,43 +75,54 @@ drop's logic must change before the drop is implemented.
 
 ## Targets and results
 
-Figures are from commit 5d9c861: runs full_1 (synthesis to placement) and
-full_2 (clock tree and global routing on full_1's placement, whose inputs
-are unchanged at 5d9c861), run drop_trial, and the bench, mutant and
-coverage runs of `make test`. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates, on estimated parasitics. Paths through the register files
-use their typical-only timing view with a 10% derate, so slack on those
-paths and the register files' share of power and IR drop are estimates.
+Figures are from run full_3 (commit c803cd0 through routing; the routing
+ECO stage, final database and GDS of commit e38b2c7) and from the third
+whole `signoff run` on it (runs/signoff.rst), with run drop_trial and the
+bench, mutant and coverage runs of `make test`. Timing is sign-off's on
+extracted parasitics with 5% derates, at SS (0.63 V, 100 C) unless a corner
+is named. Paths through the register files use their typical-only timing
+view with a 10% derate, so slack on those paths and the register files'
+share of power and IR drop are estimates.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 40 ps uncertainty | +123.3 ps worst slack at placement (full_1); no setup miss after the tree and at global routing (full_2) | met before detailed routing; routed timing not run |
-| Matcher phases | 100 ps positive slack at placement | no path under 200 ps (full_1) | met |
-| Reference clock | 156.25 MHz, asynchronous | both crossings pass sign-off's `crossings` on the tree database | met on the tree database |
-| Scan shift | 100 MHz, full scan | 17 chains, core 511 to 512 flip-flops, leaf order after the tree, shift simulation clean on the globally routed database | met before detailed routing |
-| Hold | 8 ps uncertainty, at SS and FF | repaired with a 10 ps margin at both corners after the tree (1,233 buffers) and at global routing (106) | met on estimated parasitics |
-| Port budgets | inputs 650/500/450 ps, outputs 625/600 ps | in the SDC from the mean clock arrival, read again after the tree; no miss at global routing | met on estimated parasitics |
+| Core clock | 800 MHz, setup at SS with 40 ps uncertainty | worst setup slack +57.5 ps at SS, +207.1 ps at TT, +282.8 ps at FF in functional mode; +251.4 ps at SS in shift mode | met |
+| Matcher phases | 100 ps positive slack at placement | no path under 200 ps at placement (full_3) | met |
+| Reference clock | 156.25 MHz, asynchronous | both crossings pass sign-off's `crossings` | met |
+| Scan shift | 100 MHz, full scan | 17 chains, core 511 to 512 flip-flops, shift simulation clean on the final netlist; setup met in shift mode at every corner | met |
+| Hold | 8 ps uncertainty, at SS and FF | +8.8 ps at SS, +4.7 ps at TT; at FF one endpoint misses by 0.06 ps (`scan_in[16]`, bare) | missed by one endpoint |
+| Port budgets | inputs 650/500/450 ps, outputs 625/600 ps | in the SDC from the mean clock arrival, read again after the tree; no miss | met |
 | Outline | 3:2, wide side north | die 182.250 x 121.500 um | met, frozen |
-| Utilization | 52% at the start | 52.1% at floorplan (60.7% with macros), 52.4% after global routing | met |
-| Routing layers | signals on M1 to M7 | global routing on M2 to M7, no overflow, 519 mm | met at global routing |
-| Power grid and IR drop | M8 and M9, 3% per rail | mesh built, drop not measured | open |
-| Vt mix | SLVT at most 28% of cells | 0.5% after global routing | met |
+| Utilization | 52% at the start | 52.1% at floorplan, 52.3% final (60.9% with the register files) | met |
+| Routing layers | signals on M1 to M7 | M2 to M7, 396.6 mm, no router violation, no open or short | met |
+| Power grid and IR drop | M8 and M9, 3% per rail | VSS 6.05%, VDD 3.37% at 113.0 mW (95.1 mW of it the register files' Liberty power, an estimate) | missed |
+| DRC | the kit's deck | 33 markers in 50 of 247 windows, all at the register files' power via stacks | missed |
+| Vt mix | SLVT at most 28% of cells | 2.24% of 68,502 cells after the ECO | met |
 | Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
-| Cells | about 48,000 placed | 65,506 at `UPDATE_QUEUE_DEPTH` 4 | missed, every unit over its estimate |
-| Clock skew and insertion | 40 ps and 300 ps at SS | 39.5 ps and 336.1 ps (placement estimate, 53.4 ps of the insertion at the clock pin's loads) | skew met, insertion missed |
+| Cells | about 48,000 placed | 68,502 final (65,495 at placement) at `UPDATE_QUEUE_DEPTH` 4 | missed, every unit over its estimate |
+| Clock skew and insertion | 40 ps and 300 ps at SS | 35.7 ps and 270.3 ps on extracted parasitics (own check, after the ECO; 43.0 ps of skew before it) | met |
 | Final drop | room in the centre region, 100 ps on the matcher phases | trial placement: centre 68.8%, matcher phases +195.3 ps | slack met, area missed |
-| Sign-off | SIGNOFF PASS | not run whole | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open: ir, drc, slack (one hold endpoint), electrical (one port) | open |
 
 ## Known weaknesses
 
-- Detailed routing of the full block is slow: the first three passes of
-  run full_2 took 37 to 47 minutes each at 8 threads. Most violations of the
-  early passes were M3 shorts, which may come from the M3 to M6 via pads
-  under every M7 strap; that is not yet confirmed.
+- Detailed routing takes about two hours at 8 threads (2 h 5 min in run
+  full_3, seven passes), most of it in the first three passes. The flow
+  has no way to stop the router early and keep its work.
+- A change on the routed database that needs new wires is not yet
+  possible: detailed routing after an incremental global route started over
+  the whole block (767,200 violations at 30% of its first pass) and was
+  stopped. The routing ECO stage therefore only swaps the flavour of clock
+  buffers, which keeps their footprint and wires.
+- The shift-mode constraints bound the core reset to the ready and valid
+  outputs by a second set_max_delay of 6,000 ps, which names both ends and
+  takes over from the one-period bound for those paths. Sign-off's timing
+  of those paths rests on that precedence.
 - The clock tree is balanced by own scripts after the tree builder: a
-  buffer of its own for each register file, and up to three buffers ahead
-  of each early clock gate. The clock check counts in its insertion figure
+  buffer of its own for each register file, up to three buffers ahead of
+  each early clock gate, and after routing an LVT flavour for the SLVT
+  buffers of the earliest sinks (9 in run full_3). The clock check counts in its insertion figure
   the 53.4 ps up to the clock pin's loads that the constraints' driving cell
   adds, and the 5% late derate. Clock gates are not counted as sinks.
 - Scan chains are put in leaf order after the tree, so test patterns must
@@ -116,7 +141,14 @@ paths and the register files' share of power and IR drop are estimates.
   cannot hold the pacers beside the ingest and the packer at these cell
   counts.
 - The whole design is timed with the register file's typical-only view,
-  derated by 10%.
+  derated by 10%, and its Liberty power (95.1 of 113.0 mW in run full_3)
+  dominates the IR drop, so both are estimates.
+- The outline goals (die width and height, core area) were added to the
+  sign-off configuration after the last whole run. A partial run
+  (`--only placement,goals`) on run full_3's final database passed all five
+  bounds; no whole run has judged them yet.
+- DRC was run on the 50 windows that sign-off draws by default out of 247;
+  other windows were not checked.
 
 ## Layout of the repository
 
@@ -149,7 +181,7 @@ Debian packages that the scripts use.
 | `make test` | What CI runs: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the own checks of floorplan targets, scan chains and Vt mix |
 | `make signoff` | The whole flow to GDS from an empty `build/`, the final report and picture, a whole `signoff run`, and the own checks on the final database (scan shift, four-state reset, Vt mix, targets, clock tree) |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
-| `make place`, `make cts`, `make route`, `make final` | The flow up to a stage, with reports in `build/flow/summary/` |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to a stage, with reports in `build/flow/summary/`; `eco` is the routing ECO stage (`flow/scripts/eco_route.tcl`) |
 | `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map) |
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
 | `make -f eco/drop_trial.mk drop-trial` | The final drop applied to a copy and placed in the base floorplan |
