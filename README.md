@@ -15,10 +15,13 @@ outline with it (see below). Run full_3 took the frozen RTL from an empty
 build folder to GDS: placement, scan, a balanced clock tree, hold repair,
 global and detailed routing with no violation left, a routing ECO stage
 and the final database, GDS and parasitics. The whole `signoff run` was
-made twice on it (runs/signoff.rst). The second run, on the database after
-the ECO stage and with the corrected shift-mode constraints, ends in
-SIGNOFF OPEN: 24 checks pass, and ir, drc, slack and electrical are open. Every item that is not met stands in
-`signoff/pending`.
+started three times on it (runs/signoff.rst; the second was stopped). The
+third, on the database after the ECO stage and with the corrected
+shift-mode constraints, ends in SIGNOFF OPEN: 24 checks pass, and ir, drc,
+slack and electrical are open. Every item that is not met stands in
+`signoff/pending`. `make signoff` runs all of this from an empty `build/`;
+run full_3 was made stage by stage with the same make targets, not by one
+`make signoff` call.
 
 Closed: the bench (10 runs, all pass), mutants (29 of 30 and 19 of 20 in
 control logic), line and branch coverage (100%), the sustained workload
