@@ -113,7 +113,8 @@ The arrivals therefore include the 5% late derate and the port's driving
 cell. Insertion delay is the latest arrival, and skew is the latest less the
 earliest arrival of the clock. Clock gates are not counted as sinks. Without
 a SPEF file the clock wires are estimated on M5 from the placement, and that
-is how every figure above was taken. No extracted database has been checked.
+is how every figure above was taken, apart from the final database of run
+full_3 below.
 The check does not judge hold, the fast corner, slew or the tree's shape.
 
 The reset check holds both resets, releases them and samples ``req_ready``,
@@ -130,3 +131,30 @@ samples ``scan_out`` only with ``test_mode`` low.
 The scan simulation maps every Vt flavour onto the kit's RVT cell models,
 gives flip-flops and register files a 20 ps output delay, and drives both
 clocks in phase. It does not test capture.
+
+Final database of run full_3
+============================
+
+The own checks were run on the final database of run full_3 after its
+routing ECO stage (commit e38b2c7), with the chain map written after the
+tree, and the clock tree check with the SS parasitics that the third whole
+sign-off run extracted::
+
+    check_scan_shift: PASS 8190 flip-flops in 17 chains, core 511 to 512, reference 5,
+      6 off-chain reset stages, 8325 of 8325 SE pins on scan_en, 612 shifts,
+      2231 bits compared, 0 mismatched, 6_final.odb
+    check_reset_x: PASS 0 of 20 control outputs ever X or Z in 413 core clocks sampled,
+      req_ready up 67 and arr_ready up 67 clocks after release, 41 records and
+      4 reports sent, 53 grant beats with 96 words, 6_final.odb
+    check_vt_mix: PASS SLVT 2.24 % (limit 28 %), LVT 95.57 %, RVT 2.19 % of 68502
+      placed standard cells, 6_final.odb
+    TARGETS PASS (outline 182.250 x 121.500 um, utilization 52.3% outside the
+      macros, 60.9% with them, 0 of 414 pins off their side, top layer M7)
+    check_clock_tree: PASS core_clk skew 35.7 ps insertion 270.3 ps over 8221 sinks,
+      ref_clk skew 15.4 ps insertion 95.4 ps over 7 sinks, slow corner, SS.spef,
+      6_final.odb
+
+Before the ECO stage, the same clock tree check on the same parasitics
+failed on skew (43.0 ps, the register files of bank 4 at 227.3 ps against
+flip-flops of bank 6 at 270.3 ps), which is what the stage was written for.
+The damage cases were not run again on these databases.
