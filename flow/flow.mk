@@ -90,7 +90,8 @@ FINAL_STAMP     := $(FLOW_STAMPS)/final-$(FINAL_HASH)
 flow_timed = start=$$(date +%s); $(2); \
              echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_SUMMARY)/runtimes.txt
 
-.PHONY: synth floorplan global-place place cts route eco final final-report check-floorplan early flow-clean grid-drc
+.PHONY: synth floorplan global-place place cts route eco final final-report check-floorplan early flow-clean grid-drc \
+        global-route
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -216,6 +217,14 @@ grid-drc: $(FLOORPLAN_STAMP)
 	    -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $${window%.gds}.log 2>&1 || exit 1; \
 	done
 	python3 flow/scripts/drc_markers.py $(GRID_DRC)/window_*.lyrdb | tee $(FLOW_SUMMARY)/grid_drc.txt
+
+# A trial's global route on the built tree, judged before detailed routing.
+# It has no stamp, so it runs each time and leaves the route stage alone.
+global-route: $(CTS_STAMP)
+	$(call flow_timed,global_route,$(FLOW_MAKE) do-5_1_grt)
+	sed -n '/GRT-0096/,/GRT-0014/p' $(FLOW_LOGS)/5_1_grt.log | tee $(FLOW_SUMMARY)/grt_summary.txt
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/scripts/report_grt.tcl | grep -v "^\\[\\|^OpenROAD\\|^Features\\|^This\\|^Comp" \
+	  | tee -a $(FLOW_SUMMARY)/grt_summary.txt
 
 early: $(GLOBAL_STAMP)
 	cd $(FLOW_ROOT) && signoff run signoff/credit_scheduler.toml -j 8 \

@@ -21,7 +21,8 @@ changed (D1); neither change has been placed.
 
 The patch was applied to a copy of commit 02da0d1 and placed in the base
 floorplan, with the outline, pins, macros and centre region unchanged, by
-``make -f eco/drop_trial.mk drop-trial`` at ``FLOW_THREADS=4``. A first
+``make -f eco/drop_trial.mk drop-trial`` (now ``eco/drop.mk``) at
+``FLOW_THREADS=4``. A first
 version, in which the accept arbiter chose between the high-priority and the
 other grants ahead of a single arbiter, was placed the same way before the
 patch. Run place_3 was placed at 8 threads, so run times do not compare

@@ -1,26 +1,26 @@
 # ============================================================================
-# drop_trial.mk   trial placement and bench of the priority matching drop
+# drop.mk   priority matching drop, built from a patched copy
 # ============================================================================
 
 SHELL          := /bin/bash
 .SHELLFLAGS    := -eo pipefail -c
 ROOT           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 DROP_MAKEFILE  := $(abspath $(lastword $(MAKEFILE_LIST)))
-DROP           := $(ROOT)/build/drop
+DROP_NAME      ?= drop
+DROP           := $(ROOT)/build/$(DROP_NAME)
 DROP_SRC       := $(DROP)/src
-DROP_PATCHES   := $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
+DROP_PATCHES   ?= $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
                     priority_matching_doc.patch)
-DROP_THREADS   := 4
+DROP_THREADS   ?= 4
 
 export TMPDIR  := /tmp
 
-.PHONY: drop-trial drop-source drop-base drop-lint drop-place drop-bench
+.PHONY: drop-source drop-base drop-lint drop-place drop-cts drop-grt drop-bench
 .NOTPARALLEL:
 
-drop-trial: drop-source drop-lint drop-place
-
 # The copy is laid anew from the committed tree, so the drop never meets
-# uncommitted edits and the main tree is never written.
+# uncommitted edits and the main tree is never written. Its build folder is
+# its own, so the base revision's database and stamps stay as they are.
 drop-source:
 	rm -rf $(DROP_SRC)
 	mkdir -p $(DROP_SRC)
@@ -52,9 +52,10 @@ drop-lint:
 	test -f $(DROP_SRC)/design.json
 	$(MAKE) -C $(DROP_SRC) lint
 
-drop-place:
+# Flow stages of the copy
+drop-place drop-cts drop-grt: drop-%:
 	test -f $(DROP_SRC)/design.json
-	$(MAKE) -C $(DROP_SRC) place FLOW_THREADS=$(DROP_THREADS)
+	$(MAKE) -C $(DROP_SRC) $(patsubst grt,global-route,$*) FLOW_THREADS=$(DROP_THREADS)
 
 # Every bench run, at enable 0 and 1, with the lockstep run against the base
 drop-bench:

@@ -181,7 +181,7 @@ Debian packages that the scripts use.
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
 | `make formal`, `make formal-cases` | Equivalence proofs of the two surviving mutants, and the non-equivalent cases on which they must fail |
 | `make grid-drc` | The kit's DRC deck on the floorplan's power grid, before placement |
-| `make -f eco/drop_trial.mk drop-trial` | The final drop applied to a copy and placed in the base floorplan |
+| `make -f eco/drop.mk drop-source drop-grt` | The final drop applied to a copy and taken through global routing in the base floorplan |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
