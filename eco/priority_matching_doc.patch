@@ -1,6 +1,5 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-20 20:03:46.198154655 +0000
++++ b/doc/interface.rst	2026-12-20 20:03:46.201480961 +0000
 @@ -155,6 +155,7 @@
  Address                Name            Bits  Reset  Meaning
  =====================  ==============  ====  =====  ====================================================
@@ -27,9 +26,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +With priority matching enabled, arbitration and pointer moves follow
 +section 5.7 instead.
  
- A pair that is matched in one grant cycle is not matched in the next cycle
- that is started. A cycle slot that is skipped for lack of room on the grant
-@@ -249,6 +256,56 @@
+ Every pointer is 0 after a core reset. The first grants after a reset
+ therefore go to the lowest-numbered eligible source of each port, and each
+@@ -253,6 +260,56 @@
  cap was raised becomes eligible without any further request or arrival
  report. A second cap write to a port during its pass starts the pass again.
  
@@ -86,7 +85,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  6. Ordering and contention
  ==========================
  
-@@ -267,6 +324,10 @@
+@@ -271,6 +328,10 @@
  A rate or depth write and a tick                        The new value is used from the next tick
  A chip identifier write and grants in flight            Words packed after the write carry the new identifier
  A pause bit and a match in flight                       The match stands, and the pause applies from the next cycle
@@ -96,4 +95,4 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +counters                                                a granted pair requests at its new level at its next match
  ======================================================  ============================================================
  
- 7. Resets
+ The freedom of order in the table is bounded in time. An update or a
