@@ -107,7 +107,8 @@ is outside these notes and must be judged again, because the worst points
 lie between the pads. Each pad covers two or three M9 straps of its rail.
 Sign-off models each pad as feed points along those straps under it, at
 most one strap width apart, which ``scripts/bump_sources.py`` writes into
-the ``power.sources`` of ``signoff/credit_scheduler.toml``.
+``signoff/credit_scheduler_power.toml``. Both revisions' sign-off
+configurations include that file.
 
 The static drop on each rail may not exceed 3% of the supply, 21 mV at the
 typical 0.7 V, at the workload's power with 1.5 mW for each register file.

@@ -69,7 +69,16 @@ def main():
             print(f"{rail}: {len(feed_points(rail))} points")
         return
 
-    print("# feed points written by scripts/bump_sources.py")
+    print("# " + "=" * 76)
+    print("# credit_scheduler_power.toml   supply bumps of both revisions")
+    print("# " + "=" * 76)
+    print()
+    print("# Written by scripts/bump_sources.py. Supply bumps of each rail are on a")
+    print("# 50 um pitch, in a checkerboard with the other rail's (VSS at x, y =")
+    print("# 50i, 50j, VDD offset by 25 um in both), and each 16 um pad feeds the")
+    print("# rail's M9 straps under it.")
+    print("[power]")
+    print('mode = "func"')
     for rail in RAILS:
         print(f"sources.{rail} = [")
         points = feed_points(rail)
