@@ -77,6 +77,7 @@ CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_CHAINS  ?= $(FLOW_WORK)/scan_chains.txt
 CHECK_SPEF    ?=
 CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECK_UTILIZATION ?= 52
 
 .PHONY: check-scan check-reset check-vt check-targets check-clock check-cases ci-checks
 
@@ -92,7 +93,7 @@ check-vt:
 
 check-targets:
 	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_CONFIG=flow/config.mk \
-	  openroad -no_init -exit scripts/check_targets.tcl
+	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) openroad -no_init -exit scripts/check_targets.tcl
 
 # Without CHECK_SPEF the clock wires are estimated from the placement
 check-clock:

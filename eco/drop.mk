@@ -15,7 +15,8 @@ DROP_THREADS   ?= 4
 
 export TMPDIR  := /tmp
 
-.PHONY: drop-source drop-base drop-lint drop-place drop-cts drop-grt drop-bench
+.PHONY: drop-source drop-base drop-design drop-lint drop-place drop-cts drop-grt drop-final drop-signoff \
+        drop-bench
 .NOTPARALLEL:
 
 # The copy is laid anew from the committed tree, so the drop never meets
@@ -30,6 +31,7 @@ drop-source:
 	  patch -d $(DROP_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$drop_patch; \
 	done
 	! find $(DROP_SRC) -name '*.rej' | grep -q .
+	$(MAKE) -f $(DROP_MAKEFILE) drop-design DROP_SRC=$(DROP_SRC)
 
 # The lockstep run compares the drop with the base revision, whose RTL is
 # taken from the copy before the patches and renamed, so that both can be
@@ -48,6 +50,19 @@ drop-base:
 	    echo; \
 	    sed -E "s/\b($$modules)\b/base_\1/g" $$files; } > tb/credit_scheduler_base.sv
 
+# The drop's sign-off runs from the project's root, so its design file
+# names the copy's sources by their path from there.
+drop-design:
+	python3 -c 'import json, sys; \
+	  prefix = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["spec"] = prefix + design["spec"]; design["model"] = prefix + design["model"]; \
+	  design["flow"]["config"] = prefix + design["flow"]["config"]; \
+	  design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(DROP_SRC)/design.json build/$(DROP_NAME)/src/ $(DROP)/design.json
+
 drop-lint:
 	test -f $(DROP_SRC)/design.json
 	$(MAKE) -C $(DROP_SRC) lint
@@ -56,6 +71,28 @@ drop-lint:
 drop-place drop-cts drop-grt: drop-%:
 	test -f $(DROP_SRC)/design.json
 	$(MAKE) -C $(DROP_SRC) $(patsubst grt,global-route,$*) FLOW_THREADS=$(DROP_THREADS)
+
+drop-final:
+	test -f $(DROP_SRC)/design.json
+	$(MAKE) -C $(DROP_SRC) final-report FLOW_THREADS=$(DROP_THREADS)
+
+# Every check of the sign-off command on the drop, judged from the project's
+# root against the base revision's final database, then the own checks on
+# the drop's final database. Every check runs even when one fails.
+DROP_CONFIG    := signoff/credit_scheduler_priority.toml
+DROP_RESULTS   := $(DROP_SRC)/build/flow/results/asap7/credit_scheduler/base
+DROP_CHECKS    := check-scan check-reset check-vt check-targets check-clock
+SIGNOFF_CORES  ?= 8
+
+drop-signoff:
+	test -f $(DROP_RESULTS)/6_final.odb
+	status=0; \
+	cd $(ROOT) && signoff run $(DROP_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) -C $(DROP_SRC) -k $(DROP_CHECKS) CHECK_DB=$(DROP_RESULTS)/6_final.odb \
+	  CHECK_CHAINS=$(DROP_SRC)/build/flow/scan_chains_tree.txt \
+	  CHECK_SPEF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/SS.spef \
+	  CHECK_UTILIZATION=56 || status=1; \
+	exit $$status
 
 # Every bench run, at enable 0 and 1, with the lockstep run against the base
 drop-bench:

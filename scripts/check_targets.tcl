@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Environment: CHECK_DB (placed database), CHECK_CHAINS (chain map),
-# CHECK_CONFIG (flow settings). The last line is TARGETS PASS or TARGETS FAIL.
+# CHECK_CONFIG (flow settings), CHECK_UTILIZATION (target, default 52). The
+# last line is TARGETS PASS or TARGETS FAIL.
 
 set failures 0
 proc fail {message} {
@@ -63,9 +64,16 @@ set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization outside the macros %.1f%%, with the macros %.1f%%" $utilization $with_macros]
 
 # Placement removes synthesis buffers and repair adds its own, so the
-# placed figure may lie a few points either side of the 52% floorplan target.
-if {$utilization < 47.0 || $utilization > 57.0} {
-  fail [format "utilization %.1f%% is outside 47%% to 57%% at placement" $utilization]
+# placed figure may lie a few points either side of the floorplan target:
+# 52% for the base revision, 56% for the priority drop (CHECK_UTILIZATION).
+set target 52.0
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+  set target $::env(CHECK_UTILIZATION)
+}
+set low  [expr {$target - 5.0}]
+set high [expr {$target + 5.0}]
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $low $high]
 }
 
 # ============================================================================
