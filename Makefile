@@ -180,7 +180,31 @@ test: ci
 # any did.
 FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock
 
-signoff: final-report
+.PHONY: judge-base base-flow drop-flow
+
+# Both revisions' flows side by side, each with its own make at -j1 as in
+# CI, then both judged one after the other, since each sign-off run adds its
+# figures to runs/signoff.csv. Two routers at once need about twice the
+# memory of one (24.5 GB at 8 threads in run full_4), so each side runs at
+# 7 threads by default.
+REVISION_THREADS ?= 7
+
+signoff:
+	status=0; \
+	$(MAKE) -j2 -k --output-sync=recurse base-flow drop-flow || status=1; \
+	$(MAKE) judge-base || status=1; \
+	$(MAKE) -f eco/drop.mk drop-signoff SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+base-flow:
+	$(MAKE) -j1 final-report FLOW_THREADS=$(REVISION_THREADS)
+
+# The priority drop, from its patched copy (eco/drop.mk)
+drop-flow:
+	$(MAKE) -j1 -f eco/drop.mk drop-source
+	$(MAKE) -j1 -f eco/drop.mk drop-final DROP_THREADS=$(REVISION_THREADS)
+
+judge-base:
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(FLOW_RESULTS)/6_final.odb \

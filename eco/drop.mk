@@ -9,6 +9,7 @@ DROP_MAKEFILE  := $(abspath $(lastword $(MAKEFILE_LIST)))
 DROP_NAME      ?= drop
 DROP           := $(ROOT)/build/$(DROP_NAME)
 DROP_SRC       := $(DROP)/src
+DROP_BUILD     := $(DROP)/build
 DROP_PATCHES   ?= $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
                     priority_matching_doc.patch)
 DROP_THREADS   ?= 4
@@ -21,11 +22,14 @@ export TMPDIR  := /tmp
 
 # The copy is laid anew from the committed tree, so the drop never meets
 # uncommitted edits and the main tree is never written. Its build folder is
-# its own, so the base revision's database and stamps stay as they are.
+# its own and lies beside the copy, so the base revision's database and
+# stamps stay as they are, and the drop's stages are kept when the copy is
+# laid again.
 drop-source:
 	rm -rf $(DROP_SRC)
-	mkdir -p $(DROP_SRC)
+	mkdir -p $(DROP_SRC) $(DROP_BUILD)
 	git -C $(ROOT) archive HEAD | tar -x -C $(DROP_SRC)
+	ln -s $(DROP_BUILD) $(DROP_SRC)/build
 	$(MAKE) -f $(DROP_MAKEFILE) drop-base DROP_SRC=$(DROP_SRC)
 	for drop_patch in $(DROP_PATCHES); do \
 	  patch -d $(DROP_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$drop_patch; \
@@ -80,7 +84,7 @@ drop-final:
 # root against the base revision's final database, then the own checks on
 # the drop's final database. Every check runs even when one fails.
 DROP_CONFIG    := signoff/credit_scheduler_priority.toml
-DROP_RESULTS   := $(DROP_SRC)/build/flow/results/asap7/credit_scheduler/base
+DROP_RESULTS   := $(DROP_BUILD)/flow/results/asap7/credit_scheduler/base
 DROP_CHECKS    := check-scan check-reset check-vt check-targets check-clock
 SIGNOFF_CORES  ?= 8
 
@@ -89,7 +93,7 @@ drop-signoff:
 	status=0; \
 	cd $(ROOT) && signoff run $(DROP_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -C $(DROP_SRC) -k $(DROP_CHECKS) CHECK_DB=$(DROP_RESULTS)/6_final.odb \
-	  CHECK_CHAINS=$(DROP_SRC)/build/flow/scan_chains_tree.txt \
+	  CHECK_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt \
 	  CHECK_SPEF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/SS.spef \
 	  CHECK_UTILIZATION=56 || status=1; \
 	exit $$status

@@ -25,7 +25,7 @@ sdc  = ["build/drop/src/constraints/credit_scheduler_shift.sdc"]
 # flow results, through the last stage of the flow; a stage's database can
 # be judged early with -D stage=4_cts
 [vars]
-results = "build/drop/src/build/flow/results/asap7/credit_scheduler/base"
+results = "build/drop/build/flow/results/asap7/credit_scheduler/base"
 stage   = "6_final"
 
 [files]
