@@ -1,12 +1,13 @@
 diff -ruN a/flow/config.mk b/flow/config.mk
 --- a/flow/config.mk
 +++ b/flow/config.mk
-@@ -53,6 +53,10 @@
+@@ -53,6 +53,11 @@
  export SYNTH_ARGS              = -noabc
  export ADDER_MAP_FILE         :=
  
-+# Units off the matcher loop map for area, which keeps the drop near the
-+# planned utilization in the frozen outline (flow/scripts/synth_area.tcl).
++# The port pacers map for area within the clock period, which brings the
++# drop nearer the planned utilization in the frozen outline
++# (flow/scripts/synth_area.tcl).
 +export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_area.tcl
 +
  # ============================================================================
@@ -28,17 +29,19 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 diff -ruN a/flow/scripts/regions.tcl b/flow/scripts/regions.tcl
 --- a/flow/scripts/regions.tcl
 +++ b/flow/scripts/regions.tcl
-@@ -3,9 +3,10 @@
+@@ -3,9 +3,12 @@
  # ============================================================================
  
  # The matrix and the matcher share a fence in the centre, between the bank
 -# tiles. It is sized for the final revision's logic, which lands there
 -# alone. A larger fence would push the rest of the block past 65%.
 -set fence_area   4500.0
-+# tiles. With priority matching they place 3,110 um2 there (run
-+# drop_trial), so the fence holds them near 52%, and the rest of the block
-+# stays near 56% once the units off the matcher loop map for area.
-+set fence_area   5950.0
++# tiles. With priority matching they place about 3,350 um2 there. A fence
++# of 4,520 um2 (74%) routed globally without overflow and kept 135 ps on
++# the matcher phases at placement, and one of 5,972 um2 (56%) kept only
++# 49 ps, because the arbiters' wires grow with the fence. This size lies
++# between them, near 67%.
++set fence_area   5000.0
  set front_depth  9.0
  set north_band   11.0
  

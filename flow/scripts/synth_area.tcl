@@ -1,17 +1,17 @@
 # ============================================================================
-# synth_area.tcl   synthesis with area mapping off the matcher loop
+# synth_area.tcl   synthesis with area recovery in the port pacers
 # ============================================================================
 
 # The flow's synthesis script, with one change: ahead of its technology
-# mapping, the banks, pacers, ingest and configuration registers are mapped
-# by an area script (abc_area_recovery.script), since none of them lies on
-# the matcher's phase paths. The flow's delay script then maps the rest.
-# The grant packer keeps the delay script, because the area script made it
-# 4% larger.
+# mapping, the 16 port pacers are mapped for area within the clock period
+# (abc_area_recovery.script), and the flow's delay script then maps the
+# rest. In trials the pacers shrank from 58 to 37 um2 each and their slowest
+# logic path grew from 659 to 787 ps. Area mapping of the banks and the
+# ingest saved another 380 um2 but cost the banks' register file paths
+# about 200 ps (run drop_trial_2), so they keep the delay script.
 yosys -import
 
-set area_modules {bank_pipeline* update_queue* bank_memory* port_pacer* message_ingest* config_registers*
-                  tick_receiver* reference_ticker*}
+set area_modules {port_pacer*}
 
 rename abc flow_abc
 
@@ -23,7 +23,6 @@ proc abc {args} {
   set area_args [lreplace $args [expr {$script_index + 1}] [expr {$script_index + 1}] \
                    $::env(FLOW_SCRIPTS)/abc_area_recovery.script]
   select -assert-any {*}$::area_modules
-  log "synth_area: area mapping of [llength [split [string trim [tee -q -s result.string select -list-mod {*}$::area_modules]] \n]] modules"
   flow_abc {*}$area_args {*}$::area_modules
   flow_abc {*}$args
 }
