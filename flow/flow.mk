@@ -50,7 +50,7 @@ ROUTE_SETTINGS  := $(call config_hash,/^\# Routing/,$$)
 
 FLOW_RTL        := $(shell cd $(FLOW_ROOT) && python3 -c \
                    'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS    := design.json $(FLOW_RTL) \
+SYNTH_INPUTS    := $(FLOW_RTL) \
                    constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
                    flow/scripts/report_units.tcl
 FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
@@ -66,7 +66,9 @@ ROUTE_INPUTS    := flow/scripts/pre_grt.tcl
 ECO_INPUTS      := flow/scripts/eco_route.tcl constraints/credit_scheduler_func.sdc
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
-SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)')
+# The RTL's file names stand in for design.json, whose bench entries do not
+# reach the flow.
+SYNTH_HASH      := $(call flow_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) '$(SYNTH_DONT_USE)' $(FLOW_RTL))
 FLOORPLAN_HASH  := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH) $(PLACE_SETTINGS) '$(FLOW_DONT_USE)')
 GLOBAL_HASH     := $(call flow_hash,$(GLOBAL_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH      := $(call flow_hash,$(PLACE_INPUTS),$(GLOBAL_HASH))
