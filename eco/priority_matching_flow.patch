@@ -18,7 +18,7 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 +++ b/flow/flow.mk
 @@ -52,7 +52,8 @@
                     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
- SYNTH_INPUTS    := design.json $(FLOW_RTL) \
+ SYNTH_INPUTS    := $(FLOW_RTL) \
                     constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
 -                   flow/scripts/report_units.tcl
 +                   flow/scripts/report_units.tcl flow/scripts/synth_area.tcl \
