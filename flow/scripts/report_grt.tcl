@@ -20,10 +20,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 estimate_parasitics -global_routing
 
-puts "\n== Setup, slow corner, and hold, fast corner"
-report_worst_slack -max -corner slow -digits 1
+puts "\n== Setup and hold, worst of both corners"
+report_worst_slack -max -digits 1
 report_tns -digits 1
-report_worst_slack -min -corner fast -digits 1
+report_worst_slack -min -digits 1
 
 set matcher_worst 1e9
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
