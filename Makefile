@@ -18,7 +18,8 @@ help:
 	@echo "make bench      lock, design and bench checks of the sign-off command"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make early      early sign-off on the placed database"
-	@echo "make signoff    the whole flow to GDS and a full sign-off run"
+	@echo "make signoff    both revisions to GDS, their views and a full sign-off run of each"
+	@echo "make views      hand-off views of a finished build (flow/views.mk)"
 
 # ============================================================================
 # Function
@@ -68,6 +69,7 @@ formal-cases:
 # ============================================================================
 
 include flow/flow.mk
+include flow/views.mk
 
 # ============================================================================
 # Own checks on a placed or final database
@@ -206,6 +208,7 @@ drop-flow:
 
 judge-base:
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
 	  CHECK_CHAINS=$(FLOW_WORK)/scan_chains_tree.txt \

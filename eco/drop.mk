@@ -91,6 +91,8 @@ SIGNOFF_CORES  ?= 8
 drop-signoff:
 	test -f $(DROP_RESULTS)/6_final.odb
 	status=0; \
+	$(MAKE) -C $(ROOT) views VIEWS_NAME=credit_scheduler_priority VIEWS_RESULTS=$(DROP_RESULTS) \
+	  VIEWS_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt || status=1; \
 	cd $(ROOT) && signoff run $(DROP_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) -C $(DROP_SRC) -k $(DROP_CHECKS) CHECK_DB=$(DROP_RESULTS)/6_final.odb \
 	  CHECK_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt \

@@ -85,6 +85,23 @@ max    = 121.501
 figure = "core_area_um2"
 max    = 20849.9
 
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler.lef"
+built     = "build/views/credit_scheduler/credit_scheduler.lef"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_SS.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_SS.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_TT.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_TT.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_FF.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_FF.lib"
+
 # ============================================================================
 # Faults
 # ============================================================================
