@@ -11,7 +11,7 @@ DROP           := $(ROOT)/build/$(DROP_NAME)
 DROP_SRC       := $(DROP)/src
 DROP_BUILD     := $(DROP)/build
 DROP_PATCHES   ?= $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
-                    priority_matching_doc.patch)
+                    priority_matching_doc.patch priority_matching_flow.patch)
 DROP_THREADS   ?= 4
 
 export TMPDIR  := /tmp

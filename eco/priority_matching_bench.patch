@@ -14,8 +14,8 @@ diff -ruN a/design.json b/design.json
      "timescale": "1ns/1ps",
      "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=core_reset",
                   "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing", "+test=matching",
--                 "+test=ports"]
-+                 "+test=ports", "+test=priority", "+test=lockstep"]
+-                 "+test=ports", "+test=recovery"]
++                 "+test=ports", "+test=recovery", "+test=priority", "+test=lockstep"]
    },
    "spec": "doc/interface.rst",
    "model": "model/credit_scheduler_model.sv",
@@ -179,7 +179,7 @@ diff -ruN a/model/credit_scheduler_model.sv b/model/credit_scheduler_model.sv
 diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
 --- a/tb/credit_scheduler_bench_pkg.sv
 +++ b/tb/credit_scheduler_bench_pkg.sv
-@@ -889,9 +889,12 @@
+@@ -914,9 +914,12 @@
    // started cycle follow exactly from the pointers, each port's previous
    // match and the eligible pairs. A listed pair is eligible while credits
    // are left, and a pair whose returns are held only while it is below its
@@ -193,7 +193,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      int  outstanding    [SOURCES][PORTS];
      bit  held           [SOURCES][PORTS];
      int  cap            [PORTS];
-@@ -914,16 +917,27 @@
+@@ -939,16 +942,27 @@
      bit  accept_upper   [SOURCES][PORTS];
      int  later_matches;
      int  total_cycles;
@@ -222,7 +222,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
            grant_wrap[p][s]   = 1'b0;
            grant_upper[p][s]  = 1'b0;
          end
-@@ -935,6 +949,8 @@
+@@ -960,6 +974,8 @@
        end
        later_matches  = 0;
        total_cycles   = 0;
@@ -231,7 +231,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
        first_sequence = 0;
        first_time     = -1;
        last_sequence  = -1;
-@@ -950,6 +966,10 @@
+@@ -975,6 +991,10 @@
        return remaining[source][port] > 0 && (!held[source][port] || outstanding[source][port] < cap[port]);
      endfunction
  
@@ -242,7 +242,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      function bit any_eligible();
        for (int s = 0; s < SOURCES; s++) begin
          for (int p = 0; p < PORTS; p++) begin
-@@ -967,6 +987,8 @@
+@@ -992,6 +1012,8 @@
        bit source_matched [SOURCES];
        int match          [PORTS];
        int offer          [PORTS];
@@ -251,7 +251,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
  
        for (int p = 0; p < PORTS; p++) begin
          port_matched[p] = 1'b0;
-@@ -977,30 +999,53 @@
+@@ -1002,30 +1024,53 @@
        end
  
        for (int iteration = 0; iteration < 3; iteration++) begin
@@ -323,7 +323,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
              end
            end
            if (accepted >= 0) begin
-@@ -1012,9 +1057,18 @@
+@@ -1037,9 +1082,18 @@
              source_matched[s]      = 1'b1;
              port_matched[accepted] = 1'b1;
              match[accepted]        = s;
@@ -344,7 +344,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
              end else begin
                later_matches++;
              end
-@@ -1027,6 +1081,9 @@
+@@ -1052,6 +1106,9 @@
          expected.push_back(match[p]);
          if (match[p] >= 0) begin
            remaining[match[p]][p]--;
@@ -354,7 +354,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
            if (held[match[p]][p]) begin
              outstanding[match[p]][p]++;
            end
-@@ -1123,6 +1180,17 @@
+@@ -1148,6 +1205,17 @@
        return mismatches;
      endfunction
  
@@ -372,7 +372,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      function string summary();
        int wraps_granted;
        int wraps_accepted;
-@@ -1141,6 +1209,9 @@
+@@ -1166,6 +1234,9 @@
          end
        end
        return {$sformatf("%0d cycles predicted, %0d matches in later iterations, ", total_cycles, later_matches),
@@ -497,7 +497,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      scoreboard.clock(now, grant_ready, pause);
      if (monitor_armed) begin
        if (grant_fire) begin
-@@ -1454,9 +1538,85 @@
+@@ -1579,9 +1663,85 @@
    localparam int MATCH_SETTLE = 60;
    localparam int FIRST_WORD   = 32;
  
@@ -585,7 +585,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    endfunction
  
    // Zero-credit requests to pairs outside the phase leave them ineligible
-@@ -1520,9 +1680,12 @@
+@@ -1645,9 +1805,12 @@
    endtask
  
    task automatic test_matching();
@@ -601,7 +601,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
  
      power_on();
      traffic.write_register(ADDRESS_CHIP_ID, 14);
-@@ -1596,6 +1759,139 @@
+@@ -1721,6 +1884,139 @@
      hold_length = '{60, 200, 90};
      matching_phase("held grant stream", hold_start, hold_length);
  
@@ -741,7 +741,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      // Ports at a cap of two. A pair whose returns are held stops at the cap
      // with credits left, and later requests must leave it ineligible.
      for (int p = 0; p < PORTS; p++) begin
-@@ -1640,6 +1936,311 @@
+@@ -1765,6 +2061,311 @@
    endtask
  
    // ==========================================================================
@@ -1053,7 +1053,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // Run
    // ==========================================================================
  
-@@ -1650,6 +2251,10 @@
+@@ -1775,6 +2376,10 @@
      predicting                 = 1'b0;
      request_transfers          = 0;
      arrival_transfers          = 0;
@@ -1064,7 +1064,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      for (int p = 0; p < PORTS; p++) begin
        cap_write_time[p] = -1;
      end
-@@ -1691,6 +2296,7 @@
+@@ -1816,6 +2421,7 @@
      seed      = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -1072,7 +1072,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      traffic.random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      scoreboard.verbose   = $test$plusargs("verbose");
      $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
-@@ -1706,6 +2312,8 @@
+@@ -1832,6 +2438,8 @@
        "pacing":     test_pacing();
        "matching":   test_matching();
        "ports":      test_ports();

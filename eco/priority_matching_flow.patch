@@ -29,19 +29,17 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 diff -ruN a/flow/scripts/regions.tcl b/flow/scripts/regions.tcl
 --- a/flow/scripts/regions.tcl
 +++ b/flow/scripts/regions.tcl
-@@ -3,9 +3,12 @@
+@@ -3,8 +3,11 @@
  # ============================================================================
  
  # The matrix and the matcher share a fence in the centre, between the bank
 -# tiles. It is sized for the final revision's logic, which lands there
 -# alone. A larger fence would push the rest of the block past 65%.
--set fence_area   4500.0
-+# tiles. With priority matching they place about 3,350 um2 there. A fence
-+# of 4,520 um2 (74%) routed globally without overflow and kept 135 ps on
-+# the matcher phases at placement, and one of 5,972 um2 (56%) kept only
-+# 49 ps, because the arbiters' wires grow with the fence. This size lies
-+# between them, near 67%.
-+set fence_area   5000.0
++# tiles. With priority matching they place about 3,330 um2 in it, near 74%.
++# The fence keeps the base revision's size, because the arbiters' wires
++# grow with it: at 5,972 um2 (56%) the matcher phases kept 2.4 ps at global
++# routing against 54.9 ps at this size, which routed globally without
++# overflow (run drop_trial_2).
+ set fence_area   4500.0
  set front_depth  9.0
  set north_band   11.0
- 
