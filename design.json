@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=core_reset",
                  "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing", "+test=matching",
-                 "+test=ports"]
+                 "+test=ports", "+test=recovery"]
   },
   "spec": "doc/interface.rst",
   "model": "model/credit_scheduler_model.sv",

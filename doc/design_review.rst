@@ -67,11 +67,13 @@ covers each.
      - The beat that leaves in a clock counts as free room in that clock,
        giving 32 - 16 = 16 (units 8).
      - ``workload``, with ``bench_grants_per_kcycle`` at 2,600 or more, and
-       the assertion ``a_full_rate_room`` in ``grant_packer``. Open: with
-       the 48 places of R14 the packer has room at full rate without this
-       fix, so the sign-off fault ``packer_room_held`` passes every bench
-       run. It only slows recovery after ``grant_ready`` was held low,
-       which no run bounds yet.
+       the assertion ``a_full_rate_room`` in ``grant_packer``. With the 48
+       places of R14 the packer has room at full rate even without this
+       fix, so only the recovery after ``grant_ready`` was held low shows
+       it. Run ``recovery`` checks the bound of interface 5.2 (a cycle
+       started within 7 clocks of the release) after 24 holds, and the
+       sign-off fault ``packer_room_held`` makes it fail (a first beat 14
+       clocks after the release).
    * - R4
      - No power budget was given. The macros alone draw 24 mW on
        0.016 mm2, about 40 mW or 2.5 W/mm2 in all. A drop of 2.7% at

@@ -207,6 +207,15 @@ grants. With ``grant_ready`` held high, a cycle is started every 6 clocks.
 The grant words of a cycle leave on ``grant_data`` at most 7 clocks after the
 cycle's last accept, in one beat or two.
 
+While ``grant_ready`` is low, the block holds at most six beats of grant
+words, counting those of cycles already started, and a new cycle needs two of
+them free. Once ``grant_ready`` is high again a beat leaves on every clock,
+and the room is checked once a cycle. A cycle is therefore started at most 7
+clocks after the first edge at which ``grant_ready`` is high again, and one
+every 6 clocks after it while ``grant_ready`` stays high. The words of that
+first cycle have all left at most 20 clocks after the edge: 7 clocks to its
+start, 6 to its last accept and the 7 given above.
+
 5.3 Class choice
 ----------------
 

@@ -664,6 +664,11 @@ Run             Content
                 to 200 clocks, and pairs held at their cap.
 ``ports``       A distinct cap, rate and depth on every port, each measured on its
                 own port, and depths of 1 and 0.
+``recovery``    Every port matched in every cycle, with ``grant_ready`` held low
+                until 48 words wait and released at each phase of the 6-clock
+                cycle, then short holds while the stream fills. Each release is
+                checked against the recovery bound of the interface
+                specification, section 5.2.
 ==============  ==========================================================================
 
 Each run starts by configuring caps after the core reset, and the reference

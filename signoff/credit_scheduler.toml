@@ -204,4 +204,4 @@ says    = "is above 40 ps"
 [[fault]]
 name  = "packer_room_held"
 patch = "signoff/faults/packer_room_held.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=recovery"

@@ -9,6 +9,10 @@ package credit_scheduler_bench_pkg;
   localparam int CONFIG_LATENCY   = 12;
   localparam int UPDATE_LATENCY   = 32;
 
+  // Words of the first cycle started after grant_ready rises, all sent,
+  // counted from the first edge with grant_ready high again
+  localparam int RECOVERY_LIMIT   = 20;
+
   // Bench bounds on latencies that the interface leaves open, in core clocks
   localparam int TICK_LATENCY     = 8;
   localparam int PIPELINE_MIN     = 9;
@@ -369,6 +373,11 @@ package credit_scheduler_bench_pkg;
     bit             steady_tracking;
     word_note_t     steady_words [$];
 
+    // First beat of each newer cycle, with the grants seen before it
+    int             cycle_beat [int];
+    int             ready_rise_time;
+    int             ready_rise_grants;
+
     // Pacing
     int             tick_times [$];
     longint         tick_total [PORTS][$];
@@ -448,6 +457,9 @@ package credit_scheduler_bench_pkg;
       ready_run             = 0;
       have_sequence         = 1'b0;
       max_sequence          = -1;
+      cycle_beat.delete();
+      ready_rise_time       = -1;
+      ready_rise_grants     = 0;
       cycle_sources.delete();
       cycle_ports.delete();
       steady_tracking       = 1'b0;
@@ -477,6 +489,10 @@ package credit_scheduler_bench_pkg;
           void'(ready_times.pop_front());
         end
         ready_run++;
+        if (ready_run == 1) begin
+          ready_rise_time   = now;
+          ready_rise_grants = total_grants;
+        end
       end else begin
         ready_run = 0;
         if (initialized) begin
@@ -596,7 +612,11 @@ package credit_scheduler_bench_pkg;
 
     function void beat(int now, logic [255:0] data);
       bit seen_empty;
-      seen_empty = 1'b0;
+      int newest;
+      int grants_before;
+      seen_empty    = 1'b0;
+      newest        = max_sequence;
+      grants_before = total_grants;
       beats++;
       if (!data[31]) begin
         error(now, "grant beat with an empty lane 0");
@@ -615,6 +635,9 @@ package credit_scheduler_bench_pkg;
           end
           word_check(now, word);
         end
+      end
+      if (max_sequence > newest) begin
+        cycle_beat[now] = grants_before;
       end
     endfunction
 

@@ -606,6 +606,115 @@ module credit_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // Recovery after grant stream backpressure
+  // ==========================================================================
+
+  localparam int RECOVERY_HIGH = 60;
+
+  // Edge of every cycle's first beat, modulo 6
+  int  cycle_grid;
+
+  task automatic wait_grid_phase(int phase);
+    while ((now - cycle_grid + 6) % 6 != phase) begin
+      wait_clocks(1);
+    end
+  endtask
+
+  // Every cycle here sends 16 words in two beats, so the first beat of the
+  // first cycle after the rise is due in the six clocks before
+  // RECOVERY_LIMIT, and one more every 6 clocks while grant_ready is high.
+  task automatic check_recovery(string label, int last_high, int waiting_min);
+    int rise;
+    int due;
+    int restart;
+    int waiting;
+
+    rise = scoreboard.ready_rise_time;
+    due  = rise + RECOVERY_LIMIT - 6;
+    due += (cycle_grid - due % 6 + 6) % 6;
+    for (int beat_edge = due; beat_edge <= last_high; beat_edge += 6) begin
+      if (!scoreboard.cycle_beat.exists(beat_edge)) begin
+        scoreboard.error(now, $sformatf("%s: no new cycle's first beat at clock %0d, %0d clocks after the rise at %0d",
+                                        label, beat_edge, beat_edge - rise, rise));
+      end
+    end
+
+    // Words that were waiting at the rise, ahead of the first new cycle
+    restart = rise + 6;
+    while (restart <= last_high && !scoreboard.cycle_beat.exists(restart)) begin
+      restart++;
+    end
+    waiting = restart <= last_high ? scoreboard.cycle_beat[restart] - scoreboard.ready_rise_grants : 0;
+    $display("%s: grant_ready rose at clock %0d with %0d words waiting, new cycle's words %0d clocks later", label,
+             rise, waiting, restart - rise);
+    if (waiting < waiting_min) begin
+      scoreboard.error(now, $sformatf("%s: %0d words waiting at the rise, the hold did not fill the grant stream",
+                                      label, waiting));
+    end
+  endtask
+
+  // grant_ready falls and rises at the given phases of the grid
+  task automatic hold_grants(int fall_phase, int hold, int rise_phase, int waiting_min);
+    int fallen;
+    wait_grid_phase(fall_phase);
+    grant_ready_pct = 0;
+    fallen          = now;
+    wait_clocks(hold);
+    wait_grid_phase(rise_phase);
+    grant_ready_pct = 100;
+    hold            = now - fallen;
+    wait_clocks(RECOVERY_HIGH);
+    check_recovery($sformatf("hold %0d from phase %0d", hold, fall_phase), now - 1, waiting_min);
+  endtask
+
+  task automatic test_recovery();
+    int lead_in;
+
+    power_on();
+    traffic.write_register(ADDRESS_CHIP_ID, 19);
+    configure_ports(8192, 255, 4000);
+
+    // Two sources of its own for every port, so every cycle matches all 16
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.backlog[own_source(p, 0)][p][p % CLASSES]       = 24;
+      traffic.backlog[own_source(p, 1)][p][(p + 3) % CLASSES] = 24;
+    end
+    traffic.return_delay_min = 20;
+    traffic.return_delay_max = 120;
+    traffic.return_batch     = 4;
+    traffic.backlog_enabled  = 1'b1;
+    wait_clocks(200);
+
+    // Grid of first beats, every slot carrying a cycle
+    lead_in    = now;
+    wait_clocks(RECOVERY_HIGH);
+    cycle_grid = -1;
+    for (int beat_edge = lead_in; beat_edge < now; beat_edge++) begin
+      if (scoreboard.cycle_beat.exists(beat_edge)) begin
+        if (cycle_grid < 0) begin
+          cycle_grid = beat_edge % 6;
+        end else if (beat_edge % 6 != cycle_grid) begin
+          scoreboard.error(now, $sformatf("first beat of a cycle off the 6-clock grid at clock %0d", beat_edge));
+        end
+      end else if (cycle_grid >= 0 && beat_edge % 6 == cycle_grid) begin
+        scoreboard.error(now, $sformatf("no cycle with its first beat at clock %0d", beat_edge));
+      end
+    end
+
+    // Holds that stop the cycles with six beats waiting, released at every
+    // phase of the grid, twice
+    for (int index = 0; index < 12; index++) begin
+      hold_grants(index < 6 ? 0 : 3, 40 + 9 * index, index % 6, 48);
+    end
+
+    // Releases while the stream fills
+    for (int index = 0; index < 12; index++) begin
+      hold_grants(index % 6, 4 + 2 * index, 5 * index % 6, 0);
+    end
+    drain(4000);
+  endtask
+
+  // ==========================================================================
   // Random traffic with backpressure
   // ==========================================================================
 
@@ -1715,6 +1824,7 @@ module credit_scheduler_tb;
       "workload":   test_workload();
       "random":     test_random(1'b0);
       "stress":     test_random(1'b1);
+      "recovery":   test_recovery();
       "core_reset": test_core_reset();
       "ref_reset":  test_ref_reset();
       "caps":       test_caps();
