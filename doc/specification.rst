@@ -294,11 +294,10 @@ South centre   Reference ticker and reset synchronizers, beside the   small
                clock and scan pins
 =============  =====================================================  ==============
 
-The final drop adds its logic to the centre only, so the centre is sized for
-it. The matrix and matcher (about 13,500 cells, 1,830 um2) fill about 41% of
-the region in the base revision, and about 52% with the drop's 520 um2. The
-rest of the block is then near 58% (4,670 um2 of cells on 8,000 um2). These
-figures are estimates from the mean cell area. The pacers sit in the north
+The final drop adds its logic to the centre only. The matrix and matcher
+fill 44.5% of the region in the base revision (run place_3) and about 74%
+with the drop, whose matcher phases need the region kept at this size
+(section 9). The pacers sit in the north
 band, and each reaches the matcher through registered token bits.
 
 4.3 Macros
@@ -516,7 +515,8 @@ Crossing                           1,250 ps             Section 3.3
 The pointer loop from the first accept phase to the next grant phase cannot
 be pipelined, so the matcher phases set the clock. A placement at 65% of the
 free area has lost 130 ps in legalisation on this platform, more than the
-100 ps kept, so the centre region stays near 52% even with the drop.
+100 ps kept. With the drop the centre region holds its logic near 74%, which
+was measured to be faster than a larger, sparser region (section 9).
 
 8. Area and threshold voltage
 =============================
@@ -582,37 +582,43 @@ revision. The bit's address is added to the register map of the interface
 specification with the drop, and the base revision ignores writes to it.
 
 The drop keeps the pins, the outline, the 6-clock grant cycle, the 7-clock
-latency and all other targets. It adds about 8% of the block's logic
-(about 520 um2), all of it in the centre region and on the matcher's phase
-paths. The following table gives the room kept for it.
+latency and all other targets. The first plan kept about 520 um2 for it,
+all in the centre region and on the matcher's phase paths, with the centre
+near 52% and the whole block near 56%. Those figures rested on the first
+estimate. Worked again from the measured base, the following table gives
+the budgets and what the drop measures. The drop is a patch in ``eco/``
+applied to a copy of the frozen design, implemented in the frozen outline,
+pins, power grid and macro placement, and signed off by
+``signoff/credit_scheduler_priority.toml``, which includes the same limits
+and adds a ``[frozen]`` table and the drop's own targets.
 
-===========================  ================  ===============
-Budget                       Base revision     Final drop
-===========================  ================  ===============
-Utilization, whole block     52%               about 56%
-Utilization, centre region   about 41%         about 52%
-Matcher phase slack          100 ps at         0 ps or more
-                             placement         at sign-off
-===========================  ================  ===============
+===========================  ==================  ==================  ==================
+Budget                       Base, measured      Drop, planned       Drop, run drop_1
+===========================  ==================  ==================  ==================
+Synthesized cell area        8,181 um2           8,700 um2           9,179 um2
+Utilization at floorplan     52.1%               about 56%           58.1%
+Centre region                4,520 um2, 44.5%    about 52%           4,520 um2, about
+                             at placement                            74% at placement
+Matcher phase slack          over 200 ps at      100 ps at           see run drop_1
+                             placement           placement, 0 ps
+                                                 or more at
+                                                 sign-off
+===========================  ==================  ==================  ==================
 
-A trial placement of the drop in the base floorplan is run before the base
-outline is frozen. The drop is a patch in ``eco/`` applied to a copy of the
-frozen design, implemented in the frozen outline, pins and macro placement,
-and signed off by ``signoff/credit_scheduler_priority.toml``, which includes
-the same limits and adds a ``[frozen]`` table and the drop's own targets.
-
-The first version of the drop, enabled by bit 16 of ``CHIP_ID``, was placed
-in the base floorplan in run drop_trial. The present patch gives the enable
-its own register, ``PRIORITY`` at ``0x0008`` (design review D3), and a
-pointer rule for the two levels (design review D1); it has not been placed.
-It adds 1,209 um2 of placed cells, 1,099 um2 of them in the centre, against
-the 520 um2 kept for it. The matcher phases keep 195.3 ps of slack, but the
-centre region reaches 68.8% and the block 58.9% at floorplan, so both area
-budgets of the table above are missed. The outline was frozen all the same,
-because the whole block still places at 57.0% with positive slack. Before
-the drop is implemented, either the centre region grows to about
-5,550 um2 (which raises the rest of the block by about four points) or the
-drop's logic shrinks by about 580 um2.
+The drop adds 1,335 um2 at synthesis, 2.6 times the first plan, because the
+two-level arbiters are nearly twice the base's (a grant arbiter grows from
+262 to 481 cells). Three steps were taken toward 56%, each judged at
+placement and global routing (run drop_trial_2). No leaner form of the
+arbiters was found that keeps the function and the slack. Area mapping of
+the units off the matcher loop took 737 um2 off, but the banks' register
+file paths lost about 200 ps with it, so only the 16 port pacers keep it,
+mapped for area within the clock period (about 337 um2 less). A larger
+centre region lowered its density to 56% but left the matcher phases only
+2.4 ps at global routing against 54.9 ps in the base's region, which
+routed globally at 74% without overflow, so the region keeps its size. The
+drop therefore misses the planned 56% at floorplan (58.1%) and the planned
+centre density (about 74%), and both are listed as open with this cause.
+The rest of the block outside the centre stays near 52%.
 
 10. Verification and sign-off
 =============================
