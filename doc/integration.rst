@@ -139,8 +139,21 @@ Clock         Functional mode   Scan shift   Use
 
 The uncertainty is 40 ps for setup and 8 ps for hold in both modes. The
 ``core_clk`` tree inside the block targets 40 ps of skew and 300 ps of
-insertion delay at the slow corner. It is not built yet, so the insertion
-delay that the chip must balance against is not known.
+insertion delay at the slow corner. The insertion delay from the pin to the
+block's registers, which the chip must balance against, is given in the
+following table from the timing models of run full_4 (section 9), without
+derates.
+
+======  =====================  =====================
+Corner  Earliest sink (ps)     Latest sink (ps)
+======  =====================  =====================
+SS      177.6                  219.5
+TT      137.5                  170.7
+FF      115.2                  144.4
+======  =====================  =====================
+
+The block's own clock check measures 268.2 ps of mean insertion and 34.5 ps
+of skew at SS on sign-off's parasitics with its 5% derates (run full_4).
 
 3.2 Resets
 ----------
@@ -370,3 +383,60 @@ normal level in every case and keep round robin at the high level. It takes
 32 sources), about 76 um2 as ``SDFHx1`` scan flip-flops, plus their update
 logic, all in the centre region on the matcher's phase paths. It changes a
 requirement of the drop, so it is left to the requirement's owner.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views of a finished build into ``build/views/NAME``,
+where NAME is ``credit_scheduler`` for the base revision and
+``credit_scheduler_priority`` for the drop. The views are given in the
+following table. The LEF abstract and the three Liberty models are committed
+in ``views/NAME`` and each whole sign-off run checks that the build reproduces
+them.
+
+=============================  =============================  =========================================
+View                           File                           Source
+=============================  =============================  =========================================
+Layout                         ``NAME.gds``                   Final database of the flow
+Abstract                       ``NAME.lef``                   ``write_abstract_lef``, every layer M1 to
+                                                              M9 blocked over the outline
+Timing models                  ``NAME_SS.lib``,               ``write_timing_model``, one session a
+                               ``NAME_TT.lib``,               corner, on the final netlist and the
+                               ``NAME_FF.lib``                project's extraction
+Netlists                       ``NAME_synth.v``,              Synthesis, and the final database
+                               ``NAME_final.v``
+Parasitics                     ``NAME_SS.spef`` and the       One extraction, since the kit has one set
+                               other two corners              of rules
+Constraints                    ``NAME_func.sdc``,             The project's SDC of each mode
+                               ``NAME_shift.sdc``
+Scan chain map                 ``NAME_scan_chains.txt``       Chains of the delivered database, in
+                                                              clock leaf order (section 6)
+=============================  =============================  =========================================
+
+The models are written from ``constraints/credit_scheduler_views.sdc``,
+which reads the functional SDC without its driving cell and load, because
+``write_timing_model`` would otherwise count them into every arc (36 ps of
+driving cell at SS, and the 5 fF load twice). They hold the functional mode
+only, and no derates, so the chip applies its own derates to the block and
+times scan shift on the netlist, SPEF and shift SDC. Their arcs include the
+block's clock tree and assume a propagated clock at the chip. The SDCs
+source ``/opt/signoff/sdc.tcl`` for the port budgets that count from the
+mean clock arrival, so a chip flow without that file must use the timing
+models or set the budgets by hand.
+
+The models of run full_4 were read back in OpenSTA, and their worst figures
+at the pins are given in the following table. Setup and hold are the worst
+requirements at an input, and clock to output is taken at 5 fF. The
+abstract is 182.250 x 121.500 um with 414 signal pins and the two supply
+pins.
+
+======  ==================  ===============  ==================  ===============
+Corner  Setup (ps)          Hold (ps)        Clock to output     ``core_clk``
+                                             (ps)                pin (fF)
+======  ==================  ===============  ==================  ===============
+SS      247.5               139.2            474.1               10.58
+        (``grant_ready``)   (``pause[0]``)   (``grant_valid``)
+TT      158.3               114.4            354.6               10.77
+FF      126.3               104.6            285.8               11.07
+======  ==================  ===============  ==================  ===============
+
