@@ -9,7 +9,7 @@ Whole sign-off runs
 Each run below is ``signoff run signoff/credit_scheduler.toml -j 8
 --record`` from the project's root, on the final database of run full_3
 (runs signoff_1 to signoff_3) or of run full_4 (signoff_4, made by
-``make signoff``), in both modes (``func`` and ``shift``) at SS, TT and FF.
+``make signoff``, and signoff_5), in both modes (``func`` and ``shift``) at SS, TT and FF.
 The figures of the last run are in ``signoff.csv``, written by the
 command.
 
@@ -28,6 +28,7 @@ signoff_3     after the ECO stage of commit e38b2c7       SIGNOFF OPEN: 24 passe
                                                           drc, slack, electrical
 signoff_4     run full_4, configuration of b080f59        SIGNOFF OPEN: 28 passed; open:
                                                           faults (R3's fault not caught)
+signoff_5     run full_4, configuration of 9664cb6        SIGNOFF PASS: 30 passed
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -178,4 +179,30 @@ Router passes, time                7, 2 h 5 min         6, 2 h 15 min
 Placed cells, final                68,502               68,441
 Clock skew / insertion (own)       35.7 / 270.3 ps      34.5 / 268.2 ps
 =================================  ===================  ===================
+
+Run signoff_5
+=============
+
+``make judge-base SIGNOFF_CORES=4`` at commit 9664cb6, in a clean checkout
+whose build folder held run full_4's complete build. The target wrote the
+hand-off views, ran the whole sign-off run with ``--record`` and then the
+own checks on the final database. The database, netlist and GDS are those
+of signoff_4, so timing, power, IR drop and DRC are unchanged. What changed
+is the configuration and the bench: the bench run ``recovery``, the fault
+``packer_room_held`` named for it, the views under ``[[rebuilt]]`` and the
+supply bumps in their own file::
+
+    PASS  faults       14 of 14 items passed, 858 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 1848 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS credit_scheduler: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 14 recorded figures equal signoff_4's. The own checks passed: scan
+shift through 17 chains (612 shifts, 2,231 bits compared, none mismatched),
+four-state reset, SLVT 2.24%, floorplan targets, and the clock tree (34.5 ps
+of skew and 268.2 ps of insertion at SS). The command judged ``antenna``
+not applicable because the kit has no antenna rules, ``frozen`` because the
+base configuration freezes nothing, and ``levels`` because no register file
+is a hardened block. The worst paths are those of signoff_4.
 
