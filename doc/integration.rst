@@ -15,8 +15,8 @@ contains 16 ``fakeregfile_64x64`` register files. Ports, records, registers
 and reset behaviour are specified in *Tephroite-SCH credit scheduler
 interface* (the interface specification), and floorplan, power and budgets
 in *Tephroite-SCH credit scheduler specification* (the block specification).
-Figures marked with a run come from that run of the flow. The block is not
-signed off (section 7).
+Figures marked with a run come from that run of the flow. The base
+revision is signed off (section 7).
 
 The main figures of the macro are given in the following table.
 
@@ -309,11 +309,11 @@ so it is held low in functional mode.
 
 The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
 built it from an empty build folder with one ``make signoff`` call, to a
-routed database and GDS, and judged it with a whole sign-off run
-(``runs/full_4.rst``, ``runs/signoff.rst``). The run ends in SIGNOFF OPEN:
-every check passes but ``faults``, where the fault of design review R3 is
-caught by no bench run. What can be handed over now is given in the
-following table.
+routed database and GDS (``runs/full_4.rst``). The whole sign-off run
+signoff_5 on that database, with the bench and configuration of commit
+9664cb6, ends in SIGNOFF PASS, and every own check passes
+(``runs/signoff.rst``). What can be handed over is given in the following
+table.
 
 ==========================================  ===================================================
 Item                                        State
@@ -322,7 +322,7 @@ RTL, top module ``credit_scheduler``        Frozen at 1373e5a, ``UPDATE_QUEUE_DE
 Constraints, functional and scan shift      Complete, pass sign-off's constraint checks on the
                                             final database
 Register file simulation model              Written from the kit's Liberty view
-Reference model and testbench               10 runs, all pass
+Reference model and testbench               11 runs, all pass
 Routed database, netlist, GDS               Run full_4 (``6_final.odb``, ``6_final.v``,
                                             ``6_final.gds``), rebuilt by ``make signoff``
 Scan chain map                              Run full_4 (``scan_chains_tree.txt``)
@@ -330,7 +330,7 @@ Extracted parasitics                        Sign-off's, at SS, TT and FF
 DRC                                         No marker outside the stock classes
 IR drop                                     VSS 1.86%, VDD 1.66% against 3% (estimate), for
                                             the bump map of section 2.3
-Abstract (LEF) and timing model (Liberty)   Not yet
+Abstract (LEF) and timing models (Liberty)  Run full_4, written by ``make views`` (section 9)
 ==========================================  ===================================================
 
 The figures of run full_4 are given in the following table. Timing is

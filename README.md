@@ -10,43 +10,41 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
 ## Status
 
-The base revision is not signed off: the whole sign-off run on it ends in
-SIGNOFF OPEN, with one item open, a fault of the design review that no
-bench run catches (below). The RTL is frozen at commit 1373e5a, and the
-outline with it. Run full_4 built the frozen RTL from an empty `build/`
+The base revision is signed off. Its whole sign-off run ends in SIGNOFF
+PASS with 30 checks passed (run signoff_5, `make judge-base` at commit
+9664cb6 on run full_4's build, `runs/signoff.rst`), and every own check
+passes on its final database: scan shift through all 17 chains, four-state
+reset with the grant beats compared with the RTL, Vt mix, floorplan targets
+and the clock tree. Run full_4 built that database from an empty `build/`
 on a clean checkout with one `make signoff` call (commit 628e5b4 at its
 start; the checkout moved to b080f59 before the ECO stage, with no change to
-any earlier stage's inputs, `runs/full_4.rst`). Its whole `signoff run`
-passed every check but `faults`: among others equivalence, gate-level
-simulation, LVS, routing, DRC, IR drop (VSS 1.86%, VDD 1.66%), setup and
-hold at every corner in both modes, electrical rules, clocks, constraints,
-power and the outline goals. The own checks passed on its final database:
-scan shift through all 17 chains, four-state reset with the grant beats
-compared with the RTL, Vt mix, floorplan targets and the clock tree.
+any earlier stage's inputs, `runs/full_4.rst`). The RTL is frozen at commit
+1373e5a, and the outline with it. Since run full_4 the bench has a run
+`recovery`, which bounds the recovery after `grant_ready` was held low and
+catches the fault of design review R3, and `make views` writes the
+hand-off views (GDS, LEF, a Liberty model per corner, netlists, SPEF, SDCs
+and the chain map); the LEF and Liberty views are committed in `views/` and
+checked by sign-off's `rebuilt`.
 
-Closed since run full_3: the IR drop (new M8 and M9 mesh and a bump map
-required of the chip, `runs/grid_2.rst`), the DRC markers at the register
-files' via stacks (six rows of cuts), hold at FF and the bare scan input
-(chains start behind their port buffers), the two surviving mutants (proved
-equivalent by `make formal`, each proof seen to fail on a non-equivalent
-case), the bench's unstated bounds (now in the interface specification),
-and the corrected cell plan (block specification, section 8).
+The final drop (priority matching) is being implemented: its review
+findings D1, D3 and D4 have patches and bench runs, and D2 (area) was
+worked in run drop_trial_2 (`runs/drop_trial_2.rst`). It is built from the
+patches in `eco/` as its own flow in a copy (`eco/drop.mk`), and signed off
+by `signoff/credit_scheduler_priority.toml` against the base's final
+database as its frozen start. Run drop_1 is its first full run.
 
 Open:
-- The fault `packer_room_held` (design review R3) passes every bench run.
-  With the 48 places of R14 the packer has room at full rate without R3's
-  fix, and the fault only slows the recovery after `grant_ready` was held
-  low, which no bench run bounds. It stands in `signoff/pending`.
 - The routing ECO stage sizes cells within their footprint (flavour swaps)
-  but cannot add cells: an added buffer made the router go over the whole
-  block twice (`runs/eco_trial.rst`). Run full_4 needed no fix.
+  but does not yet add cells (`runs/eco_trial.rst`). Run full_4 needed no
+  fix.
 - The cell count: 68,441 final (65,495 at placement) at the lowest queue
   depth, against the first estimate of about 48,000; the corrected plan is
   65,495 at placement, with the reason by unit in the block specification,
   section 8.
-- The final drop is not implemented. Its review findings D1, D3 and D4 have
-  patches in `eco/` and a bench at enable 1; D2 (area in the centre region,
-  68.8% in run drop_trial against about 52%) is open.
+- The drop misses two area budgets with their cause (block specification,
+  section 9): 58.1% at floorplan against about 56%, and its centre region
+  near 74% against about 52%, which the matcher phases need.
+- The drop is not signed off, and its views and release are not made.
 
 The picture shows run full_4's final database: register files in dark
 blue, banks in light blue, matcher in yellow inside the centre region,
@@ -67,17 +65,18 @@ floorplan with the frozen RTL (run full_1) is given in the following table.
 | Core outside the 16 register files | | 17,104.5 um2 |
 | Cells at floorplan, with scan flip-flops and taps | | 8,904.7 um2 (52.1%) |
 
-The first version of the final drop (`eco/priority_matching.patch`) was
-placed in this outline before the freeze (run drop_trial). Its matcher phases
-keep 195.3 ps of slack, but it adds 1,209 um2 against the 520 um2 planned, so
-the centre region reaches 68.8% against about 52%. The centre region or the
-drop's logic must change before the drop is implemented.
+The final drop is implemented in this outline, with the pins, power grid,
+macros and centre region of the base. It adds 1,335 um2 at synthesis
+against the 520 um2 first planned; run drop_trial_2 tried a leaner drop,
+area mapping off the matcher loop and a larger centre region, and the drop
+keeps the area mapping of the port pacers only (block specification,
+section 9).
 
 ## Targets and results
 
-Figures are from run full_4 and its whole `signoff run` (sign-off's record
-is in `runs/signoff.csv`), with run drop_trial and the bench, mutant and
-coverage runs of `make test`. Timing is sign-off's on extracted parasitics
+Figures of the base revision are from run full_4 and its whole `signoff
+run` signoff_5 at commit 9664cb6 (sign-off's record is in
+`runs/signoff.csv`), with the bench, mutant and coverage runs of that run. Timing is sign-off's on extracted parasitics
 with 5% derates, at SS (0.63 V, 100 C) unless a corner is named. Paths
 through the register files use their typical-only timing view with a 10%
 derate, so slack on those paths and the register files' share of power and
@@ -99,10 +98,12 @@ IR drop are estimates.
 | Vt mix | SLVT at most 28% of cells | 2.2% of 68,441 cells | met |
 | Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
+| Recovery after `grant_ready` low | a cycle within 7 clocks of the release (interface, section 5.2) | bound met after 24 holds at every phase of the cycle (run `recovery`) | met in RTL simulation |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views`; LEF and Liberty reproduced in signoff_5 (`rebuilt`) | met |
 | Cells | about 48,000 placed (first estimate) | 68,441 final, 65,495 at placement at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 | over the first estimate, at the corrected plan |
 | Clock skew and insertion | 40 ps and 300 ps at SS | 34.5 ps and 268.2 ps over 8,221 sinks on sign-off's SS parasitics (own check) | met |
-| Final drop | room in the centre region, 100 ps on the matcher phases | trial placement of the first version: centre 68.8%, matcher phases +195.3 ps | slack met, area missed, not implemented |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `faults` (R3's fault not caught) | open |
+| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement | run drop_1: 58.1% at floorplan, 56.4% at placement, centre 73.3%, matcher phases +113.8 ps at placement and +68.3 ps at global routing | area missed, slack met so far, not signed off |
+| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_5) | met |
 
 ## Known weaknesses
 
@@ -111,7 +112,14 @@ IR drop are estimates.
   keep its work.
 - The routing ECO stage cannot add or move cells (`runs/eco_trial.rst`). A
   fix that needs a new cell goes back to placement.
-- The fault of design review R3 is caught by no bench run (above).
+- Run `recovery` catches the fault of design review R3 only when a release
+  falls at one phase of the cycle with 48 words waiting (4 of its 24 holds
+  under the fault), and its short holds do not check how full the stream
+  was. The bound of 20 clocks for the first cycle's words has no slack, which
+  holds only because the RTL's timing is deterministic.
+- The timing models cover the functional mode only and carry no derates,
+  and the delivered SDCs source `/opt/signoff/sdc.tcl` for the port budgets
+  (integration notes, section 9).
 - The shift-mode constraints bound the core reset to the ready and valid
   outputs by a second set_max_delay of 6,000 ps, which names both ends and
   takes over from the one-period bound for those paths. Sign-off's timing
@@ -157,7 +165,8 @@ IR drop are estimates.
 | `scripts/` | The project's own checks (scan shift, four-state reset, Vt mix, targets, clock tree), lint waivers, the bump map's feed points, the IR split by segment and the worst-path excerpt |
 | `signoff/` | Sign-off configuration, locked limits, open items (`pending`), and the deliberate test bugs of its faults (`faults/`) |
 | `formal/` | Equivalence proofs of the two surviving mutants, with a failing case for each |
-| `eco/` | The final drop as RTL, testbench and interface patches, and its trial placement |
+| `eco/` | The final drop as RTL, testbench, interface and flow patches, and the make file that builds it from a patched copy |
+| `views/` | Committed hand-off views (LEF abstract and Liberty models) of each revision, written by `make views` |
 | `runs/` | Run table, run records, layout pictures, sign-off record and report excerpts |
 | `tests/cases/` | Damage steps that the project's own checks are tried on |
 
@@ -174,14 +183,15 @@ Debian packages that the scripts use.
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores and the mutant proofs beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
-| `make signoff` | The whole flow to GDS from an empty `build/`, the final report and picture, a whole `signoff run` with its figures added to `runs/signoff.csv`, and the own checks on the final database (scan shift, four-state reset, Vt mix, targets, clock tree) |
+| `make signoff` | Both revisions' flows to GDS from an empty `build/`, side by side at 7 threads each, then for each revision its views, a whole `signoff run` with its figures added to `runs/signoff.csv`, and the own checks on its final database (scan shift, four-state reset, Vt mix, targets, clock tree); `make judge-base` judges a built base alone |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to a stage, with reports in `build/flow/summary/`; `eco` is the routing ECO stage (`flow/scripts/eco_route.tcl`) |
 | `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map) |
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
 | `make formal`, `make formal-cases` | Equivalence proofs of the two surviving mutants, and the non-equivalent cases on which they must fail |
 | `make grid-drc` | The kit's DRC deck on the floorplan's power grid, before placement |
-| `make -f eco/drop.mk drop-source drop-grt` | The final drop applied to a copy and taken through global routing in the base floorplan |
+| `make views` | The hand-off views of a finished build (`flow/views.mk`); another revision names its results, chain map and name |
+| `make -f eco/drop.mk drop-source drop-final drop-signoff` | The final drop applied to a copy under `build/drop`, its flow to GDS, and its views, whole sign-off run and own checks; `drop-grt` stops after global routing |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
