@@ -31,6 +31,10 @@ eco_trial   b080f59  routing    +65.9     0          -1.7  n/r       n/r     n/r
                      ECO
 full_4      628e5b4  final      +69.7     0          +6.2  0         0       8,842.9     68,441  full_4.rst,
                                                                                              signoff.rst
+drop_t1     bd11281  global     +27.0     0          +9.5  0         n/r     n/k         82,227  drop_trial_2.rst
+                     routing
+drop_t3     64ec253  global     +0.4      0          +10.0 0         n/r     n/k         76,652  drop_trial_2.rst
+                     routing
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -50,6 +54,11 @@ Where no setup miss was left for repair, the WNS column says met, because
 the flow prints no slack when it finds nothing to repair. The DRC column of
 run full_2 is the router's own count after its seventh pass; the router had
 not finished, so timing and area are those after global routing.
+
+Runs drop_t1 and drop_t3 are trials T1 and T3 of ``drop_trial_2.rst``: the
+drop alone, and the drop with area mapping off the matcher loop and a larger
+centre region. Their timing is the worst of both corners on global-route
+parasitics, and their cell counts are those after repair at global routing.
 
 Run full_3 is the first to reach GDS. Its timing, hold and DRC columns are
 sign-off's on the extracted final database at SS after the routing ECO
