@@ -279,8 +279,16 @@ table, with the test or run that covers each.
        leaner drop, then area recovery off the matcher loop in the drop's
        synthesis, then new region budgets inside the frozen outline. A
        figure still off 56% is listed with its best value and cause.
-     - Open. Drop trial through global route with the project's floorplan
-       check, then the drop's full run.
+     - Run drop_trial_2, three trials through global routing. No leaner
+       form of the arbiters was found. Area mapping of the banks, pacers
+       and ingest took 737 um2 off but cost the banks' register file paths
+       about 200 ps, so only the pacers keep it (about 337 um2). A centre
+       region of 5,972 um2 left the matcher phases 2.4 ps at global
+       routing against 54.9 ps in the base's 4,520 um2, so the region
+       keeps its size. Run drop_1: 58.1% at floorplan and 56.4% at
+       placement, centre 73.3%, matcher phases +113.8 ps at placement. The
+       misses of 56% at floorplan and of the centre's 52% are listed with
+       this cause in specification section 9.
    * - D3
      - The enable is bit 16 of ``CHIP_ID``. An identifier write made from
        the register map (bits 4:0) clears priority matching mid-traffic,
