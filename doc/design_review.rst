@@ -301,10 +301,10 @@ table, with the test or run that covers each.
      - ``priority``: an identifier write at enable 1 leaves class 1 first
        (longest class 1 wait 36 clocks), and with the enable cleared an
        identifier write of ``0xFFFF0015`` leaves it clear (class 1 waits
-       up to 954 clocks). ``lockstep``: enable writes with bit 0 clear and
-       identifier writes with bit 16 set, against the base revision, with
-       no difference. The first version fails both runs in a simulation
-       with the same bench.
+       up to 954 clocks). The same run opens with enable writes with bit 0
+       clear and identifier writes with bit 16 set, compared with the base
+       revision on every clock, with no difference. The sign-off fault
+       ``priority_in_chip_id`` (the first version's enable) fails it.
    * - D4
      - The bench never sets the enable, so ``request_high`` and
        ``offer_high`` are 0 on every clock. A mutant ``candidate =
@@ -314,18 +314,23 @@ table, with the test or run that covers each.
      - serious
      - ``eco/priority_matching_bench.patch``: run ``priority`` at enable 1,
        30 phases of ``matching`` at enable 1 with the two-level rules in
-       the reference model and the match predictor, and run ``lockstep``,
-       which compares the drop at enable 0 with the base revision's RTL on
-       every clock. The matching run checks that, in its exact phases, the
-       high level decided a grant and an accept of each of the 512 pairs.
-       The drop's sign-off runs bench, mutants and coverage with these
-       runs.
-     - The bench of the patched copy, 12 runs, all pass. With
-       ``candidate = request`` and the RTL assertions taken out,
+       the reference model and the match predictor, a second window of
+       ``workload`` at enable 1 (``bench_grants_per_kcycle_priority``), and
+       in every run a comparison of the drop with the base revision's RTL
+       on every clock until the enable is first set. The matching run
+       checks that, in its exact phases, the high level decided a grant
+       and an accept of each of the 512 pairs. The drop's bench keeps 12
+       runs, and its sign-off runs bench, mutants and coverage with them.
+     - The bench of the patched copy, 12 runs, all pass, with 2,666 grants
+       per 1,000 clocks at enable 0 and at enable 1. Each run compares
+       1,179 to 12,038 clocks with the base. The faults
+       ``priority_pointer_pulled``, ``priority_accept_pulled`` and
+       ``priority_in_chip_id`` each fail ``priority`` and ``matching``.
+       With ``candidate = request`` and the RTL assertions taken out,
        ``matching`` fails at the first two-level phase (port 0 matched
        source 24, expected 16) and ``priority`` fails (a class 1 credit
-       waited 4,074 clocks with the enable set). With the assertions in,
-       ``high_grant_first`` also fires. Sign-off's ``mutants`` on the
+       waited 4,074 clocks with the enable set), on a draft of the bench
+       that differed only in ``random``. Sign-off's ``mutants`` on the
        patched copy catches 29 of 30 and 19 of 20 in control logic, with
        the base revision's two survivors left, and ``coverage`` reaches
        100% of lines and branches.

@@ -37,9 +37,9 @@ drop-source:
 	! find $(DROP_SRC) -name '*.rej' | grep -q .
 	$(MAKE) -f $(DROP_MAKEFILE) drop-design DROP_SRC=$(DROP_SRC)
 
-# The lockstep run compares the drop with the base revision, whose RTL is
-# taken from the copy before the patches and renamed, so that both can be
-# built into one bench.
+# Every drop run compares the drop with the base revision until priority
+# matching is first enabled. The base's RTL is taken from the copy before
+# the patches and renamed, so that both can be built into one bench.
 BANNER_RULE    := ============================================================================
 
 drop-base:
@@ -100,7 +100,7 @@ drop-signoff:
 	  CHECK_UTILIZATION=56 || status=1; \
 	exit $$status
 
-# Every bench run, at enable 0 and 1, with the lockstep run against the base
+# Every bench run of the drop, each compared with the base at enable 0
 drop-bench:
 	test -f $(DROP_SRC)/tb/credit_scheduler_base.sv
 	cd $(DROP_SRC) && signoff run signoff/credit_scheduler.toml -j $(DROP_THREADS) \

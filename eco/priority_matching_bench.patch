@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
      "plusargs": ["+test=workload", "+test=random +seed=1", "+test=stress +seed=2", "+test=core_reset",
                   "+test=ref_reset", "+test=caps", "+test=limits", "+test=pacing", "+test=matching",
 -                 "+test=ports", "+test=recovery"]
-+                 "+test=ports", "+test=recovery", "+test=priority", "+test=lockstep"]
++                 "+test=ports", "+test=recovery", "+test=priority"]
    },
    "spec": "doc/interface.rst",
    "model": "model/credit_scheduler_model.sv",
@@ -385,16 +385,26 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
 diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 --- a/tb/credit_scheduler_tb.sv
 +++ b/tb/credit_scheduler_tb.sv
-@@ -92,6 +92,45 @@
+@@ -9,6 +9,7 @@
+   localparam int INIT_MIN     = 64;
+   localparam int READY_LIMIT  = 400;
+   localparam int CAP_PASS     = 256;
++  localparam int LOCKSTEP_MIN = 1000;
+ 
+   // ==========================================================================
+   // Clocks
+@@ -92,6 +93,47 @@
    );
  
    // ==========================================================================
-+  // Base revision for the lockstep run
++  // Base revision in lockstep
 +  // ==========================================================================
 +
 +  // The base revision's RTL, with its modules renamed, takes the same inputs.
-+  // Its clocks run only in the lockstep run, to keep the other runs short.
-+  bit            lockstep_enable;
++  // Until the priority enable is first written with bit 0 set, every output
++  // of the drop must equal the base's at every clock. The base's clocks stop
++  // at that write, to keep the runs short.
++  bit            lockstep_on;
 +  logic          base_core_clk;
 +  logic          base_ref_clk;
 +  logic          base_req_ready;
@@ -403,8 +413,8 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +  logic [255:0]  base_grant_data;
 +  logic [16:0]   base_scan_out;
 +
-+  assign base_core_clk = core_clk & lockstep_enable;
-+  assign base_ref_clk  = ref_clk & lockstep_enable;
++  assign base_core_clk = core_clk & lockstep_on;
++  assign base_ref_clk  = ref_clk & lockstep_on;
 +
 +  base_credit_scheduler base (
 +    .core_clk     (base_core_clk),
@@ -431,7 +441,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // Bench state
    // ==========================================================================
  
-@@ -130,6 +169,38 @@
+@@ -130,6 +172,38 @@
    int           arrival_transfers;
    int           cap_write_time [PORTS];
  
@@ -470,7 +480,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // ==========================================================================
    // Monitor and stream drivers
    // ==========================================================================
-@@ -149,6 +220,8 @@
+@@ -149,6 +223,8 @@
          traffic.last_grant_time[source][port] = now;
          traffic.last_chip                     = int'(word[18:14]);
          traffic.schedule_return(source, port, 1);
@@ -479,11 +489,23 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
          if (predicting) begin
            predictor.observe(now, scoreboard.unwrap(int'(word[13:0])), port, source);
          end
-@@ -293,6 +366,17 @@
+@@ -171,6 +247,11 @@
+     end else if (req_data[63:62] == 2'b10) begin
+       scoreboard.configure(now, int'(req_data[47:32]), req_data[31:0]);
+     end
++    if (lockstep_on && req_data[63:62] == 2'b10 && int'(req_data[47:32]) == ADDRESS_PRIORITY && req_data[0]) begin
++      lockstep_on = 1'b0;
++      $display("clock %0d: priority enable set, lockstep with the base revision ends after %0d clocks", now,
++               lockstep_clocks);
++    end
+   endfunction
+ 
+   function automatic void observe_arrival();
+@@ -293,6 +374,17 @@
      grant_hold_pending = monitor_armed && core_rst_n && grant_valid && !grant_ready;
      grant_hold_data    = grant_data;
  
-+    if (lockstep_enable && monitor_armed) begin
++    if (lockstep_on && monitor_armed) begin
 +      lockstep_clocks++;
 +      if (req_ready !== base_req_ready || arr_ready !== base_arr_ready || grant_valid !== base_grant_valid ||
 +          grant_data !== base_grant_data || scan_out !== base_scan_out) begin
@@ -497,7 +519,104 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      scoreboard.clock(now, grant_ready, pause);
      if (monitor_armed) begin
        if (grant_fire) begin
-@@ -1579,9 +1663,85 @@
+@@ -508,6 +600,12 @@
+   task automatic finish_test();
+     $display("clock %0d: %0d grants in %0d beats, %0d reference ticks", now, scoreboard.total_grants,
+              scoreboard.beats, ticks);
++    $display("lockstep: %0d clocks compared with the base revision, %0d differences", lockstep_clocks,
++             lockstep_differences);
++    if (lockstep_clocks < LOCKSTEP_MIN) begin
++      scoreboard.error(now, $sformatf("lockstep comparison ran %0d clocks, fewer than %0d", lockstep_clocks,
++                                      LOCKSTEP_MIN));
++    end
+     if (scoreboard.errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -548,15 +646,43 @@
+   // Sustained workload
+   // ==========================================================================
+ 
+-  task automatic test_workload();
+-    int window_start;
+-    int window_clocks;
+-    int grants_start;
+-    int sequence_start;
+-    int grants;
+-    int cycles;
+-    int figure;
++  localparam int WORKLOAD_WINDOW = 3000;
+ 
++  // Grants and grant cycles over a window with grant_ready high
++  task automatic workload_window(bit priority_on);
++    int    window_start;
++    int    grants_start;
++    int    sequence_start;
++    int    grants;
++    int    cycles;
++    int    figure;
++    string figure_name;
++
++    window_start   = now;
++    grants_start   = scoreboard.total_grants;
++    sequence_start = scoreboard.max_sequence;
++    wait_clocks(WORKLOAD_WINDOW);
++    grants = scoreboard.total_grants - grants_start;
++    cycles = scoreboard.max_sequence - sequence_start;
++    figure = grants * 1000 / WORKLOAD_WINDOW;
++    $display("workload, enable %0d: %0d grants and %0d grant cycles in %0d clocks from clock %0d", priority_on,
++             grants, cycles, WORKLOAD_WINDOW, window_start);
++    figure_name = "grants_per_kcycle";
++    if (priority_on) begin
++      figure_name = {figure_name, "_priority"};
++    end
++    $display("FIGURE %s %0d", figure_name, figure);
++    if (cycles * 6 < WORKLOAD_WINDOW - 12 || cycles * 6 > WORKLOAD_WINDOW + 12) begin
++      scoreboard.error(now, $sformatf("enable %0d: %0d grant cycles in %0d clocks with grant_ready high, expected one every 6",
++                                   priority_on, cycles, WORKLOAD_WINDOW));
++    end
++    if (figure < 2600) begin
++      scoreboard.error(now, $sformatf("enable %0d: sustained workload gave %0d grants per 1,000 clocks, below 2,600",
++                                   priority_on, figure));
++    end
++  endtask
++
++  task automatic test_workload();
+     power_on();
+     traffic.write_register(ADDRESS_CHIP_ID, 5);
+     for (int c = 2; c < CLASSES; c++) begin
+@@ -584,24 +710,13 @@
+     traffic.backlog_enabled  = 1'b1;
+ 
+     wait_clocks(1400);
+-    window_clocks  = 3000;
+-    window_start   = now;
+-    grants_start   = scoreboard.total_grants;
+-    sequence_start = scoreboard.max_sequence;
+-    wait_clocks(window_clocks);
+-    grants = scoreboard.total_grants - grants_start;
+-    cycles = scoreboard.max_sequence - sequence_start;
+-    figure = grants * 1000 / window_clocks;
+-    $display("workload: %0d grants and %0d grant cycles in %0d clocks from clock %0d", grants, cycles,
+-             window_clocks, window_start);
+-    $display("FIGURE grants_per_kcycle %0d", figure);
+-    if (cycles * 6 < window_clocks - 12 || cycles * 6 > window_clocks + 12) begin
+-      scoreboard.error(now, $sformatf("%0d grant cycles in %0d clocks with grant_ready high, expected one every 6",
+-                                   cycles, window_clocks));
+-    end
+-    if (figure < 2600) begin
+-      scoreboard.error(now, $sformatf("sustained workload gave %0d grants per 1,000 clocks, below 2,600", figure));
+-    end
++    workload_window(1'b0);
++
++    // Same backlog with priority matching, where a quarter of the pairs
++    // request at the high level
++    traffic.write_register(ADDRESS_PRIORITY, 1);
++    wait_clocks(400);
++    workload_window(1'b1);
+     drain(4000);
+   endtask
+ 
+@@ -1579,9 +1694,85 @@
    localparam int MATCH_SETTLE = 60;
    localparam int FIRST_WORD   = 32;
  
@@ -585,7 +704,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    endfunction
  
    // Zero-credit requests to pairs outside the phase leave them ineligible
-@@ -1645,9 +1805,12 @@
+@@ -1645,9 +1836,12 @@
    endtask
  
    task automatic test_matching();
@@ -601,7 +720,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
  
      power_on();
      traffic.write_register(ADDRESS_CHIP_ID, 14);
-@@ -1721,6 +1884,139 @@
+@@ -1721,6 +1915,139 @@
      hold_length = '{60, 200, 90};
      matching_phase("held grant stream", hold_start, hold_length);
  
@@ -741,7 +860,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      // Ports at a cap of two. A pair whose returns are held stops at the cap
      // with credits left, and later requests must leave it ineligible.
      for (int p = 0; p < PORTS; p++) begin
-@@ -1765,6 +2061,311 @@
+@@ -1765,6 +2092,264 @@
    endtask
  
    // ==========================================================================
@@ -892,7 +1011,8 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +
 +  task automatic test_priority();
 +    power_on();
-+    traffic.write_register(ADDRESS_CHIP_ID, 6);
++    traffic.write_register(ADDRESS_CHIP_ID, 'hFFFF_0006);
++    traffic.write_register(ADDRESS_PRIORITY, 'hFFFF_FFFE);
 +    configure_ports(8192, 255, 1000);
 +    traffic.return_delay_min = 20;
 +    traffic.return_delay_max = 120;
@@ -900,7 +1020,9 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +
 +    // Port 0 matched at most every other cycle, with class 6 backlogs of
 +    // every source but 9, and a class 1 credit of source 9 after every
-+    // seven grants of the port. The enable is still at its reset value.
++    // seven grants of the port. Enable writes with bit 0 clear and
++    // identifier writes with bits 31:16 set must leave the enable clear, and
++    // the drop in lockstep with the base revision.
 +    traffic.write_register(ADDRESS_RATE, 4096);
 +    traffic.write_register(ADDRESS_DEPTH, 1);
 +    scoreboard.port_single_credit[0] = 1'b1;
@@ -919,8 +1041,12 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +    traffic.backlog_enabled = 1'b1;
 +    wait_clocks(300);
 +    probe_clear();
-+    wait_clocks(800);
-+    probe_check("port 0, enable at reset", 31, 1'b0);
++    for (int step = 0; step < 4; step++) begin
++      traffic.write_register(ADDRESS_PRIORITY, traffic.random_next() & 'hFFFF_FFFE);
++      traffic.write_register(ADDRESS_CHIP_ID, traffic.random_next() | 'h0001_0000);
++      wait_clocks(200);
++    end
++    probe_check("port 0, enable clear", 31, 1'b0);
 +
 +    // Enable set mid-traffic
 +    traffic.write_register(ADDRESS_PRIORITY, 1);
@@ -996,67 +1122,14 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +  endtask
 +
 +  // ==========================================================================
-+  // Lockstep with the base revision
-+  // ==========================================================================
-+
-+  // Random traffic with the enable at 0, against the base revision on every
-+  // clock. Writes to the enable's address with bit 0 clear, and identifier
-+  // writes with bits 31:16 set, must change nothing.
-+  task automatic test_lockstep();
-+    power_on();
-+    traffic.noise_enabled = 1'b1;
-+    traffic.write_register(ADDRESS_CHIP_ID, 'hFFFF_0000 | traffic.random_range(0, 31));
-+    traffic.write_register(ADDRESS_PRIORITY, 'hFFFF_FFFE);
-+    for (int c = 2; c < CLASSES; c++) begin
-+      traffic.write_register(ADDRESS_QUANTUM + c, traffic.random_range(0, 5));
-+    end
-+    for (int p = 0; p < PORTS; p++) begin
-+      randomize_port(p);
-+      traffic.port_budget[p] = 120;
-+    end
-+
-+    traffic.random_pair_count = 160;
-+    for (int i = 0; i < traffic.random_pair_count; i++) begin
-+      traffic.random_pairs.push_back(traffic.random_range(0, PAIRS - 1));
-+    end
-+    traffic.random_request_pct = 60;
-+    traffic.random_credit_max  = 8;
-+    traffic.random_traffic     = 1'b1;
-+    req_gap_pct                = 20;
-+    arr_gap_pct                = 20;
-+    grant_ready_pct            = 70;
-+    grant_ready_burst          = 2;
-+    traffic.return_delay_min   = 4;
-+    traffic.return_delay_max   = 300;
-+    traffic.return_batch       = 1;
-+    pause_random_mask          = 16'hFFFF;
-+    pause_toggle_pct           = 1;
-+
-+    for (int step = 0; step < 24; step++) begin
-+      wait_clocks(600);
-+      case (traffic.random_range(0, 3))
-+        0: traffic.write_register(ADDRESS_CHIP_ID, traffic.random_next() | 'h0001_0000);
-+        1: traffic.write_register(ADDRESS_PRIORITY, traffic.random_next() & 'hFFFF_FFFE);
-+        2: randomize_port(traffic.random_range(0, PORTS - 1));
-+        default: traffic.write_register(ADDRESS_CAP + traffic.random_range(0, PORTS - 1), traffic.random_range(0, 8));
-+      endcase
-+    end
-+    drain(5000);
-+    $display("lockstep: %0d clocks compared with the base revision, %0d grants, %0d differences", lockstep_clocks,
-+             scoreboard.total_grants, lockstep_differences);
-+    if (lockstep_clocks < 5000) begin
-+      scoreboard.error(now, "lockstep comparison too short");
-+    end
-+  endtask
-+
-+  // ==========================================================================
    // Run
    // ==========================================================================
  
-@@ -1775,6 +2376,10 @@
+@@ -1775,6 +2360,11 @@
      predicting                 = 1'b0;
      request_transfers          = 0;
      arrival_transfers          = 0;
++    lockstep_on                = 1'b1;
 +    lockstep_clocks            = 0;
 +    lockstep_differences       = 0;
 +    probe_on                   = 1'b0;
@@ -1064,20 +1137,11 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      for (int p = 0; p < PORTS; p++) begin
        cap_write_time[p] = -1;
      end
-@@ -1816,6 +2421,7 @@
-     seed      = 1;
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-+    lockstep_enable      = test_name == "lockstep";
-     traffic.random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
-     scoreboard.verbose   = $test$plusargs("verbose");
-     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period_ns);
-@@ -1832,6 +2438,8 @@
+@@ -1832,6 +2422,7 @@
        "pacing":     test_pacing();
        "matching":   test_matching();
        "ports":      test_ports();
 +      "priority":   test_priority();
-+      "lockstep":   test_lockstep();
        default:      scoreboard.error(now, {"unknown test ", test_name});
      endcase
      finish_test();

@@ -92,6 +92,11 @@ max    = 121.501
 figure = "core_area_um2"
 max    = 20849.9
 
+# throughput with priority matching enabled, as at enable 0
+[[goal]]
+figure = "bench_grants_per_kcycle_priority"
+min    = 2600
+
 # ============================================================================
 # Faults
 # ============================================================================
