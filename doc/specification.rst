@@ -681,10 +681,10 @@ Each run starts by configuring caps after the core reset, and the reference
 model checks each grant word, including the rule that a pair is not matched
 in two consecutive cycles.
 
-The drop's bench (``eco/priority_matching_bench.patch``) keeps the twelve
-runs, with the two-level rules in the reference model. It compares every run
-with the base revision's RTL on every clock until the enable is first set,
-and adds the run ``priority`` (the cases of design review D1 and D3 and a
+The drop's bench (``eco/priority_matching_bench.patch``) has twelve runs,
+the base's eleven and ``priority``, with the two-level rules in the
+reference model. It compares every run with the base revision's RTL on every
+clock until the enable is first set, and adds the run ``priority`` (the cases of design review D1 and D3 and a
 high-level incast), 30 exact two-level phases to ``matching``, and a second
 ``workload`` window at enable 1, whose figure is read as
 ``bench_grants_per_kcycle_priority``.
