@@ -16,7 +16,7 @@ DROP_THREADS   ?= 4
 
 export TMPDIR  := /tmp
 
-.PHONY: drop-source drop-base drop-design drop-lint drop-place drop-cts drop-grt drop-final drop-signoff \
+.PHONY: drop-source drop-base drop-design drop-pins drop-lint drop-place drop-cts drop-grt drop-final drop-signoff \
         drop-bench
 .NOTPARALLEL:
 
@@ -66,6 +66,15 @@ drop-design:
 	  design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	  $(DROP_SRC)/design.json build/$(DROP_NAME)/src/ $(DROP)/design.json
+
+# The drop's pins, written from the base revision's final database and
+# committed, so that the drop's flow does not wait for the base's
+BASE_FINAL     ?= $(ROOT)/build/flow/results/asap7/credit_scheduler/base/6_final.odb
+
+drop-pins:
+	test -s $(BASE_FINAL)
+	cd $(ROOT) && FLOW_DB=$(BASE_FINAL) PINS_FILE=$(ROOT)/eco/credit_scheduler_pins.tcl \
+	  openroad -no_init -exit flow/scripts/write_pins.tcl
 
 drop-lint:
 	test -f $(DROP_SRC)/design.json
