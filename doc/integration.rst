@@ -368,8 +368,18 @@ the chip must still wait for a characterized view of them.
 The final drop (priority matching) is enabled by bit 0 of its own register
 ``PRIORITY`` at address ``0x0008``, which resets to 0. The base revision
 ignores writes to that address, as to any unlisted one, so the same
-bring-up sequence serves both revisions. The drop is not yet implemented
-or signed off.
+bring-up sequence serves both revisions. To use the drop, write
+``PRIORITY`` to 1 after the other registers of section 4. A write takes
+effect from the next grant cycle.
+
+The drop has the base's outline, pins, pin order, supply grid, register
+file placement and bump map, so the sections above hold for it as they
+stand. Its pins are placed from ``eco/credit_scheduler_pins.tcl``, written
+from the base's final database, and its sign-off checks them against that
+database. Its timing models, clock insertion, power and IR drop are given
+once it is signed off, and its views come from the same ``make views``
+with the name ``credit_scheduler_priority``. The drop is not signed off
+yet.
 
 The drop shares each arbiter's round-robin pointer between the high and the
 normal level, as its requirements ask. With that pointer the normal level
