@@ -369,8 +369,8 @@ The final drop (priority matching) is enabled by bit 0 of its own register
 ``PRIORITY`` at address ``0x0008``, which resets to 0. The base revision
 ignores writes to that address, as to any unlisted one, so the same
 bring-up sequence serves both revisions. To use the drop, write
-``PRIORITY`` to 1 after the other registers of section 4. A write takes
-effect from the next grant cycle.
+``PRIORITY`` to 1 after the other registers of section 4. A grant cycle in
+progress keeps its setting, and a write applies from a later cycle.
 
 The drop has the base's outline, pins, pin order, supply grid, register
 file placement and bump map, so the sections above hold for it as they
