@@ -44,7 +44,11 @@ Open:
 - The drop misses two area budgets with their cause (block specification,
   section 9): 58.1% at floorplan against about 56%, and its centre region
   near 74% against about 52%, which the matcher phases need.
-- The drop is not signed off, and its views and release are not made.
+- The drop is not signed off, and its views and release are not made. Run
+  drop_1 let the pin placer place its pins, which moved 388 of them against
+  the base, so its frozen check fails. The drop now places the base's pins
+  from `eco/credit_scheduler_pins.tcl` (run drop_2, whose frozen check
+  passes at floorplan), and needs a full run from there.
 
 The picture shows run full_4's final database: register files in dark
 blue, banks in light blue, matcher in yellow inside the centre region,
