@@ -13,21 +13,20 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  # ============================================================================
  # Floorplan
  # ============================================================================
-@@ -71,6 +76,10 @@
- export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
- export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/io_constraints.tcl
- export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_placement.tcl
-+
-+# The base revision's pins, placed at floorplan, which also keeps the pin
-+# placer out of placement (eco/credit_scheduler_pins.tcl).
-+export FOOTPRINT_TCL        = $(PROJECT_ROOT)/eco/credit_scheduler_pins.tcl
- export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
- export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+@@ -82,6 +87,9 @@
+ 
+ export PLACE_DENSITY                 = 0.60
+ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
++# The base revision's pins, put back after the pin placer
++# (eco/credit_scheduler_pins.tcl)
++export POST_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins_from_base.tcl
+ export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
+ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
  
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk
-@@ -52,10 +52,11 @@
+@@ -52,11 +52,12 @@
                     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
  SYNTH_INPUTS    := $(FLOW_RTL) \
                     constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
@@ -36,11 +35,12 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 +                   flow/scripts/abc_area_recovery.script
  FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
                     flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
--                   flow/scripts/report_floorplan.tcl
-+                   flow/scripts/report_floorplan.tcl eco/credit_scheduler_pins.tcl
- GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
+                    flow/scripts/report_floorplan.tcl
+-GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
++GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl flow/scripts/pins_from_base.tcl eco/credit_scheduler_pins.tcl
  PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
                     flow/scripts/layout_image.py
+ CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 diff -ruN a/flow/scripts/regions.tcl b/flow/scripts/regions.tcl
 --- a/flow/scripts/regions.tcl
 +++ b/flow/scripts/regions.tcl
