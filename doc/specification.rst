@@ -593,14 +593,15 @@ pins, power grid and macro placement, and signed off by
 and adds a ``[frozen]`` table and the drop's own targets.
 
 ===========================  ==================  ==================  ==================
-Budget                       Base, measured      Drop, planned       Drop, run drop_1
+Budget                       Base, measured      Drop, planned       Drop, run drop_2
 ===========================  ==================  ==================  ==================
 Synthesized cell area        8,181 um2           8,700 um2           9,179 um2
 Utilization at floorplan     52.1%               about 56%           58.1%
-Centre region                4,520 um2, 44.5%    about 52%           4,520 um2, about
-                             at placement                            74% at placement
-Matcher phase slack          over 200 ps at      100 ps at           see run drop_1
-                             placement           placement, 0 ps
+Utilization at placement     49.9%               n/a                 56.4%
+Centre region                4,520 um2, 44.5%    about 52%           4,520 um2, 73.4%
+                             at placement                            at placement
+Matcher phase slack          over 200 ps at      100 ps at           +148.9 ps at
+                             placement           placement, 0 ps     placement
                                                  or more at
                                                  sign-off
 ===========================  ==================  ==================  ==================
