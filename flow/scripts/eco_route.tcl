@@ -265,7 +265,11 @@ foreach entry $timed {
   if {$value >= $bound} {
     continue
   }
-  set net    [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  # The database name of a net can differ from the timer's in its escapes
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL"} {
+    eco_fail "no database net at [get_full_name $pin]"
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
