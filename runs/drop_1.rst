@@ -52,11 +52,11 @@ Utilization at placement               56.4%            56.4%
 Centre density at placement            73.3%            73.4%
 Setup WNS at placement (ps)            +64.9            +74.3
 Matcher phases at placement (ps)       +113.8           +148.9
-Setup WNS at global routing (ps)       +4.3             see below
-Hold WNS at global routing (ps)        +4.4             see below
-Matcher phases at global routing (ps)  +68.3            see below
-Overflow at global routing             0                see below
-Cells after global routing             80,144           see below
+Setup WNS at global routing (ps)       +4.3             +0.3
+Hold WNS at global routing (ps)        +4.4             +6.2
+Matcher phases at global routing (ps)  +68.3            +78.2
+Overflow at global routing             0                0
+Cells after global routing             80,144           80,098
 =====================================  ===============  ===============
 
 In both runs the worst setup path at placement runs from the tick receiver
@@ -65,5 +65,20 @@ drop_trial_2 predicted (183.4 ps without it). At global routing it is
 still a pacer bucket (+4.3 ps in drop_1).
 
 Detailed routing of run drop_1 took its passes from 24,204 violations to
-2,452, 1,521 and 76 in 2 h 27 min, against 19,608, 1,926 and 1,283 in run
-full_4, which routed fewer cells at a lower density in the centre.
+2,452, 1,521, 76, 2, 2 and 0 in 2 h 55 min at a peak of 26.9 GB, against
+19,608, 1,926, 1,283, 34, 1 and 0 in 2 h 15 min in run full_4, which routed
+fewer cells at a lower density in the centre. Run drop_2 ended at global
+routing, with 598,454 um of wire; its detailed routing is still to run.
+
+The routing ECO stage of drop_1 first stopped on a net that it could not
+find by name in the database, and after the fix of commit 3ce4dea it swapped
+two clock buffers of the packer to LVT and needed no flavour swap::
+
+    [INFO FLW-0962] 2 clock buffers to swap to LVT, bound 238.8
+    [INFO FLW-0965] before flavour swaps: setup 52.0 ps, hold 3.6 ps
+    [INFO FLW-0966] 0 flavour swaps; after them setup 52.0 ps, hold 3.6 ps
+
+The final database holds 80,144 cells (907 hold buffers, 1,849 clock
+buffers, 1.9% SLVT) at 58.8% outside the register files (66.2% with them),
+with the centre at 74.9%. The flow's own drop analysis reported 1.68%. The
+picture is ``credit_scheduler_priority_drop_1.png``.

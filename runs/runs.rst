@@ -35,6 +35,10 @@ drop_t1     bd11281  global     +27.0     0          +9.5  0         n/r     n/k
                      routing
 drop_t3     64ec253  global     +0.4      0          +10.0 0         n/r     n/k         76,652  drop_trial_2.rst
                      routing
+drop_1      f01664a  routing    +52.0     0          +3.6  0         0       9,959.6     80,144  drop_1.rst
+                     ECO
+drop_2      709bc54  global     +0.3      0          +6.2  0         n/r     n/k         80,098  drop_1.rst
+                     routing
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -55,7 +59,10 @@ the flow prints no slack when it finds nothing to repair. The DRC column of
 run full_2 is the router's own count after its seventh pass; the router had
 not finished, so timing and area are those after global routing.
 
-Runs drop_t1 and drop_t3 are trials T1 and T3 of ``drop_trial_2.rst``: the
+Run drop_1 is the drop's first full run, whose pins the pin placer moved,
+with timing on the routing ECO stage's own extraction at both corners and
+DRC the router's count; run drop_2 has the base's pins. Runs drop_t1 and
+drop_t3 are trials T1 and T3 of ``drop_trial_2.rst``: the
 drop alone, and the drop with area mapping off the matcher loop and a larger
 centre region. Their timing is the worst of both corners on global-route
 parasitics, and their cell counts are those after repair at global routing.
