@@ -31,7 +31,13 @@ findings D1, D3 and D4 have patches and bench runs, and D2 (area) was
 worked in run drop_trial_2 (`runs/drop_trial_2.rst`). It is built from the
 patches in `eco/` as its own flow in a copy (`eco/drop.mk`), and signed off
 by `signoff/credit_scheduler_priority.toml` against the base's final
-database as its frozen start. Run drop_1 is its first full run.
+database as its frozen start. Run drop_1 routed it with no router
+violation and +52.0 ps of setup and +3.6 ps of hold on the ECO stage's
+extraction, but its pins came from the pin placer, so it cannot be signed
+off; run drop_2 keeps the base's pins and has reached global routing
+(`runs/drop_1.rst`). The drop's bench (12 runs, each compared with the base
+until the enable is set) passes, with 2,666 grants per 1,000 clocks at
+enable 0 and at enable 1.
 
 Open:
 - The routing ECO stage sizes cells within their footprint (flavour swaps)
@@ -106,7 +112,7 @@ IR drop are estimates.
 | Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views`; LEF and Liberty reproduced in signoff_5 (`rebuilt`) | met |
 | Cells | about 48,000 placed (first estimate) | 68,441 final, 65,495 at placement at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 | over the first estimate, at the corrected plan |
 | Clock skew and insertion | 40 ps and 300 ps at SS | 34.5 ps and 268.2 ps over 8,221 sinks on sign-off's SS parasitics (own check) | met |
-| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement | run drop_1: 58.1% at floorplan, 56.4% at placement, centre 73.3%, matcher phases +113.8 ps at placement and +68.3 ps at global routing | area missed, slack met so far, not signed off |
+| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement | run drop_2: base's pins (frozen check passes at placement), 58.1% at floorplan, 56.4% at placement, centre 73.4%, matcher phases +148.9 ps at placement and +78.2 ps at global routing; run drop_1 (pins moved) routed clean | area missed, slack met so far, not signed off |
 | Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_5) | met |
 
 ## Known weaknesses
