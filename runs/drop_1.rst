@@ -82,3 +82,36 @@ The final database holds 80,144 cells (907 hold buffers, 1,849 clock
 buffers, 1.9% SLVT) at 58.8% outside the register files (66.2% with them),
 with the centre at 74.9%. The flow's own drop analysis reported 1.68%. The
 picture is ``credit_scheduler_priority_drop_1.png``.
+
+A sign-off run of the drop's configuration on run drop_1's final database
+(``--only`` its layout, timing and electrical checks, at 11 jobs; the bench,
+mutants, coverage, faults, equivalence, gate-level simulation and goals
+were left out, since run drop_1 carries a superseded bench patch) gave::
+
+    PASS  slack        42 of 42 items passed, 306 s
+    PASS  corners      11 of 11 items passed, 306 s
+    PASS  lvs          7 of 7 items passed, 457 s
+    PASS  clocks       16 of 16 items passed, 644 s
+    PASS  constrained  19 of 19 items passed, 644 s
+    PASS  sdc          21 of 21 items passed, 645 s
+    FAIL  electrical   7 of 13 items passed, 299 s
+            fail slew/func/FF: 43 pins over; worst g_bank[3].u_bank_pipeline/_6485_/C 0.3419 ns (at most 0.32), ...
+    FAIL  frozen       1 of 3 items passed, 317 s
+    PASS  power        4 of 4 items passed, 698 s
+    PASS  ir           2 of 2 items passed, 964 s
+    PASS  drc          3 of 3 items passed, 1004 s
+    PASS  routing      5 of 5 items passed, 1044 s
+    SIGNOFF FAIL credit_scheduler_priority (not signed off): 20 passed; failed: frozen, electrical
+
+Setup and hold are met at every corner in both modes: +52.0 ps of setup and
++3.2 ps of hold at the worst corners. Power is 114.5 mW at TT with the
+workload at enable 0 (113.0 mW in the base), and the static drop is VDD
+1.52% and VSS 1.87% against 3%, for the same bump map (estimates, resting
+on the register file's typical-only view). The slew misses lie
+in bank logic, which the drop leaves as it is, and come from the higher
+utilization (58.8% against 52.3% in run full_4): the flow repairs slew to
+the limit with no margin, and the routing ECO stage cannot yet add the
+buffers that would mend them. The checks ``lock``, ``design``,
+``placement``, ``size``, ``grid``, ``structure``, ``macros``,
+``crossings``, ``parasitics`` and ``exceptions`` passed as well.
+

@@ -32,9 +32,11 @@ worked in run drop_trial_2 (`runs/drop_trial_2.rst`). It is built from the
 patches in `eco/` as its own flow in a copy (`eco/drop.mk`), and signed off
 by `signoff/credit_scheduler_priority.toml` against the base's final
 database as its frozen start. Run drop_1 routed it with no router
-violation and +52.0 ps of setup and +3.6 ps of hold on the ECO stage's
-extraction, but its pins came from the pin placer, so it cannot be signed
-off; run drop_2 keeps the base's pins and has reached global routing
+violation; a sign-off run of its layout, timing and electrical checks
+passed 20 checks (setup +52.0 ps and hold +3.2 ps at every corner, DRC, LVS,
+IR drop VDD 1.52% and VSS 1.87%) and failed two: 43 pins over the slew limit
+in bank logic, and its pins, which came from the pin placer, so it cannot be
+signed off; run drop_2 keeps the base's pins and has reached global routing
 (`runs/drop_1.rst`). The drop's bench (12 runs, each compared with the base
 until the enable is set) passes, with 2,666 grants per 1,000 clocks at
 enable 0 and at enable 1.
