@@ -39,7 +39,11 @@ drop-source:
 
 # Every drop run compares the drop with the base revision until priority
 # matching is first enabled. The base's RTL is taken from the copy before
-# the patches and renamed, so that both can be built into one bench.
+# the patches and renamed, so that both can be built into one bench. The
+# copy's checks stand behind base_checks::on, which the bench sets once
+# the copy's reset has been held: under sign-off's random initial values
+# its reset synchronizer can read released at the first clock, and the
+# drop's own checks start earlier.
 BANNER_RULE    := ============================================================================
 
 drop-base:
@@ -52,7 +56,15 @@ drop-base:
 	    echo '// credit_scheduler_base.sv   base revision RTL, modules renamed'; \
 	    echo '// $(BANNER_RULE)'; \
 	    echo; \
-	    sed -E "s/\b($$modules)\b/base_\1/g" $$files; } > tb/credit_scheduler_base.sv
+	    echo 'package base_checks;'; \
+	    echo '  bit on;'; \
+	    echo 'endpackage'; \
+	    echo; \
+	    sed -E -e "s/\b($$modules)\b/base_\1/g" \
+	      -e 's/\b([A-Za-z_][A-Za-z0-9_]*: )?assert \(/if (base_checks::on) \1assert (/' $$files; \
+	  } > tb/credit_scheduler_base.sv
+	test $$(grep -c 'assert (' $(DROP_SRC)/tb/credit_scheduler_base.sv) -eq \
+	  $$(grep -c 'if (base_checks::on) [A-Za-z0-9_: ]*assert (' $(DROP_SRC)/tb/credit_scheduler_base.sv)
 
 # The drop's sign-off runs from the project's root, so its design file
 # names the copy's sources by their path from there.

@@ -393,7 +393,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
  
    // ==========================================================================
    // Clocks
-@@ -92,6 +93,55 @@
+@@ -92,6 +93,59 @@
    );
  
    // ==========================================================================
@@ -440,7 +440,11 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
 +
 +  // Sign-off's gate-level runs start every register at a random value, so
 +  // the base copy's reset synchronizer can read released before the first
-+  // reset reaches it. Checks start once power_on has held the reset.
++  // reset reaches it. The copy's checks stand behind base_checks::on
++  // (written with the copy, eco/drop.mk), which power_on sets once it has
++  // held the reset for six clocks. Verilator's $assertoff turns every
++  // check off, the drop's own too, so those start again one clock into
++  // power_on's reset.
 +`ifdef VERILATOR
 +  initial $assertoff(0, base);
 +`endif
@@ -449,7 +453,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // Bench state
    // ==========================================================================
  
-@@ -130,6 +180,38 @@
+@@ -130,6 +184,38 @@
    int           arrival_transfers;
    int           cap_write_time [PORTS];
  
@@ -488,7 +492,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // ==========================================================================
    // Monitor and stream drivers
    // ==========================================================================
-@@ -149,6 +231,8 @@
+@@ -149,6 +235,8 @@
          traffic.last_grant_time[source][port] = now;
          traffic.last_chip                     = int'(word[18:14]);
          traffic.schedule_return(source, port, 1);
@@ -497,7 +501,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
          if (predicting) begin
            predictor.observe(now, scoreboard.unwrap(int'(word[13:0])), port, source);
          end
-@@ -171,6 +255,11 @@
+@@ -171,6 +259,11 @@
      end else if (req_data[63:62] == 2'b10) begin
        scoreboard.configure(now, int'(req_data[47:32]), req_data[31:0]);
      end
@@ -509,7 +513,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    endfunction
  
    function automatic void observe_arrival();
-@@ -293,6 +382,21 @@
+@@ -293,6 +386,21 @@
      grant_hold_pending = monitor_armed && core_rst_n && grant_valid && !grant_ready;
      grant_hold_data    = grant_data;
  
@@ -531,17 +535,21 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      scoreboard.clock(now, grant_ready, pause);
      if (monitor_armed) begin
        if (grant_fire) begin
-@@ -366,6 +470,9 @@
+@@ -365,7 +473,12 @@
+     arr_data    = '0;
      pause       = '0;
      grant_ready = 1'b1;
-     wait_clocks(6);
+-    wait_clocks(6);
++    wait_clocks(1);
 +`ifdef VERILATOR
 +    $asserton(0, base);
 +`endif
++    wait_clocks(5);
++    base_checks::on = 1'b1;
      monitor_armed = 1'b1;
      scoreboard.reset(now);
      wait_clocks(4);
-@@ -508,6 +615,12 @@
+@@ -508,6 +621,12 @@
    task automatic finish_test();
      $display("clock %0d: %0d grants in %0d beats, %0d reference ticks", now, scoreboard.total_grants,
               scoreboard.beats, ticks);
@@ -554,7 +562,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      if (scoreboard.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -548,15 +661,43 @@
+@@ -548,15 +667,43 @@
    // Sustained workload
    // ==========================================================================
  
@@ -606,7 +614,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      power_on();
      traffic.write_register(ADDRESS_CHIP_ID, 5);
      for (int c = 2; c < CLASSES; c++) begin
-@@ -584,24 +725,13 @@
+@@ -584,24 +731,13 @@
      traffic.backlog_enabled  = 1'b1;
  
      wait_clocks(1400);
@@ -638,7 +646,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      drain(4000);
    endtask
  
-@@ -1579,9 +1709,85 @@
+@@ -1579,9 +1715,85 @@
    localparam int MATCH_SETTLE = 60;
    localparam int FIRST_WORD   = 32;
  
@@ -726,7 +734,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    endfunction
  
    // Zero-credit requests to pairs outside the phase leave them ineligible
-@@ -1645,9 +1851,12 @@
+@@ -1645,9 +1857,12 @@
    endtask
  
    task automatic test_matching();
@@ -742,7 +750,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
  
      power_on();
      traffic.write_register(ADDRESS_CHIP_ID, 14);
-@@ -1721,6 +1930,139 @@
+@@ -1721,6 +1936,139 @@
      hold_length = '{60, 200, 90};
      matching_phase("held grant stream", hold_start, hold_length);
  
@@ -882,7 +890,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      // Ports at a cap of two. A pair whose returns are held stops at the cap
      // with credits left, and later requests must leave it ineligible.
      for (int p = 0; p < PORTS; p++) begin
-@@ -1765,6 +2107,264 @@
+@@ -1765,6 +2113,264 @@
    endtask
  
    // ==========================================================================
@@ -1147,7 +1155,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // Run
    // ==========================================================================
  
-@@ -1775,6 +2375,11 @@
+@@ -1775,6 +2381,11 @@
      predicting                 = 1'b0;
      request_transfers          = 0;
      arrival_transfers          = 0;
@@ -1159,7 +1167,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      for (int p = 0; p < PORTS; p++) begin
        cap_write_time[p] = -1;
      end
-@@ -1832,6 +2437,7 @@
+@@ -1832,6 +2443,7 @@
        "pacing":     test_pacing();
        "matching":   test_matching();
        "ports":      test_ports();
