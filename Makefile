@@ -190,27 +190,32 @@ FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock
 # that the other side leaves free. A sign-off run takes few cores while the
 # other revision routes and more once it has. Each sign-off run adds its
 # figures to runs/signoff.csv, so the two runs take turns through a second
-# lock.
+# lock. The drop's sign-off holds it to the base revision's final database,
+# so it waits for the base's flow through a third.
 REVISION_THREADS       ?= 7
 REVISION_ROUTE_THREADS ?= 12
 JUDGE_CORES            ?= 10
 JUDGE_BUSY_CORES       ?= 3
 REVISION_ROUTE_LOCK    := $(BUILD)/route.lock
 REVISION_RECORD_LOCK   := $(BUILD)/record.lock
+REVISION_BASE_LOCK     := $(BUILD)/base.lock
 REVISION_FLAGS          = FLOW_THREADS=$(REVISION_THREADS) ROUTE_THREADS=$(REVISION_ROUTE_THREADS) \
                           ROUTE_LOCK=$(REVISION_ROUTE_LOCK) SIGNOFF_CORES=$(JUDGE_CORES) \
-                          SIGNOFF_BUSY_CORES=$(JUDGE_BUSY_CORES) SIGNOFF_LOCK=$(REVISION_RECORD_LOCK)
+                          SIGNOFF_BUSY_CORES=$(JUDGE_BUSY_CORES) SIGNOFF_LOCK=$(REVISION_RECORD_LOCK) \
+                          BASE_LOCK=$(REVISION_BASE_LOCK)
 
 signoff:
 	mkdir -p $(BUILD)
 	$(MAKE) -j2 -k --output-sync=recurse base-signoff drop-signoff-all $(REVISION_FLAGS)
 
+BASE_LOCK ?=
 base-signoff:
-	$(MAKE) -j1 base-flow
+	$(if $(BASE_LOCK),flock $(BASE_LOCK)) $(MAKE) -j1 base-flow
 	$(MAKE) judge-base
 
 drop-signoff-all:
 	$(MAKE) -j1 drop-flow
+	$(if $(BASE_LOCK),flock $(BASE_LOCK) true)
 	$(MAKE) -f eco/drop.mk drop-signoff
 
 base-flow:
