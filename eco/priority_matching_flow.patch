@@ -44,7 +44,7 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 --- a/flow/scripts/pre_grt.tcl
 +++ b/flow/scripts/pre_grt.tcl
-@@ -10,3 +10,21 @@
+@@ -10,3 +10,24 @@
  # platform's flat adjustment, since this script runs after it.
  set_global_routing_layer_adjustment M2 0.50
  set_global_routing_layer_adjustment M3 0.40
@@ -59,13 +59,16 @@ diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 +
 +# Run drop_3 kept 17 pins over the slew limit at FF (up to 0.331 ns in
 +# sign-off's extraction), all loads of the reference tick's broadcast to
-+# the pacers, 79 pins on one BUFx10; drop_1's misses were one reset
-+# branch of 66 pins. Placement repair leaves 51 nets of 65 to 116 pins,
-+# and the global-route estimate underrates the wire of such nets. Their
-+# repair at global routing splits every signal net to at most 64 pins.
-+# The bound holds in the flow's session only; sign-off's constraints
-+# are unchanged.
-+set_max_fanout 64 [current_design]
++# the pacers, 78 loads on one BUFx10; drop_1's misses were one reset
++# branch of 66 loads. On nets of 60 to 90 loads, sign-off's slew at FF
++# was up to 2.3 times the flow's placement estimate (141 against 331 ps
++# on the tick), while on nets of a few loads the estimate ran high.
++# Run drop_3 kept 480 signal nets of over 32 loads. Repair at global
++# routing now splits every signal net to at most 32 loads: a bound of 64
++# put BUFx2 cells on 64 loads at up to 245 ps on the estimate, which that
++# ratio would take past the limit. The bound holds in the flow's session only;
++# sign-off's constraints are unchanged.
++set_max_fanout 32 [current_design]
 diff -ruN a/flow/scripts/regions.tcl b/flow/scripts/regions.tcl
 --- a/flow/scripts/regions.tcl
 +++ b/flow/scripts/regions.tcl
