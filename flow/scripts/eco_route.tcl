@@ -9,7 +9,8 @@
 # On extracted parasitics the tree of run full_3 had 43.0 ps of skew
 # against 40 ps. Hold misses under a small margin, and setup misses, are
 # then fixed by flavour swaps of the cells on their paths, which need no
-# routing either.
+# routing either, and so is a pin over the slew limit, by a faster flavour
+# of its driver.
 #
 # Extraction drops the router's patches from the database, so the stage
 # runs twice: with ECO_PASS=analyse it extracts, times the tree and writes
@@ -192,6 +193,50 @@ proc eco_vt_round {kind margin reserve order} {
   return [llength $chosen]
 }
 
+# Drivers of pins over the slew limit go one flavour faster, unless their
+# output is within the reserve of a hold miss
+proc eco_slew_round {reserve order} {
+  set db [ord::get_db]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set seen {}
+  set chosen {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set load [get_pins -quiet $name]
+    if {$load eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {$cell_name in $seen} {
+        continue
+      }
+      lappend seen $cell_name
+      if {[eco_pin_slack $driver min] < $reserve} {
+        utl::warn FLW 985 "$cell_name drives a slew miss, but its hold is within the reserve"
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set flavour [eco_flavour [[$inst getMaster] getName] $order]
+      if {$flavour eq "" || [set target [$db findMaster $flavour]] eq "NULL"} {
+        continue
+      }
+      lappend chosen [list $inst $target]
+    }
+  }
+  foreach entry $chosen {
+    lassign $entry inst target
+    $inst swapMaster $target
+    utl::info FLW 969 "[$inst getName] to [$target getName] for slew"
+  }
+  return [llength $chosen]
+}
+
 proc eco_slacks {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -260,6 +305,25 @@ if {$pass eq "apply"} {
     lassign [eco_slacks] setup_slack hold_slack
   }
   utl::info FLW 966 [format "%d flavour swaps; after them setup %.1f ps, hold %.1f ps" $total $setup_slack $hold_slack]
+
+  # Slew on the extracted wires. Run drop_4 routed a fanout buffer
+  # (BUFx2, 32 loads) that the global-route estimate had passed to 326 ps
+  # at SS, against 320.
+  set slew_swaps 0
+  for {set round 1} {$round <= 2} {incr round} {
+    set count [eco_slew_round $hold_reserve $faster]
+    if {$count == 0} {
+      break
+    }
+    incr slew_swaps $count
+  }
+  lassign [eco_slacks] setup_slack hold_slack
+  set slew_left [sta::max_slew_violation_count]
+  utl::info FLW 984 [format "%d flavour swaps for slew; %d pins over the limit left, setup %.1f ps, hold %.1f ps" \
+    $slew_swaps $slew_left $setup_slack $hold_slack]
+  if {$slew_left > 0} {
+    utl::warn FLW 986 "$slew_left pins over the slew limit are left"
+  }
   if {!$add_cells || ($setup_slack >= 0.0 && $hold_slack >= $hold_margin)} {
     if {$setup_slack < 0.0 || $hold_slack < 0.0} {
       utl::warn FLW 967 "a miss is left that flavour swaps cannot mend"
