@@ -149,7 +149,8 @@ Commit     Change                                        ``gatesim``
 cb5a3c1    ``scan_out`` is compared from the clock       24 of 24 passed
            after ``test_mode`` has fallen
 5c0dbf5    Checks held off for one clock of the reset     0 of 24 passed (the base copy's
-           instead of six (reverted by d1a0c49)          check fired again), mutant 21 killed
+           instead of six (reverted by d1a0c49)          check fired again); mutant 21 was
+                                                         proved equivalent, not killed
 =========  ============================================  =====================================
 
 The bench passed all 16 items at each step. With the bench of cb5a3c1,
@@ -161,9 +162,21 @@ mutants 12 and 92, which survive in the base too, where formal proofs
 cover them (they were not run on the drop's RTL). Verilator's
 ``$assertoff`` turns off every check, not only the named copy's (seen on a
 two-instance example), so the drop's own checks are off for the first six
-clocks of the reset too, and mutant 21 was caught only there. Holding them
-off for one clock killed it but let the copy's check fire again. A hold
-limited to the copy's checks is still to be written. The checks that depend on the
+clocks of the reset too.
+
+The mutants check's own table (``mutants/mutants.csv``) shows that the
+hold was not what decided mutant 21. In the whole run of commit 0cfd6dd
+and the partial run of commit 5c0dbf5 its verdict is ``equivalent``:
+sign-off's property-directed proof of the mutant (``proofs/spread21.log``)
+ended with "Property proved" after about 12 s. In the partial runs of
+commit cb5a3c1 and of commit 78d8014, whose bench holds only the copy's
+checks for six clocks, that proof left an empty log under its CPU limit,
+and the mutant was simulated and survived.
+Mutant 21 is therefore equivalent or undecided, not missed by a check
+that the hold turned off. The matcher reads ``needs_two`` only through
+``port_ok``, which ``first_active`` gates, and ``first_active`` is set only
+in the clock after ``cycle_end``, when the mutant and the RTL have loaded
+the same value. The checks that depend on the
 bench (``mutants``, ``coverage`` and ``faults``) and the rest of the whole
 run were not run again with the new bench; the next whole run of the drop
 does that.
