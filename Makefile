@@ -50,8 +50,8 @@ coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage \
 	  --out $(BUILD)/signoff/coverage
 
-# Equivalence proofs of the two surviving mutants, and a case for each on
-# which its proof must fail (formal/README.md)
+# Equivalence proofs of the two surviving mutants of the frozen RTL, and a
+# case for each on which its proof must fail (formal/README.md)
 FORMAL_OUT ?= $(BUILD)/formal
 
 .PHONY: formal formal-cases
@@ -63,6 +63,17 @@ formal:
 formal-cases:
 	formal/prove.sh $(FORMAL_OUT) tick_base_valid tick_running_gate
 	formal/prove.sh $(FORMAL_OUT) waiting_filter waiting_other_pairs
+
+# The proof of the drop's surviving matcher mutant and its case, in the
+# drop's patched copy (eco/drop.mk)
+.PHONY: formal-drop
+
+formal-drop:
+	$(MAKE) -f eco/drop.mk drop-source
+	status=0; \
+	$(MAKE) -f eco/drop.mk drop-formal || status=1; \
+	$(MAKE) -f eco/drop.mk drop-formal-cases || status=1; \
+	exit $$status
 
 # ============================================================================
 # Flow
@@ -129,7 +140,7 @@ CI_FLOW_THREADS  ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_CHECK_THREADS ?= 4
 CI_LOGS          := $(BUILD)/ci
-RTL_CHECKS       := lint bench mutants coverage formal formal-cases
+RTL_CHECKS       := lint bench mutants coverage formal formal-cases formal-drop
 PLACED_CHECKS    := early check-floorplan ci-checks
 
 .PHONY: ci-rtl ci-flow

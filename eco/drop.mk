@@ -17,7 +17,7 @@ DROP_THREADS   ?= 4
 export TMPDIR  := /tmp
 
 .PHONY: drop-source drop-base drop-design drop-pins drop-lint drop-place drop-cts drop-grt drop-final drop-signoff \
-        drop-bench
+        drop-bench drop-formal drop-formal-cases
 .NOTPARALLEL:
 
 # The copy is laid anew from the committed tree, so the drop never meets
@@ -134,3 +134,13 @@ drop-bench:
 	test -f $(DROP_SRC)/tb/credit_scheduler_base.sv
 	cd $(DROP_SRC) && signoff run signoff/credit_scheduler.toml -j $(DROP_THREADS) \
 	  --only design,bench --out build/so_bench
+
+# Equivalence proof of matcher mutant 21, which is drawn on the drop's RTL,
+# and its case (formal/README.md)
+drop-formal:
+	test -f $(DROP_SRC)/design.json
+	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two
+
+drop-formal-cases:
+	test -f $(DROP_SRC)/design.json
+	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two needs_two_last_accept

@@ -1,29 +1,42 @@
 # Formal proofs of surviving mutants
 
-Two mutants drawn by the sign-off `mutants` check survive every bench run,
-because neither changes an output of the block. Each is proved here to give
-the same outputs as the frozen RTL under every input sequence after a core
-reset. The sign-off check's own proof cuts instances out and starts from
-zeros, so it cannot decide either of them.
+Three mutants drawn by the sign-off `mutants` check survive bench runs,
+because none of them changes an output of the block. Each is proved here to
+give the same outputs as its RTL under every input sequence after a core
+reset. Mutants 12 and 92 are drawn on the frozen RTL. The sign-off check's
+own proof cuts instances out and starts from zeros, so it cannot decide
+either of them. Mutant 21 is drawn on the final drop's RTL, where the
+check's own proof decides it in some runs and runs out of its time limit in
+others (`runs/drop_3.rst`).
 
 ## 1. Proofs
 
 Each proof compares the RTL with a variant, which is one RTL file with the
 mutant's patch from `mutants/` applied. The proofs are given in the
 following table, with the mutants' numbers in the sign-off check's default
-draw.
+draw on the frozen RTL (12, 92) and on the drop's RTL (21).
 
 | Proof | Mutant | Compared in every clock after the first reset edge | Engine |
 |---|---|---|---|
 | `tick_base_valid` | 12: `rtl/tick_receiver.sv`, `base_valid` resets to 1 | the `tick` output of both receivers, with their synchronizers, under any reference count and running flag | `abc pdr` |
 | `waiting_filter` | 92: `rtl/eligibility_matrix.sv`, a waiting pair's filter stuck at 1, so plain messages for it are taken | the matcher's request vectors formed from the design's matrix and from a shadow variant | `smtbmc yices`, k-induction of depth 8 |
+| `matcher_needs_two` | 21: `rtl/matcher.sv`, `cycle_end` stuck at 1 as the load condition of `needs_two`, so it is loaded in every clock | every output of both matchers (`phase`, `cycle_active`, `match_valid`, `match_source`, `match_sequence`) under free inputs | `abc scorr -F 2; pdr` |
 
 At the first edge after a core reset the receiver's synchronized sample and
 its stored count are both 0. They agree, so the base is taken whatever
 `base_valid` holds, and no step of one can be seen, so the reset value of
 `base_valid` changes nothing. The variant matrix does set the bit of a
 waiting pair from a plain message, but the pair is the port's last match,
-which the matcher masks until the grant-done has set the bit again.
+which the matcher masks until the grant-done has set the bit again. The
+variant matcher loads `needs_two` in every clock instead of at
+`cycle_end`, but `needs_two` is read only through `port_ok`, which is gated
+by `first_active`. `first_active` is set only in the clock after
+`cycle_end`, and in that clock both matchers have just loaded `needs_two`
+from the same matches.
+
+The `matcher_needs_two` proof runs on the drop's RTL in the drop's copy
+(`eco/drop.mk`), because the mutant is drawn in the drop's run and its top
+uses the drop's matcher ports.
 
 ## 2. Method
 
@@ -58,11 +71,32 @@ the design's. It and the case search from reset in a narrower environment,
 with the reset released, every port open with tokens, the packer never full
 and no cap write. A run found there is also a run of the whole design.
 
+The `matcher_needs_two` proof runs on the matcher alone. Its top,
+`matcher_needs_two_miter.sv`, holds the RTL matcher and the variant with
+every input shared and free in every clock. These inputs are wider than the
+block can give (any requests, priorities, tokens, pauses, bank
+initialization flags, packer room and reset after the first edge), which
+only makes the proof stronger. The reset is forced low at the first edge by
+logic in the top rather than by an assumption. Signal correspondence with
+two frames of induction (`scorr -F 2`) merges the two copies' registers.
+Two frames are needed because the two `needs_two` registers are equal in
+the clock after `cycle_end`, not in every clock. In the proof's log PDR
+then reports each of the five outputs proved in frame 0. The proof took
+4 min 8 s, its case 45 s and its reach task 18 s, beside other runs on the
+15-core machine. PDR without signal correspondence was not run to an end.
+The matcher's own assertions are removed and left to the bench. The
+`reach` task covers a run in which the two `needs_two` registers differ,
+and it and the case search with requests from sources 0 to 3 on ports 0
+and 1 only and without priority. A run found there is also a run of the
+proof.
+
 ## 3. Cases
 
 Each proof is also run on a variant that does change the compared signals,
 with a patch from `cases/` applied on top of the mutant, and must fail there
-on an assertion. The `tick_base_valid` case runs the proof itself. The
+on an assertion. The `tick_base_valid` case runs the proof itself, and the
+`matcher_needs_two` case runs it in the narrower environment of its
+`reach` task, since the search with every request free takes about 20 min. The
 `waiting_filter` case searches from reset to a depth of 84 clocks, because a
 match needs the 64 clocks of memory clearing first, and an induction step
 that fails would not show a real run. The cases are given in the following
@@ -72,12 +106,16 @@ table.
 |---|---|
 | `tick_base_valid` with `tick_running_gate` | `base_valid` is no longer cleared while `running` is low |
 | `waiting_filter` with `waiting_other_pairs` | while a port waits, plain messages for its other pairs are ignored |
+| `matcher_needs_two` with `needs_two_last_accept` | `needs_two` takes `port_matched` only, so a port accepted in c5 is counted as unmatched in the next cycle's c0 |
 
 ## 4. Running
 
-`make formal` runs both proofs and `make formal-cases` both cases, each
-through `prove.sh`, which copies the RTL, applies the patches and calls
-SymbiYosys. Results go to `$(BUILD)/formal` unless `FORMAL_OUT` names
+`make formal` runs the proofs of the frozen RTL and `make formal-cases`
+their cases, each through `prove.sh`, which copies the RTL, applies the
+patches and calls SymbiYosys. `make -f eco/drop.mk drop-formal` and
+`drop-formal-cases` run `prove.sh` in the drop's copy for the
+`matcher_needs_two` proof and its case, with results in `build/drop/formal`.
+Results of the frozen RTL go to `$(BUILD)/formal` unless `FORMAL_OUT` names
 another folder. A proof passes only on a PASS from SymbiYosys, and a case
 only on a failed assertion. An undecided proof, a time-out or an error fails
 both.
