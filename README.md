@@ -189,7 +189,7 @@ IR drop are estimates.
 | `flow/` | OpenROAD flow settings, floorplan, power grid, scan, clock tree and repair scripts |
 | `scripts/` | The project's own checks (scan shift, four-state reset, Vt mix, targets, clock tree), lint waivers, the bump map's feed points, the IR split by segment and the worst-path excerpt |
 | `signoff/` | Sign-off configuration, locked limits, open items (`pending`), and the deliberate test bugs of its faults (`faults/`) |
-| `formal/` | Equivalence proofs of the two surviving mutants, with a failing case for each |
+| `formal/` | Equivalence proofs of the three surviving mutants (two of the frozen RTL, one of the drop's matcher), with a failing case for each |
 | `eco/` | The final drop as RTL, testbench, interface and flow patches, and the make file that builds it from a patched copy |
 | `views/` | Committed hand-off views (LEF abstract and Liberty models) of each revision, written by `make views` |
 | `runs/` | Run table, run records, layout pictures, sign-off record and report excerpts |
@@ -207,13 +207,13 @@ Debian packages that the scripts use.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores and the mutant proofs beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
+| `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores and the mutant proofs (the drop's in its copy) beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
 | `make signoff` | Both revisions' flows to GDS from an empty `build/`, side by side at 7 threads each, with detailed routing one revision at a time at 12 threads (a lock in `build/`, since one router takes up to 27 GB); then for each revision as soon as its flow ends, its views, a whole `signoff run` with its figures added to `runs/signoff.csv` (3 cores while the other revision routes, 10 after), and the own checks on its final database (scan shift, four-state reset, Vt mix, targets, clock tree); `make judge-base` judges a built base alone |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to a stage, with reports in `build/flow/summary/`; `eco` is the routing ECO stage (`flow/scripts/eco_route.tcl`) |
 | `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map) |
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
-| `make formal`, `make formal-cases` | Equivalence proofs of the two surviving mutants, and the non-equivalent cases on which they must fail |
+| `make formal`, `make formal-cases`, `make formal-drop` | Equivalence proofs of the frozen RTL's two surviving mutants, the non-equivalent cases on which they must fail, and the proof and case of the drop's surviving matcher mutant in the drop's copy |
 | `make grid-drc` | The kit's DRC deck on the floorplan's power grid, before placement |
 | `make views` | The hand-off views of a finished build (`flow/views.mk`); another revision names its results, chain map and name |
 | `make -f eco/drop.mk drop-source drop-final drop-signoff` | The final drop applied to a copy under `build/drop`, its flow to GDS, and its views, whole sign-off run and own checks; `drop-grt` stops after global routing |
