@@ -333,4 +333,8 @@ table, with the test or run that covers each.
        that differed only in ``random``. Sign-off's ``mutants`` on the
        patched copy catches 29 of 30 and 19 of 20 in control logic, with
        the base revision's two survivors left, and ``coverage`` reaches
-       100% of lines and branches.
+       100% of lines and branches. In run drop_5's whole sign-off run
+       (``runs/full_5.rst``) ``bench`` (12 runs), ``gatesim`` (24 of 24),
+       ``mutants`` (29 of 30 caught, one more proved equivalent by the
+       check, and that mutant also by ``formal/matcher_needs_two.sby``),
+       ``coverage`` and the three faults pass.

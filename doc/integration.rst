@@ -309,10 +309,12 @@ so it is held low in functional mode.
 
 The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
 built it from an empty build folder with one ``make signoff`` call, to a
-routed database and GDS (``runs/full_4.rst``). The whole sign-off run
-signoff_5 on that database, with the bench and configuration of commit
-9664cb6, ends in SIGNOFF PASS, and every own check passes
-(``runs/signoff.rst``). What can be handed over is given in the following
+routed database and GDS (``runs/full_4.rst``). Run full_5, one ``make
+signoff`` of both revisions from an empty build folder on a clean clone of
+commit 44c5ca6, built the same database again (every figure, the views
+and the layout picture equal) and judged it: its whole sign-off run ends
+in SIGNOFF PASS with 30 checks passed, and every own check passes
+(``runs/full_5.rst``). What can be handed over is given in the following
 table.
 
 ==========================================  ===================================================
@@ -333,7 +335,8 @@ IR drop                                     VSS 1.86%, VDD 1.66% against 3% (est
 Abstract (LEF) and timing models (Liberty)  Run full_4, written by ``make views`` (section 9)
 ==========================================  ===================================================
 
-The figures of run full_4 are given in the following table. Timing is
+The figures of run full_4, which run full_5 repeated, are given in the
+following table. Timing is
 sign-off's on extracted parasitics at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates unless a corner is named. Paths through the register files
 use their typical-only timing view with a 10% derate, so slack on those
@@ -380,30 +383,31 @@ database. Its views come from the same ``make views`` with the name
 ``credit_scheduler_priority``, and its LEF abstract has the base's pins and
 layers.
 
-The drop is not signed off. Run drop_3 took it to GDS, and its whole
-sign-off run passed 27 checks, among them slack at every corner in both
-modes, DRC, LVS and IR drop. It leaves 17 pins over the slew limit at FF
-(0.331 ns against 0.32 ns), all on the reference tick's broadcast to the
-pacers (``runs/drop_3.rst``). The figures of run drop_3 are given in the
-following table, on the same terms as those of the base in section 7. The
-clock insertion is taken from the timing models, without derates, as in
-section 3.1.
+The drop is signed off. Run drop_5, the drop's half of the same ``make
+signoff`` call as run full_5 (commit 44c5ca6, empty build folder), took it
+to GDS with no router violation, and its whole sign-off run ends in
+SIGNOFF PASS with 31 checks passed, among them ``frozen`` against the
+base's final database, and every own check passes (``runs/full_5.rst``).
+The figures of run drop_5 are given in the following table, on the same
+terms as those of the base in section 7. The clock insertion is taken from
+the timing models, without derates, as in section 3.1.
 
 =====================================  ==============================  ==========
 Figure                                 Value                           Source
 =====================================  ==============================  ==========
-Setup worst slack, ``core_clk``        +12.9 ps at SS, +211.6 ps at    drop_3
-                                       TT, +271.2 ps at FF
-Hold                                   +17.8 ps at SS, +10.3 ps at     drop_3
+Setup worst slack, ``core_clk``        +14.7 ps at SS, +162.4 ps at    drop_5
+                                       TT, +239.6 ps at FF
+Hold                                   +17.6 ps at SS, +10.2 ps at     drop_5
                                        TT, +5.5 ps at FF
-Clock insertion from the pin, from     SS 181.8 to 223.4 ps, TT 143.0  drop_3
-the timing models                      to 175.1 ps, FF 120.4 to
-                                       151.9 ps
-Utilization outside the register       58.1% at floorplan, 58.9%       drop_3
+Clock insertion from the pin, from     SS 181.8 to 223.8 ps, TT 143.0  drop_5
+the timing models                      to 175.7 ps, FF 120.2 to
+                                       152.4 ps
+Clock skew and insertion delay         34.0 ps and 274.5 ps            drop_5
+Utilization outside the register       58.1% at floorplan, 59.2%       drop_5
 files                                  final
-SLVT share of placed cells             2.0%                            drop_3
-Power, functional workload             114.8 mW at TT (estimate)       drop_3
-Static IR drop                         VSS 2.07%, VDD 1.66%            drop_3
+SLVT share of placed cells             2.0%                            drop_5
+Power, functional workload             114.8 mW at TT (estimate)       drop_5
+Static IR drop                         VSS 2.07%, VDD 1.66%            drop_5
                                        (estimate), bump map of
                                        section 2.3
 Sustained grants per 1,000 clocks      2,666 at enable 0 and 1         Testbench
@@ -466,7 +470,8 @@ source ``/opt/signoff/sdc.tcl`` for the port budgets that count from the
 mean clock arrival, so a chip flow without that file must use the timing
 models or set the budgets by hand.
 
-The models of run full_4 (base) and run drop_3 (drop) were read back in
+The models of run full_5 (base, equal to run full_4's) and run drop_5
+(drop) were read back in
 OpenSTA, and their worst figures at the pins are given in the following
 table. Setup and hold are the worst
 requirements at an input, and clock to output is taken at 5 fF. The
@@ -481,9 +486,9 @@ SS, base     247.5               139.2            474.1               10.58
              (``grant_ready``)   (``pause[0]``)   (``grant_valid``)
 TT, base     158.3               114.4            354.6               10.77
 FF, base     126.3               104.6            285.8               11.07
-SS, drop     230.6               136.6            491.4               11.27
+SS, drop     290.6               136.4            505.7               11.34
              (``grant_ready``)   (``pause[2]``)
-TT, drop     156.2               112.4            372.9               11.47
-FF, drop     121.9               103.5            305.0               11.77
+TT, drop     197.6               112.1            385.5               11.54
+FF, drop     150.7               103.3            316.9               11.83
 ===========  ==================  ===============  ==================  ===============
 

@@ -619,7 +619,9 @@ centre region lowered its density to 56% but left the matcher phases only
 routed globally at 74% without overflow, so the region keeps its size. The
 drop therefore misses the planned 56% at floorplan (58.1%) and the planned
 centre density (about 74%), and both are listed as open with this cause.
-The rest of the block outside the centre stays near 52%.
+The rest of the block outside the centre stays near 52%. Run drop_5, the
+drop's signed-off build, gives run drop_2's placement figures, and after its routing
+repairs ends at 59.2% outside the register files with the centre at 75.3%.
 
 10. Verification and sign-off
 =============================

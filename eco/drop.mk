@@ -135,11 +135,16 @@ drop-bench:
 	cd $(DROP_SRC) && signoff run signoff/credit_scheduler.toml -j $(DROP_THREADS) \
 	  --only design,bench --out build/so_bench
 
-# Equivalence proof of matcher mutant 21, which is drawn on the drop's RTL,
-# and its case (formal/README.md)
+# Equivalence proofs of mutants that survive on the drop's RTL: matcher
+# mutant 21, drawn on the drop, and the base's tick receiver mutant, whose
+# file the drop leaves as it is; and the case of the drop's own proof
+# (formal/README.md). The base's waiting_filter proof compares the
+# normal-level requests only, not the drop's high-priority plane, so it is
+# not run here.
 drop-formal:
 	test -f $(DROP_SRC)/design.json
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two
+	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal tick_base_valid
 
 drop-formal-cases:
 	test -f $(DROP_SRC)/design.json

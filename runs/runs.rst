@@ -40,6 +40,9 @@ drop_1      f01664a  routing    +52.0     0          +3.6  0         0       9,9
 drop_2      709bc54  global     +0.3      0          +6.2  0         n/r     n/k         80,098  drop_1.rst
                      routing
 drop_3      fd93a09  final      +12.9     0          +5.5  0         0       9,963.4     80,142  drop_3.rst
+drop_4      d8fb710  final      +14.7     0          +5.5  0         0       10,015.5    80,891  drop_4.rst
+full_5      44c5ca6  final      +69.7     0          +6.2  0         0       8,842.9     68,441  full_5.rst
+drop_5      44c5ca6  final      +14.7     0          +5.5  0         0       10,015.5    80,891  full_5.rst
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -73,6 +76,18 @@ routing ECO and final stages from commit 0cfd6dd. Its timing and hold are
 sign-off's (hold at FF), and DRC is the router's count, while sign-off's
 deck found no marker outside the stock classes.
 
+Run drop_4 continues run drop_2 from global routing with nets split to at
+most 32 loads (commit d8fb710), and its routing ECO stage ran again from
+commit a942b63 with a slew round. Its timing and hold are the ECO stage's
+own extraction at SS and FF, and its logs did not survive the session, so
+the record gives the lines read from them. Runs full_5 and drop_5 are one
+``make signoff`` of both revisions from an empty build on a clean clone of
+commit 44c5ca6. Their timing and hold are sign-off's (hold at FF), and
+DRC is the router's count, while sign-off's deck found no marker outside
+the stock classes. Run drop_5 rebuilt run drop_4 after its slew round:
+the same router passes, the same ECO lines, and views and layout picture
+equal byte for byte.
+
 Run full_3 is the first to reach GDS. Its timing, hold and DRC columns are
 sign-off's on the extracted final database at SS after the routing ECO
 stage of commit e38b2c7 (``signoff.rst``): hold is the FF corner's worst,
@@ -98,6 +113,9 @@ a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,
 byte for byte (``3_3_place_gp.odb``), and the kit's ``gcd`` example, run
 through detailed routing at 1 and at 3 threads, gave equal databases at
 every stage to ``5_2_route.odb`` (the router's passes 63, 9, 8 and 0 in
-both). A whole run's detailed routing was not repeated at another count.
-This is why ``make signoff`` may route at 12 threads and still rebuild the
-databases of runs made at 8.
+both). Run full_5 routed at 12 threads the database that run full_4 routed at 8,
+with the same violations after every pass (19,608 to 0), and its figures,
+its LEF and Liberty views and its layout picture equal run full_4's byte
+for byte; the two routed databases were not compared, since run full_4's
+was not kept. This is why ``make signoff`` may route at 12 threads and
+still rebuild the databases of runs made at 8.

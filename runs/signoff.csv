@@ -15,16 +15,16 @@ credit_scheduler,timed_endpoints,36070
 credit_scheduler,wire_length_um,392969
 credit_scheduler_priority,bench_grants_per_kcycle,2666
 credit_scheduler_priority,bench_grants_per_kcycle_priority,2666
-credit_scheduler_priority,cell_area_um2,9963.36
+credit_scheduler_priority,cell_area_um2,10015.5
 credit_scheduler_priority,core_area_um2,20849.8
 credit_scheduler_priority,die_area_um2,22143.4
 credit_scheduler_priority,excepted_endpoints,17849
 credit_scheduler_priority,exceptions,13
-credit_scheduler_priority,hold_slack_ns,0.005548
+credit_scheduler_priority,hold_slack_ns,0.005482
 credit_scheduler_priority,max_delays_ns,7.25
 credit_scheduler_priority,period_ns,1.25
-credit_scheduler_priority,power_mw,114.793
-credit_scheduler_priority,setup_slack_ns,0.012893
+credit_scheduler_priority,power_mw,114.84
+credit_scheduler_priority,setup_slack_ns,0.014721
 credit_scheduler_priority,synth_cells,80114
 credit_scheduler_priority,timed_endpoints,38350
-credit_scheduler_priority,wire_length_um,457021
+credit_scheduler_priority,wire_length_um,463166

@@ -34,6 +34,11 @@ drop_3        run drop_3, drop's configuration of         SIGNOFF FAIL: 27 passe
               0cfd6dd                                     gatesim, frozen (a pending row with
                                                           nothing left under it); open:
                                                           electrical (``drop_3.rst``)
+signoff_6     run full_5, configuration of 44c5ca6        SIGNOFF PASS: 30 passed
+drop_5        run drop_5, drop's configuration of         SIGNOFF PASS: 31 passed
+              44c5ca6
+release_1     run full_5, ``--release``, 44c5ca6          SIGNOFF PASS: 31 passed
+release_1p    run drop_5, ``--release``, 44c5ca6          SIGNOFF PASS: 32 passed
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -211,3 +216,79 @@ not applicable because the kit has no antenna rules, ``frozen`` because the
 base configuration freezes nothing, and ``levels`` because no register file
 is a hardened block. The worst paths are those of signoff_4.
 
+
+Runs signoff_6 and drop_5
+=========================
+
+The last steps of one ``make signoff`` from an empty build on a clean
+clone of commit 44c5ca6 (``full_5.rst``): for each revision, the hand-off
+views, the whole sign-off run with ``--record`` (3 cores while the other
+revision routed, 10 after) and the own checks. The drop's run judged its
+``frozen`` table against the base's final database of the same call::
+
+    SIGNOFF PASS credit_scheduler: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  frozen       3 of 3 items passed, 369 s
+    PASS  electrical   13 of 13 items passed, 210 s
+    PASS  gatesim      24 of 24 items passed, 888 s
+    PASS  mutants      2 of 2 items passed, 1104 s
+    PASS  faults       3 of 3 items passed, 180 s
+    SIGNOFF PASS credit_scheduler_priority: 31 passed; not applicable: antenna, levels, record
+
+Both revisions' views equal the committed ones (``rebuilt``). The base's
+14 recorded figures equal signoff_5's, so its rows in ``signoff.csv`` did
+not change; the drop's rows are run drop_5's. The drop's worst slew is
+0.3172 ns at SS against 0.32 ns, on a scan enable pin of bank 2, and the
+tick's broadcast and the fanout buffer that run drop_4 left over the limit
+are clean. Its mutants check drew mutant 21 again and proved it
+equivalent itself; the survivors are the base's two, 12 and 92.
+
+Worst paths of both runs, sign-off's reports in the functional mode (the
+shift mode has more setup slack at every corner, and the same worst hold
+slack):
+
+=========  ======  ===========================================================  ========
+Revision   Check   Path                                                         Slack
+=========  ======  ===========================================================  ========
+Base       setup   ``grant_ready`` (port) to the clock gate of packer entry 0   +69.7 ps
+           SS
+Base       setup   ``grant_ready`` (port) to packer entry 6, ``word[6]``        +269.2 ps
+           FF
+Base       hold    pacer 0 ``bucket[1]`` to packer entry 14, ``word[25]``       +21.0 ps
+           SS
+Base       hold    bank 4 ``init_row[5]`` to its request register file          +6.2 ps
+           FF
+Drop       setup   bank 0 ``request_forward`` to ``request_written[31]``        +14.7 ps
+           SS
+Drop       setup   ``grant_ready`` (port) to packer entry 29, ``word[11]``      +239.6 ps
+           FF
+Drop       hold    ``scan_in[16]`` (port, ``ref_clk``) to the reference         +17.6 ps
+           SS      ticker's ``running``
+Drop       hold    the same path                                                +5.5 ps
+           FF
+=========  ======  ===========================================================  ========
+
+Paths into the register files use their typical-only view with a 10%
+derate, so the base's worst hold at FF is an estimate.
+
+Release 1.0
+===========
+
+After the ``make signoff`` call, ``signoff run signoff/credit_scheduler.toml
+--release -j 4 --out build/so_release_base`` and the same for
+``signoff/credit_scheduler_priority.toml`` at 7 jobs ran in the same clean
+clone of commit 44c5ca6 on its build, the first beside the drop's whole run
+and own checks::
+
+    PASS  faults       14 of 14 items passed, 454 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS credit_scheduler: 31 passed; not applicable: frozen, antenna, levels
+    real    37m17.634s
+
+    PASS  faults       3 of 3 items passed, 151 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS credit_scheduler_priority: 32 passed; not applicable: antenna, levels
+    real    20m42.852s
+
+At a release the ``record`` check compares the recorded figures with
+``signoff.csv`` instead of writing them; every other check gave the same
+verdict as in runs signoff_6 and drop_5.

@@ -6,70 +6,70 @@ to 32 source chips, matching sources to ports every 6 clocks with three
 iterations of round-robin request, grant and accept. It is one flat block in
 ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
-![Final layout of run full_4](runs/credit_scheduler_full_4.png)
+![Final layout of runs full_4 and full_5](runs/credit_scheduler_full_4.png)
 
 ## Status
 
-The base revision is signed off. Its whole sign-off run ends in SIGNOFF
-PASS with 30 checks passed (run signoff_5, `make judge-base` at commit
-9664cb6 on run full_4's build, `runs/signoff.rst`), and every own check
-passes on its final database: scan shift through all 17 chains, four-state
-reset with the grant beats compared with the RTL, Vt mix, floorplan targets
-and the clock tree. Run full_4 built that database from an empty `build/`
-on a clean checkout with one `make signoff` call (commit 628e5b4 at its
-start; the checkout moved to b080f59 before the ECO stage, with no change to
-any earlier stage's inputs, `runs/full_4.rst`). The RTL is frozen at commit
-1373e5a, and the outline with it. Since run full_4 the bench has a run
-`recovery`, which bounds the recovery after `grant_ready` was held low and
-catches the fault of design review R3, and `make views` writes the
-hand-off views (GDS, LEF, a Liberty model per corner, netlists, SPEF, SDCs
-and the chain map); the LEF and Liberty views are committed in `views/` and
-checked by sign-off's `rebuilt`.
+Both revisions are signed off from one clean build. One `make signoff`
+call from an empty `build/` on a clean clone of commit 44c5ca6 built the
+base revision (run full_5) and the final drop (run drop_5) to GDS and
+judged each one: the base's whole sign-off run ends in SIGNOFF PASS with 30
+checks passed, and the drop's in SIGNOFF PASS with 31 checks passed, its
+`frozen` check holding it to the base's pins, pin order and outline. Every
+own check passes on both final databases: scan shift through all 17
+chains, four-state reset with the grant beats compared with the RTL, Vt
+mix, floorplan targets and the clock tree. Both revisions' LEF and Liberty
+views were reproduced (`rebuilt`). The call took 3 h 29 min on the 15-core
+machine (`runs/full_5.rst`, `runs/signoff.rst`). Run full_5 rebuilt run
+full_4's base database: every figure, the views and the layout picture are
+equal. The RTL is frozen at commit 1373e5a, and the outline with it; the
+final drop is built from the patches in `eco/` as its own flow in a copy
+(`eco/drop.mk`).
 
-The final drop (priority matching) is implemented but not signed off. Its
-review findings D1, D3 and D4 have patches and bench runs, and D2 (area)
-was worked in run drop_trial_2 (`runs/drop_trial_2.rst`). It is built from
-the patches in `eco/` as its own flow in a copy (`eco/drop.mk`), with the
-base's pins, and judged by `signoff/credit_scheduler_priority.toml`
-against the base's final database as its frozen start. Run drop_3 took it
-to GDS with no router violation, and its whole sign-off run (commit
-0cfd6dd, `runs/drop_3.rst`) passed 27 checks: setup +12.9 ps and hold
-+5.5 ps at the worst corners, DRC, LVS, IR drop VDD 1.66% and VSS 2.07%,
-the bench (12 runs, 2,666 grants per 1,000 clocks at enable 0 and 1),
-mutants, coverage, the three faults and the goals. Its frozen check now
-passes (the pins, order and outline equal the base's), and its LEF and
-Liberty views are committed and reproduced (`rebuilt`).
+Release 1.0 is made from that build. `signoff run --release` on each
+revision's final database, with the configuration of commit 44c5ca6, ended
+in SIGNOFF PASS for the base (31 checks, its recorded figures compared with
+`runs/signoff.csv`) and for the drop (32 checks). The release is the
+design of commit 44c5ca6; later commits change documents, run records,
+the figures in one row of `signoff/pending`, and the formal proofs with
+their make and CI targets, and no input of a flow stage or of a sign-off
+check (`runs/signoff.rst`, section "Release 1.0").
 
-Open:
-- The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
-  round leaves corner spacing markers against held wires on run full_4's
-  exercise (`runs/eco_trial.rst`, section 6). Runs full_4 and drop_3
-  needed no fix that it makes by default.
+### Release note 1.0
+
+Closed, for both revisions: every sign-off check (timing at SS, TT and FF
+in both modes, hold, slew and capacitance, DRC, LVS, IR drop within 3% a
+rail, power, equivalence, crossings, constraints, the bench with 2,666
+grants per 1,000 clocks, gate-level simulation, mutants, coverage, the
+faults of the design review and of the own checks, and the reproduced
+views), the drop's frozen outline, pins and pin order, and every own check
+(scan shift through 17 chains, four-state reset, Vt mix, floorplan
+targets, clock skew and insertion). Hand-off views of both revisions are
+written by `make views` and described in the integration notes.
+
+Figures resting on the register files' typical-only view (their share of
+power, the IR drop, and slack on paths through them) are estimates.
+
+Open at release 1.0:
 - The cell count: 68,441 final (65,495 at placement) at the lowest queue
   depth, against the first estimate of about 48,000; the corrected plan is
   65,495 at placement, with the reason by unit in the block specification,
   section 8.
 - The drop misses two area budgets with their cause (block specification,
-  section 9): 58.1% at floorplan against about 56%, and its centre region
-  near 74% against about 52%, which the matcher phases need.
-- The drop is not signed off, and release 1.0 is not made. Run drop_3
-  leaves 17 pins over the slew limit at FF (0.331 ns against 0.32 ns),
-  all on the reference tick's broadcast to the 16 pacers, whose extracted
-  wire resistance the flow's estimate underrates (the same kind of net as
-  run drop_1's 43 pins). Its whole run failed gate-level simulation on
-  the bench's copy of the base RTL; with the bench of commit cb5a3c1 all 24
-  gate-level runs pass on run drop_3's netlists, but the whole run was not
-  repeated (`runs/drop_3.rst`). That bench holds every check off for the
-  reset's first six clocks, since Verilator's `$assertoff` is not limited
-  to the copy, and a matcher mutant (21) survives there.
-- `make signoff` has not been run from an empty `build/` since it builds
-  both revisions; the base's PASS is a judgement of run full_4's build
-  (signoff_5), and the drop's figures are run drop_3's.
+  section 9): 58.1% at floorplan against about 56% (59.2% final), and its
+  centre region near 75% against about 52%, which the matcher phases need.
+- The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
+  round leaves corner spacing markers against held wires on run full_4's
+  exercise (`runs/eco_trial.rst`, section 6). Runs full_5 and drop_5
+  needed no fix that adds a cell; drop_5's one fix was a flavour swap.
+- Mutant 92 (the waiting-pair message filter) survives on the drop and is
+  covered by its proof at the normal level only (`formal/README.md`).
 
-The picture shows run full_4's final database: register files in dark
-blue, banks in light blue, matcher in yellow inside the centre region,
-eligibility matrix in red, packer in purple, pacers in green and ingest in
-orange.
+The picture shows run full_4's final database, which run full_5's equals
+byte for byte: register files in dark blue, banks in light blue, matcher
+in yellow inside the centre region, eligibility matrix in red, packer in
+purple, pacers in green and ingest in orange. The drop's is
+`runs/credit_scheduler_priority_drop_4.png` (runs drop_4 and drop_5).
 
 ## RTL freeze and outline
 
@@ -94,14 +94,15 @@ section 9).
 
 ## Targets and results
 
-Figures of the drop are from run drop_3 and its whole sign-off run at
-commit 0cfd6dd (`runs/drop_3.rst`). Figures of the base revision are from
-run full_4 and its whole `signoff run` signoff_5 at commit 9664cb6 (sign-off's record is in
-`runs/signoff.csv`), with the bench, mutant and coverage runs of that run. Timing is sign-off's on extracted parasitics
-with 5% derates, at SS (0.63 V, 100 C) unless a corner is named. Paths
-through the register files use their typical-only timing view with a 10%
-derate, so slack on those paths and the register files' share of power and
-IR drop are estimates.
+Every figure is from one `make signoff` at commit 44c5ca6 on an empty
+`build/`: run full_5 and its whole sign-off run signoff_6 for the base
+revision, run drop_5 and its whole sign-off run for the drop
+(`runs/full_5.rst`; sign-off's record is in `runs/signoff.csv`), with the
+bench, mutant and coverage runs of those runs. Timing is sign-off's on
+extracted parasitics with 5% derates, at SS (0.63 V, 100 C) unless a corner
+is named. Paths through the register files use their typical-only timing
+view with a 10% derate, so slack on those paths and the register files'
+share of power and IR drop are estimates.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
@@ -120,18 +121,33 @@ IR drop are estimates.
 | Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
 | Recovery after `grant_ready` low | a cycle within 7 clocks of the release (interface, section 5.2) | bound met after 24 holds at every phase of the cycle (run `recovery`) | met in RTL simulation |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views`; LEF and Liberty reproduced in signoff_5 (`rebuilt`) | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; LEF and Liberty of both reproduced in runs signoff_6 and drop_5 (`rebuilt`) | met |
 | Cells | about 48,000 placed (first estimate) | 68,441 final, 65,495 at placement at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 | over the first estimate, at the corrected plan |
 | Clock skew and insertion | 40 ps and 300 ps at SS | 34.5 ps and 268.2 ps over 8,221 sinks on sign-off's SS parasitics (own check) | met |
-| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, every target of the specification | run drop_3: base's pins, order and outline (frozen check passes), 58.1% at floorplan, 56.4% at placement, 58.9% final, centre 75.1%; matcher phases +148.9 ps at placement; setup +12.9 ps at SS, hold +5.5 ps at FF; 17 pins over the slew limit at FF (0.331 ns) on the tick's broadcast; SLVT 2.0%; IR VDD 1.66%, VSS 2.07% (estimate) | area missed, slew missed, not signed off |
-| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_5) | met |
-| Sign-off, drop | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed (run drop_3); electrical open on slew; gate-level simulation failed on the bench's base copy and passes with the bench of cb5a3c1 (partial run) | missed |
+| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, every target of the specification | run drop_5: base's pins, order and outline (`frozen` passes); setup +14.7 ps at SS, +162.4 ps at TT, +239.6 ps at FF, +83.2 ps at SS in shift mode; hold +17.6 ps at SS, +5.5 ps at FF; no pin over the slew limit; matcher phases +148.9 ps at placement; 2,666 grants per 1,000 clocks at enable 0 and 1; SLVT 2.0%; IR VDD 1.66%, VSS 2.07% (estimate); skew 34.0 ps, insertion 274.5 ps; 58.1% at floorplan, 56.4% at placement, 59.2% final, centre 75.3% | met but the area budgets, which are listed with their cause |
+| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_6) | met |
+| Sign-off, drop | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (run drop_5) | met |
 
 ## Known weaknesses
 
-- Detailed routing takes over two hours at 8 threads (2 h 15 min in run
-  full_4, six passes). The flow has no way to stop the router early and
+- Detailed routing takes over an hour a revision at 12 threads (1 h 4 min
+  in run full_5 and 1 h 9 min in run drop_5, against 2 h 15 min at 8
+  threads in run full_4). The flow has no way to stop the router early and
   keep its work.
+- The drop's slew margin rests on the routing ECO stage: repair before
+  routing judges slew on the placement estimate, which sign-off's
+  extraction exceeded up to about twice on long nets (runs drop_1, drop_3,
+  drop_4), and the bound of 32 loads a net left one fanout buffer at
+  326 ps at SS that the ECO's slew round moved to SLVT. The drop's worst
+  slew is 0.3172 ns at SS against 0.32 ns (run drop_5).
+- The drop's matcher mutant 21 (`needs_two` loaded in every clock) is
+  decided by sign-off's own proof in some runs and left to simulation,
+  where it survives, in others; `formal/matcher_needs_two.sby` proves it
+  equivalent, and `make formal-drop` runs that proof and its case, and
+  the proof of mutant 12, whose file the drop leaves as it is. Mutant 92
+  survives on the drop too, and its proof compares the normal-level
+  requests only, not the drop's high-priority plane, which is written
+  under the same filter: mutant 92 is not proved equivalent on the drop.
 - The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
   round does not yet come clean: on run full_4 with 19 hold buffers its
   routing left 33 corner spacing markers against held wires, 15 after one
@@ -152,7 +168,7 @@ IR drop are estimates.
 - The clock tree is balanced by own scripts after the tree builder: a
   buffer of its own for each register file, up to three buffers ahead of
   each early clock gate, and after routing an LVT flavour for SLVT buffers
-  of the earliest sinks (none needed in run full_4). The clock check counts
+  of the earliest sinks (none needed in runs full_4, full_5 and drop_5). The clock check counts
   in its insertion figure the 53.4 ps up to the clock pin's loads that the
   constraints' driving cell adds, and the 5% late derate. Clock gates are
   not counted as sinks.

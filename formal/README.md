@@ -36,7 +36,13 @@ from the same matches.
 
 The `matcher_needs_two` proof runs on the drop's RTL in the drop's copy
 (`eco/drop.mk`), because the mutant is drawn in the drop's run and its top
-uses the drop's matcher ports.
+uses the drop's matcher ports. The drop's sign-off run draws mutants 12 and
+92 too, and they survive there. `tick_base_valid` runs in the drop's copy
+as well, since the drop leaves `rtl/tick_receiver.sv` as it is. The
+`waiting_filter` proof also passed once on the drop's copy (4 min 31 s),
+but it compares the normal-level request vectors only. The drop's
+high-priority plane is written under the same message filter, and no proof
+compares it, so mutant 92 is not proved equivalent on the drop.
 
 ## 2. Method
 
