@@ -237,6 +237,7 @@ Debian packages that the scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` on a clean clone of commit 5ad5589 passed in
-18 min 3 s on an otherwise idle 15-core machine, against 35 minutes before
-the RTL checks ran beside the flow.
+`.ci/run` with an empty `HOME` on a clean clone of commit b095903, which
+adds the drop's proofs to the RTL checks, passed in 10 min 51 s on an
+otherwise idle 15-core machine (18 min 3 s at commit 5ad5589, 35 minutes
+before the RTL checks ran beside the flow).
