@@ -12,6 +12,51 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 
 (* blackbox *)
+module ICGx2_ASAP7_75t_R (
+  input  logic         CLK,
+  input  logic         ENA,
+  input  logic         SE,
+  output logic         GCLK
+);
+endmodule
+
+(* blackbox *)
+module ICGx3_ASAP7_75t_R (
+  input  logic         CLK,
+  input  logic         ENA,
+  input  logic         SE,
+  output logic         GCLK
+);
+endmodule
+
+(* blackbox *)
+module ICGx4_ASAP7_75t_R (
+  input  logic         CLK,
+  input  logic         ENA,
+  input  logic         SE,
+  output logic         GCLK
+);
+endmodule
+
+(* blackbox *)
+module ICGx5_ASAP7_75t_R (
+  input  logic         CLK,
+  input  logic         ENA,
+  input  logic         SE,
+  output logic         GCLK
+);
+endmodule
+
+(* blackbox *)
+module ICGx8DC_ASAP7_75t_R (
+  input  logic         CLK,
+  input  logic         ENA,
+  input  logic         SE,
+  output logic         GCLK
+);
+endmodule
+
+(* blackbox *)
 module fakeregfile_64x64 (
   input  logic         rclk,
   input  logic         wclk,

@@ -201,6 +201,8 @@ module bank_pipeline #(
 
   logic              request_write;
   logic              credit_write;
+  logic              request_write_early;
+  logic              credit_write_early;
   logic [5:0]        write_row;
   logic [63:0]       request_write_data;
   logic [63:0]       credit_write_data;
@@ -254,24 +256,34 @@ module bank_pipeline #(
   logic [63:0]       request_read_data;
   logic [63:0]       credit_read_data;
 
+  // Write gate enables: a superset of each write enable from flip-flops of
+  // this stage alone. A grant's write follows op_grant, and grant_ok only
+  // narrows it, so the grant check stays off the gates' enable paths.
+  assign request_write_early = ~init_done | op_request | op_grant;
+  assign credit_write_early  = ~init_done | op_arrival | op_grant;
+
   bank_memory u_request_memory (
-    .clk            (clk),
-    .read_enable    (read_request),
-    .read_address   (read_row),
-    .read_data      (request_read_data),
-    .write_enable   (request_write),
-    .write_address  (write_row),
-    .write_data     (request_write_data)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_request),
+    .read_address       (read_row),
+    .read_data          (request_read_data),
+    .write_enable       (request_write),
+    .write_gate_enable  (request_write_early),
+    .write_address      (write_row),
+    .write_data         (request_write_data)
   );
 
   bank_memory u_credit_memory (
-    .clk            (clk),
-    .read_enable    (read_credit),
-    .read_address   (read_row),
-    .read_data      (credit_read_data),
-    .write_enable   (credit_write),
-    .write_address  (write_row),
-    .write_data     (credit_write_data)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_credit),
+    .read_address       (read_row),
+    .read_data          (credit_read_data),
+    .write_enable       (credit_write),
+    .write_gate_enable  (credit_write_early),
+    .write_address      (write_row),
+    .write_data         (credit_write_data)
   );
 
   // ==========================================================================
@@ -554,6 +566,10 @@ module bank_pipeline #(
 
       // A grant never takes the outstanding count past the cap
       grant_within_cap: assert (~grant_ok | ((outstanding_next <= op_cap) & (outstanding_next != 16'd0)));
+
+      // Each write reaches its register file through an open write gate
+      request_write_gated: assert (~request_write | request_write_early);
+      credit_write_gated: assert (~credit_write | credit_write_early);
 
       // Grants execute in c2 for the even port and in c3 for the odd port
       grant_even_slot: assert (~op_grant | op_row[5] | (phase == 3'd2));
