@@ -23,10 +23,30 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
  export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
  
+@@ -100,14 +108,14 @@
+ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+ 
+ # Each register-file clock gate is tuned to its pin's arrival in release
+-# 1.0 (run full_5), REGFILE_CLOCK_AIM ps earlier, by its strength and
++# 1.0 (run drop_5), REGFILE_CLOCK_AIM ps earlier, by its strength and
+ # flavour within the DC family of ICG cells, which share one footprint.
+-# The placement estimate after the tree read 29.9 ps above sign-off's
+-# extraction on these pins in that run (27.5 to 32.7 ps), which
++# The placement estimate after the tree read 21.9 ps above sign-off's
++# extraction on these pins in that run (18.3 to 23.5 ps), which
+ # REGFILE_CLOCK_OFFSET takes back. The gates hang two levels above the
+ # nearest leaf, where 1.0's buffer stood.
+-export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_base.csv
+-export REGFILE_CLOCK_OFFSET   = -29.9
++export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_priority.csv
++export REGFILE_CLOCK_OFFSET   = -21.9
+ export REGFILE_CLOCK_AIM      = 1.0
+ export REGFILE_GATE_LEVEL     = 2
+ export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk
-@@ -52,11 +52,12 @@
+@@ -58,11 +58,12 @@
                     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
  SYNTH_INPUTS    := $(FLOW_RTL) \
                     constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
@@ -44,18 +64,20 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
 diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 --- a/flow/scripts/pre_grt.tcl
 +++ b/flow/scripts/pre_grt.tcl
-@@ -10,3 +10,24 @@
+@@ -10,3 +10,38 @@
  # platform's flat adjustment, since this script runs after it.
  set_global_routing_layer_adjustment M2 0.50
  set_global_routing_layer_adjustment M3 0.40
 +
-+# The drop's repair of slew at global routing works to 20% under the
-+# 0.32 ns limit. Run drop_1 repaired to the limit on the flow's wire
-+# estimate and left 43 pins at up to 0.339 ns in sign-off's extraction,
-+# at SS and FF, on nets of bank, ingest and matrix logic. The margin is
-+# set here so that it holds at global routing only, where routes are
++# The drop's repair of slew at global routing works to 25% under the
++# 0.32 ns limit. On run drop_5's pins over 200 ps, sign-off's extracted
++# slew at SS was up to 1.31 times the global-route estimate, on a matcher
++# net in the centre region whose coupling the layer values do not allow
++# for, and 0.32 ns over 1.31 is 244 ps. Run drop_1 repaired to the limit
++# and left 43 pins at up to 0.339 ns in sign-off's extraction. The margin
++# is set here so that it holds at global routing only, where routes are
 +# first known, and placement stays as it was.
-+set ::env(SLEW_MARGIN) 20
++set ::env(SLEW_MARGIN) 25
 +
 +# Run drop_3 kept 17 pins over the slew limit at FF (up to 0.331 ns in
 +# sign-off's extraction), all loads of the reference tick's broadcast to
@@ -69,6 +91,18 @@ diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 +# ratio would take past the limit. The bound holds in the flow's session only;
 +# sign-off's constraints are unchanged.
 +set_max_fanout 32 [current_design]
++
++# Repair does not judge again, in the same call, the nets of the buffers
++# that split a net over the bound. In run drop_5 eight such BUFx2 cells
++# kept 32 scan enable loads each, at 305 to 348 ps on the stage's
++# global-route estimate, and one net read 0.326 ns in sign-off's
++# extraction until the routing ECO swapped its driver. The split is made
++# here, on the placement estimate, so that the stage's own repair judges
++# the new nets on their global routes with the margin above.
++set_dont_use $::env(DONT_USE_CELLS)
++estimate_parasitics -placement
++repair_design -slew_margin $::env(SLEW_MARGIN)
++detailed_placement
 diff -ruN a/flow/scripts/regions.tcl b/flow/scripts/regions.tcl
 --- a/flow/scripts/regions.tcl
 +++ b/flow/scripts/regions.tcl

@@ -67,9 +67,11 @@ PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl 
                    flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
-                   flow/scripts/clock_balance.tcl
+                   flow/scripts/clock_balance.tcl flow/scripts/regfile_clock.tcl \
+                   runs/regfile_clock_1_0_base.csv runs/regfile_clock_1_0_priority.csv
 ROUTE_INPUTS    := flow/scripts/pre_grt.tcl
-ECO_INPUTS      := flow/scripts/eco_route.tcl constraints/credit_scheduler_func.sdc
+ECO_INPUTS      := flow/scripts/eco_route.tcl flow/scripts/eco_regfile.tcl constraints/credit_scheduler_func.sdc \
+                   runs/regfile_clock_1_0_base.csv runs/regfile_clock_1_0_priority.csv
 FINAL_INPUTS    := flow/scripts/layer_rc.tcl
 
 # The RTL's file names stand in for design.json, whose bench entries do not
@@ -163,14 +165,24 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(call flow_timed,detail_route,$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-# Clock buffer flavours of the earliest sinks on the routed database, and
-# flavour swaps for hold and setup, from 5_3_fillcell.odb to 5_route.odb
+# Clock buffer flavours of the earliest sinks and of the register-file
+# gates on the routed database, and flavour swaps for hold and setup, from 5_3_fillcell.odb to 5_route.odb
 # (flow/scripts/eco_route.tcl). ECO_ADD_CELLS=1 in the environment lets the
 # stage add cells and route them; the finish pass checks that routing.
+# The register-file clock table, aim and gate strengths are config.mk's,
+# which only the ORFS make reads.
+ECO_REGFILE_TARGETS := $(shell sed -n 's/^export REGFILE_CLOCK_TARGETS *= *$$(PROJECT_ROOT)\///p' \
+                         $(FLOW_ROOT)/flow/config.mk)
+ECO_REGFILE_AIM     := $(shell sed -n 's/^export REGFILE_CLOCK_AIM *= *//p' $(FLOW_ROOT)/flow/config.mk)
+ECO_REGFILE_GATES   := $(shell sed -n 's/^export REGFILE_GATE_STRENGTHS *= *//p' $(FLOW_ROOT)/flow/config.mk)
+
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	test -s $(FLOW_ROOT)/$(ECO_REGFILE_TARGETS) && test -n "$(ECO_REGFILE_AIM)" && test -n "$(ECO_REGFILE_GATES)"
 	$(call flow_timed,eco,for pass in analyse apply finish; do \
 	  $(FLOW_ENV) FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts ECO_PASS=$$pass \
+	    REGFILE_CLOCK_TARGETS=$(FLOW_ROOT)/$(ECO_REGFILE_TARGETS) REGFILE_CLOCK_AIM=$(ECO_REGFILE_AIM) \
+	    REGFILE_GATE_STRENGTHS='$(ECO_REGFILE_GATES)' \
 	    $(FLOW_OPENROAD) flow/scripts/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_$$pass.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/5_4_eco_$$pass.log; exit 1; }; done)
 	cat $(FLOW_LOGS)/5_4_eco_analyse.log $(FLOW_LOGS)/5_4_eco_apply.log $(FLOW_LOGS)/5_4_eco_finish.log \

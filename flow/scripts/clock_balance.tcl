@@ -6,7 +6,10 @@
 # their flip-flops were the earliest sinks of the tree (289 ps against a
 # mean of 313 ps in the first full run). Each gate whose flip-flops arrive
 # more than half a buffer early on average gets buffers ahead of its clock
-# pin. Arrivals are the slow corner's on the placement estimate.
+# pin, as long as its latest flip-flop stays no later than the latest free
+# one. Without that bound, rounding to whole buffers made the delayed
+# branches the latest sinks of the tree. Arrivals are the slow corner's on
+# the placement estimate.
 set block        [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set stage_delay  16.0
@@ -49,6 +52,7 @@ proc balance_gate {net} {
 
 set free_sum   0.0
 set free_count 0
+set free_latest 0.0
 set gated      [dict create]
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -62,6 +66,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set gate [balance_gate [$iterm getNet]]
   if {$gate eq ""} {
     set free_sum [expr {$free_sum + $arrival}]
+    set free_latest [expr {max($free_latest, $arrival)}]
     incr free_count
   } else {
     dict lappend gated [$gate getName] $arrival
@@ -81,6 +86,10 @@ set gates    0
 dict for {gate_name arrivals} $gated {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set stages [expr {min($most_stages, int(floor(($target - $mean) / $stage_delay + 0.5)))}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  while {$stages > 0 && $latest + $stages * $stage_delay > $free_latest} {
+    incr stages -1
+  }
   if {$stages < 1} {
     continue
   }

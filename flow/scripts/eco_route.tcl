@@ -7,7 +7,8 @@
 # the same input. Clock buffers whose sinks are the earliest of the core
 # tree are swapped from SLVT to LVT, which keeps their footprint and wires.
 # On extracted parasitics the tree of run full_3 had 43.0 ps of skew
-# against 40 ps. Hold misses under a small margin, and setup misses, are
+# against 40 ps. Register-file clock gates take the flavour that keeps
+# their pins at release 1.0's arrival. Hold misses under a small margin, and setup misses, are
 # then fixed by flavour swaps of the cells on their paths, which need no
 # routing either, and so is a pin over the slew limit, by a faster flavour
 # of its driver.
@@ -278,7 +279,7 @@ if {$pass eq "apply"} {
     incr count
   }
   close $file
-  utl::info FLW 964 "$count clock buffers to LVT"
+  utl::info FLW 964 "$count clock buffers to LVT and register-file gates to another flavour"
 
   # Both corners on the analysis pass's parasitics, which the swaps keep
   set ::clock_tree_built 1
@@ -1150,6 +1151,20 @@ foreach entry $timed {
   utl::info FLW 961 "[$inst getName] to LVT: [get_full_name $pin] at [format %.1f $value] ps against a latest sink at [format %.1f $latest] ps"
 }
 utl::info FLW 962 "[llength $swapped] clock buffers to swap to LVT, bound [format %.1f $bound]"
+
+# ============================================================================
+# Register-file clock gates
+# ============================================================================
+
+if {[info exists ::env(REGFILE_CLOCK_TARGETS)] && $::env(REGFILE_CLOCK_TARGETS) ne ""} {
+  foreach entry $swapped {
+    lassign $entry inst_name master_name
+    [$block findInst $inst_name] swapMaster [$db findMaster $master_name]
+  }
+  source $::env(FLOW_SCRIPTS)/eco_regfile.tcl
+  lappend swapped {*}[eco_regfile_gates $::env(REGFILE_CLOCK_TARGETS) $::env(REGFILE_CLOCK_AIM) \
+                        $::env(REGFILE_GATE_STRENGTHS)]
+}
 
 set file [open $swaps w]
 foreach entry $swapped {

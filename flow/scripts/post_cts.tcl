@@ -1,15 +1,16 @@
 # ============================================================================
-# post_cts.tcl   register files onto the tree, constraints, then repair
+# post_cts.tcl   register-file gates onto the tree, then repair
 # ============================================================================
 
 set block [ord::get_db_block]
 
-# Each register file gets its own clock buffer beside its clock pins, fed
-# from the parent net of the nearest register-tree leaf, so that it is
-# clocked at a leaf's time. Hung on a leaf directly, they made their leaves
-# the latest of the tree (373 ps against a mean of 313 ps in the first full
-# run). Clock gates sit on the tree builder's macro
-# tree, whose leaves are named after the root net alone.
+# Each register-file clock gate stands beside its clock pin, fed from a
+# net of the register tree near the pin, so that the pin is clocked at a
+# leaf's time. Hung on a leaf directly, the register files' pins were the
+# latest sinks of the tree (373 ps against a mean of 313 ps in the first
+# full run). Each gate takes the place and tap of the buffer that stood
+# there in release 1.0, and its strength and flavour then set its pin's
+# arrival (regfile_clock.tcl).
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_regs [$net getName]]} {
@@ -23,31 +24,13 @@ foreach net [$block getNets] {
   }
 }
 
-# The same buffer as the tree's, from the builder's buffer list
-if {![regexp -- {-buf_list\s+(\S+)} $::env(CTS_ARGS) -> buffer_name]} {
-  utl::error FLW 933 "CTS_ARGS names no -buf_list"
-}
-set buffer_master [[ord::get_db] findMaster $buffer_name]
-if {$buffer_master eq "NULL"} {
-  utl::error FLW 934 "no master $buffer_name"
-}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set regfiles [dict create]
-foreach entry $::regfile_clock_pins {
-  lassign $entry inst_name pin root_name
-  dict lappend regfiles $inst_name [list $pin $root_name]
-}
-
-dict for {inst_name pins} $regfiles {
+set ::regfile_taps {}
+foreach entry $::regfile_gates {
+  lassign $entry gate_name inst_name pin root_name
+  set gate [$block findInst $gate_name]
   set inst [$block findInst $inst_name]
-  set root_name [lindex $pins 0 1]
-  set pin_x 0.0
-  set pin_y 0.0
-  foreach entry $pins {
-    lassign [[$inst findITerm [lindex $entry 0]] getAvgXY] found x y
-    set pin_x [expr {$pin_x + $x / [llength $pins]}]
-    set pin_y [expr {$pin_y + $y / [llength $pins]}]
-  }
+  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
 
   set best ""
   set best_distance 0
@@ -65,36 +48,57 @@ dict for {inst_name pins} $regfiles {
   if {$best eq ""} {
     utl::error FLW 932 "no leaf of $root_name near $inst_name"
   }
-  # Two levels up, because the buffer drives the register files' large clock
-  # pins about 20 ps slower than a leaf drives its flip-flops
-  set parent [[$best findITerm A] getNet]
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
 
-  # Beside the macro edge that holds the clock pins, outside its halo
+  # Nets from the leaf up to the root, each with its driver's output
+  set taps [list [list [[$best findITerm Y] getNet] [$best findITerm Y]]]
+  set buffer $best
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend taps [list $net $driver]
+    set buffer [$driver getInst]
+  }
+  dict set ::regfile_taps $gate_name $taps
+
+  # Beside the macro edge that holds the clock pin, outside its halo
   set box [$inst getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - round(2.5 * $micron)}]
   } else {
     set x [expr {[$box xMax] + round(1.5 * $micron)}]
   }
-  regsub -all {[^A-Za-z0-9]+} $inst_name _ name
-  set buffer [odb::dbInst_create $block $buffer_master "regfile_clock_buffer_$name"]
-  $buffer setLocation [expr {round($x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block "regfile_clock_$name"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins {
-    [$inst findITerm [lindex $entry 0]] connect $net
-  }
-  utl::info FLW 933 [format "%s clocked from %s, parent of a leaf %.1f um away" \
-    $inst_name [$parent getName] [expr {$best_distance / $micron}]]
+  $gate setLocation [expr {round($x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  set level [expr {min($::env(REGFILE_GATE_LEVEL), [llength $taps] - 1)}]
+  [$gate findITerm CLK] connect [lindex $taps $level 0]
+  dict set ::regfile_levels $gate_name $level
+  utl::info FLW 933 [format "%s/%s gated by %s on %s, level %d above a leaf %.1f um away"     $inst_name $pin $gate_name [[lindex $taps $level 0] getName] $level [expr {$best_distance / $micron}]]
 }
+
+# The two gates of a register file load their tap net with 11.8 fF of
+# clock pins, where release 1.0's buffer put 1.2 fF, and the tree builder
+# never saw that load. It made the leaves below those nets up to 4 ps
+# later on the estimate, so their drivers take the next buffer up.
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_drivers {}
+foreach entry $::regfile_gates {
+  set driver [[[[$block findInst [lindex $entry 0]] findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
+    dict set tap_drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+foreach driver [dict values $tap_drivers] {
+  $driver swapMaster $tap_master
+}
+utl::info FLW 934 "[dict size $tap_drivers] tap nets of register-file gates driven by [$tap_master getName]"
 global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
@@ -113,5 +117,17 @@ report_clock_skew
 repair_timing_helper
 
 detailed_placement
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/regfile_clock.tcl
 check_placement -verbose
 estimate_parasitics -placement
+
+# Enables of the register-file gates on the built tree. A read gate takes
+# the exact read enable into a clock pin that is fed two levels above the
+# leaves, so this path has less time than one between flip-flops.
+set enables {}
+foreach entry $::regfile_gates {
+  lappend enables [get_pins "[lindex $entry 0]/ENA"]
+}
+report_checks -to $enables -path_delay max -format end -digits 1 -group_path_count 4
+report_checks -to $enables -path_delay max -digits 1
