@@ -16,6 +16,7 @@ export TMPDIR  := /tmp
 help:
 	@echo "make test       what CI runs: bench, mutants, flow to placement, early sign-off"
 	@echo "make bench      lock, design and bench checks of the sign-off command"
+	@echo "make compare-gating  gated register-file clocks against the ungated RTL"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make early      early sign-off on the placed database"
 	@echo "make signoff    both revisions to GDS, their views and a full sign-off run of each"
@@ -50,6 +51,25 @@ coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage \
 	  --out $(BUILD)/signoff/coverage
 
+# Gated register file clocks against the ungated RTL, every output in every
+# clock of every bench run. The ungated copy is laid from the committed tree
+# and the reverse patch of the gating change, so a fault planted in the
+# working tree reaches the gated side alone.
+GATING_OUT     ?= $(BUILD)/gating
+GATING_THREADS ?= 3
+GATING_PATCH   := eco/ungated_register_files.patch
+
+.PHONY: compare-gating
+
+compare-gating:
+	rm -rf $(GATING_OUT)/ungated
+	mkdir -p $(GATING_OUT)/ungated
+	git -C $(ROOT) archive HEAD design.json rtl | tar -x -C $(GATING_OUT)/ungated
+	patch -d $(GATING_OUT)/ungated -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(GATING_PATCH)
+	! find $(GATING_OUT)/ungated -name '*.rej' | grep -q .
+	python3 scripts/compare_gating.py --ungated-root $(GATING_OUT)/ungated --out $(GATING_OUT) \
+	  --jobs $(GATING_THREADS)
+
 # Equivalence proofs of the two surviving mutants of the frozen RTL, and a
 # case for each on which its proof must fail (formal/README.md)
 FORMAL_OUT ?= $(BUILD)/formal
@@ -64,7 +84,7 @@ formal-cases:
 	formal/prove.sh $(FORMAL_OUT) tick_base_valid tick_running_gate
 	formal/prove.sh $(FORMAL_OUT) waiting_filter waiting_other_pairs
 
-# The proof of the drop's surviving matcher mutant and its case, in the
+# The proofs of the drop's surviving mutants and their cases, in the
 # drop's patched copy (eco/drop.mk)
 .PHONY: formal-drop
 
@@ -89,10 +109,17 @@ include flow/views.mk
 CHECK_DB      ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_CHAINS  ?= $(FLOW_WORK)/scan_chains.txt
 CHECK_SPEF    ?=
+CHECK_SPEF_FF ?=
+CHECK_CORNER  ?= SS
+CHECK_ARRIVALS ?=
 CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CHECK_FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_FINAL_SPEF ?= $(BUILD)/signoff/credit_scheduler/parasitics
 CHECK_UTILIZATION ?= 52
+CHECK_STAGE       ?=
+CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
-.PHONY: check-scan check-reset check-vt check-targets check-clock check-cases ci-checks
+.PHONY: check-scan check-reset check-vt check-targets check-clock check-clock-ff check-cases ci-checks
 
 check-scan:
 	python3 scripts/check_scan_shift.py --db $(CHECK_DB) \
@@ -104,24 +131,67 @@ check-reset:
 check-vt:
 	python3 scripts/check_vt_mix.py --db $(CHECK_DB) --out $(BUILD)/checks/vt_mix
 
+# The caller names the stage of CHECK_DB, since utilization may rise from
+# floorplan by a stage's own allowance
 check-targets:
-	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_CONFIG=flow/config.mk \
+	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	  CHECK_CHAINS=$(CHECK_CHAINS) CHECK_CONFIG=flow/config.mk \
 	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) openroad -no_init -exit scripts/check_targets.tcl
 
-# Without CHECK_SPEF the clock wires are estimated from the placement
+# Without CHECK_SPEF the clock wires are estimated from the placement. With
+# CHECK_ARRIVALS, a release 1.0 table under runs/, the register file clock
+# pins are judged against it at CHECK_CORNER.
 check-clock:
-	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$(CHECK_CORNER) \
+	  CHECK_ARRIVALS=$(CHECK_ARRIVALS) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
 
+check-clock-ff:
+	$(MAKE) check-clock CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF)
+
+# Register file clock arrival table of a final database at SS and FF, as
+# committed for release 1.0 in runs/ (ARRIVALS_SOURCE names the run)
+ARRIVALS_DB     ?= $(CHECK_FINAL_DB)
+ARRIVALS_SPEF   ?= $(CHECK_FINAL_SPEF)
+ARRIVALS_TABLE  ?= $(BUILD)/checks/arrivals/regfile_clock.csv
+ARRIVALS_SOURCE ?= $(ARRIVALS_DB) with $(ARRIVALS_SPEF)
+
+.PHONY: regfile-arrivals
+
+regfile-arrivals:
+	mkdir -p $(BUILD)/checks/arrivals
+	for corner in SS FF; do \
+	  ARRIVALS_DB=$(ARRIVALS_DB) ARRIVALS_SPEF=$(ARRIVALS_SPEF)/$$corner.spef ARRIVALS_CORNER=$$corner \
+	    ARRIVALS_OUT=$(BUILD)/checks/arrivals/$$corner.csv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/regfile_clock_arrivals.tcl; \
+	done
+	python3 scripts/regfile_clock_table.py --ss $(BUILD)/checks/arrivals/SS.csv \
+	  --ff $(BUILD)/checks/arrivals/FF.csv --source "$(ARRIVALS_SOURCE)" --out $(ARRIVALS_TABLE)
+
 # Each check run on a damaged copy of the database must fail. The clock case
-# needs a database with a built tree.
+# needs a database with a built tree, and the register file window cases a
+# final database with sign-off's parasitics, judged against its own
+# arrivals. The reset check must fail on a copy of the kit's models whose
+# gate latches start known.
 check-cases:
 	python3 tests/cases/run_case.py --db $(CHECK_DB) --tree-db $(CHECK_TREE_DB) \
 	  --chains $(CHECK_CHAINS)
+	python3 tests/cases/run_window_case.py --db $(CHECK_FINAL_DB) \
+	  --spef $(CHECK_FINAL_SPEF)/SS.spef --spef-ff $(CHECK_FINAL_SPEF)/FF.spef
+	python3 tests/cases/reset_gate_latch_initialized.py initial --db $(CHECK_DB)
+	python3 tests/cases/reset_gate_latch_initialized.py force --db $(CHECK_DB)
 	mkdir -p $(BUILD)/checks/targets_case
 	CASE_DB=$(CHECK_DB) CASE_OUT=$(BUILD)/checks/targets_case/damaged.odb \
 	  openroad -no_init -exit tests/cases/targets_damaged.tcl
-	! $(MAKE) check-targets CHECK_DB=$(BUILD)/checks/targets_case/damaged.odb
+	! $(MAKE) check-targets CHECK_DB=$(BUILD)/checks/targets_case/damaged.odb CHECK_STAGE=place
+	CASE_DB=$(CHECK_DB) CASE_OUT=$(BUILD)/checks/targets_case/utilization.odb \
+	  openroad -no_init -exit tests/cases/targets_utilization.tcl
+	! $(MAKE) check-targets CHECK_DB=$(BUILD)/checks/targets_case/utilization.odb CHECK_STAGE=place \
+	  > $(BUILD)/checks/targets_case/utilization.log 2>&1
+	grep 'FAIL: utilization rose' $(BUILD)/checks/targets_case/utilization.log
+	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
+	  > $(BUILD)/checks/targets_case/target.log 2>&1
+	grep 'FAIL: utilization .* at floorplan is not within' $(BUILD)/checks/targets_case/target.log
 
 # ============================================================================
 # Continuous integration
@@ -130,7 +200,7 @@ check-cases:
 # Own checks of floorplan targets, scan chains and Vt mix on the globally
 # placed database
 ci-checks: global-place
-	$(MAKE) check-targets check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-targets check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place
 
 # Thread budget of a 15-core runner. The flow to global placement runs at 8
 # threads beside the RTL checks at 6 sign-off cores. The checks of the placed
@@ -140,7 +210,7 @@ CI_FLOW_THREADS  ?= 8
 CI_SIGNOFF_CORES ?= 6
 CI_CHECK_THREADS ?= 4
 CI_LOGS          := $(BUILD)/ci
-RTL_CHECKS       := lint bench mutants coverage formal formal-cases formal-drop
+RTL_CHECKS       := lint bench compare-gating mutants coverage formal formal-cases formal-drop
 PLACED_CHECKS    := early check-floorplan ci-checks
 
 .PHONY: ci-rtl ci-flow
@@ -188,10 +258,11 @@ test: ci
 # figures added to runs/signoff.csv, and the project's own checks on the
 # final database. The chains were put in leaf order after the tree, so the
 # final database has its own chain map. The
-# clock tree check reads the slow corner's parasitics that sign-off
-# extracted. Every check runs even when one fails, and the target fails if
+# clock tree check runs at SS and at FF on the parasitics that sign-off
+# extracted, and holds the register file clock pins to release 1.0's
+# arrivals. Every check runs even when one fails, and the target fails if
 # any did.
-FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock
+FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock check-clock-ff
 
 .PHONY: judge-base base-flow drop-flow base-signoff drop-signoff-all
 
@@ -249,7 +320,9 @@ judge-base:
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(call signoff_recorded,$(CONFIG)) || status=1; \
-	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+	$(MAKE) -k $(FINAL_CHECKS) CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_STAGE=final \
 	  CHECK_CHAINS=$(FLOW_WORK)/scan_chains_tree.txt \
-	  CHECK_SPEF=$(BUILD)/signoff/credit_scheduler/parasitics/SS.spef || status=1; \
+	  CHECK_SPEF=$(BUILD)/signoff/credit_scheduler/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(BUILD)/signoff/credit_scheduler/parasitics/FF.spef \
+	  CHECK_ARRIVALS=$(ROOT)/runs/regfile_clock_1_0_base.csv || status=1; \
 	exit $$status

@@ -103,10 +103,11 @@ drop-final:
 
 # Every check of the sign-off command on the drop, judged from the project's
 # root against the base revision's final database, then the own checks on
-# the drop's final database. Every check runs even when one fails.
+# the drop's final database, the clock check at SS and FF against the
+# drop's release 1.0 arrivals. Every check runs even when one fails.
 DROP_CONFIG    := signoff/credit_scheduler_priority.toml
 DROP_RESULTS   := $(DROP_BUILD)/flow/results/asap7/credit_scheduler/base
-DROP_CHECKS    := check-scan check-reset check-vt check-targets check-clock
+DROP_CHECKS    := check-scan check-reset check-vt check-targets check-clock check-clock-ff
 SIGNOFF_CORES  ?= 8
 SIGNOFF_LOCK   ?=
 
@@ -123,9 +124,11 @@ drop-signoff:
 	  VIEWS_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt || status=1; \
 	cd $(ROOT) && $(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run $(DROP_CONFIG) -j $(signoff_jobs) \
 	  --record || status=1; \
-	$(MAKE) -C $(DROP_SRC) -k $(DROP_CHECKS) CHECK_DB=$(DROP_RESULTS)/6_final.odb \
-	  CHECK_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt \
+	$(MAKE) -C $(DROP_SRC) -k $(DROP_CHECKS) CHECK_DB=$(DROP_RESULTS)/6_final.odb CHECK_STAGE=final \
+	  CHECK_FLOORPLAN_DB=$(DROP_RESULTS)/2_floorplan.odb CHECK_CHAINS=$(DROP_BUILD)/flow/scan_chains_tree.txt \
 	  CHECK_SPEF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/SS.spef \
+	  CHECK_SPEF_FF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/FF.spef \
+	  CHECK_ARRIVALS=$(ROOT)/runs/regfile_clock_1_0_priority.csv \
 	  CHECK_UTILIZATION=56 || status=1; \
 	exit $$status
 
@@ -136,16 +139,18 @@ drop-bench:
 	  --only design,bench --out build/so_bench
 
 # Equivalence proofs of mutants that survive on the drop's RTL: matcher
-# mutant 21, drawn on the drop, and the base's tick receiver mutant, whose
-# file the drop leaves as it is; and the case of the drop's own proof
-# (formal/README.md). The base's waiting_filter proof compares the
-# normal-level requests only, not the drop's high-priority plane, so it is
-# not run here.
+# mutant 21, the base's tick receiver mutant, whose file the drop leaves as
+# it is, and the matrix's waiting filter mutant at both request levels; and
+# the cases of the drop's own proofs (formal/README.md). The base's
+# waiting_filter proof compares the normal-level requests only, so the
+# drop runs waiting_filter_priority instead.
 drop-formal:
 	test -f $(DROP_SRC)/design.json
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal tick_base_valid
+	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal waiting_filter_priority
 
 drop-formal-cases:
 	test -f $(DROP_SRC)/design.json
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two needs_two_last_accept
+	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal waiting_filter_priority high_other_pairs

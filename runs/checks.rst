@@ -115,7 +115,8 @@ earliest arrival of the clock. Clock gates are not counted as sinks. Without
 a SPEF file the clock wires are estimated on M5 from the placement, and that
 is how every figure above was taken, apart from the final database of run
 full_3 below.
-The check does not judge hold, the fast corner, slew or the tree's shape.
+The check does not judge hold, slew or the tree's shape, and it judges the
+fast corner only through the register file window below.
 
 The reset check holds both resets, releases them and samples ``req_ready``,
 ``arr_ready``, ``grant_valid`` and ``scan_out`` on every core clock. Once
@@ -184,3 +185,117 @@ of the same stimulus::
 
 The damaged-input case of each check was run inside the same sign-off run,
 as its ``faults`` check, and each made its check fail (``signoff.rst``).
+
+Register file clock window
+==========================
+
+From release 1.1 each register file clock pin (``rclk`` and ``wclk`` of the
+16 register files) sits behind its own ``ICGx4`` clock gate. No such pin
+may arrive later than at release 1.0 at SS or FF, nor more than 5.0 ps
+earlier at SS. The release 1.0 figures are committed as generated tables,
+one per revision, written by ``scripts/regfile_clock_arrivals.tcl`` (one
+OpenROAD session a corner, with that corner's Liberty alone and the
+functional constraints read after the tree) and merged by
+``scripts/regfile_clock_table.py`` (``make regfile-arrivals``, which gives
+the base table again byte for byte). The register file has a typical view
+only, so the figures are estimates.
+
+The tables' figures are given below, in ps of late rising arrival.
+
+=======================================  ========  ===================  ===================
+Table                                    Run       SS min, mean, max    FF min, mean, max
+=======================================  ========  ===================  ===================
+``regfile_clock_1_0_base.csv``           full_5    233.8, 238.1, 243.3  146.9, 150.1, 153.6
+``regfile_clock_1_0_priority.csv``       drop_5    241.7, 245.0, 249.0  151.8, 154.5, 158.2
+=======================================  ========  ===================  ===================
+
+Both were taken on the final database with the SS and FF parasitics of the
+run's sign-off. Sign-off extracts one RC corner, so its ``FF.spef`` equals
+its ``SS.spef`` byte for byte, and the FF figures are fast cells on the same
+wires. On run full_5's clock tree database the placement estimate gave
+every pin 27.5 to 32.7 ps later than the final figure at SS (mean 29.9), and
+13.5 to 18.5 ps later at FF (mean 15.5).
+
+With ``CHECK_ARRIVALS`` naming a table and ``CHECK_CORNER`` set to SS or FF,
+the clock check prints each pin's arrival, its release 1.0 figure, the
+difference and the clock gate ahead of it, and fails on a pin outside the
+window, on a pin without an arrival and on a pin missing from either side.
+Figures are rounded to 0.01 ps as in the table. The check also lists the
+clock gates among the tree cells and keeps their clock pins out of the
+sinks. The final checks of both revisions run it at SS and at FF against
+their own table. Run full_5's final database passes at both corners against
+its table with every difference 0.00, and so does run drop_5's against the
+drop's table.
+
+``tests/cases/run_window_case.py`` first checks that the undamaged final
+database passes at both corners, then runs each case below, which must
+fail. The cases were run on run full_5's final database, once against the
+committed table and once against a table taken from the same database.
+
+==============================  ==============================================  =============================================
+Case                            Damage                                          Failing line
+==============================  ==============================================  =============================================
+``regfile_clock_delayed``       A ``BUFx12`` ahead of one ``rclk``, at SS       ``... rclk arrives 35.47 ps later than at
+                                                                                release 1.0 at SS``
+``regfile_clock_delayed_ff``    The same, at FF                                 ``... rclk arrives 18.06 ps later than at
+                                                                                release 1.0 at FF``
+``regfile_clock_cut``           One ``wclk`` taken off its clock net            ``... wclk has no arrival``
+``arrivals_shifted``            One pin 10 ps later in the table at SS          ``... arrives 10.00 ps earlier than at release
+                                                                                1.0 at SS, more than 5.0 ps``
+``arrivals_rows``               One row removed, one foreign row added          ``... has no release 1.0 figure``, ``... is no
+                                                                                register file clock pin of the database``
+``arrivals_header``             Header renamed                                  ``... is not the header pin,ss_ps,ff_ps``
+``arrivals_unparsed``           An SS figure that is no number                  ``unparsed line ...``
+``arrivals_duplicate``          A row listed twice                              ``unparsed line ...``
+``arrivals_empty``              Every row removed                               ``no pin in ...``
+``arrivals_corner_unknown``     ``CHECK_CORNER=TT``                             ``corner TT is neither SS nor FF``
+==============================  ==============================================  =============================================
+
+In the SS case the delayed pin becomes the latest sink, so the skew limit
+fails as well (41.2 ps). With a ``BUFx2`` instead, the first run of the
+cases, the pin was 118.8 ps late at SS and 49.2 ps at FF.
+
+Clock gate latches in the reset check
+=====================================
+
+The kit's gate models hold their state in the latch primitive
+``altos_latch``, which has no initial value, and nothing in the testbench,
+the netlist or the cell models forces one. In the netlist run every gate
+latch is transparent while ``core_clk`` is low and its enable is unknown
+until reset, so the run cannot show a power-up value. Before that run the
+reset check therefore simulates each gate model in use alone, with its
+latch closed and a known enable, where the latch can only show its power-up
+value, and fails if it is known or if a source of the run holds ``force``
+or ``$deposit``. ``tests/cases/reset_gate_latch_initialized.py`` runs the
+check against a copy of the kit's models in which the latch starts at 0
+(``initial``), or in which the first gate model forces its latch
+(``force``). Both fail on run full_5's final database::
+
+    135 clock gate latches of ICGx1_ASAP7_75t_R power up at 0, not unknown
+    ...asap7sc7p5t_SEQ_RVT_TT_220101.v line 940 forces a value: initial force int_fwire_IQ = 1'b1;
+
+Release 1.1 placed database
+===========================
+
+The reset and scan checks were run on a copy of a release 1.1 placed
+database with its chain map, built outside this branch from the gated RTL
+and not yet a named run. It holds 135 ``ICGx1`` gates and the register
+files' 32 ``ICGx8DC`` gates. The checks of the merged tree gave::
+
+    check_reset_x: PASS 167 clock gate latches unknown at power-up, 0 of 20 control
+      outputs ever X or Z in 413 core clocks sampled, req_ready up 67 and arr_ready
+      up 67 clocks after release, 41 records and 4 reports sent, 53 grant beats with
+      96 words as in the RTL run (53 beats, 96 words), 3_place.odb
+    check_scan_shift: PASS 8190 flip-flops in 17 chains, core 511 to 512, reference 5,
+      6 off-chain reset stages, 8357 of 8357 SE pins on scan_en (32 register file
+      clock gates), 612 shifts, 2231 bits compared, 0 mismatched, 3_place.odb
+
+An earlier placed database of the same build, with ``ICGx4`` gates, gave the
+same figures.
+
+No release 1.1 final database of either revision existed, so the clock
+window and the scan check on final netlists were not run on release 1.1.
+On the final databases of runs full_5 and drop_5 the reset check passes with
+135 gate latches unknown at power-up, and the scan check with no register
+file clock gate.
+

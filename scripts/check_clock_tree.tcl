@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock_tree.tcl   clock skew and insertion delay at the slow corner
+# check_clock_tree.tcl   clock tree skew, insertion and register file window
 # ============================================================================
 
 set limits {
@@ -7,6 +7,7 @@ set limits {
   ref_clk  {skew 40.0 insertion 300.0}
 }
 set listed 5
+set window_early 5.0
 
 proc abort {message} {
   puts "check_clock_tree: FAIL $message"
@@ -31,6 +32,58 @@ proc sink {pin} {
   return [list $arrival [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
 }
 
+proc gate_master {name} {
+  return [string match ICG* $name]
+}
+
+# Cells of the clock network from a root net: buffers and inverters are
+# counted, clock gates listed, and each register file pin reached is given
+# the nearest gate ahead of it
+proc walk_tree {root} {
+  set buffers 0
+  set gates   {}
+  set behind  {}
+  set seen    {}
+  set queue   [list [list $root ""]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net gate
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        dict set behind [$inst getName]/[[$iterm getMTerm] getName] $gate
+        continue
+      }
+      set next $gate
+      if {[gate_master $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        dict set gates [$inst getName] $master
+        set next [$inst getName]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        incr buffers
+      } else {
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return [list $buffers $gates $behind]
+}
+
 proc show {label entry} {
   lassign $entry arrival pin net
   puts [format "  %-9s %8.1f ps  %s  (%s)" $label $arrival $pin $net]
@@ -53,15 +106,57 @@ set spef ""
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set spef [readable $::env(CHECK_SPEF)]
 }
+set corner SS
+if {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne ""} {
+  set corner $::env(CHECK_CORNER)
+}
+if {$corner ni {SS FF}} {
+  abort "corner $corner is neither SS nor FF"
+}
 
-# Slow corner only, because with several corners loaded a pin's arrival
+# Release 1.0's register file clock arrivals, one column a corner
+set release {}
+set release_table ""
+if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
+  set release_table [readable $::env(CHECK_ARRIVALS)]
+  set handle [open $release_table]
+  set lines  [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set header ""
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "pin,ss_ps,ff_ps"} {
+        abort "$release_table line $number is not the header pin,ss_ps,ff_ps"
+      }
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields pin slow fast
+    if {[llength $fields] != 3 || $pin eq "" || ![string is double -strict $slow]
+        || ![string is double -strict $fast] || [dict exists $release $pin]} {
+      abort "unparsed line $number of $release_table: $line"
+    }
+    dict set release $pin [expr {$corner eq "SS" ? $slow : $fast}]
+  }
+  if {[dict size $release] == 0} {
+    abort "no pin in $release_table"
+  }
+}
+
+# One corner only, because with several corners loaded a pin's arrival
 # mixes them
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries {}
 foreach flavour {LVT RVT SLVT} {
-  foreach name [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-                  OA_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib \
-                  SIMPLE_${flavour}_SS_nldm_211120.lib.gz] {
+  foreach name [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                  OA_${flavour}_${corner}_nldm_211120.lib.gz SEQ_${flavour}_${corner}_nldm_220123.lib \
+                  SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
     lappend libraries [readable $platform/lib/NLDM/asap7sc7p5t_$name]
   }
 }
@@ -118,15 +213,21 @@ try {
 
   set problems {}
   set summary  {}
+  set gated    {}
   foreach clock [dict keys $limits] {
     if {[get_clocks -quiet $clock] eq ""} {
       lappend problems "the constraints define no clock $clock"
       continue
     }
+    # A clock gate's latch is no sink of the tree. The kit's gates are
+    # not edge-triggered registers, so none is expected here.
     set pins {}
+    set gate_clocks 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       set name [get_full_name $pin]
-      if {![dict exists $regfile_pins $name]} {
+      if {[gate_master [[[$pin instance] cell] name]]} {
+        incr gate_clocks
+      } elseif {![dict exists $regfile_pins $name]} {
         dict set pins $name $pin
       }
     }
@@ -148,6 +249,7 @@ try {
       }
     }
     puts "$clock: $flops flip-flop and [expr {[dict size $pins] - $flops}] register file clock pins"
+    puts "  clock gate clock pins among the timer's registers, left out of the sinks: $gate_clocks"
     if {$missing > 0} {
       lappend problems "$clock reaches $missing clock pins with no arrival"
     }
@@ -155,6 +257,30 @@ try {
       lappend problems "$clock has no sink"
       continue
     }
+
+    # ========================================================================
+    # Tree cells
+    # ========================================================================
+
+    set buffers 0
+    set gates   {}
+    foreach source [get_property [get_clocks $clock] sources] {
+      set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        continue
+      }
+      lassign [walk_tree [$port getNet]] count found behind
+      incr buffers $count
+      set gates  [dict merge $gates $found]
+      set gated  [dict merge $gated $behind]
+    }
+    set masters {}
+    dict for {inst master} $gates {
+      dict incr masters $master
+    }
+    set kinds [lmap master [lsort [dict keys $masters]] {format "%d %s" [dict get $masters $master] $master}]
+    puts [format "  tree cells: %d buffers and inverters, %d clock gates%s" $buffers [dict size $gates] \
+            [expr {[dict size $gates] > 0 ? " ([join $kinds {, }])" : ""}]]
 
     # ========================================================================
     # Figures
@@ -202,6 +328,71 @@ try {
                        $clock $skew $insertion [llength $sinks]]
   }
 
+  # ==========================================================================
+  # Register file clock pins
+  # ==========================================================================
+
+  # Each pin against release 1.0 at this corner: never later, and at the
+  # slow corner never more than window_early earlier. Figures are rounded
+  # as the table is, so that a database judged against its own table
+  # differs by exactly zero.
+  set behind 0
+  set rows   {}
+  dict for {name pin} $regfile_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set key   [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set gate  [expr {[dict exists $gated $key] ? [dict get $gated $key] : "(not reached)"}]
+    if {$gate eq ""} {
+      set gate "(no gate)"
+    } elseif {$gate ne "(not reached)"} {
+      set gate [string map {\\ {}} $gate]
+      incr behind
+    }
+    lappend rows [list $name $pin $gate]
+  }
+  puts "register file clock pins: [dict size $regfile_pins], behind a clock gate: $behind"
+  if {$release_table eq ""} {
+    puts "  window against release 1.0 not judged: CHECK_ARRIVALS is not set"
+    foreach row [lsort -index 0 $rows] {
+      lassign $row name pin gate
+      set entry [sink $pin]
+      puts [format "  %-58s %8s ps  %s" $name [expr {$entry eq "" ? "none" : [format %.2f [lindex $entry 0]]}] $gate]
+    }
+  } else {
+    puts [format "  window against %s at %s: later fails%s" [file tail $release_table] $corner \
+            [expr {$corner eq "SS" ? [format ", more than %.1f ps earlier fails" $window_early] : ""}]]
+    puts [format "  %-58s %8s %8s %8s  %s" pin "ps" "1.0 ps" "diff ps" gate]
+    foreach row [lsort -index 0 $rows] {
+      lassign $row name pin gate
+      set entry [sink $pin]
+      if {$entry eq ""} {
+        puts [format "  %-58s %8s %8s %8s  %s" $name none - - $gate]
+        lappend problems "$name has no arrival"
+        continue
+      }
+      set figure [format %.2f [lindex $entry 0]]
+      if {![dict exists $release $name]} {
+        puts [format "  %-58s %8s %8s %8s  %s" $name $figure none - $gate]
+        lappend problems "$name has no release 1.0 figure in [file tail $release_table]"
+        continue
+      }
+      set reference  [dict get $release $name]
+      set difference [expr {round(($figure - $reference) * 100.0) / 100.0}]
+      puts [format "  %-58s %8s %8.2f %+8.2f  %s" $name $figure $reference $difference $gate]
+      if {$difference > 0.0} {
+        lappend problems [format "%s arrives %.2f ps later than at release 1.0 at %s" $name $difference $corner]
+      } elseif {$corner eq "SS" && -$difference > $window_early} {
+        lappend problems [format "%s arrives %.2f ps earlier than at release 1.0 at SS, more than %.1f ps" \
+                            $name [expr {-$difference}] $window_early]
+      }
+    }
+    foreach name [lsort [dict keys $release]] {
+      if {![dict exists $regfile_pins $name]} {
+        lappend problems "$name of [file tail $release_table] is no register file clock pin of the database"
+      }
+    }
+  }
+
   # The timer's own figure includes its derates and pessimism removal and
   # is not judged. Its -clocks option fails in this build, so every clock
   # is reported at once.
@@ -216,7 +407,10 @@ try {
 # Verdict
 # ============================================================================
 
-set figure "[join $summary {, }], slow corner, $parasitics, [file tail $database]"
+set figure "[join $summary {, }], $corner corner, $parasitics, [file tail $database]"
+if {$release_table ne ""} {
+  append figure ", register file pins against [file tail $release_table]"
+}
 foreach line $problems {
   puts "  $line"
 }

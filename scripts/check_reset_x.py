@@ -18,6 +18,11 @@ NAME         = "check_reset_x"
 RESET_CLOCKS = 32
 RUN_CLOCKS   = 400
 
+# Clock gates and the latch output inside the kit's gate model
+GATE         = re.compile(r"^ICG")
+GATE_LATCH   = "int_fwire_IQ"
+FORCING      = re.compile(r"\bforce\b|\$deposit\b")
+
 # Stimulus of the testbench, for the rules on grant words
 CHIP_ID      = 0x15
 SOURCES      = 8
@@ -50,6 +55,57 @@ def simulate_netlist(netlist, netlist_path, out_dir, testbench):
     binary = common.compile_sim(out_dir, testbench, sim_netlist, models, "check_reset_x_tb",
                                 os.path.join(out_dir, "compile.log"), parameters())
     return common.run_sim(binary, os.path.join(out_dir, "sim.log"))
+
+
+# The clock gates' latches must power up unknown, as real latches do, so
+# that the reset run shows the gated register files recover from any start.
+# Each gate model in use is simulated alone with its latch closed and a
+# known enable, where the latch can only show its power-up value, and no
+# source of the netlist run may force or deposit a value. A gate whose
+# inputs are unknown at time 0 turns its latch unknown whatever its initial
+# value, so the netlist run itself cannot show it.
+def clock_gates(netlist):
+    return sorted(name for name, (master, _) in netlist.insts.items() if GATE.match(master))
+
+
+def gate_latches(netlist, out_dir, sources):
+    problems = []
+    for path in sources:
+        for number, line in enumerate(open(path), 1):
+            if FORCING.search(line.split("//")[0]):
+                problems.append(f"{path} line {number} forces a value: {line.strip()[:80]}")
+                break
+
+    masters = sorted({common.kit_name(netlist.insts[name][0]) for name in clock_gates(netlist)})
+    probe_dir = os.path.join(out_dir, "gate_latches")
+    os.makedirs(probe_dir, exist_ok=True)
+    probe = os.path.join(probe_dir, "probe.sv")
+    lines = ["`timescale 1ns/1ps", "", "module check_reset_x_latches;", ""]
+    for index, master in enumerate(masters):
+        for enable in (0, 1):
+            lines.append(f"  {master} u_gate_{index}_{enable} (.CLK(1'b1), .ENA(1'b{enable}), .SE(1'b0), .GCLK());")
+    lines += ["", "  initial begin", "    #1;"]
+    for index, master in enumerate(masters):
+        lines.append(f'    $display("LATCH {master} %b%b", u_gate_{index}_0.{GATE_LATCH}, '
+                     f'u_gate_{index}_1.{GATE_LATCH});')
+    lines += ['    $display("DONE");', "  end", "", "endmodule", ""]
+    with open(probe, "w") as out:
+        out.write("\n".join(lines))
+
+    binary = os.path.join(probe_dir, "probe.vvp")
+    common.run_tool(["iverilog", "-g2012", "-o", binary, "-s", "check_reset_x_latches", probe,
+                     *[os.path.join(common.CELL_DIR, name) for name in common.CELL_FILES]],
+                    os.path.join(probe_dir, "compile.log"), timeout=120)
+    text = common.run_sim(binary, os.path.join(probe_dir, "sim.log"), timeout=60)
+    values = dict(re.findall(r"^LATCH (\S+) ([01xz]{2})$", text, re.M))
+    if "DONE" not in text.splitlines() or sorted(values) != masters:
+        common.fail(f"gate latch probe printed unexpected lines, see {probe_dir}/sim.log")
+    for master, value in sorted(values.items()):
+        value = value.replace("x", "")[:1]
+        if value:
+            count = sum(1 for name in clock_gates(netlist) if common.kit_name(netlist.insts[name][0]) == master)
+            problems.append(f"{count} clock gate latches of {master} power up at {value}, not unknown")
+    return masters, problems
 
 
 # The same testbench on the RTL gives the grant beats that the netlist must
@@ -239,6 +295,20 @@ def check(args):
         problems.append(f"net {common.display(net)} has {len(drivers)} drivers ({owners})")
 
     testbench = os.path.join(common.ROOT, "scripts/check_reset_x_tb.sv")
+
+    # Clock gate latches at power-up, before the runs that rely on them
+    sources = [testbench, netlist_path, common.MACRO_FILE,
+               *[os.path.join(common.CELL_DIR, name) for name in common.CELL_FILES]]
+    gates = len(clock_gates(netlist))
+    masters, latch_problems = gate_latches(netlist, out_dir, sources)
+    if latch_problems:
+        for line in latch_problems:
+            print(f"  {line}")
+        common.fail(f"{len(latch_problems)} clock gate latch problems, so the reset run would not "
+                    f"start from unknown gates")
+    print(f"clock gate latches: {gates} ({', '.join(masters)}), each model's latch powers up unknown, "
+          f"and no source of the run forces or deposits a value")
+
     text = simulate_netlist(netlist, netlist_path, out_dir, testbench)
     run = parse(text, os.path.join(out_dir, "sim.log"))
     rtl_run = parse(simulate_rtl(out_dir, testbench), os.path.join(out_dir, "rtl/sim.log"))
@@ -284,7 +354,8 @@ def check(args):
         print(f"  {line}")
     signals_unknown = len(run["unknown"])
     agreement = "as in the RTL run" if not differences else "unlike the RTL run"
-    figure = (f"{signals_unknown} of 20 control outputs ever X or Z in {figures['SAMPLES']} core clocks "
+    figure = (f"{gates} clock gate latches unknown at power-up, "
+              f"{signals_unknown} of 20 control outputs ever X or Z in {figures['SAMPLES']} core clocks "
               f"sampled, req_ready up {ready.get('REQ_READY_AT', 'never')} and arr_ready up "
               f"{ready.get('ARR_READY_AT', 'never')} clocks after release, "
               f"{transfers['RECORDS'][0]} records and {transfers['REPORTS'][0]} reports sent, "

@@ -276,6 +276,17 @@ def check(args):
         problems.append(f"{len(detached)} of {len(enables)} SE pins are not driven from scan_en, "
                         f"e.g. {common.display(detached[0])}")
 
+    # Clock gates that drive register file clock pins, counted among the
+    # SE pins above
+    regfile_gates = set()
+    for name, (master, _) in netlist.insts.items():
+        if master != "fakeregfile_64x64":
+            continue
+        for pin in ("rclk", "wclk"):
+            for owner, _ in netlist.drivers.get(netlist.net_of(name, pin), []):
+                if owner in netlist.insts and netlist.base(owner).startswith("ICG"):
+                    regfile_gates.add(owner)
+
     # Coverage
     on_chain = {name for flops, _ in chains for name in flops}
     storage = netlist.storage()
@@ -293,7 +304,8 @@ def check(args):
         print(f"  {line}")
     figure = (f"{len(on_chain)} flip-flops in {CHAINS} chains, core {min(core)} to {max(core)}, "
               f"reference {lengths[CORE_CHAINS]}, {len(exempt)} off-chain reset stages, "
-              f"{len(enables) - len(detached)} of {len(enables)} SE pins on scan_en, "
+              f"{len(enables) - len(detached)} of {len(enables)} SE pins on scan_en "
+              f"({len(regfile_gates)} register file clock gates), "
               f"{cycles} shifts, {compared} bits compared, {mismatches} mismatched, "
               f"{os.path.basename(database)}")
     if problems:

@@ -2,9 +2,11 @@
 # check_targets.tcl   floorplan and scan targets of a placed database
 # ============================================================================
 
-# Environment: CHECK_DB (placed database), CHECK_CHAINS (chain map),
-# CHECK_CONFIG (flow settings), CHECK_UTILIZATION (target, default 52). The
-# last line is TARGETS PASS or TARGETS FAIL.
+# Environment: CHECK_DB (database), CHECK_STAGE (place or final, the stage
+# of CHECK_DB), CHECK_FLOORPLAN_DB (floorplan database of the same run),
+# CHECK_CHAINS (chain map), CHECK_CONFIG (flow settings) and
+# CHECK_UTILIZATION (target at floorplan, default 52). The last line is
+# TARGETS PASS or TARGETS FAIL.
 
 set failures 0
 proc fail {message} {
@@ -13,18 +15,75 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
-foreach name {CHECK_DB CHECK_CHAINS CHECK_CONFIG} {
+foreach name {CHECK_DB CHECK_FLOORPLAN_DB CHECK_CHAINS CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "TARGETS FAIL: $name is not set or not readable"
     exit 1
   }
+}
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {place final}} {
+  puts "TARGETS FAIL: CHECK_STAGE '$stage' is not place or final"
+  exit 1
+}
+
+# Utilization rule of the block specification, section 4.1: the floorplan
+# figure within one point of the target, and later stages at most this many
+# points above the floorplan figure
+set floorplan_band 1.0
+set rise_limit     [dict create place 0.0 final 2.0]
+
+# ============================================================================
+# Floorplan database
+# ============================================================================
+
+# Standard-cell area over the core outside the macros, fill and decap left
+# out. The floorplan database is read into a database object of its own,
+# and must still hold the unplaced cells of that stage.
+proc utilization_of {block} {
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set core   [$block getCoreArea]
+  set core_area  [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
+  set macro_area 0.0
+  set cell_area  0.0
+  set macros     0
+  set unplaced   0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      incr macros
+    } elseif {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+      set cell_area [expr {$cell_area + $area}]
+      if {![$inst isPlaced]} {
+        incr unplaced
+      }
+    }
+  }
+  return [dict create core $core_area macros $macros macro_area $macro_area cell_area $cell_area \
+            unplaced $unplaced utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}] \
+            with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN_DB)} message]} {
+  puts "TARGETS FAIL: floorplan database unread: $message"
+  exit 1
+}
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan [utilization_of $floorplan_block]
+set floorplan_die [[$floorplan_block getDieArea] dx]x[[$floorplan_block getDieArea] dy]
+odb::dbDatabase_destroy $floorplan_db
+if {[dict get $floorplan unplaced] == 0} {
+  puts "TARGETS FAIL: CHECK_FLOORPLAN_DB has every cell placed, so it is no floorplan database"
+  exit 1
 }
 
 read_db $::env(CHECK_DB)
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die    [$block getDieArea]
-set core   [$block getCoreArea]
 set die_w  [expr {[$die dx] / $micron}]
 set die_h  [expr {[$die dy] / $micron}]
 
@@ -39,41 +98,66 @@ if {abs($ratio - 1.5) > 0.005} {
 }
 
 # ============================================================================
+# Stage of the database
+# ============================================================================
+
+# The stage named by the caller must match the database: every cell
+# placed, and signal wires only after routing.
+set measured [utilization_of $block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+puts "Stage $stage: [dict get $measured unplaced] unplaced cells, $routed routed signal nets"
+switch $stage {
+  place {
+    set consistent [expr {[dict get $measured unplaced] == 0 && $routed == 0}]
+  }
+  final {
+    set consistent [expr {[dict get $measured unplaced] == 0 && $routed > 0}]
+  }
+}
+if {!$consistent} {
+  fail "the database does not hold a $stage stage"
+}
+if {"[$die dx]x[$die dy]" ne $floorplan_die || [dict get $floorplan macros] != [dict get $measured macros]} {
+  fail "the floorplan database has another outline or macro count than the checked one"
+}
+
+# ============================================================================
 # Utilization
 # ============================================================================
 
-set core_area  [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
-set macro_area 0.0
-set cell_area  0.0
-set macros     {}
-set cells      {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {[$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } elseif {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
-    set cell_area [expr {$cell_area + $area}]
-    lappend cells $inst
-  }
-}
-set free_area   [expr {$core_area - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
-set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "Utilization outside the macros %.1f%%, with the macros %.1f%%" $utilization $with_macros]
-
-# Placement removes synthesis buffers and repair adds its own, so the
-# placed figure may lie a few points either side of the floorplan target:
-# 52% for the base revision, 56% for the priority drop (CHECK_UTILIZATION).
 set target 52.0
 if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
   set target $::env(CHECK_UTILIZATION)
 }
-set low  [expr {$target - 5.0}]
-set high [expr {$target + 5.0}]
-if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $low $high]
+if {![string is double -strict $target]} {
+  puts "TARGETS FAIL: CHECK_UTILIZATION '$target' is not a number"
+  exit 1
+}
+set at_floorplan [dict get $floorplan utilization]
+set at_stage     [dict get $measured utilization]
+set rise         [expr {$at_stage - $at_floorplan}]
+puts [format "Utilization outside the macros %.1f%% at floorplan, %.1f%% at %s (%+.1f points), with the macros %.1f%%" \
+  $at_floorplan $at_stage $stage $rise [dict get $measured with_macros]]
+
+if {abs($at_floorplan - $target) > $floorplan_band} {
+  fail [format "utilization %.1f%% at floorplan is not within %.0f point of the target %.0f%%" \
+    $at_floorplan $floorplan_band $target]
+}
+set allowed [dict get $rise_limit $stage]
+if {$rise > $allowed} {
+  fail [format "utilization rose %.1f points from floorplan to %s, at most %.1f allowed" $rise $stage $allowed]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
 }
 
 # ============================================================================
