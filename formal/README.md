@@ -3,24 +3,28 @@
 Three mutants drawn by the sign-off `mutants` check survive bench runs,
 because none of them changes an output of the block. Each is proved here to
 give the same outputs as its RTL under every input sequence after a core
-reset. Mutants 12 and 92 are drawn on the frozen RTL. The sign-off check's
-own proof cuts instances out and starts from zeros, so it cannot decide
-either of them. Mutant 21 is drawn on the final drop's RTL, where the
-check's own proof decides it in some runs and runs out of its time limit in
-others (`runs/drop_3.rst`).
+reset. Mutants 12 and 92 are drawn on the frozen RTL, and with the same
+numbers and changes on the final drop's RTL. The sign-off check's own proof
+cuts instances out and starts from zeros, so it cannot decide either of
+them. Mutant 21 is drawn on the drop's RTL, where the check's own proof
+decides it in some runs and runs out of its time limit in others
+(`runs/drop_3.rst`).
 
 ## 1. Proofs
 
 Each proof compares the RTL with a variant, which is one RTL file with the
 mutant's patch from `mutants/` applied. The proofs are given in the
 following table, with the mutants' numbers in the sign-off check's default
-draw on the frozen RTL (12, 92) and on the drop's RTL (21).
+draw on the frozen RTL (12, 92) and on the drop's RTL (12, 21, 92) in
+release 1.0's sign-off runs. Since the register-file clock gates the drop's
+draw numbers the tick receiver's mutant 11 (section 5).
 
 | Proof | Mutant | Compared in every clock after the first reset edge | Engine |
 |---|---|---|---|
 | `tick_base_valid` | 12: `rtl/tick_receiver.sv`, `base_valid` resets to 1 | the `tick` output of both receivers, with their synchronizers, under any reference count and running flag | `abc pdr` |
 | `waiting_filter` | 92: `rtl/eligibility_matrix.sv`, a waiting pair's filter stuck at 1, so plain messages for it are taken | the matcher's request vectors formed from the design's matrix and from a shadow variant | `smtbmc yices`, k-induction of depth 8 |
 | `matcher_needs_two` | 21: `rtl/matcher.sv`, `cycle_end` stuck at 1 as the load condition of `needs_two`, so it is loaded in every clock | every output of both matchers (`phase`, `cycle_active`, `match_valid`, `match_source`, `match_sequence`) under free inputs | `abc scorr -F 2; pdr` |
+| `waiting_filter_priority` | 92 on the drop: the same filter stuck at 1 in the drop's `rtl/eligibility_matrix.sv`, so plain messages for a waiting pair write both its eligibility bit and its high-priority bit | the matcher's normal-level and high-priority request vectors formed from the design's matrix and from a shadow variant | `smtbmc yices`, k-induction of depth 8 |
 
 At the first edge after a core reset the receiver's synchronized sample and
 its stored count are both 0. They agree, so the base is taken whatever
@@ -34,15 +38,22 @@ by `first_active`. `first_active` is set only in the clock after
 `cycle_end`, and in that clock both matchers have just loaded `needs_two`
 from the same matches.
 
-The `matcher_needs_two` proof runs on the drop's RTL in the drop's copy
-(`eco/drop.mk`), because the mutant is drawn in the drop's run and its top
-uses the drop's matcher ports. The drop's sign-off run draws mutants 12 and
-92 too, and they survive there. `tick_base_valid` runs in the drop's copy
-as well, since the drop leaves `rtl/tick_receiver.sv` as it is. The
-`waiting_filter` proof also passed once on the drop's copy (4 min 31 s),
-but it compares the normal-level request vectors only. The drop's
-high-priority plane is written under the same message filter, and no proof
-compares it, so mutant 92 is not proved equivalent on the drop.
+On the drop the variant matrix also writes the high-priority bit of a
+waiting pair from a plain request message. That bit is read only in the
+matcher's high-priority request, which is the normal-level request masked
+by the plane, so the pair stays masked at both levels until the grant-done.
+Every grant-done message carries a high flag, since the bank sets it on
+every grant, so the grant-done writes both bits of the pair in the design
+and in the variant from the same message.
+
+The `matcher_needs_two` and `waiting_filter_priority` proofs run on the
+drop's RTL in the drop's copy (`eco/drop.mk`), because their mutants are
+drawn in the drop's run and their tops use the drop's ports and signals.
+`tick_base_valid` runs in the drop's copy as well, since the drop leaves
+`rtl/tick_receiver.sv` as it is. The base's `waiting_filter` proof is not
+run on the drop, because it compares the normal-level request vectors only.
+The drop's mutant patch (`mutants/waiting_filter_priority.patch`) is the
+base's with the drop's line numbers.
 
 ## 2. Method
 
@@ -77,6 +88,15 @@ the design's. It and the case search from reset in a narrower environment,
 with the reset released, every port open with tokens, the packer never full
 and no cap write. A run found there is also a run of the whole design.
 
+The `waiting_filter_priority` proof has the same cuts and invariants on the
+drop's design. Its shadow variant also takes the banks' high flags, and it
+compares the high-priority request vectors as well, formed as the matcher
+forms them from the variant's two planes and the matcher's
+`priority_active`. A further invariant states that the two high-priority
+planes differ at most in the bit of a waiting pair. Its `reach` task must
+cover differing bits in both planes. The configuration registers are cut,
+so the priority enable takes any value in every clock.
+
 The `matcher_needs_two` proof runs on the matcher alone. Its top,
 `matcher_needs_two_miter.sv`, holds the RTL matcher and the variant with
 every input shared and free in every clock. These inputs are wider than the
@@ -105,7 +125,10 @@ on an assertion. The `tick_base_valid` case runs the proof itself, and the
 `reach` task, since the search with every request free takes about 20 min. The
 `waiting_filter` case searches from reset to a depth of 84 clocks, because a
 match needs the 64 clocks of memory clearing first, and an induction step
-that fails would not show a real run. The cases are given in the following
+that fails would not show a real run. The `waiting_filter_priority` case
+searches to a depth of 96 clocks in the same way, with the request
+comparisons as its only assertions, so that it fails on a request that the
+matcher reads and not on an invariant. The cases are given in the following
 table.
 
 | Case | Change on top of the mutant |
@@ -113,18 +136,28 @@ table.
 | `tick_base_valid` with `tick_running_gate` | `base_valid` is no longer cleared while `running` is low |
 | `waiting_filter` with `waiting_other_pairs` | while a port waits, plain messages for its other pairs are ignored |
 | `matcher_needs_two` with `needs_two_last_accept` | `needs_two` takes `port_matched` only, so a port accepted in c5 is counted as unmatched in the next cycle's c0 |
+| `waiting_filter_priority` with `high_other_pairs` | while a port waits, messages for its other pairs leave their high-priority bits as they are |
+
+A case in which the grant-done leaves the high-priority bit as it is was
+also tried. Its search had reached step 76 without a result when it was
+stopped after 7 min, so it is not committed. That the grant-done writes
+both bits rests on the proof alone, without a failing case.
 
 ## 4. Running
 
 `make formal` runs the proofs of the frozen RTL and `make formal-cases`
 their cases, each through `prove.sh`, which copies the RTL, applies the
-patches and calls SymbiYosys. `make -f eco/drop.mk drop-formal` and
-`drop-formal-cases` run `prove.sh` in the drop's copy for the
-`matcher_needs_two` proof and its case, with results in `build/drop/formal`.
+patches and calls SymbiYosys. `make -f eco/drop.mk drop-formal` runs
+`prove.sh` in the drop's copy for the `matcher_needs_two`,
+`tick_base_valid` and `waiting_filter_priority` proofs, and
+`drop-formal-cases` for the cases of `matcher_needs_two` and
+`waiting_filter_priority`, with results in `build/drop/formal`. `make
+formal-drop` lays the drop's copy anew and runs both.
 Results of the frozen RTL go to `$(BUILD)/formal` unless `FORMAL_OUT` names
 another folder. A proof passes only on a PASS from SymbiYosys, and a case
 only on a failed assertion. An undecided proof, a time-out or an error fails
-both.
+both. The `waiting_filter_priority` tasks stop at a time limit of 300 s for
+the proof and 600 s for its reach and its case, which ends them in TIMEOUT.
 
 ## 5. Results
 
@@ -139,6 +172,39 @@ both.
 | `waiting_filter` reach | `bits_differ` covered at step 76 | 322 s |
 | `waiting_filter` with `waiting_other_pairs` | FAIL, `request_equal` of port 14 at step 76 | 245 s |
 
-The sign-off `mutants` check still reports both mutants as survivors,
-because its own proof cannot see past the cut instances. The bench cannot
-catch them either, since no output changes.
+`make formal` was run again with the formal files of commit 4c0e016,
+after the register-file clock gates, and both proofs passed (`waiting_filter` in 36 s, its reach in
+141 s). `make formal-cases` at commit c1440b5 failed both cases as they
+must (`waiting_other_pairs` on `request_equal` of port 14 at step 76 in
+104 s).
+
+`make formal-drop` was run at commit 02087eb with the same tools, beside
+other runs on the 15-core machine, and ended without error in 10 min 42 s.
+Its results are given in the following table.
+
+| Run | Result | Time |
+|---|---|---|
+| `matcher_needs_two` proof | PASS (`abc scorr -F 2; pdr`) | 176 s |
+| `matcher_needs_two` reach | `needs_two_differs` covered at step 10 | 8 s |
+| `tick_base_valid` proof | PASS (`abc pdr`) | under 1 s |
+| `waiting_filter_priority` proof | PASS, k-induction of depth 8 | 80 s |
+| `waiting_filter_priority` reach | `bits_differ` and `high_bits_differ` covered at step 76 | 206 s |
+| `matcher_needs_two` with `needs_two_last_accept` | FAIL, `match_valid_equal` and `match_source_equal` at step 20 | 27 s |
+| `waiting_filter_priority` with `high_other_pairs` | FAIL, `request_high_equal` of port 4 at step 76 | 139 s |
+
+The `waiting_filter_priority` proof with its reach took 4 min 48 s from the
+start of its first task to the end of its last. A run before the time
+limits were set took 78 s for the proof and 213 s for the reach.
+
+The sign-off `mutants` check alone (`--only mutants`, 2 jobs) was run on
+the drop's copy of commit 02087eb from the project's root, as the drop's
+sign-off runs, and passed both items in 355 s. Its survivors were the
+tick receiver's `base_valid` reset, now numbered 11, and mutant 92, and
+mutant 21 was proved equivalent by the check's own proof. Mutant 92 is the
+change of `mutants/waiting_filter_priority.patch`, at line 104 of the
+drop's `rtl/eligibility_matrix.sv`.
+
+The sign-off `mutants` check still reports the tick receiver's mutant and
+mutant 92 as survivors, on the frozen RTL and on the drop, because its own
+proof cannot see past the cut instances. The bench cannot catch them
+either, since no output changes.
