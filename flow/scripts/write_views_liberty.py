@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -39,6 +40,13 @@ if sorted(supplies.values()) != ["GROUND", "POWER"]:
     fail(f"{args.lef} has supplies {supplies}, not one power and one ground")
 
 model = open(args.model).read()
+
+# Library named as its file, so that a mode's model is never filed as the other's
+library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', model, re.M)
+stem = os.path.basename(args.output).removesuffix(".lib")
+if not library or library.group(1) != stem:
+    fail(f"the model's library is {library.group(1) if library else 'missing'}, not {stem}")
+
 voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)\s*;", model, re.M)
 if not voltage:
     fail("no nom_voltage in the model")

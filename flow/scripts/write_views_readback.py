@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+from read_views_sdc import read_back
+
 
 def fail(message):
     sys.exit(f"write_views_readback: FAIL {message}")
@@ -32,6 +34,7 @@ parser.add_argument("--name", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--logs", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--clock", default="core_clk")
 parser.add_argument("--threads", default="2")
 args = parser.parse_args()
@@ -83,11 +86,21 @@ if lef_pins != ports:
 # Timing models
 # ============================================================================
 
+# The functional model of a corner is NAME_SS.lib, the shift model
+# NAME_shift_SS.lib, each with a library of its file's name
+def model_name(mode, corner):
+    return f"{args.name}_{corner}" if mode == "func" else f"{args.name}_{mode}_{corner}"
+
+
 models = {}
-for corner in args.corners:
-    library = read(f"{stem}_{corner}.lib")
+for mode, corner in [(mode, corner) for mode in args.modes for corner in args.corners]:
+    model = model_name(mode, corner)
+    path = os.path.join(args.out, f"{model}.lib")
+    library = read(path)
+    if re.findall(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', library, re.M) != [model]:
+        fail(f"{path} holds no library {model}")
     if re.findall(r'^\s*cell\s*\("([^"]+)"\)', library, re.M) != [cell]:
-        fail(f"{stem}_{corner}.lib holds no cell {cell} alone")
+        fail(f"{path} holds no cell {cell} alone")
     pins = {}
     worst = {"setup": (None, ""), "hold": (None, "")}
     clock_capacitance = None
@@ -101,11 +114,11 @@ for corner in args.corners:
             if worst[kind][0] is None or value > worst[kind][0]:
                 worst[kind] = (value, name)
     if pins != ports:
-        fail(f"{stem}_{corner}.lib and the final netlist differ in pins: "
+        fail(f"{path} and the final netlist differ in pins: "
              f"{sorted(set(pins.items()) ^ set(ports.items()))[:10]}")
     if None in (worst["setup"][0], worst["hold"][0], clock_capacitance):
-        fail(f"{stem}_{corner}.lib has no setup, hold or {args.clock} capacitance")
-    models[corner] = {"setup": worst["setup"], "hold": worst["hold"], "clock": clock_capacitance}
+        fail(f"{path} has no setup, hold or {args.clock} capacitance")
+    models[mode, corner] = {"setup": worst["setup"], "hold": worst["hold"], "clock": clock_capacitance}
 
 # ============================================================================
 # Read back in OpenROAD and OpenSTA
@@ -123,10 +136,11 @@ with open(top, "w") as verilog:
     verilog.write(f"  {cell} u_block (\n    {connections}\n  );\nendmodule\n")
 
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "write_views_readback.tcl")
-for corner in args.corners:
-    log = os.path.join(args.logs, f"readback_{corner}.log")
-    environment = dict(os.environ, VIEWS_NAME=args.name, VIEWS_OUT=args.out, VIEWS_CORNER=corner, VIEWS_CELL=cell,
-                       VIEWS_TOP=top)
+for mode, corner in models:
+    model = model_name(mode, corner)
+    log = os.path.join(args.logs, f"readback_{mode}_{corner}.log")
+    environment = dict(os.environ, VIEWS_NAME=args.name, VIEWS_OUT=args.out, VIEWS_MODEL=model, VIEWS_MODE=mode,
+                       VIEWS_CELL=cell, VIEWS_TOP=top)
     with open(log, "w") as output:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", args.threads, "-exit", script],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment).returncode
@@ -134,30 +148,51 @@ for corner in args.corners:
     lef_line = re.search(r"^readback lef ([\d.]+) ([\d.]+) (\d+)$", text, re.M)
     arrival = re.search(r"^readback clock_to_output ([-\d.]+)$", text, re.M)
     if status or not lef_line or not arrival or re.search(r"^\[?(ERROR|Error)", text, re.M):
-        fail(f"read back at {corner} failed, see {log}")
+        fail(f"read back of {model} failed, see {log}")
     if abs(float(lef_line.group(1)) - float(size.group(1))) > 1e-3 or \
        abs(float(lef_line.group(2)) - float(size.group(2))) > 1e-3 or \
        int(lef_line.group(3)) != len(lef_pins) + len(supplies):
         fail(f"OpenROAD reads {lef_line.group(0)} from {stem}.lef")
-    models[corner]["output"] = float(arrival.group(1))
+    models[mode, corner]["output"] = float(arrival.group(1))
 
 # Corners are given slowest first. A model that was written with another
 # corner loaded carries that corner's clock-to-output.
-outputs = [models[corner]["output"] for corner in args.corners]
-if any(slower <= faster for slower, faster in zip(outputs, outputs[1:])):
-    fail(f"clock-to-output {outputs} does not fall from {args.corners[0]} to {args.corners[-1]}")
+for mode in args.modes:
+    outputs = [models[mode, corner]["output"] for corner in args.corners]
+    if any(slower <= faster for slower, faster in zip(outputs, outputs[1:])):
+        fail(f"{mode} clock-to-output {outputs} does not fall from {args.corners[0]} to {args.corners[-1]}")
+
+# ============================================================================
+# Delivered SDCs
+# ============================================================================
+
+# Each mode's SDC of each corner in a fresh session on the final netlist,
+# with no sign-off helper and no other file to source
+sdcs = {}
+for mode, corner in models:
+    sdc = f"{stem}_{mode}_{corner}.sdc"
+    first = read(sdc).splitlines()[1]
+    if f"{os.path.basename(sdc)}   written by make views" not in first:
+        fail(f"{sdc} has no generator line")
+    clocks, reason = read_back(sdc, f"{stem}_final.v", cell, corner,
+                               os.path.join(args.logs, f"readback_sdc_{mode}_{corner}.log"), args.threads)
+    if reason:
+        fail(reason)
+    sdcs[mode, corner] = clocks
 
 # ============================================================================
 # Summary
 # ============================================================================
 
 lines = [f"Views of {args.name} in {args.out}", ""]
-lines.append(f"{'Corner':<8}{'Setup (ps)':<26}{'Hold (ps)':<22}{'Clock to output at 5 fF (ps)':>30}{'Clock pin (fF)':>16}")
-for corner in args.corners:
-    model = models[corner]
+lines.append(f"{'Mode':<7}{'Corner':<8}{'Setup (ps)':<26}{'Hold (ps)':<22}{'Clock to output at 5 fF (ps)':>30}"
+             f"{'Clock pin (fF)':>16}{'SDC clocks':>12}")
+for mode, corner in models:
+    model = models[mode, corner]
     setup = f"{model['setup'][0]:.1f} ({model['setup'][1]})"
     hold = f"{model['hold'][0]:.1f} ({model['hold'][1]})"
-    lines.append(f"{corner:<8}{setup:<26}{hold:<22}{model['output']:>30.1f}{model['clock']:>16.2f}")
+    lines.append(f"{mode:<7}{corner:<8}{setup:<26}{hold:<22}{model['output']:>30.1f}{model['clock']:>16.2f}"
+                 f"{sdcs[mode, corner]:>12}")
 lines.append("")
 lines.append(f"Abstract {float(size.group(1)):.3f} x {float(size.group(2)):.3f} um, "
              f"{len(lef_pins)} signal pins and {len(supplies)} supply pins")

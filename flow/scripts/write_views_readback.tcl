@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set name     $::env(VIEWS_NAME)
 set out      $::env(VIEWS_OUT)
-set corner   $::env(VIEWS_CORNER)
+set model    $::env(VIEWS_MODEL)
 set cell     $::env(VIEWS_CELL)
 
 # ============================================================================
@@ -27,14 +27,19 @@ puts [format "readback lef %.3f %.3f %d" [expr {[$master getWidth] / $micron}] \
 # Timing model in a chip netlist
 # ============================================================================
 
-read_liberty $out/${name}_$corner.lib
+read_liberty $out/$model.lib
 read_verilog $::env(VIEWS_TOP)
 link_design views_top
 
 # The chip's clock tree is not known, so the pins are timed from the
-# block's clock pins
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name ref_clk  -period 6400 [get_ports ref_clk]
+# block's clock pins. Both come from the tester in shift mode.
+if {$::env(VIEWS_MODE) eq "shift"} {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  create_clock -name ref_clk  -period 10000 [get_ports ref_clk]
+} else {
+  create_clock -name core_clk -period 1250 [get_ports core_clk]
+  create_clock -name ref_clk  -period 6400 [get_ports ref_clk]
+}
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group core_clk -group ref_clk
 
@@ -50,6 +55,6 @@ with_output_to_variable report {
 }
 puts $report
 if {![regexp {(-?[0-9.]+)\s+data arrival time} $report -> arrival]} {
-  error "no path from $corner model to an output"
+  error "no path from $model to an output"
 }
 puts [format "readback clock_to_output %.2f" $arrival]
