@@ -85,6 +85,11 @@ max    = 121.501
 figure = "core_area_um2"
 max    = 20849.9
 
+# power on the workload with the register files' clocks gated (release 1.1)
+[[goal]]
+figure = "power_mw"
+max    = 70
+
 # hand-off views, written by make views
 [[rebuilt]]
 committed = "views/credit_scheduler/credit_scheduler.lef"
@@ -101,6 +106,18 @@ built     = "build/views/credit_scheduler/credit_scheduler_TT.lib"
 [[rebuilt]]
 committed = "views/credit_scheduler/credit_scheduler_FF.lib"
 built     = "build/views/credit_scheduler/credit_scheduler_FF.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_shift_SS.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_shift_TT.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler/credit_scheduler_shift_FF.lib"
+built     = "build/views/credit_scheduler/credit_scheduler_shift_FF.lib"
 
 # ============================================================================
 # Faults
@@ -205,3 +222,17 @@ says    = "is above 40 ps"
 name  = "packer_room_held"
 patch = "signoff/faults/packer_room_held.patch"
 fails = "bench:run/test=recovery"
+
+# Gating comparison: the credit file's read gate misses the cap pass reads
+[[fault]]
+name    = "read_gate_pass_missed"
+patch   = "signoff/faults/read_gate_pass_missed.patch"
+command = "make compare-gating GATING_THREADS=2"
+says    = "grant_data differs from the ungated RTL"
+
+# Gating comparison: the credit file's write gate misses the arrival writes
+[[fault]]
+name    = "write_gate_arrival_missed"
+patch   = "signoff/faults/write_gate_arrival_missed.patch"
+command = "make compare-gating GATING_THREADS=2"
+says    = "grant_data differs from the ungated RTL"

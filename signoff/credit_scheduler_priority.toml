@@ -92,6 +92,11 @@ max    = 121.501
 figure = "core_area_um2"
 max    = 20849.9
 
+# power on the workload with the register files' clocks gated (release 1.1)
+[[goal]]
+figure = "power_mw"
+max    = 72
+
 # throughput with priority matching enabled, as at enable 0
 [[goal]]
 figure = "bench_grants_per_kcycle_priority"
@@ -139,3 +144,15 @@ built     = "build/views/credit_scheduler_priority/credit_scheduler_priority_TT.
 [[rebuilt]]
 committed = "views/credit_scheduler_priority/credit_scheduler_priority_FF.lib"
 built     = "build/views/credit_scheduler_priority/credit_scheduler_priority_FF.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler_priority/credit_scheduler_priority_shift_SS.lib"
+built     = "build/views/credit_scheduler_priority/credit_scheduler_priority_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler_priority/credit_scheduler_priority_shift_TT.lib"
+built     = "build/views/credit_scheduler_priority/credit_scheduler_priority_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/credit_scheduler_priority/credit_scheduler_priority_shift_FF.lib"
+built     = "build/views/credit_scheduler_priority/credit_scheduler_priority_shift_FF.lib"
