@@ -242,7 +242,9 @@ with ``core_rst_n``.
 The budgets are given in the following table. Outside delays apply in
 functional mode at the slow corner and count from the mean clock arrival at
 the block's registers, not from the clock pin. The chip's timing must
-therefore include the block's clock insertion delay.
+therefore include the block's clock insertion delay. The delivered SDCs
+hold each budget with that delay added, counted from the clock pin
+(section 9.1).
 
 =================================  =========  =============  ===============
 Ports                              Direction  Outside delay  Inside budget
@@ -436,9 +438,10 @@ requirement of the drop, so it is left to the requirement's owner.
 ``make views`` writes the views of a finished build into ``build/views/NAME``,
 where NAME is ``credit_scheduler`` for the base revision and
 ``credit_scheduler_priority`` for the drop. The views are given in the
-following table. The LEF abstract and the three Liberty models are committed
-in ``views/NAME`` and each whole sign-off run checks that the build reproduces
-them.
+following table. Each whole sign-off run checks that the build reproduces
+the LEF abstract and the six Liberty models committed in ``views/NAME``. The
+shift models are committed with the next release's views, and until then
+that check fails on them.
 
 =============================  =============================  =========================================
 View                           File                           Source
@@ -446,49 +449,147 @@ View                           File                           Source
 Layout                         ``NAME.gds``                   Final database of the flow
 Abstract                       ``NAME.lef``                   ``write_abstract_lef``, every layer M1 to
                                                               M9 blocked over the outline
-Timing models                  ``NAME_SS.lib``,               ``write_timing_model``, one session a
+Timing models, functional      ``NAME_SS.lib``,               ``write_timing_model``, one session a
                                ``NAME_TT.lib``,               corner, on the final netlist and the
                                ``NAME_FF.lib``                project's extraction
+Timing models, scan shift      ``NAME_shift_SS.lib``,         As the functional models, from the shift
+                               ``NAME_shift_TT.lib``,         constraints
+                               ``NAME_shift_FF.lib``
 Netlists                       ``NAME_synth.v``,              Synthesis, and the final database
                                ``NAME_final.v``
 Parasitics                     ``NAME_SS.spef`` and the       One extraction, since the kit has one set
                                other two corners              of rules
-Constraints                    ``NAME_func.sdc``,             The project's SDC of each mode
-                               ``NAME_shift.sdc``
+Constraints                    ``NAME_func_SS.sdc``,          The project's SDC of each mode, with the
+                               ``NAME_shift_SS.sdc`` and      port budgets resolved at each corner
+                               the same for TT and FF         (section 9.1)
 Scan chain map                 ``NAME_scan_chains.txt``       Chains of the delivered database, in
                                                               clock leaf order (section 6)
 =============================  =============================  =========================================
 
-The models are written from ``constraints/credit_scheduler_views.sdc``,
-which reads the functional SDC without its driving cell and load, because
-``write_timing_model`` would otherwise count them into every arc (36 ps of
-driving cell at SS, and the 5 fF load twice). They hold the functional mode
-only, and no derates, so the chip applies its own derates to the block and
-times scan shift on the netlist, SPEF and shift SDC. Their arcs include the
-block's clock tree and assume a propagated clock at the chip. The SDCs
-source ``/opt/signoff/sdc.tcl`` for the port budgets that count from the
-mean clock arrival, so a chip flow without that file must use the timing
-models or set the budgets by hand.
+The functional models are written from
+``constraints/credit_scheduler_views.sdc`` and the shift models from
+``constraints/credit_scheduler_views_shift.sdc``. Each reads its mode's SDC
+without the driving cell and load, because ``write_timing_model`` would
+otherwise count them into every arc (36 ps of driving cell at SS, and the
+5 fF load twice). A model holds its mode's values of ``scan_en`` and
+``test_mode`` and no derates, so the chip applies its own derates to the
+block. Each model's library is named as its file (``credit_scheduler_shift_SS``
+for the shift model at SS), and the cell keeps the name
+``credit_scheduler`` in every model, so a chip netlist links to the model of
+whichever mode it times. The arcs include the block's clock tree and assume
+a propagated clock at the chip. Each model is written in its own session,
+because with several corners loaded the fast model takes the slow corner's
+clock to output.
 
-The models of run full_5 (base, equal to run full_4's) and run drop_5
-(drop) were read back in
-OpenSTA, and their worst figures at the pins are given in the following
-table. Setup and hold are the worst
-requirements at an input, and clock to output is taken at 5 fF. The
-abstract is 182.250 x 121.500 um with 414 signal pins and the two supply
-pins.
+The models built from release 1.0's final databases (runs full_5 and
+drop_5) were read back in OpenSTA by ``make views`` of this revision of the
+flow, and their worst figures at the pins are given in the following table.
+The abstracts and the functional models are equal byte for byte to those
+committed in ``views/NAME``. Setup and hold are the worst requirements at an input, and clock to
+output is taken at 5 fF. The abstract is 182.250 x 121.500 um with 414
+signal pins and the two supply pins.
 
-===========  ==================  ===============  ==================  ===============
-Corner       Setup (ps)          Hold (ps)        Clock to output     ``core_clk``
-                                                  (ps)                pin (fF)
-===========  ==================  ===============  ==================  ===============
-SS, base     247.5               139.2            474.1               10.58
-             (``grant_ready``)   (``pause[0]``)   (``grant_valid``)
-TT, base     158.3               114.4            354.6               10.77
-FF, base     126.3               104.6            285.8               11.07
-SS, drop     290.6               136.4            505.7               11.34
-             (``grant_ready``)   (``pause[2]``)
-TT, drop     197.6               112.1            385.5               11.54
-FF, drop     150.7               103.3            316.9               11.83
-===========  ==================  ===============  ==================  ===============
+==================  ==================  ===============  ==================  ===============
+Model               Setup (ps)          Hold (ps)        Clock to output     ``core_clk``
+                                                         (ps)                pin (fF)
+==================  ==================  ===============  ==================  ===============
+SS, base            247.5               139.2            474.1               10.58
+                    (``grant_ready``)   (``pause[0]``)   (``grant_valid``)
+TT, base            158.3               114.4            354.6               10.77
+FF, base            126.3               104.6            285.8               11.07
+SS, base, shift     585.1               139.2            463.9               10.58
+                    (``core_rst_n``)    (``pause[0]``)
+TT, base, shift     423.2               114.4            347.8               10.77
+FF, base, shift     329.6               104.6            281.0               11.07
+SS, drop            290.6               136.4            505.7               11.34
+                    (``grant_ready``)   (``pause[2]``)
+TT, drop            197.6               112.1            385.5               11.54
+FF, drop            150.7               103.3            316.9               11.83
+SS, drop, shift     664.2               136.4            423.7               11.34
+                    (``core_rst_n``)    (``pause[2]``)
+TT, drop, shift     442.2               112.1            315.8               11.54
+FF, drop, shift     338.9               103.3            257.1               11.83
+==================  ==================  ===============  ==================  ===============
 
+The worst shift setup is at ``core_rst_n``, which reaches the flip-flops
+past its reset synchronizer with ``test_mode`` at 1 (section 6). The
+``grant_data`` outputs have no arc in the shift models, as the shift SDC
+leaves them without a constrained path.
+
+9.1 Port budgets in the delivered SDCs
+--------------------------------------
+
+The project's SDCs count the port budgets of section 5 from the mean clock
+arrival at the block's registers. They take that reference from a
+procedure of the sign-off tool, which names a reference register for each
+clock, and a chip flow has no such procedure. The delivered SDCs are written
+without it, one for each mode and corner, and source no file.
+
+For each mode and corner, ``make views`` reads the project's SDC on the final
+database with that corner's libraries and the block's extraction, with both
+clocks propagated, as sign-off does. The procedure picks the register whose
+rising clock arrival lies nearest the mean of its clock's registers. The
+rising clock arrival at that register's clock pin, with the SDC's driving
+cell on the clock port and its 5% derates, is added to each input delay of
+that clock and subtracted from each output delay, the early arrival in the
+``-min`` values and the late arrival in the ``-max`` values. A value in a
+delivered SDC therefore counts from the clock edge at the block's clock pin
+and holds the block's insertion delay at that corner. For example,
+``req_valid`` at SS in functional mode has 650 ps outside and the late
+arrival of 249.06 ps, so its ``-max`` input delay is 899.06 ps. The written
+file propagates both clocks and carries every other constraint of the
+project's SDC unchanged. Its header names the file and ``make views``, and
+each clock's section names its reference register and arrivals.
+
+The reference arrivals of the base revision's final database (run full_5)
+are given in the following table. The delivered files name each reference
+register. In the base revision that of ``ref_clk`` is the second stage of
+its reset synchronizer in both modes and at every corner.
+
+=====  ======  ===============  ===============  ===============  ===============
+Mode   Corner  ``core_clk``     ``core_clk``     ``ref_clk``      ``ref_clk``
+               early (ps)       late (ps)        early (ps)       late (ps)
+=====  ======  ===============  ===============  ===============  ===============
+func   SS      212.35           249.06           75.89            86.05
+func   TT      163.64           187.42           56.68            64.23
+func   FF      134.92           156.65           45.99            52.01
+shift  SS      214.23           245.57           75.89            86.05
+shift  TT      163.99           187.48           56.68            64.23
+shift  FF      136.81           155.98           45.99            52.01
+=====  ======  ===============  ===============  ===============  ===============
+
+The values hold only for the database they were written from, so a new
+database needs its SDCs written again. A chip flow that times the block
+with ideal clocks or with other parasitics must not use them.
+
+Every delivered SDC is read back by ``make views`` in a fresh OpenSTA session
+with the corner's libraries and the final netlist, with no sign-off procedure
+loaded and any ``source`` refused, and an error or warning from the
+netlist or the SDC stops the step. Three committed cases must fail that
+read: an SDC that sources the sign-off tool's file, one that calls its
+procedure, and one that names a port the block lacks.
+
+Each delivered SDC of the base revision was compared once with the
+project's SDC read with the sign-off procedure, on the same parasitics and
+corner, by the worst setup and hold slack of each of the 416 ports (release
+1.0's base database, run full_5). This comparison is not part of ``make
+views`` and was not run on the drop. The result is given in the following
+table.
+
+=====  =================  ===================================================
+Mode   Values compared    Largest difference
+=====  =================  ===================================================
+func   792 at each        0.005 ps
+       corner
+shift  314 at each        0.004 ps, except the setup of ``req_ready``,
+       corner             ``arr_ready`` and ``grant_valid``: 245.57 ps at SS,
+                          187.48 ps at TT, 155.98 ps at FF
+=====  =================  ===================================================
+
+Those three setup paths start at ``core_rst_n`` and are bounded by the shift
+SDC's 6,000 ps ``set_max_delay -ignore_clock_latency`` to the outputs. With a
+reference pin, OpenSTA keeps the reference arrival in the input delay but
+drops it from the output delay as clock latency. A number in the output
+delay cannot be dropped that way, so the delivered SDCs give those paths
+more slack by the late reference arrival (1,744.6 ps against 1,499.0 ps on
+``grant_valid`` at SS). Every other port agrees with the project's SDC.

@@ -266,8 +266,54 @@ width and height, and the core area as a maximum). The whole
 sign-off run of run full_4 passed them, with the locked die-area goal.
 Global placement removes the synthesis buffers, so the placed figure of run
 place_3 was lower, 49.9%. The clock tree and hold repair add cells again
-after placement (8 to 24% of cell area on this platform), and the figure is
-reported at each stage.
+after placement. The figures of both revisions at each stage of one build
+(run full_5 for the base, run drop_5 for the drop) are given in the
+following table, counted as the floorplan check counts them.
+
+====================================  ==============  ==============
+Stage database                        Run full_5      Run drop_5
+====================================  ==============  ==============
+Floorplan, ``2_floorplan``            52.1%           58.1%
+Global placement, ``3_3_place_gp``    49.9%           56.4%
+Placement, ``3_place``                49.9%           56.4%
+Clock tree, ``4_cts``                 52.3%           58.8%
+Global routing, ``5_1_grt``           52.3%           59.2%
+Final, ``6_final``                    52.3%           59.2%
+====================================  ==============  ==============
+
+What each step adds or removes after the floorplan was measured by instance
+between the same databases, as given in the following table in points of
+the 17,104.5 um2 outside the register files. The taps (104 um2, 0.6
+points) are placed at floorplan and are part of the floorplan figure.
+
+==========================================================  ==========  ==========
+Step after floorplan                                        Run full_5  Run drop_5
+==========================================================  ==========  ==========
+Synthesis buffers removed at global placement               -3.30       -3.10
+Port buffers, scan-out gates and repair at placement        +1.15       +1.39
+Clock tree buffers, the register files' own ones included   +1.89       +1.93
+Hold buffers at the tree and at global routing              +0.47       +0.42
+Repair at global routing                                    +0.01       +0.36
+Rise from floorplan to final                                +0.25       +1.02
+==========================================================  ==========  ==========
+
+Cells resized by repair make up the rest of the rise, 0.02 points in each
+run.
+
+The target is held at floorplan, and the floorplan figure must lie within
+one point of it. A placed database may not lie above its floorplan figure,
+since global placement removes more area in synthesis buffers than its
+repair adds, and a higher placed figure means that the netlist grew. The
+final database may lie at most 2.0 points above its floorplan figure. This
+covers the clock tree and hold buffers (2.4 points in both runs) and the
+repair at global routing with the drop's slew margin and fanout split of
+section 7.3. The global routing stage added 0.85 points in its trial on run
+drop_5's tree database, against 0.39 in run drop_5, which takes the drop's
+rise to about 1.5 points. The last 0.5 points are left for differences in
+hold and repair buffers between runs. The project's floorplan check applies both rules to every placed
+and final database, with the floorplan database of the same run. The drop
+is 2.1 points above its target of about 56% at floorplan, fails that check
+and is listed as open (section 9).
 
 4.2 Regions
 -----------
@@ -518,6 +564,81 @@ free area has lost 130 ps in legalisation on this platform, more than the
 100 ps kept. With the drop the centre region holds its logic near 74%, which
 was measured to be faster than a larger, sparser region (section 9).
 
+7.3 Electrical limits and margins
+---------------------------------
+
+Every pin is held to the kit's Liberty slew limit of 320 ps and to its
+capacitance limits, at SS and FF, on sign-off's extracted parasitics. The
+flow repairs slew before detailed routing, on its own estimate of each
+net, which takes the platform's resistance and capacitance for each layer
+over the global route. The base revision's flow repairs to the limit
+itself, and its sign-off passed with no pin over it (run full_5). The
+drop's flow splits signal nets to at most 32 loads ahead of global
+routing, and its repair at global routing works to 25% below the limit,
+that is to 240 ps on the estimate.
+
+The margin follows from the ratio of extracted to estimated slew, taken pin
+by pin at SS on run drop_5: the global-route estimate on its database
+``5_1_grt.odb``, against sign-off's SS parasitics of its routed database,
+whose wires the routing ECO did not change. The ratios are given in the
+following table.
+
+=======================  ==========  ===============  ================
+Extracted slew           Pins        Median ratio     Largest ratio
+=======================  ==========  ===============  ================
+Over 200 ps              7,681       0.90             1.31
+Over 250 ps              1,771       0.91             1.23
+Over 280 ps              212         0.92             0.99
+=======================  ==========  ===============  ================
+
+The largest ratio is on the loads of one matcher net in the centre region
+(``u_matcher/net7539``, 16 loads at about 209 ps), whose extraction has
+28.9 fF of wire capacitance, 16.6 fF of it coupling to neighbouring wires,
+against 24.8 fF on the estimate. The platform's layer values, averages
+fitted on other designs, fall short of the coupling in a region filled to
+75%. At FF the largest ratio over 200 ps is 1.10. A pin repaired to 256 ps, the
+20% margin that the drop used before, would then reach 336 ps, while 240 ps
+at that ratio reaches 315 ps. The margin is 25%, since 320 ps over 1.31 is
+244 ps.
+
+The drop's pins over the limit before its routing ECO in run drop_5 (8
+pins, all on one net) did not come from the estimate. The repair at global routing made the
+fanout split itself, and it does not judge again in the same call the nets
+of the buffers that it inserts. Eight BUFx2 cells of the scan enable tree
+kept 32 loads each. Their figures at SS are given in the following table,
+with the placement and global-route estimates on ``5_1_grt.odb`` of run
+drop_5 and sign-off's extraction of its routed database before the ECO.
+Capacitance is the sum of the wire's parasitic capacitors, coupling
+included, and slew is at the worst load.
+
+==========  ====================  ===========================  ========
+Net         Wire capacitance      Worst load slew, ps          Ratio,
+            (fF): placement,      (placement, global route,    extracted
+            global route,         extracted)                   over
+            extracted                                          global
+                                                               route
+==========  ====================  ===========================  ========
+net10017    11.3, 12.3, 11.5      296, 331, 326                0.98
+net10094    10.6, 12.6, 10.8      300, 344, 317                0.92
+net10066    11.4, 13.5, 11.4      300, 348, 315                0.90
+net9760     11.9, 13.6, 11.3      300, 330, 308                0.93
+net10016    13.0, 15.3, 13.0      291, 325, 301                0.93
+net10033    10.8, 12.7, 11.7      277, 315, 299                0.95
+net10046    9.3, 9.9, 7.6         267, 305, 283                0.93
+net10008    8.3, 10.8, 8.6        269, 307, 280                0.91
+==========  ====================  ===========================  ========
+
+On these nets the global-route estimate exceeds the extraction in
+capacitance and slew, so a repair that had judged them would have mended
+them. The split is therefore made ahead of global routing, on the
+placement estimate, and the repair at global routing judges every new net
+on its route. The global routing stage with both changes was run on a copy
+of run drop_5's tree database (run slew_trial). It left no pin above
+240 ps on the estimate at SS (worst 239.6 ps) and none above 200 ps at FF,
+with setup slack of +0.2 ps and hold slack of +10.0 ps on the estimate,
+against +2.7 ps and +10.0 ps in run drop_5. Routed and extracted figures
+for the change come only from the next full run of the drop.
+
 8. Area and threshold voltage
 =============================
 
@@ -619,6 +740,8 @@ centre region lowered its density to 56% but left the matcher phases only
 routed globally at 74% without overflow, so the region keeps its size. The
 drop therefore misses the planned 56% at floorplan (58.1%) and the planned
 centre density (about 74%), and both are listed as open with this cause.
+The project's floorplan check fails on the first of them, which is more
+than one point from its target (section 4.1).
 The rest of the block outside the centre stays near 52%. Run drop_5, the
 drop's signed-off build, gives run drop_2's placement figures, and after its routing
 repairs ends at 59.2% outside the register files with the centre at 75.3%.
@@ -692,7 +815,69 @@ high-level incast), 30 exact two-level phases to ``matching``, and a second
 ``workload`` window at enable 1, whose figure is read as
 ``bench_grants_per_kcycle_priority``.
 
-10.2 Assertions
+10.2 Gated register-file clocks
+-------------------------------
+
+Release 1.1 puts each ``rclk`` and ``wclk`` pin of the 16 register files
+behind its own clock gate. The register files keep their exact enables on
+``ren_in`` and ``wen_in``, so the block must behave as release 1.0 at every
+output in every clock. ``make compare-gating`` checks this under the
+stimulus of the testbench.
+
+The testbench drives the gated RTL as ``dut`` under its own top
+(``tb/credit_scheduler_gating_tb.sv``), and the ungated RTL takes the same
+inputs beside it. The ungated copy is the committed RTL with the reverse of
+the gating change (``eco/ungated_register_files.patch``), its modules
+renamed so that both build into one Verilator bench. Both use the kit's
+Verilog model of the clock gate and the register-file model in ``macros/``.
+Every output (``req_ready``, ``arr_ready``, ``grant_valid``, ``grant_data``
+and ``scan_out``) is compared at both edges of every ``core_clk`` clock, from
+the first clock of each run. A run fails on any difference, which is printed
+with the output and the clock, and also when the testbench itself fails,
+the simulator reports an error or a failed assertion, fewer than 1,000
+clocks are compared, or the run does not end. A failure to lay the copy or
+to build also fails.
+
+All eleven runs of the testbench are compared. Run from an empty output
+folder at commit c63d00f, they all pass with 86,026 clocks compared, in 69 s
+at 3 threads (95 s at 2), of which the build takes 66 s. Two faults of the
+sign-off configuration show the comparison failing, and sign-off's
+``faults`` check passed both in 296 s at 2 threads. Both faults also fail
+the testbench alone (``signoff run --only design,bench`` on the patched
+RTL), as given in the following table.
+
+=============================  ====================================  ==============================
+Fault                          Comparison                            Testbench alone
+=============================  ====================================  ==============================
+Credit file's read gate        All 11 runs fail, ``grant_data``      All 11 runs fail, 9 of them
+misses the cap pass reads      first differs at clock 213 in         first at a drain check
+                               ``random``                            (clock 5,689 in ``random``)
+Credit file's write gate       All 11 runs fail, ``grant_data``      All 11 runs fail on the
+misses the arrival writes      first differs at clock 230 in         assertion
+                               ``random``                            ``credit_write_gated``
+=============================  ====================================  ==============================
+
+The comparison does not cover the following:
+
+* ``scan_en`` is 0 in every run, so the gates' test enable and the shift mode
+  are not exercised.
+* The simulation has no delays. The gate's enable setup, and the hold of the
+  register files' inputs against the later gated edges, are left to timing
+  sign-off.
+* Only outputs are compared. A write missed on a row that no later read
+  uses, or an extra read whose data nothing takes, does not show.
+* One set of random initial values is run (``+verilator+seed+1``), and the
+  stimulus is the testbench's alone.
+* The ungated side is rebuilt from the committed RTL, so uncommitted edits
+  reach the gated side alone, and the checkout needs its last commit. A later
+  change to the gated lines must renew the patch, since it is applied
+  without fuzz and a failed hunk fails the run.
+* Netlists are not compared. Sign-off's gate-level runs repeat the
+  testbench on them.
+* The final drop is not compared with an ungated drop. Its own bench
+  compares it with the base revision, and both carry the gates.
+
+10.3 Assertions
 ---------------
 
 The RTL carries the assertions given in the following table.
@@ -721,9 +906,13 @@ Assertion                Module              Rule
                                              the cap
 ``request_forwarded``,   ``bank_pipeline``   A row read at the edge that writes it takes the
 ``credit_forwarded``                         written data from the pipeline
+``request_write_gated``  ``bank_pipeline``   A request write reaches its register file
+                                             through an open write gate
+``credit_write_gated``   ``bank_pipeline``   A credit write reaches its register file through
+                                             an open write gate
 =======================  ==================  =====================================================
 
-10.3 Scripts and sign-off
+10.4 Scripts and sign-off
 -------------------------
 
 The project's scripts cover what sign-off does not measure: a scan shift

@@ -62,8 +62,12 @@ Open at release 1.0:
   round leaves corner spacing markers against held wires on run full_4's
   exercise (`runs/eco_trial.rst`, section 6). Runs full_5 and drop_5
   needed no fix that adds a cell; drop_5's one fix was a flavour swap.
-- Mutant 92 (the waiting-pair message filter) survives on the drop and is
-  covered by its proof at the normal level only (`formal/README.md`).
+- Mutant 92 (the waiting-pair message filter) survives on the drop, and
+  at the release its proof covered the normal level only. After the
+  release, `formal/waiting_filter_priority.sby` compares both request
+  levels. In `make formal-drop` at commit 02087eb its k-induction passed
+  in 80 s and its reach in 206 s, and its case failed as it must in 139 s
+  (`formal/README.md`, section 5).
 
 The picture shows run full_4's final database, which run full_5's equals
 byte for byte: register files in dark blue, banks in light blue, matcher
@@ -121,7 +125,7 @@ share of power and IR drop are estimates.
 | Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
 | Recovery after `grant_ready` low | a cycle within 7 clocks of the release (interface, section 5.2) | bound met after 24 holds at every phase of the cycle (run `recovery`) | met in RTL simulation |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; LEF and Liberty of both reproduced in runs signoff_6 and drop_5 (`rebuilt`) | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; LEF and functional Liberty of both reproduced in runs signoff_6 and drop_5 (`rebuilt`); after release 1.0, `make views` also writes shift-mode Liberty and an SDC of each mode and corner that needs no sign-off file, whose Liberty is not yet committed from a release database | met at release 1.0 |
 | Cells | about 48,000 placed (first estimate) | 68,441 final, 65,495 at placement at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 | over the first estimate, at the corrected plan |
 | Clock skew and insertion | 40 ps and 300 ps at SS | 34.5 ps and 268.2 ps over 8,221 sinks on sign-off's SS parasitics (own check) | met |
 | Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, every target of the specification | run drop_5: base's pins, order and outline (`frozen` passes); setup +14.7 ps at SS, +162.4 ps at TT, +239.6 ps at FF, +83.2 ps at SS in shift mode; hold +17.6 ps at SS, +5.5 ps at FF; no pin over the slew limit; matcher phases +148.9 ps at placement; 2,666 grants per 1,000 clocks at enable 0 and 1; SLVT 2.0%; IR VDD 1.66%, VSS 2.07% (estimate); skew 34.0 ps, insertion 274.5 ps; 58.1% at floorplan, 56.4% at placement, 59.2% final, centre 75.3% | met but the area budgets, which are listed with their cause |
@@ -134,20 +138,34 @@ share of power and IR drop are estimates.
   in run full_5 and 1 h 9 min in run drop_5, against 2 h 15 min at 8
   threads in run full_4). The flow has no way to stop the router early and
   keep its work.
-- The drop's slew margin rests on the routing ECO stage: repair before
-  routing judges slew on the placement estimate, which sign-off's
-  extraction exceeded up to about twice on long nets (runs drop_1, drop_3,
-  drop_4), and the bound of 32 loads a net left one fanout buffer at
-  326 ps at SS that the ECO's slew round moved to SLVT. The drop's worst
-  slew is 0.3172 ns at SS against 0.32 ns (run drop_5).
+- The drop's slew margin at release 1.0 rests on the routing ECO stage.
+  In run drop_5 the fanout split to 32 loads, made by the repair at global
+  routing, left eight BUFx2 scan enable buffers whose nets that repair
+  never judged, one of them at 326 ps at SS in sign-off's extraction
+  before the ECO's slew round moved its driver to SLVT. The drop's worst
+  slew is 0.3172 ns at SS against 0.32 ns (run drop_5). The drop's flow
+  now splits ahead of global routing and repairs there with a 25% margin,
+  derived from the measured ratio of extracted to estimated slew (block
+  specification, section 7.3). Run slew_trial shows it on the global-route
+  estimate only; the routed result comes with the next full run of the
+  drop, which has not been made.
+- The floorplan check holds the floorplan figure within one point of its
+  target and the final figure within 2.0 points above it (block
+  specification, section 4.1). It fails on the drop, at 58.1% against
+  56%, the listed area miss, so the drop's own checks and `make signoff`
+  end in a failure until that miss is resolved. On release 1.0's
+  databases the base passes and the drop fails on that item alone
+  (run slew_trial).
 - The drop's matcher mutant 21 (`needs_two` loaded in every clock) is
   decided by sign-off's own proof in some runs and left to simulation,
   where it survives, in others; `formal/matcher_needs_two.sby` proves it
-  equivalent, and `make formal-drop` runs that proof and its case, and
-  the proof of mutant 12, whose file the drop leaves as it is. Mutant 92
-  survives on the drop too, and its proof compares the normal-level
-  requests only, not the drop's high-priority plane, which is written
-  under the same filter: mutant 92 is not proved equivalent on the drop.
+  equivalent. `make formal-drop` runs that proof, the proof of mutant 12,
+  whose file the drop leaves as it is, and the proof of mutant 92 at both
+  request levels (`formal/waiting_filter_priority.sby`), with the cases of
+  the drop's two proofs. These runs took 10 min 42 s together at commit
+  02087eb, of which the new proof and its case took about 7 min, and CI
+  has not been run again with them. Sign-off's `mutants` check still lists mutants 12 and 92 as
+  survivors on the drop.
 - The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
   round does not yet come clean: on run full_4 with 19 hold buffers its
   routing left 33 corner spacing markers against held wires, 15 after one
@@ -158,9 +176,11 @@ share of power and IR drop are estimates.
   under the fault), and its short holds do not check how full the stream
   was. The bound of 20 clocks for the first cycle's words has no slack, which
   holds only because the RTL's timing is deterministic.
-- The timing models cover the functional mode only and carry no derates,
-  and the delivered SDCs source `/opt/signoff/sdc.tcl` for the port budgets
-  (integration notes, section 9).
+- The timing models carry no derates. The delivered SDCs hold the port
+  budgets as numbers for the database they were written from, and on the
+  shift-mode paths from `core_rst_n` to the ready and valid outputs they
+  allow the reference register's late clock arrival more than the
+  project's SDC does (integration notes, section 9.1).
 - The shift-mode constraints bound the core reset to the ready and valid
   outputs by a second set_max_delay of 6,000 ps, which names both ends and
   takes over from the one-period bound for those paths. Sign-off's timing
@@ -178,10 +198,10 @@ share of power and IR drop are estimates.
   does not test capture. The four-state reset check compares the grant
   beats with the RTL run of the same stimulus, not with the reference
   model, which Icarus cannot compile.
-- The proof of mutant 92 repeats the matcher's request formula and names
-  internal signals, so it must follow any RTL change. The latency bounds
-  of the interface (32 clocks for an update, 12 for a configuration write)
-  are derived by hand and not proved.
+- The proofs of mutant 92 on both revisions repeat the matcher's request
+  formulas and name internal signals, so they must follow any RTL change.
+  The latency bounds of the interface (32 clocks for an update, 12 for a
+  configuration write) are derived by hand and not proved.
 - The centre region holds the matrix and matcher at 45.8% rather than the
   40% planned, and two pacers are placed south of it.
 - The whole design is timed with the register file's typical-only view,
@@ -205,7 +225,7 @@ share of power and IR drop are estimates.
 | `flow/` | OpenROAD flow settings, floorplan, power grid, scan, clock tree and repair scripts |
 | `scripts/` | The project's own checks (scan shift, four-state reset, Vt mix, targets, clock tree), lint waivers, the bump map's feed points, the IR split by segment and the worst-path excerpt |
 | `signoff/` | Sign-off configuration, locked limits, open items (`pending`), and the deliberate test bugs of its faults (`faults/`) |
-| `formal/` | Equivalence proofs of the three surviving mutants (two of the frozen RTL, one of the drop's matcher), with a failing case for each |
+| `formal/` | Equivalence proofs of the three surviving mutants (two of the frozen RTL, and on the drop's RTL the matcher's mutant and the matrix mutant at both request levels), with a failing case for each |
 | `eco/` | The final drop as RTL, testbench, interface and flow patches, and the make file that builds it from a patched copy |
 | `views/` | Committed hand-off views (LEF abstract and Liberty models) of each revision, written by `make views` |
 | `runs/` | Run table, run records, layout pictures, sign-off record and report excerpts |
@@ -223,15 +243,17 @@ Debian packages that the scripts use.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores and the mutant proofs (the drop's in its copy) beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
+| `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores, the gating comparison at 3 threads and the mutant proofs (the drop's in its copy) beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
 | `make signoff` | Both revisions' flows to GDS from an empty `build/`, side by side at 7 threads each, with detailed routing one revision at a time at 12 threads (a lock in `build/`, since one router takes up to 27 GB); then for each revision as soon as its flow ends, its views, a whole `signoff run` with its figures added to `runs/signoff.csv` (3 cores while the other revision routes, 10 after), and the own checks on its final database (scan shift, four-state reset, Vt mix, targets, clock tree); `make judge-base` judges a built base alone |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
+| `make compare-gating` | The gated register-file clocks against the ungated RTL (the committed RTL with `eco/ungated_register_files.patch`), every output at both edges of every clock in all bench runs, at 3 threads (block specification, section 10.2) |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to a stage, with reports in `build/flow/summary/`; `eco` is the routing ECO stage (`flow/scripts/eco_route.tcl`) |
-| `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map) |
+| `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock`, `make check-clock-ff` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map); `check-targets` also needs `CHECK_STAGE` (`place` or `final`) and reads the run's floorplan database (`CHECK_FLOORPLAN_DB`); the clock check runs at SS or FF (`CHECK_SPEF`, `CHECK_SPEF_FF`), with `CHECK_ARRIVALS` naming a release 1.0 table of register file clock arrivals in `runs/` |
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
-| `make formal`, `make formal-cases`, `make formal-drop` | Equivalence proofs of the frozen RTL's two surviving mutants, the non-equivalent cases on which they must fail, and the proof and case of the drop's surviving matcher mutant in the drop's copy |
+| `make regfile-arrivals` | The register file clock arrival table of a final database at SS and FF (`ARRIVALS_DB`, `ARRIVALS_SPEF` for the folder of sign-off's parasitics), as committed for release 1.0 in `runs/` |
+| `make formal`, `make formal-cases`, `make formal-drop` | Equivalence proofs of the frozen RTL's two surviving mutants, the non-equivalent cases on which they must fail, and the proofs and cases of the drop's surviving mutants in the drop's copy |
 | `make grid-drc` | The kit's DRC deck on the floorplan's power grid, before placement |
-| `make views` | The hand-off views of a finished build (`flow/views.mk`); another revision names its results, chain map and name |
+| `make views` | The hand-off views of a finished build (`flow/views.mk`), read back, with the SDC cases of `tests/cases` that must fail the read-back; another revision names its results, chain map and name |
 | `make -f eco/drop.mk drop-source drop-final drop-signoff` | The final drop applied to a copy under `build/drop`, its flow to GDS, and its views, whole sign-off run and own checks; `drop-grt` stops after global routing |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
