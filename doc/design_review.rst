@@ -338,3 +338,98 @@ table, with the test or run that covers each.
        ``mutants`` (29 of 30 caught, one more proved equivalent by the
        check, and that mutant also by ``formal/matcher_needs_two.sby``),
        ``coverage`` and the three faults pass.
+
+3. Findings on release 1.1
+==========================
+
+The plan of release 1.1, which gates the 32 register-file clock pins
+(specification, sections 3.4, 5.2 and 6), was reviewed against the
+requirements, the whole plan and the files of release 1.0 before the RTL
+change. No requirement or target was eased. The findings are given in the
+following table, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 9 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``clock_gate`` instantiates ``ICGx1``, which the flow cannot resize.
+       One ``rclk`` or ``wclk`` pin loads about 25 fF, and at SS the gate
+       then takes about 188 ps with about 371 ps of transition, over the
+       320 ps limit and past the register file's table (227 ps). Tapped
+       where release 1.0's buffer was, each pin arrives about 143 ps later
+       at SS and 53 ps later at FF, which takes the base's worst FF hold
+       (+6.2 ps, into a register file) to about -47 ps.
+     - serious
+     - A strong gate chosen by the wrapper's ``DRIVE`` parameter: the RTL
+       instantiates ``ICGx8DC``, and the tree stage and the routing ECO
+       stage choose among the DC family from ``ICGx4DC`` to ``ICGx8DC``,
+       which share one footprint, in three flavours.
+     - ``runs/gate_trial.rst``: ``ICGx4`` in RVT took 76 to 94 ps at SS on
+       the estimate, ``ICGx8DC`` in SLVT 29 to 35 ps. Sign-off's
+       ``electrical`` and hold at FF, and the project's clock check, in runs
+       full_6 and drop_6.
+   * - G2
+     - The 60 mW target took all 95.1 mW of the register files as edge
+       power. It is 68.9 mW of edges, 2.1 mW of leakage and 24 mW that
+       sign-off adds, so with exact enables at 32 to 36% the base reaches
+       66 to 69 mW and the drop 68 to 71 mW.
+     - serious
+     - Targets of 70 mW (base) and 72 mW (drop) as ``[[goal]]`` entries of
+       the sign-off configurations, with the register files' share taken
+       from sign-off's power per instance.
+     - Sign-off's ``power`` and ``goals`` on the locked workload in runs
+       full_6 and drop_6, and ``scripts/power_share.py`` on their runs.
+   * - G3
+     - A window of 10 ps around release 1.0's arrival lets a pin arrive
+       7 ps later at FF, giving -0.8 ps on the +6.2 ps hold path, or 10 ps
+       earlier on bank 4, the earliest sinks, giving 44.5 ps of skew. A
+       gate matched at SS also moves at FF, since its delay scales 2.0 to
+       2.4 times between the corners against 1.66 for the buffer.
+     - serious
+     - No register-file clock pin later than in release 1.0 at SS or FF,
+       nor more than 5 ps earlier at SS, against tables of 1.0's sign-off
+       arrivals. The tree stage chooses each gate's strength and flavour
+       on the estimate, and the routing ECO stage again on its extraction.
+     - The project's clock check at SS and at FF against
+       ``runs/regfile_clock_1_0_base.csv`` and ``_priority.csv``, with cases
+       that must fail (``tests/cases/run_window_case.py``), and hold at FF
+       in sign-off, in runs full_6 and drop_6.
+   * - G4
+     - The operation flags are loaded at the edge that reads the row. An
+       even-port grant read at the end of c1 after an idle c0 sees every
+       flag 0, so a read gate enabled by them stays shut while ``ren_in``
+       is 1, ``rdata_out`` keeps the previous row, and in c2 the grant
+       check writes counters computed from the wrong pair's row. A
+       superset from flip-flops that change before the read
+       (``match_held``) opens every read gate on every clock.
+     - serious
+     - Read gates take the port's exact read enable, which is timed to
+       the gate's clock on the built tree. Write gates take a superset
+       formed from ``~init_done``, ``op_request`` or ``op_arrival``, and
+       ``op_grant``.
+     - The locked bench on the RTL and netlists, ``make compare-gating``
+       (86,026 clocks equal to release 1.0's RTL) with the faults
+       ``read_gate_pass_missed`` and ``write_gate_arrival_missed``, the
+       assertions ``request_write_gated`` and ``credit_write_gated``, and the
+       read enables' setup on the tree of trial 9 (+428.5 ps at SS).
+   * - G5
+     - ``pre_cts.tcl`` takes the register files' clock pins off their net
+       and ``post_cts.tcl`` hangs both on a ``BUFx12`` fed from a leaf named
+       after that net. With gates in place the net is a gate output, no
+       leaf matches and the flow stops at the first register file. Had one
+       matched, the gates would drive nothing and the macros would run
+       ungated.
+     - serious
+     - The clock scripts change with the RTL. The tree builder never sees
+       the gates, and each is hung where the register file's buffer
+       stood, with the macro pins behind it. The tap nets' drivers are
+       sized up for the gates' clock pins.
+     - The flow of runs full_6 and drop_6 from an empty build, sign-off's
+       ``power`` (gated macro clocks), and the clock check's list of gates
+       and their pins.

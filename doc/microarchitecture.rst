@@ -22,7 +22,7 @@ Module                    Instances  Function
 ``bank_pipeline``         8          One bank, two ports: update queue, both memories, class
                                      choice, counter updates, eligibility messages, grant records
 ``update_queue``          8          First-in first-out queue of ``UPDATE_QUEUE_DEPTH`` updates
-``bank_memory``           16         Wrapper of one ``fakeregfile_64x64`` macro
+``bank_memory``           16         One ``fakeregfile_64x64`` macro with a clock gate on each clock pin
 ``eligibility_matrix``    1          32 x 16 eligibility bits and the grant-done bookkeeping
 ``matcher``               1          Grant cycle timer, masks, pointers, pause and token gating
 ``grant_arbiter``         16         32-input round-robin arbiter of one port
@@ -31,7 +31,7 @@ Module                    Instances  Function
 ``reference_ticker``      1          4-bit Gray count on ``ref_clk``
 ``tick_receiver``         1          Synchronized Gray count, one tick pulse a reference period
 ``grant_packer``          1          Record buffer, beat compaction, grant stream
-``clock_gate``            many       Wrapper of the kit's ``ICGx1`` integrated clock gate
+``clock_gate``            many       Wrapper of a kit integrated clock gate, strength by ``DRIVE``
 ``synchronizer``          5          Two-stage synchronizer
 ``reset_synchronizer``    3          Asynchronous assertion, synchronous release, test bypass
 ========================  =========  ==============================================================
@@ -237,5 +237,20 @@ c5. With ``grant_ready`` high, the count in c4 is exactly 32 (eight in use,
 
 Registers that load rarely or in groups sit behind a ``clock_gate``: the
 configuration registers by group, the update queue entries, and the packer's
-buffer entries. The wrapper instantiates ``ICGx1_ASAP7_75t_R`` with its test
-enable on ``scan_en``, so that every flip-flop is clocked during shift.
+buffer entries. The wrapper instantiates ``ICGx1_ASAP7_75t_R`` for them with
+its test enable on ``scan_en``, so that every flip-flop is clocked during
+shift.
+
+Each clock pin of a register file has a gate of its own inside
+``bank_memory``, which instantiates ``ICGx8DC`` (``GATE_DRIVE``). The read
+gate of a memory opens on the same signal as its ``ren_in``
+(``read_request`` or ``read_credit``), formed in the clock of the read from
+the phase, ``match_held``, the queue head and the pass flags. The write gate
+opens on ``request_write_early`` or ``credit_write_early``, which are
+``~init_done | op_request | op_grant`` and ``~init_done | op_arrival |
+op_grant``. They cover ``request_write`` and ``credit_write``, since
+``grant_ok`` implies ``op_grant``, and they come from flip-flops alone, so
+the grant check stays off the gates' enable paths. The assertions
+``request_write_gated`` and ``credit_write_gated`` hold this. The macros keep
+their exact enables, so they see the same edges with enables high as
+without gates.

@@ -197,10 +197,34 @@ and the second after placement. They also write the chain map of lengths and
 polarities. In ``shift`` the scan ports have 40% of the 10 ns period (4 ns)
 outside the block.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
-wrapper. They gate the configuration registers by group, the update queue
-entries and the packer's buffer entries. Their test enable is tied to
-``scan_en``, so every flop is clocked during shift.
+Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, whose
+``DRIVE`` parameter sets their strength. They are listed in the following
+table. Their test enable is tied to ``scan_en``, so every flop and register
+file is clocked during shift.
+
+=================================  =====  ===================  ==============================
+Gated clock                        Gates  Cell                 Enable
+=================================  =====  ===================  ==============================
+Configuration registers, by group  55     ``ICGx1``, RVT       write to the group
+Update queue entries               32     ``ICGx1``, RVT       push into the entry
+Packer buffer entries              48     ``ICGx1``, RVT       write of the entry
+Register file ``rclk``             16     DC family, 4 to 8    exact read enable
+Register file ``wclk``             16     DC family, 4 to 8    superset of the write enable
+=================================  =====  ===================  ==============================
+
+A register-file gate drives one clock pin of about 25 fF, which the
+weakest gate would drive with more transition than the 320 ps limit, so
+the RTL instantiates ``ICGx8DC``. The gates of the DC family (``ICGx4DC``,
+``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC``) share one footprint and pin
+geometry in every flavour, and the flow picks one for each pin (section
+6). A read gate opens on its port's exact read enable, because the
+operation flags are loaded at the edge that reads the row. A write gate
+opens on ``~init_done``, ``op_request`` (``op_arrival`` for the credit file)
+or ``op_grant``, which covers the write enable, since ``grant_ok`` only
+narrows ``op_grant`` and the grant check stays off the gate's enable path.
+The register files keep their exact enables on ``ren_in`` and ``wen_in``, so
+they behave as without gates on every edge that reaches them and hold
+their read data on every other.
 
 4. Floorplan
 ============
@@ -354,8 +378,8 @@ a tile, mirrored so that their pins (M4, along one 28 um edge) face the
 tile's logic column. Each keeps a halo on its pin edge wide enough for about
 five hold buffers an input, because the macro needs 50 ps of hold at each
 corner. Where two macros are stacked, the rows between them are at least
-14 um tall or are blocked. Both clock pins of each macro take ``core_clk``
-from the register tree (section 6).
+14 um tall or are blocked. Each clock pin of a macro takes ``core_clk``
+from the register tree through a clock gate of its own (section 6).
 
 4.4 Pins
 --------
@@ -417,21 +441,19 @@ Over 16,250 um2 this is about 2.5 W/mm2. The bank tiles are the densest
 part, near 3.7 W/mm2 from their two macros alone, but each is smaller than
 one bump cell.
 
-The workload's power on run full_3's final netlist is 113.0 mW at TT, of
-which 95.1 mW is drawn by the register files. Their Liberty view puts all
-of it on the edges of ``rclk`` and ``wclk``, 1.345 pJ an edge, so each
-register file draws about 4.3 mW whether or not a port is used, and the
-sign-off setting adds 1.5 mW a macro on top. In the same workload the
-read and write enables of every register file are high in 32 to 36% of the
-clocks (sign-off's activity of run full_3). A clock gate on each port,
-enabled by that port's enable, would thus remove about two thirds of the
-register files' clock power, near 60 mW. The base revision keeps its
-register-file clocks free-running. Its RTL is frozen, and the drop limit
-is met without the gates (section 5.3), so the saving does not justify a
-change after freeze with its verification and a new clock-tree balance of
-32 gated branches. The gates are a candidate for a later revision whose
-RTL changes anyway. All of these figures rest on the register file's
-typical-only view and are estimates.
+The workload's power in release 1.0 (run full_5) is 113.0 mW at TT, of
+which 95.1 mW is drawn by the register files. Their Liberty view puts
+68.9 mW on the edges of ``rclk`` and ``wclk``, 1.345 pJ an edge with both
+pins of all 16 macros running free, 2.1 mW is their leakage, and sign-off
+adds 1.5 mW a macro (24 mW). In the same workload the read and write
+enables of every register file are high in 32 to 36% of the clocks. A gate
+on each clock pin, enabled by that port's enable, removes about two thirds
+of the edge power, which gives 66 to 69 mW for the base and 68 to 71 mW
+for the drop. Release 1.1 gates the 32 pins (section 3.4), with targets of
+70 mW for the base and 72 mW for the drop on the same workload. The
+register files' share is read from sign-off's power per instance
+(``scripts/power_share.py``). All of these figures rest on the register
+file's typical-only view and are estimates.
 
 5.3 IR drop budget and bump model
 ---------------------------------
@@ -482,11 +504,20 @@ edge and built from LVT buffers. Clock wires are estimated on M5 during tree
 synthesis, since the platform's default clock wire resistance (51 ohm/um) is
 more than twice M5's (19 ohm/um). The macros' clock pins are left off the
 tree while it is built, because a separate macro tree clocks the macros well
-apart from their flops. Each register file then gets a buffer of its own
-beside its clock pins, fed two levels above the nearest leaf, since its two
-clock pins load a buffer far more than a leaf's flops do. The tree builder
+apart from their flops. Each register-file clock gate is then placed
+beside its pin and fed two levels above the nearest leaf, since a register
+file's clock pin loads its driver far more than a leaf's flops do. Each
+pin must arrive no later than in release 1.0 at SS and FF, and no more than
+5 ps earlier at SS, because the worst hold at FF ends at a register-file
+input and the skew is near its target. The flow sets this by the gate's
+strength and flavour within the DC family, first on the placement estimate
+after the tree and again in the routing ECO stage on extracted wires. A
+gate's clock pin loads its tap net ten times as much as release 1.0's
+buffer did, so the tap nets' drivers are ``BUFx16f`` (``runs/gate_trial.rst``).
+The tree builder
 balances the branches behind clock gates coarsely, so a gate whose flops
-arrive early on average gets up to three buffers ahead of its clock pin.
+arrive early on average gets up to three buffers ahead of its clock pin,
+as long as its latest flop stays no later than the latest free flop.
 The ``ref_clk`` tree serves a handful of flops beside its pin.
 
 After the tree, each scan chain keeps its flops but visits them leaf by

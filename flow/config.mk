@@ -110,6 +110,7 @@ export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_base.csv
 export REGFILE_CLOCK_OFFSET   = -29.9
 export REGFILE_CLOCK_AIM      = 1.0
 export REGFILE_GATE_LEVEL     = 2
+export REGFILE_TAP_GATES      = 4
 export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
 
 export HOLD_SLACK_MARGIN      = 10

@@ -43,7 +43,7 @@ drop_3      fd93a09  final      +12.9     0          +5.5  0         0       9,9
 drop_4      d8fb710  final      +14.7     0          +5.5  0         0       10,015.5    80,891  drop_4.rst
 full_5      44c5ca6  final      +69.7     0          +6.2  0         0       8,842.9     68,441  full_5.rst
 drop_5      44c5ca6  final      +14.7     0          +5.5  0         0       10,015.5    80,891  full_5.rst
-slew_trial  cc1242d  global     +0.2      0          +10.0 0         n/r     n/k         n/k     slew_trial.rst
+slew_trial  62aa4b2  global     +0.2      0          +10.0 0         n/r     n/k         n/k     slew_trial.rst
                      routing
 ==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
 
@@ -111,7 +111,7 @@ stock classes.
 
 Run slew_trial repeated the drop's global routing stage in one OpenROAD
 session on a copy of run drop_5's tree database, with the drop flow patch
-of commit cc1242d (fanout split ahead of routing, 25% slew margin). Its
+of commit 62aa4b2 (fanout split ahead of routing, 25% slew margin). Its
 figures are on the global-route estimate, without the stage's pin access
 step and antenna repair.
 

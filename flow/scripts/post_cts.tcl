@@ -26,6 +26,32 @@ foreach net [$block getNets] {
 
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set ::regfile_taps {}
+
+# Nets of the gates' tap level, each with its driver's output, for a gate
+# whose nearest tap net is full
+proc tap_chain {leaf_buffer} {
+  set taps [list [list [[$leaf_buffer findITerm Y] getNet] [$leaf_buffer findITerm Y]]]
+  set buffer $leaf_buffer
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend taps [list $net $driver]
+    set buffer [$driver getInst]
+  }
+  return $taps
+}
+set level_nets {}
+foreach leaf $leaves {
+  set taps [tap_chain [lindex $leaf 0]]
+  if {[llength $taps] > $::env(REGFILE_GATE_LEVEL)} {
+    lassign [lindex $taps $::env(REGFILE_GATE_LEVEL)] net driver
+    dict set level_nets [$net getName] [list $net $driver]
+  }
+}
+set tap_gates {}
 foreach entry $::regfile_gates {
   lassign $entry gate_name inst_name pin root_name
   set gate [$block findInst $gate_name]
@@ -49,23 +75,35 @@ foreach entry $::regfile_gates {
     utl::error FLW 932 "no leaf of $root_name near $inst_name"
   }
 
-  # Nets from the leaf up to the root, each with its driver's output
-  set taps [list [list [[$best findITerm Y] getNet] [$best findITerm Y]]]
-  set buffer $best
-  while {1} {
-    set net [[$buffer findITerm A] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+  # Nets from the leaf up to the root. In the drop's first tree one tap net
+  # took 8 gates, whose clock pins and wires made its leaves the latest
+  # sinks, 14 ps after release 1.0's latest on the estimate, so a tap net
+  # takes at most REGFILE_TAP_GATES gates and the next takes the nearest
+  # net of its level with room.
+  set taps [tap_chain $best]
+  set level [expr {min($::env(REGFILE_GATE_LEVEL), [llength $taps] - 1)}]
+  set tap_name [[lindex $taps $level 0] getName]
+  if {[dict exists $tap_gates $tap_name] && [dict get $tap_gates $tap_name] >= $::env(REGFILE_TAP_GATES)} {
+    set nearest ""
+    set nearest_distance 0
+    dict for {name entry} $level_nets {
+      if {[dict exists $tap_gates $name] && [dict get $tap_gates $name] >= $::env(REGFILE_TAP_GATES)} {
+        continue
+      }
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $entry
+        set nearest_distance $distance
       }
     }
-    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      break
+    if {$nearest eq ""} {
+      utl::error FLW 937 "no tap net with room for $gate_name"
     }
-    lappend taps [list $net $driver]
-    set buffer [$driver getInst]
+    set taps [lreplace $taps $level $level $nearest]
+    set tap_name [[lindex $nearest 0] getName]
   }
+  dict incr tap_gates $tap_name
   dict set ::regfile_taps $gate_name $taps
 
   # Beside the macro edge that holds the clock pin, outside its halo
@@ -77,10 +115,10 @@ foreach entry $::regfile_gates {
   }
   $gate setLocation [expr {round($x)}] [expr {round($pin_y)}]
   $gate setPlacementStatus PLACED
-  set level [expr {min($::env(REGFILE_GATE_LEVEL), [llength $taps] - 1)}]
   [$gate findITerm CLK] connect [lindex $taps $level 0]
   dict set ::regfile_levels $gate_name $level
-  utl::info FLW 933 [format "%s/%s gated by %s on %s, level %d above a leaf %.1f um away"     $inst_name $pin $gate_name [[lindex $taps $level 0] getName] $level [expr {$best_distance / $micron}]]
+  utl::info FLW 933 [format "%s/%s gated by %s on %s, level %d above a leaf %.1f um away" \
+    $inst_name $pin $gate_name [[lindex $taps $level 0] getName] $level [expr {$best_distance / $micron}]]
 }
 
 # The two gates of a register file load their tap net with 11.8 fF of
