@@ -42,7 +42,7 @@ diff -ruN a/flow/config.mk b/flow/config.mk
 +export REGFILE_CLOCK_OFFSET   = -21.9
  export REGFILE_CLOCK_AIM      = 1.0
  export REGFILE_GATE_LEVEL     = 2
- export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
+ export REGFILE_TAP_GATES      = 4
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk
