@@ -23,26 +23,24 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
  export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
  
-@@ -100,14 +108,14 @@
- export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
- 
- # Each register-file clock gate is tuned to its pin's arrival in release
--# 1.0 (run full_5), REGFILE_CLOCK_AIM ps earlier, by its strength and
-+# 1.0 (run drop_5), REGFILE_CLOCK_AIM ps earlier, by its strength and
- # flavour within the DC family of ICG cells, which share one footprint.
--# The placement estimate after the tree read 29.9 ps above sign-off's
--# extraction on these pins in that run (27.5 to 32.7 ps), which
-+# The placement estimate after the tree read 21.9 ps above sign-off's
-+# extraction on these pins in that run (18.3 to 23.5 ps), which
- # REGFILE_CLOCK_OFFSET takes back. The gates hang two levels above the
- # nearest leaf, where 1.0's buffer stood.
+@@ -102,12 +110,12 @@
+ # Each register file keeps its own buffer, two levels above its nearest
+ # leaf as in release 1.0, and the buffer drives the file's two clock
+ # gates. Each gate is tuned to its pin's arrival in release 1.0 (run
+-# full_5), REGFILE_CLOCK_AIM ps earlier, by its strength and flavour within
++# drop_5), REGFILE_CLOCK_AIM ps earlier, by its strength and flavour within
+ # the DC family of ICG cells, which share one footprint. The placement
+-# estimate after the tree read 29.9 ps above sign-off's extraction on these
+-# pins in that run (27.5 to 32.7 ps), which REGFILE_CLOCK_OFFSET takes back.
 -export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_base.csv
 -export REGFILE_CLOCK_OFFSET   = -29.9
++# estimate after the tree read 21.9 ps above sign-off's extraction on these
++# pins in that run (18.3 to 23.5 ps), which REGFILE_CLOCK_OFFSET takes back.
 +export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_priority.csv
 +export REGFILE_CLOCK_OFFSET   = -21.9
  export REGFILE_CLOCK_AIM      = 1.0
- export REGFILE_GATE_LEVEL     = 2
- export REGFILE_TAP_GATES      = 4
+ export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
+ export REGFILE_BUFFER_LEVEL   = 3
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk

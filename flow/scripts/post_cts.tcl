@@ -1,16 +1,20 @@
 # ============================================================================
-# post_cts.tcl   register-file gates onto the tree, then repair
+# post_cts.tcl   register files onto the tree, then repair
 # ============================================================================
 
 set block [ord::get_db_block]
 
-# Each register-file clock gate stands beside its clock pin, fed from a
-# net of the register tree near the pin, so that the pin is clocked at a
-# leaf's time. Hung on a leaf directly, the register files' pins were the
-# latest sinks of the tree (373 ps against a mean of 313 ps in the first
-# full run). Each gate takes the place and tap of the buffer that stood
-# there in release 1.0, and its strength and flavour then set its pin's
-# arrival (regfile_clock.tcl).
+# Each register file gets its own clock buffer beside its clock pins, fed
+# from the parent net of the nearest register-tree leaf, so that it is
+# clocked at a leaf's time, and the buffer drives the file's two clock
+# gates, which stand beside it. Hung on a leaf directly, the register files
+# were the latest sinks of the tree (373 ps against a mean of 313 ps in the
+# first full run). Hung there without the buffer, each gate put its 5.9 fF
+# clock pin at the far end of the tap net's branch into the channel
+# between two register files, where the routed branch ran 37 ps against
+# 19 ps on the estimate in run full_6. The buffer puts 1.2 fF there, as in
+# release 1.0. The gates' strength and flavour then set each pin's arrival
+# (regfile_clock.tcl).
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_regs [$net getName]]} {
@@ -24,39 +28,31 @@ foreach net [$block getNets] {
   }
 }
 
+# The same buffer as the tree's, from the builder's buffer list
+if {![regexp -- {-buf_list\s+(\S+)} $::env(CTS_ARGS) -> buffer_name]} {
+  utl::error FLW 933 "CTS_ARGS names no -buf_list"
+}
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 934 "no master $buffer_name"
+}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set ::regfile_taps {}
-
-# Nets of the gates' tap level, each with its driver's output, for a gate
-# whose nearest tap net is full
-proc tap_chain {leaf_buffer} {
-  set taps [list [list [[$leaf_buffer findITerm Y] getNet] [$leaf_buffer findITerm Y]]]
-  set buffer $leaf_buffer
-  while {1} {
-    set net [[$buffer findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      break
-    }
-    lappend taps [list $net $driver]
-    set buffer [$driver getInst]
-  }
-  return $taps
-}
-set level_nets {}
-foreach leaf $leaves {
-  set taps [tap_chain [lindex $leaf 0]]
-  if {[llength $taps] > $::env(REGFILE_GATE_LEVEL)} {
-    lassign [lindex $taps $::env(REGFILE_GATE_LEVEL)] net driver
-    dict set level_nets [$net getName] [list $net $driver]
-  }
-}
-set tap_gates {}
+set regfiles [dict create]
 foreach entry $::regfile_gates {
   lassign $entry gate_name inst_name pin root_name
-  set gate [$block findInst $gate_name]
+  dict lappend regfiles $inst_name [list $gate_name $pin $root_name]
+}
+
+dict for {inst_name gates} $regfiles {
   set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  set root_name [lindex $gates 0 2]
+  set pin_x 0.0
+  set pin_y 0.0
+  foreach entry $gates {
+    lassign [[$inst findITerm [lindex $entry 1]] getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $gates]}]
+    set pin_y [expr {$pin_y + $y / [llength $gates]}]
+  }
 
   set best ""
   set best_distance 0
@@ -75,68 +71,41 @@ foreach entry $::regfile_gates {
     utl::error FLW 932 "no leaf of $root_name near $inst_name"
   }
 
-  # Nets from the leaf up to the root. In the drop's first tree one tap net
-  # took 8 gates, whose clock pins and wires made its leaves the latest
-  # sinks, 14 ps after release 1.0's latest on the estimate, so a tap net
-  # takes at most REGFILE_TAP_GATES gates and the next takes the nearest
-  # net of its level with room.
-  set taps [tap_chain $best]
-  set level [expr {min($::env(REGFILE_GATE_LEVEL), [llength $taps] - 1)}]
-  set tap_name [[lindex $taps $level 0] getName]
-  if {[dict exists $tap_gates $tap_name] && [dict get $tap_gates $tap_name] >= $::env(REGFILE_TAP_GATES)} {
-    set nearest ""
-    set nearest_distance 0
-    dict for {name entry} $level_nets {
-      if {[dict exists $tap_gates $name] && [dict get $tap_gates $name] >= $::env(REGFILE_TAP_GATES)} {
-        continue
-      }
-      lassign [[[lindex $entry 1] getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $entry
-        set nearest_distance $distance
-      }
+  # REGFILE_BUFFER_LEVEL levels up, because the buffer and the gate
+  # behind it take longer than a leaf buffer does
+  set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $::env(REGFILE_BUFFER_LEVEL)} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
     }
-    if {$nearest eq ""} {
-      utl::error FLW 937 "no tap net with room for $gate_name"
-    }
-    set taps [lreplace $taps $level $level $nearest]
-    set tap_name [[lindex $nearest 0] getName]
+    set parent [[[$driver getInst] findITerm A] getNet]
   }
-  dict incr tap_gates $tap_name
-  dict set ::regfile_taps $gate_name $taps
 
-  # Beside the macro edge that holds the clock pin, outside its halo
+  # Beside the macro edge that holds the clock pins, outside its halo
   set box [$inst getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - round(2.5 * $micron)}]
   } else {
     set x [expr {[$box xMax] + round(1.5 * $micron)}]
   }
-  $gate setLocation [expr {round($x)}] [expr {round($pin_y)}]
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect [lindex $taps $level 0]
-  dict set ::regfile_levels $gate_name $level
-  utl::info FLW 933 [format "%s/%s gated by %s on %s, level %d above a leaf %.1f um away" \
-    $inst_name $pin $gate_name [[lindex $taps $level 0] getName] $level [expr {$best_distance / $micron}]]
-}
-
-# The two gates of a register file load their tap net with 11.8 fF of
-# clock pins, where release 1.0's buffer put 1.2 fF, and the tree builder
-# never saw that load. It made the leaves below those nets up to 4 ps
-# later on the estimate, so their drivers take the next buffer up.
-set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set tap_drivers {}
-foreach entry $::regfile_gates {
-  set driver [[[[$block findInst [lindex $entry 0]] findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
-    dict set tap_drivers [[$driver getInst] getName] [$driver getInst]
+  regsub -all {[^A-Za-z0-9]+} $inst_name _ name
+  set buffer [odb::dbInst_create $block $buffer_master "regfile_clock_buffer_$name"]
+  $buffer setLocation [expr {round($x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block "regfile_clock_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $gates {
+    set gate [$block findInst [lindex $entry 0]]
+    $gate setLocation [expr {round($x)}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
   }
+  utl::info FLW 933 [format "%s clocked through its buffer from %s, parent of a leaf %.1f um away" \
+    $inst_name [$parent getName] [expr {$best_distance / $micron}]]
 }
-foreach driver [dict values $tap_drivers] {
-  $driver swapMaster $tap_master
-}
-utl::info FLW 934 "[dict size $tap_drivers] tap nets of register-file gates driven by [$tap_master getName]"
 global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl

@@ -28,12 +28,7 @@ proc regfile_measure {} {
   set measured {}
   foreach entry $::regfile_gates {
     lassign $entry gate_name inst_name pin
-    set gate  [$block findInst $gate_name]
-    set level [dict get $::regfile_levels $gate_name]
-    set taps  [dict get $::regfile_taps $gate_name]
-    set tap   [regfile_arrival [lindex $taps $level 1]]
-    set arrival [regfile_arrival [[$block findInst $inst_name] findITerm $pin]]
-    dict set measured $gate_name [list $arrival [expr {$arrival - $tap}]]
+    dict set measured $gate_name [list [regfile_arrival [[$block findInst $inst_name] findITerm $pin]]]
   }
   return $measured
 }
@@ -75,10 +70,7 @@ if {[info exists ::env(REGFILE_CLOCK_TARGETS)] && $::env(REGFILE_CLOCK_TARGETS) 
 # strength and flavour, so a gate can take any of them where it stands,
 # before routing or after. Each choice is tried on all gates at once, and
 # each gate takes the one whose pin falls least outside the window, then
-# lies nearest the aim. The gates stay at the tap where release 1.0's
-# buffer stood: one hung a level higher makes its pin about 45 ps earlier,
-# but its wire and clock pin load that level's net, and the pins and leaves
-# below it come later.
+# lies nearest the aim.
 proc regfile_score {arrival target} {
   set difference [expr {$arrival - $target}]
   set miss [expr {$difference > 0.0 ? $difference : max(0.0, -5.0 - $difference)}]
@@ -134,17 +126,15 @@ if {[dict size $targets] > 0} {
 estimate_parasitics -placement
 set measured [regfile_measure]
 set report [open $::env(REPORTS_DIR)/regfile_clock.csv w]
-puts $report "pin,gate,cell,level,arrival_ps,target_ps"
+puts $report "pin,gate,cell,arrival_ps,target_ps"
 foreach entry $::regfile_gates {
   lassign $entry gate_name inst_name pin
   set key [string map {\\ {}} "$inst_name/$pin"]
   lassign [dict get $measured $gate_name] arrival delay
   set target [expr {[dict exists $targets $key] ? [dict get $targets $key] : ""}]
   set cell [[[$block findInst $gate_name] getMaster] getName]
-  puts $report [format "%s,%s,%s,%d,%.1f,%s" $key $gate_name $cell [dict get $::regfile_levels $gate_name] \
-    $arrival $target]
-  utl::info FLW 965 [format "%s at %.1f ps, %s, level %d%s" $key $arrival \
-    $cell [dict get $::regfile_levels $gate_name] \
+  puts $report [format "%s,%s,%s,%.1f,%s" $key $gate_name $cell $arrival $target]
+  utl::info FLW 965 [format "%s at %.1f ps, %s%s" $key $arrival $cell \
     [expr {$target eq "" ? "" : [format ", target %.1f ps" $target]}]]
 }
 close $report
