@@ -6,9 +6,12 @@ read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# A gate of flip-flops, so that shift leaves them unknown. The
+# register-file gates drive macros, which the shift simulation does not
+# follow.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
     lappend gates [$inst getName]
   }
 }

@@ -5,24 +5,26 @@
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 
-# Next flip-flop on a scan path, through port and hold buffers
+# Next flip-flop on a scan path, through port and hold buffers. A QN can
+# feed the logic through a buffer of its own as well, so every buffer is
+# followed, breadth first.
 proc next_flop {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set buffer "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[[$iterm getInst] getMaster] getName]
-      if {$pin eq "SI"} {
-        return [$iterm getInst]
-      }
-      if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
-        set buffer [$iterm getInst]
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+    set buffers {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI"} {
+          return [$iterm getInst]
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+          lappend buffers [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
-    if {$buffer eq "NULL"} {
-      return "NULL"
-    }
-    set net [[$buffer findITerm Y] getNet]
+    set nets $buffers
   }
   return "NULL"
 }
