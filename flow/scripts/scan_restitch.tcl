@@ -105,14 +105,18 @@ for {set chain 0} {$chain < 17} {incr chain} {
   }
   set net [[$port_buffer findITerm Y] getNet]
 
-  # Scan inputs take the previous flip-flop's QN net directly
+  # Scan inputs take the previous flip-flop's QN net directly. The new net
+  # is connected before the old one is pruned: pruned first, a buffer
+  # between the port buffer and the first flip-flop took the port buffer
+  # and its net with it, and the scan input was left on a destroyed net
+  # (run drop_6).
   foreach inst $new_order {
     set scan_input [$inst findITerm SI]
     set old [$scan_input getNet]
     if {$old ne $net} {
       $scan_input disconnect
-      restitch_prune $old
       $scan_input connect $net
+      restitch_prune $old
       incr changed
     }
     set net [[$inst findITerm QN] getNet]
@@ -122,8 +126,8 @@ for {set chain 0} {$chain < 17} {incr chain} {
   set old [$gate_input getNet]
   if {$old ne $net} {
     $gate_input disconnect
-    restitch_prune $old
     $gate_input connect $net
+    restitch_prune $old
   }
 
   set port_driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
