@@ -13,17 +13,7 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  # ============================================================================
  # Floorplan
  # ============================================================================
-@@ -82,6 +87,9 @@
- 
- export PLACE_DENSITY                 = 0.60
- export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-+# The base revision's pins, put back after the pin placer
-+# (eco/credit_scheduler_pins.tcl)
-+export POST_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins_from_base.tcl
- export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
- export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
- 
-@@ -102,12 +110,12 @@
+@@ -105,12 +110,12 @@
  # Each register file keeps its own buffer, two levels above its nearest
  # leaf as in release 1.0, and the buffer drives the file's two clock
  # gates. Each gate is tuned to its pin's arrival in release 1.0 (run
@@ -44,7 +34,7 @@ diff -ruN a/flow/config.mk b/flow/config.mk
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk
-@@ -58,11 +58,12 @@
+@@ -58,7 +58,8 @@
                     'import json; print(" ".join(json.load(open("design.json"))["files"]))')
  SYNTH_INPUTS    := $(FLOW_RTL) \
                     constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
@@ -54,11 +44,6 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
  FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
                     flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
                     flow/scripts/report_floorplan.tcl
--GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
-+GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl flow/scripts/pins_from_base.tcl eco/credit_scheduler_pins.tcl
- PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
-                    flow/scripts/layout_image.py
- CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 --- a/flow/scripts/pre_grt.tcl
 +++ b/flow/scripts/pre_grt.tcl

@@ -82,6 +82,9 @@ export MAX_ROUTING_LAYER    = M7
 
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The base revision's pins, put back after the pin placer
+# (eco/credit_scheduler_pins.tcl)
+export POST_IO_PLACEMENT_TCL         = $(FLOW_SCRIPTS)/pins_from_base.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/fence_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/repair_place.tcl
 

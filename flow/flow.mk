@@ -62,7 +62,7 @@ SYNTH_INPUTS    := $(FLOW_RTL) \
 FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
                    flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
                    flow/scripts/report_floorplan.tcl
-GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl
+GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl flow/scripts/pins_from_base.tcl eco/credit_scheduler_pins.tcl
 PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
                    flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
