@@ -427,9 +427,12 @@ following table, with the test or run that covers each.
        ungated.
      - serious
      - The clock scripts change with the RTL. The tree builder never sees
-       the gates, and each is hung where the register file's buffer
-       stood, with the macro pins behind it. The tap nets' drivers are
-       sized up for the gates' clock pins.
+       the gates. Each register file keeps its own buffer, and the buffer
+       drives the file's two gates beside it, with the macro pins behind
+       them. Hung on the tap net without the buffer, the gates' clock pins
+       at the end of a routed branch into the channel between two register
+       files made bank 6's pins 12.7 ps late in run full_6, so the buffer
+       stays and is fed a level higher (``runs/gate_trial.rst``).
      - The flow of runs full_6 and drop_6 from an empty build, sign-off's
        ``power`` (gated macro clocks), and the clock check's list of gates
        and their pins.

@@ -132,7 +132,8 @@ in the following table.
 Clock         Functional mode   Scan shift   Use
 ============  ================  ===========  =========================================
 ``core_clk``  800 MHz, 1.25 ns  100 MHz      Every flip-flop but the reference domain's,
-                                             and both clock pins of each register file
+                                             and each register-file clock pin through
+                                             a clock gate of its own
 ``ref_clk``   156.25 MHz,       100 MHz      Reference ticker and its reset
               6.4 ns                         synchronizer
 ============  ================  ===========  =========================================
@@ -308,6 +309,14 @@ so it is held low in functional mode.
 
 7. Delivery state
 =================
+
+What can be handed over is release 1.0 (commit 44c5ca6), described in the
+rest of this section. Release 1.1 gates each register-file clock pin and
+changes no pin, outline, macro placement, grid or bump map. It draws
+66.7 mW on the workload against 113.0 mW (run full_6, an estimate on the
+register file's typical-only view), and it is not yet signed off, because
+its clock tree misses its skew target and the register files' clock
+arrivals of release 1.0 (``runs/full_6.rst``). Its views are not delivered.
 
 The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
 built it from an empty build folder with one ``make signoff`` call, to a

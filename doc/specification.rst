@@ -400,7 +400,10 @@ South, centre    Clocks, resets, ``scan_en``, ``test_mode``,   40
 ===============  ============================================  ====
 
 The 258 grant pins share the east half of the north edge. In run place_3
-they lie 0.208 um apart on average and at least 0.096 um.
+they lie 0.208 um apart on average and at least 0.096 um. The pins of
+release 1.0's final database (``eco/credit_scheduler_pins.tcl``) are frozen:
+after the pin placer, every later build of both revisions puts them back
+there.
 
 5. Power grid and IR drop
 =========================
@@ -504,17 +507,18 @@ edge and built from LVT buffers. Clock wires are estimated on M5 during tree
 synthesis, since the platform's default clock wire resistance (51 ohm/um) is
 more than twice M5's (19 ohm/um). The macros' clock pins are left off the
 tree while it is built, because a separate macro tree clocks the macros well
-apart from their flops. Each register-file clock gate is then placed
-beside its pin and fed two levels above the nearest leaf, since a register
-file's clock pin loads its driver far more than a leaf's flops do. Each
-pin must arrive no later than in release 1.0 at SS and FF, and no more than
-5 ps earlier at SS, because the worst hold at FF ends at a register-file
-input and the skew is near its target. The flow sets this by the gate's
-strength and flavour within the DC family, first on the placement estimate
-after the tree and again in the routing ECO stage on extracted wires. A
-gate's clock pin loads its tap net ten times as much as release 1.0's
-buffer did, so the tap nets' drivers are ``BUFx16f`` (``runs/gate_trial.rst``).
-The tree builder
+apart from their flops. Each register file then gets a buffer of its own
+beside its clock pins, fed three levels above the nearest leaf, and the
+buffer drives the file's two clock gates, which stand beside it. A gate's
+clock pin loads its driver five times as much as the buffer's input does,
+so the long branch from the tree into the channel between two register
+files ends at the buffer, as in release 1.0 (``runs/gate_trial.rst``).
+Each pin must arrive no later than in release 1.0 at SS and FF, and no
+more than 5 ps earlier at SS, because the worst hold at FF ends at a
+register-file input and the skew is near its target. The flow sets this
+by the gate's strength and flavour within the DC family, first on the
+placement estimate after the tree and again in the routing ECO stage on
+extracted wires. The tree builder
 balances the branches behind clock gates coarsely, so a gate whose flops
 arrive early on average gets up to three buffers ahead of its clock pin,
 as long as its latest flop stays no later than the latest free flop.

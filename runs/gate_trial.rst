@@ -1,5 +1,5 @@
 .. ============================================================================
-.. gate_trial.rst   register-file clock gates on the tree, trials 1 to 9
+.. gate_trial.rst   register-file clock gates on the tree, trials 1 to 11
 .. ============================================================================
 
 ===============================================
@@ -11,7 +11,7 @@ pins. Each pin must arrive no later than in release 1.0 at SS and FF, and
 no more than 5 ps earlier at SS, against the tables
 ``runs/regfile_clock_1_0_base.csv`` and ``_priority.csv`` (sign-off's
 parasitics of runs full_5 and drop_5). The base revision was synthesized,
-placed and put through ``make cts`` nine times on 2026-12-21, at 8 threads,
+placed and put through ``make cts`` eleven times on 2026-12-21, at 6 to 8 threads,
 with the tree stage changed between trials. Figures are the slow corner's
 on the placement estimate after the tree, with release 1.0's pins taken
 29.9 ps later than their sign-off figure, which is how far the estimate of
@@ -117,11 +117,76 @@ credit file, from ``u_matcher/phase[2]``, at +428.5 ps at SS::
 
     g_bank[4].u_bank_pipeline/u_credit_memory/u_read_gate/g_x8.u_clock_gate_cell/ENA (ICGx6p67DC_ASAP7_75t_L) 1323.0  894.4  428.5 (MET)
 
+The drop
+========
+
+The drop's first tree in run drop_6 (commit a1496b7) left 18 of its 32
+pins later than release 1.0, by up to 18.8 ps on the estimate, and its
+skew at 45.0 ps against 29.2 ps for release 1.0's drop on the same
+estimate. Its tree came out about 4 ps later than 1.0's at the root and up
+to 8 ps later two levels above the leaves, and the nearest leaves of four
+register files shared one tap net, so that eight gates loaded it. Its
+leaves became the latest sinks (307.6 ps). On a copy of that database,
+offline in one OpenROAD session, the following changes were measured
+(estimate, gates ``ICGx8DC`` in SLVT unless chosen).
+
+======================================================  =====  ====  ===========
+Change                                                  Late   Max   Sinks, min
+                                                        pins   (ps)  and max (ps)
+======================================================  =====  ====  ===========
+As built                                                18     18.8  255.3, 307.6
+Each gate on the nearest tap net of its level           12     9.4   n/k
+At most 4 gates a tap net, then the strength choice     9      7.7   262.5, 301.6
+At most 2 gates a tap net, then the strength choice     9      14.2  262.6, 300.8
+The 9 late gates a level up, then the strength choice   13     16.3  n/k
+Root and upper tree buffers as ``BUFx16f``              2      4.5   241.0, 305.4
+======================================================  =====  ====  ===========
+
+A gate moved a level up makes later the pins and leaves under the net it
+loads, as in trial 4. Faster upper levels make the register-file pins
+earlier but leave the latest sinks, which hang under the tap nets, where
+they were, so the skew grows. The flow now limits a tap net to four gates
+(commit b22a421), which leaves the base's tree as it was (at most four a
+net), and the drop's tree was built again with it in run drop_6: 14 pins
+late by up to 8.8 ps on the estimate, and 43.9 ps of skew, with bank 0's
+leaves the latest (306.5 ps) under a net of four gates. Commit bac5eeb
+replaced that limit, along with the ``BUFx16f`` tap drivers, by the buffer
+of trials 10 and 11.
+
+Trials 10 and 11: the buffer kept
+==================================
+
+In run full_6 the gates hung on the tap nets left bank 6's pins 12.7 ps
+late at SS after routing (``runs/full_6.rst``): the routed branch of its tap
+net into the channel between the two register files took 37.1 ps against
+18.9 ps on the estimate, with four gates' clock pins (23.6 fF) at its end.
+So each register file keeps release 1.0's own ``BUFx12``, and the buffer
+drives the file's two gates beside it, which puts 1.2 fF at the end of the
+branch again.
+
+=====  =========================================  =======  =====  =========
+Trial  Tree stage                                 Pins     Skew   Insertion
+                                                  outside  (ps)   (ps)
+=====  =========================================  =======  =====  =========
+10     Buffer two levels above the leaf, as in    32 late  n/k    n/k
+       1.0, driving the two gates
+11     Buffer three levels above the leaf         4 late   35.9   298.9
+=====  =========================================  =======  =====  =========
+
+In trial 10 the buffer took 27.7 ps and the gate 27.3 ps, so every pin came
+about 14 ps late. A level higher (commit bac5eeb), four pins of bank 2 are
+0.5 to 1.9 ps late in the fastest gate and the rest within their window.
+The drop's tree with the same stage, built on the placement of the same
+commit in the working build, put 16 pins 0.3 to 3.4 ps late in the fastest
+gate and read 38.5 ps of skew, against 45.0 ps for its first tree and
+29.2 ps for release 1.0's drop. As ``BUFx16f`` the buffer made the pins 2
+to 3 ps earlier but loaded the upper nets with 2.3 fF each, and the latest
+sinks came 3.1 ps later, so the buffer stays a ``BUFx12``.
+
 Left open
 =========
 
-The estimated skew of 37.1 ps is 5.1 ps above release 1.0's on the same
-estimate, and 1.0's grew by 2.5 ps to sign-off, so the routed skew may come
-near its 40 ps target. The drop's tree was not tried, and its offset
-between estimate and sign-off (21.9 ps on run drop_5) is taken from 1.0.
-The fast corner was not judged on the estimate.
+The drop's register-file pins are up to 3.4 ps late on the estimate after
+the tree, where only the routing ECO stage's choice on extracted wires can
+still move them, and then only later. Neither revision has been routed with
+commit bac5eeb's tree at the time of writing.

@@ -11,41 +11,44 @@ table. Timing is at the slow corner with 5% derates and 40 ps of setup
 uncertainty. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is placed standard-cell area without taps.
 
-==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
-Run         Commit   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC     Area (um2)  Cells   Record
-==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
-place_1     none     placement  -329.0    -39,650    n/r   n/r       n/r     n/k         n/k     place_1.rst
-place_2     d3d4508  placement  +94.9     0          n/r   n/r       n/r     8,766.6     67,234  place_1.rst
-place_3     5cb57b5  placement  +130.7    0          n/r   n/r       n/r     8,438.8     65,518  place_3.rst
-cts_trial   5cb57b5  cts        -28.5     -36.2      met   n/r       n/r     n/k         n/k     cts_trial.rst
-full_1      9cabaa9  global     +16.1     0          met   0         n/r     n/k         65,506  full_1.rst
+==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
+Run         Commit   Stage      WNS (ps)  TNS (ps)   Hold   Overflow  DRC       Area (um2)  Cells   Record
+==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
+place_1     none     placement  -329.0    -39,650    n/r    n/r       n/r       n/k         n/k     place_1.rst
+place_2     d3d4508  placement  +94.9     0          n/r    n/r       n/r       8,766.6     67,234  place_1.rst
+place_3     5cb57b5  placement  +130.7    0          n/r    n/r       n/r       8,438.8     65,518  place_3.rst
+cts_trial   5cb57b5  cts        -28.5     -36.2      met    n/r       n/r       n/k         n/k     cts_trial.rst
+full_1      9cabaa9  global     +16.1     0          met    0         n/r       n/k         65,506  full_1.rst
                      routing
-drop_trial  02da0d1  placement  +109.3    0          n/r   n/r       n/r     9,648.0     76,886  drop_trial.rst
-cts_2       none     cts        met       0          met   n/r       n/r     n/k         n/k     clock_tree.rst
-full_2      5d9c861  detailed   met       0          met   0         25      8,864.3     68,756  full_2.rst
-                     routing                                         (pass 7)
-full_3      c803cd0  final      +57.5     0          -0.1  0         0       8,845.3     68,502  full_3.rst,
-                                                                                             signoff.rst
-grid_2      f85e6e4  floorplan  n/r       n/r        n/r   n/r       0       n/r         n/r     grid_2.rst
-eco_trial   b080f59  routing    +65.9     0          -1.7  n/r       n/r     n/r         n/r     eco_trial.rst
+drop_trial  02da0d1  placement  +109.3    0          n/r    n/r       n/r       9,648.0     76,886  drop_trial.rst
+cts_2       none     cts        met       0          met    n/r       n/r       n/k         n/k     clock_tree.rst
+full_2      5d9c861  detailed   met       0          met    0         25        8,864.3     68,756  full_2.rst
+                     routing                                          (pass 7)
+full_3      c803cd0  final      +57.5     0          -0.1   0         0         8,845.3     68,502  full_3.rst,
+                                                                                                    signoff.rst
+grid_2      f85e6e4  floorplan  n/r       n/r        n/r    n/r       0         n/r         n/r     grid_2.rst
+eco_trial   b080f59  routing    +65.9     0          -1.7   n/r       n/r       n/r         n/r     eco_trial.rst
                      ECO
-full_4      628e5b4  final      +69.7     0          +6.2  0         0       8,842.9     68,441  full_4.rst,
-                                                                                             signoff.rst
-drop_t1     bd11281  global     +27.0     0          +9.5  0         n/r     n/k         82,227  drop_trial_2.rst
+full_4      628e5b4  final      +69.7     0          +6.2   0         0         8,842.9     68,441  full_4.rst,
+                                                                                                    signoff.rst
+drop_t1     bd11281  global     +27.0     0          +9.5   0         n/r       n/k         82,227  drop_trial_2.rst
                      routing
-drop_t3     64ec253  global     +0.4      0          +10.0 0         n/r     n/k         76,652  drop_trial_2.rst
+drop_t3     64ec253  global     +0.4      0          +10.0  0         n/r       n/k         76,652  drop_trial_2.rst
                      routing
-drop_1      f01664a  routing    +52.0     0          +3.6  0         0       9,959.6     80,144  drop_1.rst
+drop_1      f01664a  routing    +52.0     0          +3.6   0         0         9,959.6     80,144  drop_1.rst
                      ECO
-drop_2      709bc54  global     +0.3      0          +6.2  0         n/r     n/k         80,098  drop_1.rst
+drop_2      709bc54  global     +0.3      0          +6.2   0         n/r       n/k         80,098  drop_1.rst
                      routing
-drop_3      fd93a09  final      +12.9     0          +5.5  0         0       9,963.4     80,142  drop_3.rst
-drop_4      d8fb710  final      +14.7     0          +5.5  0         0       10,015.5    80,891  drop_4.rst
-full_5      44c5ca6  final      +69.7     0          +6.2  0         0       8,842.9     68,441  full_5.rst
-drop_5      44c5ca6  final      +14.7     0          +5.5  0         0       10,015.5    80,891  full_5.rst
-slew_trial  62aa4b2  global     +0.2      0          +10.0 0         n/r     n/k         n/k     slew_trial.rst
+drop_3      fd93a09  final      +12.9     0          +5.5   0         0         9,963.4     80,142  drop_3.rst
+drop_4      d8fb710  final      +14.7     0          +5.5   0         0         10,015.5    80,891  drop_4.rst
+full_5      44c5ca6  final      +69.7     0          +6.2   0         0         8,842.9     68,441  full_5.rst
+drop_5      44c5ca6  final      +14.7     0          +5.5   0         0         10,015.5    80,891  full_5.rst
+slew_trial  62aa4b2  global     +0.2      0          +10.0  0         n/r       n/k         n/k     slew_trial.rst
                      routing
-==========  =======  =========  ========  =========  ====  ========  ======  ==========  ======  ==============
+gate_trial  various  cts        n/k       n/k        n/r    n/r       n/r       n/k         n/k     gate_trial.rst
+full_6      a1496b7  final      +22.4     0          +5.2   0         0         8,866.4     68,509  full_6.rst
+drop_6      c4e64f5  final      +4.2      0          +7.0   0         0         10,099.5    80,966  full_6.rst
+==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
 was not kept. Run place_1 held the centre fence through legalization, and
@@ -115,6 +118,15 @@ of commit 62aa4b2 (fanout split ahead of routing, 25% slew margin). Its
 figures are on the global-route estimate, without the stage's pin access
 step and antenna repair.
 
+
+Run gate_trial is eleven trials of the base's tree stage and one of the
+drop's, on the placement estimate, at commits from a1496b7 to bac5eeb and
+in between (``gate_trial.rst``). Runs full_6 and drop_6 are one ``make
+signoff`` from an empty build on a clean clone of commit a1496b7, whose drop
+was stopped before routing and built again from its tree stage at commit
+c4e64f5. Their timing and hold are sign-off's (hold at FF), and DRC is the
+router's count, while sign-off's deck found no marker outside the stock
+classes.
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

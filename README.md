@@ -10,30 +10,130 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
 ## Status
 
-Both revisions are signed off from one clean build. One `make signoff`
-call from an empty `build/` on a clean clone of commit 44c5ca6 built the
-base revision (run full_5) and the final drop (run drop_5) to GDS and
-judged each one: the base's whole sign-off run ends in SIGNOFF PASS with 30
-checks passed, and the drop's in SIGNOFF PASS with 31 checks passed, its
-`frozen` check holding it to the base's pins, pin order and outline. Every
-own check passes on both final databases: scan shift through all 17
-chains, four-state reset with the grant beats compared with the RTL, Vt
-mix, floorplan targets and the clock tree. Both revisions' LEF and Liberty
-views were reproduced (`rebuilt`). The call took 3 h 29 min on the 15-core
-machine (`runs/full_5.rst`, `runs/signoff.rst`). Run full_5 rebuilt run
-full_4's base database: every figure, the views and the layout picture are
-equal. The RTL is frozen at commit 1373e5a, and the outline with it; the
-final drop is built from the patches in `eco/` as its own flow in a copy
-(`eco/drop.mk`).
+Release 1.0 is signed off in both revisions and is commit 44c5ca6. One
+`make signoff` call from an empty `build/` on a clean clone of that commit
+built the base revision (run full_5) and the final drop (run drop_5) to GDS
+and judged each one: SIGNOFF PASS with 30 and 31 checks passed, every own
+check passing, and the views reproduced (`runs/full_5.rst`,
+`runs/signoff.rst`). `signoff run --release` passed on both. A checkout of
+44c5ca6 rebuilds it with `make signoff`. The RTL of release 1.0 was frozen
+at commit 1373e5a, and the outline with it; the final drop is built from
+the patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
 
-Release 1.0 is made from that build. `signoff run --release` on each
-revision's final database, with the configuration of commit 44c5ca6, ended
-in SIGNOFF PASS for the base (31 checks, its recorded figures compared with
-`runs/signoff.csv`) and for the drop (32 checks). The release is the
-design of commit 44c5ca6; later commits change documents, run records,
-the figures in one row of `signoff/pending`, and the formal proofs with
-their make and CI targets, and no input of a flow stage or of a sign-off
-check (`runs/signoff.rst`, section "Release 1.0").
+Release 1.1, which gates the 32 register-file clock pins to recover
+power, is not signed off. Its RTL, verification, views and flow are in
+place at the head of `main`, and one build of them (runs full_6 and
+drop_6, below) met the power targets with every sign-off check of the base
+passing but the views, which are committed only from a release build, and
+three own-check faults whose cases have since been renewed. That build
+missed the clock targets: skew and the register-file pins' arrival against
+release 1.0 (review G3). The flow was changed for that cause after it, and
+the changed flow has not yet been through a full build.
+
+### Release 1.1: state
+
+Done, and how it was judged:
+- RTL (commit b8e21e5): each `rclk` and `wclk` pin behind its own clock
+  gate in `bank_memory`, `ICGx8DC` by the wrapper's `DRIVE` parameter (G1),
+  read gates on the exact read enable and write gates on a superset from
+  bank flip-flops (G4), test enable on `scan_en`. The locked bench passes
+  unchanged (2,666 grants per 1,000 clocks), and sign-off's gate-level runs
+  pass on the netlists of run full_6. Mutants as at 1.0: 29 of 30 caught
+  and the two survivors (numbered 11 and 92 since the gates) proved
+  equivalent by `make formal`.
+- `make compare-gating` holds 1.1 against 1.0's RTL (taken from the reverse
+  patch `eco/ungated_register_files.patch`) at every output on both edges
+  of every clock of the bench's 11 runs: 86,026 clocks equal. Faults
+  `read_gate_pass_missed` and `write_gate_arrival_missed` fail it, and both
+  passed sign-off's `faults` check in run full_6. CI runs it.
+- Four-state reset with the 167 gate latches unknown at power-up, and the
+  scan shift through all 17 chains with the 32 register-file gates on
+  `scan_en`, pass on run full_6's final netlist.
+- Clock scripts (G5): the tree builder never sees the register-file gates,
+  each register file keeps its own buffer, and the gate strength and
+  flavour within the DC family (one footprint) are chosen on the estimate
+  after the tree and again on the routing ECO stage's extraction, which
+  reads sign-off's arrivals on these pins exactly. The clock check lists
+  the gates as tree cells and holds each pin to release 1.0 at SS and FF
+  (`runs/regfile_clock_1_0_*.csv`).
+- Targets as `[[goal]]` entries: `power_mw` at most 70 mW (base) and 72 mW
+  (drop) (G2). The register files' share comes from sign-off's power per
+  instance (`scripts/power_share.py`).
+- H1: `make views` writes SDCs of each mode and corner that stand alone,
+  with the port budgets resolved to numbers, and reads them back without
+  the sign-off helper (integration notes, section 9.1).
+- H2: `make views` writes shift-mode Liberty models at each corner, one
+  session a corner, named under `[[rebuilt]]`.
+- H3: mutant 92 on the drop is proved equivalent at both request levels
+  (`formal/waiting_filter_priority.sby`), and its case fails as it must;
+  `make formal-drop` passed at commit a1496b7.
+- H4: the drop's fanout split moves ahead of global routing and is
+  repaired there with a 25% slew margin, from the measured ratio of
+  extracted to estimated slew (block specification, section 7.3). In run
+  drop_6 global routing left no slew violation; its routed result is below.
+- H5: the targets check holds the floorplan figure to one point of its
+  target and the later rise to the specification's allowance, so it fails
+  on the drop's 58.1% as its listed miss.
+
+Run full_6 (base, commit a1496b7, `runs/full_6.rst`): power 66.7 mW
+against 113.0 mW at 1.0, the register files 49.6 mW with sign-off's share
+(estimate); setup +22.4 ps at SS, hold +5.2 ps at FF; IR 0.99%; no DRC
+marker outside the stock classes; SLVT 1.43%. Sign-off passed 28 checks
+and failed `rebuilt` (views not committed) and `faults` (three cases,
+renewed at commit e89cf0b and seen to fail as they must). The own clock
+check failed: skew 55.8 ps against 40, and bank 6's four pins 12.7 ps late
+at SS and 22 ps late at FF, with 14 more pins up to 3.1 ps late at FF. The
+gates had hung directly on the tree's tap nets, and the routed branch into
+the channel between bank 6's register files, loaded with four gates' clock
+pins, took twice its estimate. Since commit bac5eeb each register file
+keeps release 1.0's own buffer, which drives its two gates
+(`runs/gate_trial.rst`).
+
+Run drop_6 (drop, the tree stage of commit c4e64f5 over the placement of
+a1496b7, `runs/full_6.rst`): power 71.1 mW against 114.8 mW at 1.0
+(estimate), setup +4.2 ps at SS, hold +7.0 ps at FF, IR 1.08%, worst slew
+0.2521 ns with no pin over the limit before the routing ECO stage (H4),
+skew 39.9 ps and insertion 279.3 ps at SS. Nine register-file pins were up
+to 1.4 ps late at SS and 20 up to 9.0 ps late at FF. Sign-off failed
+`structure`, `routing`, `lvs` and `constrained` on one fault of the chain
+restitch, which left chain 16's first scan input on a destroyed net (fixed
+at commit 2f29b28), `frozen` because the base's pins had moved (the base
+keeps release 1.0's pins since commit 9e82bc6), and `rebuilt`. The
+targets check failed on the listed utilization miss, 58.3% at floorplan.
+
+FULL7_PARAGRAPH
+
+The figures of the first release 1.1 build against release 1.0 are given
+in the following table (sign-off's, at SS unless a corner is named; power
+and IR rest on the register file's typical-only view and are estimates).
+
+| Figure | Base 1.0 (full_5) | Base full_6 | Drop 1.0 (drop_5) | Drop drop_6 |
+|---|---|---|---|---|
+| Power at TT, workload | 113.0 mW | 66.7 mW | 114.8 mW | 71.1 mW |
+| Register files, with sign-off's 24 mW | 95.1 mW | 49.6 mW | 95.1 mW | 51.4 mW |
+| IR drop, worst rail | 1.86% | 0.99% | 2.07% | 1.08% |
+| Setup | +69.7 ps | +22.4 ps | +14.7 ps | +4.2 ps |
+| Hold at FF | +6.2 ps | +5.2 ps | +5.5 ps | +7.0 ps |
+| Clock skew, own check | 34.5 ps | 55.8 ps | 34.0 ps | 39.9 ps |
+| Insertion delay, own check | 268.2 ps | 289.2 ps | 274.5 ps | 279.3 ps |
+| Register-file pins later than 1.0 at SS | none | 4 (12.7 ps) | none | 9 (1.4 ps) |
+| Placed cells | 68,441 | 68,509 | 80,891 | 80,966 |
+| Utilization at floorplan | 52.1% | 52.3% | 58.1% | 58.3% |
+
+Open for release 1.1:
+- A build of both revisions with the changes made after runs full_6 and
+  drop_6 (the register files' own buffers ahead of their gates, release
+  1.0's pins for the base, the restitch fix), with the views committed
+  from it, and then the release's clean `make signoff` and `signoff run
+  --release`.
+- The register-file pins at FF: the gates' strength and flavour are chosen
+  on the slow corner alone, and in runs full_6 and drop_6 pins that met
+  their window at SS came up to 3.1 and 9.0 ps later than release 1.0 at
+  FF.
+- The clock targets of review G3 and the skew target, on that build. On
+  the estimate after the tree the base's pins lie within -3.7 and +1.9 ps
+  of release 1.0 (four late), and the drop's 16 pins up to 3.4 ps late.
+- The README's targets table below is still release 1.0's.
 
 ### Release note 1.0
 
@@ -138,17 +238,15 @@ share of power and IR drop are estimates.
   in run full_5 and 1 h 9 min in run drop_5, against 2 h 15 min at 8
   threads in run full_4). The flow has no way to stop the router early and
   keep its work.
-- The drop's slew margin at release 1.0 rests on the routing ECO stage.
-  In run drop_5 the fanout split to 32 loads, made by the repair at global
-  routing, left eight BUFx2 scan enable buffers whose nets that repair
-  never judged, one of them at 326 ps at SS in sign-off's extraction
-  before the ECO's slew round moved its driver to SLVT. The drop's worst
-  slew is 0.3172 ns at SS against 0.32 ns (run drop_5). The drop's flow
-  now splits ahead of global routing and repairs there with a 25% margin,
-  derived from the measured ratio of extracted to estimated slew (block
-  specification, section 7.3). Run slew_trial shows it on the global-route
-  estimate only; the routed result comes with the next full run of the
-  drop, which has not been made.
+- The drop's slew margin at release 1.0 rested on the routing ECO stage:
+  in run drop_5 a fanout split made by the repair at global routing left
+  eight scan enable buffers that the repair never judged, one at 326 ps at
+  SS before the ECO's slew round (worst 0.3172 ns against 0.32 ns after
+  it). The drop's flow now splits ahead of global routing and repairs
+  there with a 25% margin, derived from the measured ratio of extracted to
+  estimated slew (block specification, section 7.3). In run drop_6 the
+  routed database had no pin over the limit before the ECO stage, and the
+  worst slew was 0.2521 ns; the margin rests on that one run.
 - The floorplan check holds the floorplan figure within one point of its
   target and the final figure within 2.0 points above it (block
   specification, section 4.1). It fails on the drop, at 58.1% against
@@ -159,13 +257,12 @@ share of power and IR drop are estimates.
 - The drop's matcher mutant 21 (`needs_two` loaded in every clock) is
   decided by sign-off's own proof in some runs and left to simulation,
   where it survives, in others; `formal/matcher_needs_two.sby` proves it
-  equivalent. `make formal-drop` runs that proof, the proof of mutant 12,
-  whose file the drop leaves as it is, and the proof of mutant 92 at both
-  request levels (`formal/waiting_filter_priority.sby`), with the cases of
-  the drop's two proofs. These runs took 10 min 42 s together at commit
-  02087eb, of which the new proof and its case took about 7 min, and CI
-  has not been run again with them. Sign-off's `mutants` check still lists mutants 12 and 92 as
-  survivors on the drop.
+  equivalent. `make formal-drop` runs that proof, the proof of the tick
+  receiver's mutant 11 (12 before the register-file gates), whose file the
+  drop leaves as it is, and the proof of mutant 92 at both request levels
+  (`formal/waiting_filter_priority.sby`), with the cases of the drop's two
+  proofs. Sign-off's `mutants` check still lists mutants 11 and 92 as
+  survivors on the drop, since its own proof cannot decide them.
 - The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
   round does not yet come clean: on run full_4 with 19 hold buffers its
   routing left 33 corner spacing markers against held wires, 15 after one
@@ -186,9 +283,11 @@ share of power and IR drop are estimates.
   takes over from the one-period bound for those paths. Sign-off's timing
   of those paths rests on that precedence.
 - The clock tree is balanced by own scripts after the tree builder: a
-  buffer of its own for each register file, up to three buffers ahead of
-  each early clock gate, and after routing an LVT flavour for SLVT buffers
-  of the earliest sinks (none needed in runs full_4, full_5 and drop_5). The clock check counts
+  buffer of its own for each register file, which drives the file's two
+  gates, a choice of each gate's strength and flavour before and after
+  routing, up to three buffers ahead of each early clock gate, and after
+  routing an LVT flavour for SLVT buffers of the earliest sinks (none
+  needed in runs full_4, full_5 and drop_5; 510 in run full_6). The clock check counts
   in its insertion figure the 53.4 ps up to the clock pin's loads that the
   constraints' driving cell adds, and the 5% late derate. Clock gates are
   not counted as sinks.
@@ -205,10 +304,9 @@ share of power and IR drop are estimates.
 - The centre region holds the matrix and matcher at 45.8% rather than the
   40% planned, and two pacers are placed south of it.
 - The whole design is timed with the register file's typical-only view,
-  derated by 10%, and its Liberty power (95.1 of 113.0 mW) dominates the IR
-  drop, so both are estimates. Gating the register files' clocks would save
-  about 60 mW (block specification, section 5.2) and is left out of the
-  frozen RTL.
+  derated by 10%, and its Liberty power dominates the total and the IR
+  drop (95.1 of 113.0 mW at release 1.0, 49.6 of 66.7 mW with the gates of
+  run full_6), so both are estimates.
 - DRC ran on the windows that sign-off draws by default, and the grid check
   (`make grid-drc`) on the west and east columns of the die; other windows
   were not checked with the deck.

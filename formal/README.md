@@ -3,8 +3,9 @@
 Three mutants drawn by the sign-off `mutants` check survive bench runs,
 because none of them changes an output of the block. Each is proved here to
 give the same outputs as its RTL under every input sequence after a core
-reset. Mutants 12 and 92 are drawn on the frozen RTL, and with the same
-numbers and changes on the final drop's RTL. The sign-off check's own proof
+reset. Mutants 11 and 92 are drawn on release 1.1's RTL, and with the
+same numbers and changes on the final drop's RTL; the tick receiver's
+mutant was numbered 12 before the register-file gates. The sign-off check's own proof
 cuts instances out and starts from zeros, so it cannot decide either of
 them. Mutant 21 is drawn on the drop's RTL, where the check's own proof
 decides it in some runs and runs out of its time limit in others
