@@ -178,7 +178,9 @@ The checks that failed, and why, are the following.
   the port buffer's output.
 * ``frozen`` found 382 pins moved against the base's final database. The
   drop's pins are release 1.0's, but the base's were placed anew in run
-  full_6. The base now puts release 1.0's pins back too (commit 9e82bc6).
+  full_6. The base now puts release 1.0's pins back too (commit 9e82bc6),
+  and in the globally placed database of a CI run of that commit all 416
+  pins equal those of release 1.0's final database.
 * ``rebuilt``, as for the base.
 
 The own clock check read 39.9 ps of skew and 279.3 ps of insertion delay at
@@ -213,4 +215,5 @@ Left unchecked
 
 The views of this build were written and read back but not committed, and
 the delivered SDCs and shift models were not compared with anything. The
-layout picture is ``runs/credit_scheduler_full_6.png``.
+layout pictures are ``runs/credit_scheduler_full_6.png`` and
+``runs/credit_scheduler_priority_drop_6.png``.
