@@ -94,12 +94,12 @@ on the chip. Positions are pad centres in um from the die's lower left
 corner, for every integer i and j, and a pad that lies partly outside the
 die feeds the block through the part over it.
 
-=====  ===========  =========================  ===============
-Rail   Pitch (um)   Pad centres (um)           Pad size (um)
-=====  ===========  =========================  ===============
-VSS    50 x 50      x = 50i, y = 50j           16 x 16
-VDD    50 x 50      x = 25 + 50i, y = 25 + 50j 16 x 16
-=====  ===========  =========================  ===============
+=====  ===========  ============================  ===============
+Rail   Pitch (um)   Pad centres (um)              Pad size (um)
+=====  ===========  ============================  ===============
+VSS    50 x 50      x = 50i, y = 50j              16 x 16
+VDD    50 x 50      x = 25 + 50i, y = 25 + 50j    16 x 16
+=====  ===========  ============================  ===============
 
 The two rails form a checkerboard with 35.4 um between neighbouring pads.
 A denser map only lowers the drop. A map that is shifted against the block

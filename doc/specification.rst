@@ -873,13 +873,14 @@ the simulator reports an error or a failed assertion, fewer than 1,000
 clocks are compared, or the run does not end. A failure to lay the copy or
 to build also fails.
 
-All eleven runs of the testbench are compared. Run from an empty output
-folder at commit c63d00f, they all pass with 86,026 clocks compared, in 69 s
-at 3 threads (95 s at 2), of which the build takes 66 s. Two faults of the
+All eleven runs of the testbench are compared. In the CI run of commit
+9e82bc6 they all pass with 86,026 clocks compared, in 161 s at 3 threads
+beside the flow, of which the build takes 158 s. Two faults of the
 sign-off configuration show the comparison failing, and sign-off's
-``faults`` check passed both in 296 s at 2 threads. Both faults also fail
-the testbench alone (``signoff run --only design,bench`` on the patched
-RTL), as given in the following table.
+``faults`` check passed both in run full_6. Both faults also fail the
+testbench alone (``signoff run --only design,bench`` on the patched RTL of
+the first gated version, with ``ICGx4`` gates), as given in the following
+table.
 
 =============================  ====================================  ==============================
 Fault                          Comparison                            Testbench alone

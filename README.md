@@ -357,7 +357,9 @@ Debian packages that the scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` on a clean clone of commit b095903, which
-adds the drop's proofs to the RTL checks, passed in 10 min 51 s on an
-otherwise idle 15-core machine (18 min 3 s at commit 5ad5589, 35 minutes
-before the RTL checks ran beside the flow).
+`.ci/run` with an empty `HOME` on a clean clone of commit 9e82bc6, which
+adds the gating comparison and the drop's proof of mutant 92 at both
+request levels to the RTL checks, passed in 31 min 30 s, with a flow
+run of 12 routing threads beside it; it was not timed on an idle machine.
+At commit b095903, before those checks, it took 10 min 51 s on an
+otherwise idle 15-core machine.
