@@ -183,10 +183,31 @@ gate and read 38.5 ps of skew, against 45.0 ps for its first tree and
 to 3 ps earlier but loaded the upper nets with 2.3 fF each, and the latest
 sinks came 3.1 ps later, so the buffer stays a ``BUFx12``.
 
+Run full_7: trial 11 routed
+===========================
+
+The base's database of trial 11 (commit bac5eeb, in the working build, at
+6 threads and the router at 12) was routed and taken through the routing
+ECO stage and the final stage, without views or a sign-off run. The
+clock check read the ECO stage's extraction, which gave sign-off's
+arrivals on these pins exactly in release 1.0::
+
+    insertion delay 276.2 ps (limit 300), skew 44.1 ps (limit 40)
+    latest       276.2 ps  u_grant_packer/g_entry[43].word[2]$_DFF_P_/CLK  (clknet_2_2__leaf_u_grant_packer/entry_clock[43])
+
+The latest sink came 13 ps earlier than in run full_6, but 12 register-file
+pins were still late at SS after the ECO stage's own choice: bank 6 by 7.8
+to 8.3 ps, bank 7 by 4.9 to 9.9 ps and bank 2 by 0.7 to 1.8 ps, all already
+in the fastest gate, and at FF the same 12 pins by up to 10.6 ps. The ECO
+stage read setup at +39.1 ps and hold at +3.7 ps. The branches to banks 6
+and 7, which lie on the east side, ran later after routing than on the
+estimate, as bank 6's did in run full_6, and this was not yet analysed.
+
 Left open
 =========
 
-The drop's register-file pins are up to 3.4 ps late on the estimate after
-the tree, where only the routing ECO stage's choice on extracted wires can
-still move them, and then only later. Neither revision has been routed with
-commit bac5eeb's tree at the time of writing.
+The register-file pins of banks 6 and 7 come out later after routing than
+the estimate after the tree shows, by more than the fastest gate can take
+back, and the skew follows them. The drop's pins are up to 3.4 ps late on
+the estimate after the tree with commit bac5eeb's tree, and the drop has
+not been routed with it.

@@ -48,6 +48,7 @@ slew_trial  62aa4b2  global     +0.2      0          +10.0  0         n/r       
 gate_trial  various  cts        n/k       n/k        n/r    n/r       n/r       n/k         n/k     gate_trial.rst
 full_6      a1496b7  final      +22.4     0          +5.2   0         0         8,866.4     68,509  full_6.rst
 drop_6      c4e64f5  final      +4.2      0          +7.0   0         0         10,099.5    80,966  full_6.rst
+full_7      bac5eeb  final      +39.1     0          +3.7   n/k       0         n/k         n/k     gate_trial.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -126,7 +127,9 @@ signoff`` from an empty build on a clean clone of commit a1496b7, whose drop
 was stopped before routing and built again from its tree stage at commit
 c4e64f5. Their timing and hold are sign-off's (hold at FF), and DRC is the
 router's count, while sign-off's deck found no marker outside the stock
-classes.
+classes. Run full_7 routed trial 11's tree database in the working build;
+its timing and hold are the routing ECO stage's own extraction at SS and
+FF, and no sign-off run was made.
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

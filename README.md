@@ -27,8 +27,9 @@ drop_6, below) met the power targets with every sign-off check of the base
 passing but the views, which are committed only from a release build, and
 three own-check faults whose cases have since been renewed. That build
 missed the clock targets: skew and the register-file pins' arrival against
-release 1.0 (review G3). The flow was changed for that cause after it, and
-the changed flow has not yet been through a full build.
+release 1.0 (review G3). The flow was changed for that cause after it,
+and a routed build of the base with the change (run full_7) still missed
+both; the changes are listed as open below and in `signoff/pending`.
 
 ### Release 1.1: state
 
@@ -70,10 +71,11 @@ Done, and how it was judged:
 - H4: the drop's fanout split moves ahead of global routing and is
   repaired there with a 25% slew margin, from the measured ratio of
   extracted to estimated slew (block specification, section 7.3). In run
-  drop_6 global routing left no slew violation; its routed result is below.
+  drop_6 the routed database had no pin over the limit before the routing
+  ECO stage, and the worst slew was 0.2521 ns.
 - H5: the targets check holds the floorplan figure to one point of its
   target and the later rise to the specification's allowance, so it fails
-  on the drop's 58.1% as its listed miss.
+  on the drop's 58.3% (run drop_6) as its listed miss.
 
 Run full_6 (base, commit a1496b7, `runs/full_6.rst`): power 66.7 mW
 against 113.0 mW at 1.0, the register files 49.6 mW with sign-off's share
@@ -101,7 +103,14 @@ at commit 2f29b28), `frozen` because the base's pins had moved (the base
 keeps release 1.0's pins since commit 9e82bc6), and `rebuilt`. The
 targets check failed on the listed utilization miss, 58.3% at floorplan.
 
-FULL7_PARAGRAPH
+Run full_7 (base, commit bac5eeb's tree with each register file's own
+buffer, routed in the working build without a sign-off run,
+`runs/gate_trial.rst`): skew 44.1 ps and insertion 276.2 ps at SS on the
+routing ECO stage's extraction, setup +39.1 ps and hold +3.7 ps there; 12
+register-file pins of banks 2, 6 and 7 were still up to 9.9 ps late at SS
+and 10.6 ps at FF, already in the fastest gate. The branches to banks 6 and
+7 route later than the estimate after the tree shows, which has not been
+analysed yet.
 
 The figures of the first release 1.1 build against release 1.0 are given
 in the following table (sign-off's, at SS unless a corner is named; power
@@ -130,9 +139,13 @@ Open for release 1.1:
   on the slow corner alone, and in runs full_6 and drop_6 pins that met
   their window at SS came up to 3.1 and 9.0 ps later than release 1.0 at
   FF.
-- The clock targets of review G3 and the skew target, on that build. On
-  the estimate after the tree the base's pins lie within -3.7 and +1.9 ps
-  of release 1.0 (four late), and the drop's 16 pins up to 3.4 ps late.
+- The clock targets of review G3 and the skew target. On the estimate
+  after the tree the base's pins lie within -3.7 and +1.9 ps of release 1.0
+  (four late) and the drop's 16 pins up to 3.4 ps late, but after routing
+  (run full_7) 12 of the base's pins were up to 9.9 ps late and the skew
+  44.1 ps. Three attempts so far (gates on the tap nets, run full_6; the
+  tap-net limit, run drop_6; each register file's own buffer, run full_7)
+  have not met both.
 - The README's targets table below is still release 1.0's.
 
 ### Release note 1.0
