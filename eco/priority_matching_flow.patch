@@ -13,24 +13,27 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  # ============================================================================
  # Floorplan
  # ============================================================================
-@@ -105,12 +110,12 @@
- # Each register file keeps its own buffer, two levels above its nearest
- # leaf as in release 1.0, and the buffer drives the file's two clock
- # gates. Each gate is tuned to its pin's arrival in release 1.0 (run
--# full_5), REGFILE_CLOCK_AIM ps earlier, by its strength and flavour within
-+# drop_5), REGFILE_CLOCK_AIM ps earlier, by its strength and flavour within
- # the DC family of ICG cells, which share one footprint. The placement
--# estimate after the tree read 29.9 ps above sign-off's extraction on these
--# pins in that run (27.5 to 32.7 ps), which REGFILE_CLOCK_OFFSET takes back.
+@@ -107,15 +112,15 @@
+ # buffer four levels above the register file's nearest leaf, where the
+ # fastest buffer and gate come about 20 to 40 ps early on the estimate
+ # (post_cts.tcl), and drives its own net to the gates beside the macro.
+-# Each pin is tuned to its arrival in release 1.0 (run full_5),
++# Each pin is tuned to its arrival in release 1.0 (run drop_5),
+ # REGFILE_CLOCK_AIM ps earlier, by the buffer's flavour and the gates'
+ # strength and flavour within the DC family of ICG cells; each kind shares
+ # one footprint, so the routing ECO stage chooses again on extracted wires
+-# at both corners. The placement estimate after the tree read 29.9 ps above
+-# sign-off's extraction on these pins in that run (27.5 to 32.7 ps), which
++# at both corners. The placement estimate after the tree read 21.9 ps above
++# sign-off's extraction on these pins in that run (18.3 to 23.5 ps), which
+ # REGFILE_CLOCK_OFFSET takes back.
 -export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_base.csv
 -export REGFILE_CLOCK_OFFSET   = -29.9
-+# estimate after the tree read 21.9 ps above sign-off's extraction on these
-+# pins in that run (18.3 to 23.5 ps), which REGFILE_CLOCK_OFFSET takes back.
 +export REGFILE_CLOCK_TARGETS  = $(PROJECT_ROOT)/runs/regfile_clock_1_0_priority.csv
 +export REGFILE_CLOCK_OFFSET   = -21.9
  export REGFILE_CLOCK_AIM      = 1.0
  export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
- export REGFILE_BUFFER_LEVEL   = 3
+ export REGFILE_BUFFER_LEVEL   = 4
 diff -ruN a/flow/flow.mk b/flow/flow.mk
 --- a/flow/flow.mk
 +++ b/flow/flow.mk

@@ -165,8 +165,9 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(call flow_timed,detail_route,$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-# Clock buffer flavours of the earliest sinks and of the register-file
-# gates on the routed database, and flavour swaps for hold and setup, from 5_3_fillcell.odb to 5_route.odb
+# Clock buffer flavours of the earliest sinks, of the latest gated
+# branches and of the register-file buffers and gates on the routed
+# database, and flavour swaps for hold and setup, from 5_3_fillcell.odb to 5_route.odb
 # (flow/scripts/eco_route.tcl). ECO_ADD_CELLS=1 in the environment lets the
 # stage add cells and route them; the finish pass checks that routing.
 # The register-file clock table, aim and gate strengths are config.mk's,
@@ -179,13 +180,14 @@ ECO_REGFILE_GATES   := $(shell sed -n 's/^export REGFILE_GATE_STRENGTHS *= *//p'
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	test -s $(FLOW_ROOT)/$(ECO_REGFILE_TARGETS) && test -n "$(ECO_REGFILE_AIM)" && test -n "$(ECO_REGFILE_GATES)"
-	$(call flow_timed,eco,for pass in analyse apply finish; do \
+	$(call flow_timed,eco,for pass in analyse regfile apply finish; do \
 	  $(FLOW_ENV) FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts ECO_PASS=$$pass \
 	    REGFILE_CLOCK_TARGETS=$(FLOW_ROOT)/$(ECO_REGFILE_TARGETS) REGFILE_CLOCK_AIM=$(ECO_REGFILE_AIM) \
 	    REGFILE_GATE_STRENGTHS='$(ECO_REGFILE_GATES)' \
 	    $(FLOW_OPENROAD) flow/scripts/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_$$pass.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/5_4_eco_$$pass.log; exit 1; }; done)
-	cat $(FLOW_LOGS)/5_4_eco_analyse.log $(FLOW_LOGS)/5_4_eco_apply.log $(FLOW_LOGS)/5_4_eco_finish.log \
+	cat $(FLOW_LOGS)/5_4_eco_analyse.log $(FLOW_LOGS)/5_4_eco_regfile.log $(FLOW_LOGS)/5_4_eco_apply.log \
+	  $(FLOW_LOGS)/5_4_eco_finish.log \
 	  | grep -E "FLW-09(6[1-9]|[78][0-9])" | tee $(FLOW_SUMMARY)/eco_summary.txt
 	touch $@
 

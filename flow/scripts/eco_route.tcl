@@ -16,6 +16,9 @@
 # Extraction drops the router's patches from the database, so the stage
 # runs twice: with ECO_PASS=analyse it extracts, times the tree and writes
 # the list of buffers to swap (5_4_eco_swaps.txt) and the parasitics; with
+# ECO_PASS=regfile it times the register-file clock pins at the fast
+# corner alone, as sign-off does, chooses their buffers and gates from both
+# corners (eco_regfile.tcl) and adds them to the list; with
 # ECO_PASS=apply it reads the routed database afresh, swaps the buffers,
 # times both corners on those parasitics, swaps flavours and writes
 # 5_route.odb.
@@ -335,8 +338,8 @@ if {$pass eq "apply"} {
   }
   utl::warn FLW 967 [format "a miss is left that flavour swaps cannot mend, so cells are added (hold margin %.1f ps)" \
     $hold_margin]
-} elseif {$pass ni {analyse finish check reroute}} {
-  eco_fail "ECO_PASS is '$pass', not analyse, apply or finish"
+} elseif {$pass ni {analyse regfile finish check reroute}} {
+  eco_fail "ECO_PASS is '$pass', not analyse, regfile, apply or finish"
 }
 
 # ============================================================================
@@ -1058,6 +1061,56 @@ if {$pass eq "finish"} {
 }
 
 # ============================================================================
+# Register-file pass: the fast corner alone, then the choice
+# ============================================================================
+
+if {$pass eq "regfile"} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach name [list AO_${flavour}_FF_nldm_211120.lib.gz INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+                    OA_${flavour}_FF_nldm_211120.lib.gz SEQ_${flavour}_FF_nldm_220123.lib \
+                    SIMPLE_${flavour}_FF_nldm_211120.lib.gz] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_db $results/5_3_fillcell.odb
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  if {![file readable $swaps]} {
+    eco_fail "no list of swaps $swaps"
+  }
+  set file [open $swaps]
+  set listed [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $listed {
+    lassign $line inst_name master_name
+    set inst   [$block findInst $inst_name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      eco_fail "cannot swap $inst_name to $master_name"
+    }
+    $inst swapMaster $master
+  }
+  set ::clock_tree_built 1
+  source $::env(CONSTRAINTS_DIR)/credit_scheduler_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $results/5_4_eco.spef
+  source $::env(FLOW_SCRIPTS)/eco_regfile.tcl
+  set strengths $::env(REGFILE_GATE_STRENGTHS)
+  set rows [eco_regfile_table $strengths]
+  eco_regfile_write $rows $results/5_4_eco_regfile_fast.csv
+  set regfile_swaps [eco_regfile_choose [eco_regfile_read $results/5_4_eco_regfile_slow.csv] \
+                       [eco_regfile_read $results/5_4_eco_regfile_fast.csv] \
+                       $::env(REGFILE_CLOCK_TARGETS) $::env(REGFILE_CLOCK_AIM) $strengths]
+  set file [open $swaps a]
+  foreach entry $regfile_swaps {
+    puts $file $entry
+  }
+  close $file
+  exit 0
+}
+
+# ============================================================================
 # Libraries, database, constraints, parasitics
 # ============================================================================
 
@@ -1106,6 +1159,136 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# ============================================================================
+# Gated branches of the latest sinks
+# ============================================================================
+
+# The latest sinks of run full_7 were flip-flops behind two of the grant
+# packer's entry gates and their delay buffers (276.2 ps against 272.8 ps
+# for the latest free flip-flop), while the earliest sinks are
+# register-file pins, which review G3 holds to release 1.0's arrivals at
+# most 5 ps earlier. A gated branch whose latest sink lies above the
+# bound, the earliest register-file target less the aim plus the skew
+# goal, or the latest free sink if that is later, gets its delay buffers,
+# then its gate, in a faster flavour of the same footprint, a step at a
+# time while it stays above.
+
+# Gate and delay buffers ahead of a sink, or "" for a free sink
+proc eco_gated_branch {pin} {
+  global gated_branches
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL"} {
+    eco_fail "no database net at [get_full_name $pin]"
+  }
+  set gate ""
+  set delays {}
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $gate eq ""} {
+      set gate $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {$gate ne "" && [string match clock_delay_* [$inst getName]]} {
+      lappend delays $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {$gate eq "" && [regexp {^BUFx} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    return ""
+  }
+  return [list $gate $delays]
+}
+
+set late_swaps {}
+if {[info exists ::env(REGFILE_CLOCK_TARGETS)] && $::env(REGFILE_CLOCK_TARGETS) ne ""} {
+  set earliest_target ""
+  set file [open $::env(REGFILE_CLOCK_TARGETS)]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+      continue
+    }
+    set slow [lindex [split $line ,] 1]
+    if {![string is double -strict $slow]} {
+      eco_fail "unparsed line in $::env(REGFILE_CLOCK_TARGETS): $line"
+    }
+    if {$earliest_target eq "" || $slow < $earliest_target} {
+      set earliest_target $slow
+    }
+  }
+  close $file
+  if {$earliest_target eq ""} {
+    eco_fail "no arrival in $::env(REGFILE_CLOCK_TARGETS)"
+  }
+
+  set free_latest 0.0
+  set branches {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set value [arrival $pin]
+    if {$value eq ""} {
+      continue
+    }
+    set branch [eco_gated_branch $pin]
+    if {$branch eq ""} {
+      set free_latest [expr {max($free_latest, $value)}]
+      continue
+    }
+    dict lappend branches [[lindex $branch 0] getName] $pin
+    dict set branch_parts [[lindex $branch 0] getName] $branch
+  }
+  set late_bound [expr {max($free_latest, $earliest_target - $::env(REGFILE_CLOCK_AIM) + $skew_goal)}]
+  utl::info FLW 969 [format "latest free sink %.1f ps, bound of the gated branches %.1f ps" $free_latest $late_bound]
+
+  dict for {gate_name pins} $branches {
+    lassign [dict get $branch_parts $gate_name] gate delays
+    set before [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+    set latest_here $before
+    while {$latest_here > $late_bound} {
+      set step {}
+      foreach delay $delays {
+        set faster_name [eco_flavour [[$delay getMaster] getName] [dict create L SL R L]]
+        if {$faster_name ne ""} {
+          lappend step [list $delay $faster_name]
+        }
+      }
+      if {$step eq ""} {
+        set faster_name [eco_flavour [[$gate getMaster] getName] [dict create L SL R L]]
+        if {$faster_name ne ""} {
+          lappend step [list $gate $faster_name]
+        }
+      }
+      if {$step eq ""} {
+        break
+      }
+      foreach entry $step {
+        lassign $entry inst faster_name
+        set master [$db findMaster $faster_name]
+        if {$master eq "NULL"} {
+          eco_fail "no master $faster_name"
+        }
+        $inst swapMaster $master
+        lappend late_swaps [list [$inst getName] $faster_name]
+      }
+      set latest_here [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+    }
+    if {$latest_here < $before} {
+      utl::info FLW 970 [format "branch of %s from %.1f to %.1f ps" $gate_name $before $latest_here]
+    }
+  }
+  utl::info FLW 971 "[llength $late_swaps] delay buffers and gates of late branches to a faster flavour"
+}
+
 set latest 0.0
 set timed {}
 foreach pin $sinks {
@@ -1120,7 +1303,7 @@ if {[llength $timed] < 1000} {
   eco_fail "only [llength $timed] timed core clock sinks"
 }
 set bound [expr {$latest - $skew_goal}]
-set swapped {}
+set swapped $late_swaps
 foreach entry $timed {
   lassign $entry pin value
   if {$value >= $bound} {
@@ -1162,8 +1345,7 @@ if {[info exists ::env(REGFILE_CLOCK_TARGETS)] && $::env(REGFILE_CLOCK_TARGETS) 
     [$block findInst $inst_name] swapMaster [$db findMaster $master_name]
   }
   source $::env(FLOW_SCRIPTS)/eco_regfile.tcl
-  lappend swapped {*}[eco_regfile_gates $::env(REGFILE_CLOCK_TARGETS) $::env(REGFILE_CLOCK_AIM) \
-                        $::env(REGFILE_GATE_STRENGTHS)]
+  eco_regfile_write [eco_regfile_table $::env(REGFILE_GATE_STRENGTHS)] $results/5_4_eco_regfile_slow.csv
 }
 
 set file [open $swaps w]

@@ -4,17 +4,25 @@
 
 set block [ord::get_db_block]
 
-# Each register file gets its own clock buffer beside its clock pins, fed
-# from the parent net of the nearest register-tree leaf, so that it is
-# clocked at a leaf's time, and the buffer drives the file's two clock
-# gates, which stand beside it. Hung on a leaf directly, the register files
-# were the latest sinks of the tree (373 ps against a mean of 313 ps in the
-# first full run). Hung there without the buffer, each gate put its 5.9 fF
-# clock pin at the far end of the tap net's branch into the channel
-# between two register files, where the routed branch ran 37 ps against
-# 19 ps on the estimate in run full_6. The buffer puts 1.2 fF there, as in
-# release 1.0. The gates' strength and flavour then set each pin's arrival
-# (regfile_clock.tcl).
+# Each register file gets its own clock buffer, which drives the file's
+# two clock gates beside its clock pins. Hung on a leaf directly, the
+# register files were the latest sinks of the tree (373 ps against a mean
+# of 313 ps in the first full run). Hung there without the buffer, each
+# gate put its 5.9 fF clock pin at the far end of the tap net's branch into
+# the channel between two register files, where the routed branch ran
+# 37 ps against 19 ps on the estimate in run full_6. With the buffer
+# beside the macro and fed three levels above the nearest leaf (run
+# full_7), the tree net's routed branch to banks 6 and 7 ran 18 to 23 ps
+# against 8 ps on the estimate: the router's Steiner tree took the branch
+# round the macro that stands between the driver and the channel, by way
+# of the net's other sinks, which the estimate does not see. So the
+# buffer now stands beside the driver of the tree net it hangs on, one
+# short branch on that net, and drives its own net to the gates, a net of
+# three pins that routes by the shortest way round the macros. It hangs
+# REGFILE_BUFFER_LEVEL levels above the nearest leaf, where the fastest
+# buffer and gate come about 20 to 40 ps early, so that the buffer's
+# flavour and the gates' strength and flavour (regfile_clock.tcl, and
+# again on extracted wires in the routing ECO stage) have room both ways.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_regs [$net getName]]} {
@@ -77,21 +85,27 @@ dict for {inst_name gates} $regfiles {
   for {set level 1} {$level < $::env(REGFILE_BUFFER_LEVEL)} {incr level} {
     set driver [$parent getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      break
+      utl::error FLW 938 "[$parent getName] is $level levels above a leaf and has no tree buffer ahead of it"
     }
     set parent [[[$driver getInst] findITerm A] getNet]
   }
 
-  # Beside the macro edge that holds the clock pins, outside its halo
+  # The gates beside the macro edge that holds the clock pins, outside its
+  # halo; the buffer beside the tree net's driver
   set box [$inst getBBox]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set x [expr {[$box xMin] - round(2.5 * $micron)}]
   } else {
     set x [expr {[$box xMax] + round(1.5 * $micron)}]
   }
+  set feeder [$parent getFirstOutput]
+  if {$feeder eq "NULL"} {
+    utl::error FLW 937 "[$parent getName] has no driver"
+  }
+  lassign [[$feeder getInst] getLocation] feeder_x feeder_y
   regsub -all {[^A-Za-z0-9]+} $inst_name _ name
   set buffer [odb::dbInst_create $block $buffer_master "regfile_clock_buffer_$name"]
-  $buffer setLocation [expr {round($x)}] [expr {round($pin_y)}]
+  $buffer setLocation [expr {$feeder_x + round(2.0 * $micron)}] $feeder_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block "regfile_clock_$name"]
@@ -103,8 +117,9 @@ dict for {inst_name gates} $regfiles {
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect $net
   }
-  utl::info FLW 933 [format "%s clocked through its buffer from %s, parent of a leaf %.1f um away" \
-    $inst_name [$parent getName] [expr {$best_distance / $micron}]]
+  utl::info FLW 933 [format "%s clocked through its buffer from %s, %d levels above a leaf %.1f um away, %.1f um from its pins" \
+    $inst_name [$parent getName] $::env(REGFILE_BUFFER_LEVEL) [expr {$best_distance / $micron}] \
+    [expr {(abs($feeder_x - $pin_x) + abs($feeder_y - $pin_y)) / $micron}]]
 }
 global_connect
 
