@@ -202,14 +202,23 @@ proc eco_regfile_targets {name {slow_offset 0.0}} {
 }
 
 # Ps outside the window (slow corner: no later, at most 5 ps earlier; fast
-# corner: no later), then distance from the aim at the slow corner. The
-# fast corner is left out where its arrival is "".
+# corner: no later), each edge taken ::eco_regfile_guard ps inside, then
+# distance from the aim at the slow corner. The routing ECO stage sets the
+# guard: sign-off's extraction of the final database read two pins 0.14 and
+# 0.19 ps later than that stage's extraction had, in the clean build of
+# commit e2ea58e, where the choice had left them 0.1 ps inside the window.
+# The fast corner is left out where its arrival is "".
+if {![info exists ::eco_regfile_guard]} {
+  set ::eco_regfile_guard 0.0
+}
+
 proc eco_regfile_score {slow fast target aim} {
   lassign $target slow_target fast_target
+  set guard $::eco_regfile_guard
   set difference [expr {$slow - $slow_target}]
-  set miss [expr {$difference > 0.0 ? $difference : max(0.0, -5.0 - $difference)}]
+  set miss [expr {$difference > -$guard ? $difference + $guard : max(0.0, -5.0 + $guard - $difference)}]
   if {$fast ne ""} {
-    set miss [expr {$miss + max(0.0, $fast - $fast_target)}]
+    set miss [expr {$miss + max(0.0, $fast - $fast_target + $guard)}]
   }
   return [list $miss [expr {abs($difference + $aim)}]]
 }

@@ -1095,6 +1095,8 @@ if {$pass eq "regfile"} {
   source $::env(CONSTRAINTS_DIR)/credit_scheduler_func.sdc
   set_propagated_clock [all_clocks]
   read_spef $results/5_4_eco.spef
+  # Half a ps inside each edge of the window (eco_regfile.tcl)
+  set ::eco_regfile_guard 0.5
   source $::env(FLOW_SCRIPTS)/eco_regfile.tcl
   set strengths $::env(REGFILE_GATE_STRENGTHS)
   set rows [eco_regfile_table $strengths]
