@@ -67,7 +67,7 @@ PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl 
                    flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
-                   flow/scripts/clock_balance.tcl flow/scripts/regfile_clock.tcl \
+                   flow/scripts/clock_balance.tcl flow/scripts/regfile_clock.tcl flow/scripts/eco_regfile.tcl \
                    runs/regfile_clock_1_0_base.csv runs/regfile_clock_1_0_priority.csv
 ROUTE_INPUTS    := flow/scripts/pre_grt.tcl
 ECO_INPUTS      := flow/scripts/eco_route.tcl flow/scripts/eco_regfile.tcl constraints/credit_scheduler_func.sdc \
