@@ -373,7 +373,7 @@ following table, with the test or run that covers each.
      - ``runs/gate_trial.rst``: ``ICGx4`` in RVT took 76 to 94 ps at SS on
        the estimate, ``ICGx8DC`` in SLVT 29 to 35 ps. Sign-off's
        ``electrical`` and hold at FF, and the project's clock check, in runs
-       full_6 and drop_6.
+       full_6, drop_6, full_8, drop_8, full_9 and drop_9.
    * - G2
      - The 60 mW target took all 95.1 mW of the register files as edge
        power. It is 68.9 mW of edges, 2.1 mW of leakage and 24 mW that
@@ -384,7 +384,8 @@ following table, with the test or run that covers each.
        the sign-off configurations, with the register files' share taken
        from sign-off's power per instance.
      - Sign-off's ``power`` and ``goals`` on the locked workload in runs
-       full_6 and drop_6, and ``scripts/power_share.py`` on their runs.
+       full_6 and drop_6 and again in runs full_8 and drop_8 (67.6 and
+       71.2 mW), and ``scripts/power_share.py`` on their runs.
    * - G3
      - A window of 10 ps around release 1.0's arrival lets a pin arrive
        7 ps later at FF, giving -0.8 ps on the +6.2 ps hold path, or 10 ps
@@ -394,12 +395,17 @@ following table, with the test or run that covers each.
      - serious
      - No register-file clock pin later than in release 1.0 at SS or FF,
        nor more than 5 ps earlier at SS, against tables of 1.0's sign-off
-       arrivals. The tree stage chooses each gate's strength and flavour
-       on the estimate, and the routing ECO stage again on its extraction.
+       arrivals. The tree stage chooses each register file's buffer
+       flavour and its gates' strength and flavour on the estimate, and
+       the routing ECO stage again on its extraction, at SS and at FF,
+       half a ps inside each edge.
      - The project's clock check at SS and at FF against
        ``runs/regfile_clock_1_0_base.csv`` and ``_priority.csv``, with cases
        that must fail (``tests/cases/run_window_case.py``), and hold at FF
-       in sign-off, in runs full_6 and drop_6.
+       in sign-off. Met by the base in run full_9 (every pin inside at SS
+       and FF, skew 38.6 ps); missed by the drop in runs drop_8 and drop_9
+       (bank 0 up to 5.7 ps late at FF, bank 5 5.26 ps early at SS, skew
+       52.6 ps), with the cause in ``runs/full_8.rst``.
    * - G4
      - The operation flags are loaded at the edge that reads the row. An
        even-port grant read at the end of c1 after an idle c0 sees every
@@ -432,7 +438,12 @@ following table, with the test or run that covers each.
        them. Hung on the tap net without the buffer, the gates' clock pins
        at the end of a routed branch into the channel between two register
        files made bank 6's pins 12.7 ps late in run full_6, so the buffer
-       stays and is fed a level higher (``runs/gate_trial.rst``).
-     - The flow of runs full_6 and drop_6 from an empty build, sign-off's
-       ``power`` (gated macro clocks), and the clock check's list of gates
-       and their pins.
+       stays. Fed three levels above the leaf from beside the macro (run
+       full_7), the routed tree net went round a register file and left
+       banks 6 and 7 up to 9.9 ps late in the fastest gate, so since commit
+       e2ea58e the buffer hangs four levels up beside the tree buffer,
+       drives its own net to the gates, and takes a flavour with them
+       (``runs/gate_trial.rst``).
+     - The flow of runs full_6, drop_6, full_8 and drop_8 from an empty
+       build, sign-off's ``power`` (gated macro clocks), and the clock
+       check's list of gates and their pins.

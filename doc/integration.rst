@@ -313,10 +313,14 @@ so it is held low in functional mode.
 What can be handed over is release 1.0 (commit 44c5ca6), described in the
 rest of this section. Release 1.1 gates each register-file clock pin and
 changes no pin, outline, macro placement, grid or bump map. It draws
-66.7 mW on the workload against 113.0 mW (run full_6, an estimate on the
-register file's typical-only view), and it is not yet signed off, because
-its clock tree misses its skew target and the register files' clock
-arrivals of release 1.0 (``runs/full_6.rst``). Its views are not delivered.
+67.6 mW on the workload against 113.0 mW (run full_9, an estimate on the
+register file's typical-only view). Its base revision passed every own
+check in run full_9 and, with that build's views committed, ended in
+SIGNOFF PASS; its drop misses its skew target and the register files'
+clock arrivals of release 1.0 (``runs/full_8.rst``), so release 1.1 is not
+released. Since commit cb84f8b, ``views/NAME`` holds the LEF and Liberty
+models of runs full_9 and drop_9, with the shift-mode models; the LEFs
+equal release 1.0's.
 
 The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
 built it from an empty build folder with one ``make signoff`` call, to a
@@ -494,7 +498,7 @@ The models built from release 1.0's final databases (runs full_5 and
 drop_5) were read back in OpenSTA by ``make views`` of this revision of the
 flow, and their worst figures at the pins are given in the following table.
 The abstracts and the functional models are equal byte for byte to those
-committed in ``views/NAME``. Setup and hold are the worst requirements at an input, and clock to
+committed in ``views/NAME`` at release 1.0 (commit 44c5ca6). Setup and hold are the worst requirements at an input, and clock to
 output is taken at 5 fF. The abstract is 182.250 x 121.500 um with 414
 signal pins and the two supply pins.
 

@@ -455,8 +455,10 @@ of the edge power, which gives 66 to 69 mW for the base and 68 to 71 mW
 for the drop. Release 1.1 gates the 32 pins (section 3.4), with targets of
 70 mW for the base and 72 mW for the drop on the same workload. The
 register files' share is read from sign-off's power per instance
-(``scripts/power_share.py``). All of these figures rest on the register
-file's typical-only view and are estimates.
+(``scripts/power_share.py``). Runs full_8 and drop_8 read 67.6 and
+71.2 mW, with 49.6 and 51.4 mW in the register files (``runs/full_8.rst``).
+All of these figures rest on the register file's typical-only view and are
+estimates.
 
 5.3 IR drop budget and bump model
 ---------------------------------
@@ -507,18 +509,26 @@ edge and built from LVT buffers. Clock wires are estimated on M5 during tree
 synthesis, since the platform's default clock wire resistance (51 ohm/um) is
 more than twice M5's (19 ohm/um). The macros' clock pins are left off the
 tree while it is built, because a separate macro tree clocks the macros well
-apart from their flops. Each register file then gets a buffer of its own
-beside its clock pins, fed three levels above the nearest leaf, and the
-buffer drives the file's two clock gates, which stand beside it. A gate's
-clock pin loads its driver five times as much as the buffer's input does,
-so the long branch from the tree into the channel between two register
-files ends at the buffer, as in release 1.0 (``runs/gate_trial.rst``).
-Each pin must arrive no later than in release 1.0 at SS and FF, and no
-more than 5 ps earlier at SS, because the worst hold at FF ends at a
-register-file input and the skew is near its target. The flow sets this
-by the gate's strength and flavour within the DC family, first on the
-placement estimate after the tree and again in the routing ECO stage on
-extracted wires. The tree builder
+apart from their flops. Each register file then gets a buffer of its own,
+which drives the file's two clock gates beside its clock pins. The buffer
+hangs four levels above the register file's nearest leaf and stands beside
+the tree buffer that drives that net, so that the tree net gets one short
+branch and the buffer drives a net of its own, of three pins, to the
+gates. Fed three levels up from beside the macro, the tree net's routed
+branch went round a register file by way of the net's other sinks and
+took 18 to 23 ps against 8 ps on the estimate in run full_7
+(``runs/gate_trial.rst``). Each pin must arrive no later than in release
+1.0 at SS and FF, and no more than 5 ps earlier at SS, because the worst
+hold at FF ends at a register-file input and the skew is near its
+target. The flow sets this by the buffer's flavour and the gates' strength
+and flavour within the DC family, all of one footprint each: first on the
+placement estimate after the tree at SS, and again in the routing ECO
+stage on extracted wires at SS and FF, each corner timed in a session of
+its own. The routing ECO stage also takes a gated branch whose latest
+flop lies above the earliest register-file pin's target plus 36 ps to
+faster flavours of its delay buffers and gate, because the register-file
+pins may not come later and the skew target counts from them.
+The tree builder
 balances the branches behind clock gates coarsely, so a gate whose flops
 arrive early on average gets up to three buffers ahead of its clock pin,
 as long as its latest flop stays no later than the latest free flop.

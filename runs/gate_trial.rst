@@ -1,5 +1,5 @@
 .. ============================================================================
-.. gate_trial.rst   register-file clock gates on the tree, trials 1 to 11
+.. gate_trial.rst   register-file clock gates on the tree, trials 1 to 12
 .. ============================================================================
 
 ===============================================
@@ -203,11 +203,116 @@ stage read setup at +39.1 ps and hold at +3.7 ps. The branches to banks 6
 and 7, which lie on the east side, ran later after routing than on the
 estimate, as bank 6's did in run full_6, and this was not yet analysed.
 
-Left open
-=========
+Why banks 6 and 7 came late
+===========================
 
-The register-file pins of banks 6 and 7 come out later after routing than
-the estimate after the tree shows, by more than the fastest gate can take
-back, and the skew follows them. The drop's pins are up to 3.4 ps late on
-the estimate after the tree with commit bac5eeb's tree, and the drop has
-not been routed with it.
+Run full_7's tree database (estimate, slow corner) and its final database
+with the final stage's extraction were read in two OpenROAD sessions, and
+each register-file pin's clock path was split into its wires and cells.
+Only one part differed by more than 5 ps: the wire of tree net
+``clknet_3_7_0_core_clk_regs`` into the register-file buffers of banks 6
+and 7.
+
+=============================================  ==========  =========  =========
+Part of the path                               Bank        Estimate   Extracted
+                                                           (ps)       (ps)
+=============================================  ==========  =========  =========
+Tree net wire into the register-file buffer    0, credit   8.7        6.9
+Tree net wire into the register-file buffer    2, credit   14.6       14.3
+Tree net wire into the register-file buffer    6, credit   8.1        22.8
+Tree net wire into the register-file buffer    7, credit   7.8        18.4
+Register-file buffer                           6, credit   31.9       36.8
+=============================================  ==========  =========  =========
+
+The estimate read 27.9 to 32.0 ps above the extraction on the pins of
+banks 0 to 5, and only 19.6 to 23.2 ps on those of banks 6 and 7. The
+routed net starts at its driver west of bank 7's credit register file,
+runs north on M5 to two of its other sinks at y = 98.4 um, east on M4 above
+the register files, and south on M5 through the channel to bank 7's
+buffers at y = 88.6 um and on to bank 6's at y = 58.4 um: about 85 um to
+bank 6's buffers, against 39 um in a straight line. The router's Steiner
+tree shares the branch with the net's other sinks and goes round the
+macro between the driver and the channel, which the estimate does not see.
+The global route's estimate of the same database saw the detour (banks 6
+and 7 read 38.5 to 44.0 ps above the extraction), but read banks 0 to 5
+at 34.2 to 40.4 ps, as wide a spread, so choosing the gates there would
+not have settled it either.
+
+Trial 12: the buffer beside the tree
+====================================
+
+On run full_7's tree database, in one session with every register file
+changed at once, the pins' range was measured against 1.0's arrival (on
+the estimate, less 29.9 ps) between the fastest choice (buffer and gate in
+SLVT, ``ICGx8DC``) and the slowest (both in RVT, ``ICGx4DC``). The
+buffer's LVT and RVT flavours make a pin about 6.7 and 17.6 ps later.
+
+==========================================  ==============  ==============  ==========
+Register-file buffer                        Fastest (ps)    Slowest (ps)    Latest
+                                                                            flop (ps)
+==========================================  ==============  ==============  ==========
+Three levels above the leaf, beside the     -10.7 to +0.7   +43.1 to +57.8  298.9
+macro (run full_7)
+Four levels above, beside the macro         -35.5 to -20.6  +22.3 to +39.5  313.5
+Four levels above, beside the tree buffer   -41.1 to -19.8  +14.5 to +40.2  298.9
+==========================================  ==============  ==============  ==========
+
+Beside the macro, eight long branches on each of the two level-1 nets made
+every flip-flop below them 14.6 ps later. Beside the level-1 driver, the
+buffer puts one short branch on the tree net and drives its own net of
+three pins to the gates, which the router takes by the shortest way round
+the macros; the tree's flip-flops stay where they were. Commit e2ea58e
+takes that stage: the buffer four levels above the nearest leaf, beside
+the tree buffer that drives that net, and the buffer's flavour chosen
+with the gates' strength and flavour, on the estimate after the tree and
+again in the routing ECO stage on extracted wires, where a new pass times
+the fast corner alone and chooses from both corners (no later than 1.0 at
+FF, the window at SS).
+
+The same commit takes the latest gated branches down in the ECO stage.
+Run full_7's latest sinks were flip-flops behind two entry gates of the
+grant packer and their delay buffers (276.2 ps), above the latest free
+flip-flop (272.8 ps). A gated branch whose latest sink lies above the
+earliest register-file target less the aim plus the skew goal of 36 ps,
+or above the latest free sink if that is later, now gets its delay
+buffers, then its gate, in a faster flavour of the same footprint. The
+ECO stage's analysis and register-file passes were run on a copy of run
+full_7's routed database: three branches came down (entry gate 43 from
+276.2 to 271.1 ps, entry gate 22 from 274.5 to 269.2 ps, a rate gate of
+the configuration registers from 273.0 to 267.6 ps) to the bound of
+272.8 ps, and the register-file pass found the same 12 pins of full_7's
+structure outside their window in the fastest choice, with the other 20
+at -6.5 to -1.8 ps at FF.
+
+Trial 12's tree (commit e2ea58e, working build, 8 threads, floorplan and
+placement made again with the base's pins from release 1.0) put every
+register-file buffer 33.9 to 78.3 um from its pins, and all 32 pins inside
+their window on the estimate in choices with room both ways (bank 6 in
+``BUFx12`` RVT and ``ICGx6p67DC`` RVT, for instance). On the estimate at SS:
+
+=========================  =======================  =======================
+Figure                     Base                     Drop
+=========================  =======================  =======================
+Pins outside the window    0                        0
+Flip-flops (ps)            267.6 to 296.6           274.5 to 304.5
+Register-file pins (ps)    262.3 to 272.8           262.0 to 270.2
+Skew over all sinks (ps)   34.3                     42.5
+Setup, hold (ps)           +77.8, +18.7             +46.2, +20.2
+=========================  =======================  =======================
+
+The worst read-gate enable on the base's tree is bank 2's request file at
++344.3 ps. The latest sinks of both revisions on the estimate are again
+flip-flops behind entry gates of the grant packer, which the ECO stage
+now takes down.
+
+Trial 12 routed
+===============
+
+Trial 12's stage was built from an empty build in runs full_8 and drop_8
+(``runs/full_8.rst``). The base met review G3 at SS and FF and the skew
+target (38.6 ps in run full_9, after the routing ECO stage's half-ps guard
+of commit 9c8b153). The drop missed both: a leaf in the channel between
+bank 0's register files, fed from the other side of a macro, made its
+latest flip-flops 24.6 ps later than on the estimate (skew 52.6 ps), and
+the long nets of bank 0's buffers carry about 35 ps of wire, which does not
+shrink at FF, so bank 0 came up to 5.7 ps late at FF.

@@ -49,6 +49,10 @@ gate_trial  various  cts        n/k       n/k        n/r    n/r       n/r       
 full_6      a1496b7  final      +22.4     0          +5.2   0         0         8,866.4     68,509  full_6.rst
 drop_6      c4e64f5  final      +4.2      0          +7.0   0         0         10,099.5    80,966  full_6.rst
 full_7      bac5eeb  final      +39.1     0          +3.7   n/k       0         n/k         n/k     gate_trial.rst
+full_8      e2ea58e  final      +80.4     0          +5.4   0         0         8,852.0     68,259  full_8.rst
+drop_8      e2ea58e  final      +8.3      0          +5.9   0         0         10,093.9    80,885  full_8.rst
+full_9      9c8b153  final      +80.4     0          +5.4   0         0         8,852.0     68,259  full_8.rst
+drop_9      9c8b153  final      +8.3      0          +5.9   0         0         10,093.9    80,885  full_8.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -129,7 +133,13 @@ c4e64f5. Their timing and hold are sign-off's (hold at FF), and DRC is the
 router's count, while sign-off's deck found no marker outside the stock
 classes. Run full_7 routed trial 11's tree database in the working build;
 its timing and hold are the routing ECO stage's own extraction at SS and
-FF, and no sign-off run was made.
+FF, and no sign-off run was made. Runs full_8 and drop_8 are one ``make signoff`` from
+an empty build on a clean clone of commit e2ea58e. Runs full_9 and drop_9
+are the routing ECO stage, the final stage and the judgement of both
+revisions run again on that build at commit 9c8b153, every earlier stage
+being unchanged by content; at commit cb84f8b, with the views committed,
+``signoff run`` of each revision on that build followed
+(``full_8.rst``).
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

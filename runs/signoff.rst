@@ -12,7 +12,8 @@ Each run below is ``signoff run signoff/credit_scheduler.toml -j 8
 ``make signoff``, and signoff_5), in both modes (``func`` and ``shift``) at SS, TT and FF.
 The drop's run uses ``signoff/credit_scheduler_priority.toml`` at 12 jobs.
 The figures of the last run are in ``signoff.csv``, written by the
-command.
+command; since runs signoff_10 and drop_10 they are release 1.1's build's,
+and release 1.0's are in that file at commit 44c5ca6.
 
 ============  ==========================================  ====================================
 Run           Database and constraints                    Verdict
@@ -39,6 +40,18 @@ drop_5        run drop_5, drop's configuration of         SIGNOFF PASS: 31 passe
               44c5ca6
 release_1     run full_5, ``--release``, 44c5ca6          SIGNOFF PASS: 31 passed
 release_1p    run drop_5, ``--release``, 44c5ca6          SIGNOFF PASS: 32 passed
+signoff_8     run full_8, configuration of e2ea58e        SIGNOFF FAIL: 29 passed; failed:
+                                                          rebuilt (views not committed)
+drop_8        run drop_8, drop's configuration of         SIGNOFF FAIL: 30 passed; failed:
+              e2ea58e                                     rebuilt
+signoff_9     run full_9, configuration of 9c8b153        SIGNOFF FAIL: 28 passed; failed:
+                                                          rebuilt, faults (``targets_damaged``
+                                                          without the floorplan database)
+drop_9        run drop_9, drop's configuration of         SIGNOFF FAIL: 30 passed; failed:
+              9c8b153                                     rebuilt
+signoff_10    run full_9, configuration of cb84f8b        SIGNOFF PASS: 30 passed
+drop_10       run drop_9, drop's configuration of         SIGNOFF PASS: 31 passed
+              cb84f8b
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -292,3 +305,29 @@ and own checks::
 At a release the ``record`` check compares the recorded figures with
 ``signoff.csv`` instead of writing them; every other check gave the same
 verdict as in runs signoff_6 and drop_5.
+
+Release 1.1 builds
+==================
+
+Runs signoff_8 and drop_8 are the whole runs of ``make signoff`` on a clean
+clone of commit e2ea58e, and signoff_9 and drop_9 those of ``make signoff``
+called again on the same build at commit 9c8b153, which ran the routing ECO
+stage and everything after it again (``runs/full_8.rst``). At commit
+cb84f8b, with the views of that build committed, ``signoff run
+signoff/credit_scheduler.toml -j 6 --record`` and the drop's at 12 jobs
+ran on the same build in a second clone, one after the other (runs
+signoff_10 and drop_10)::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 396 s
+    SIGNOFF PASS credit_scheduler: 30 passed; not applicable: frozen, antenna, levels, record
+    real    16m58.765s
+
+    SIGNOFF PASS credit_scheduler_priority: 31 passed; not applicable: antenna, levels, record
+    real    10m36.048s
+
+The drop's own clock check fails on the same build (``runs/full_8.rst``),
+so release 1.1 was not released. The configuration of commit cb84f8b
+names the floorplan database among the needs of the fault case
+``targets_damaged`` (commit 605c74d), which failed without its fault in
+run signoff_9 and passed in run signoff_10.

@@ -21,15 +21,16 @@ at commit 1373e5a, and the outline with it; the final drop is built from
 the patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
 
 Release 1.1, which gates the 32 register-file clock pins to recover
-power, is not signed off. Its RTL, verification, views and flow are in
-place at the head of `main`, and one build of them (runs full_6 and
-drop_6, below) met the power targets with every sign-off check of the base
-passing but the views, which are committed only from a release build, and
-three own-check faults whose cases have since been renewed. That build
-missed the clock targets: skew and the register-file pins' arrival against
-release 1.0 (review G3). The flow was changed for that cause after it,
-and a routed build of the base with the change (run full_7) still missed
-both; the changes are listed as open below and in `signoff/pending`.
+power, is not released. The base revision is closed on its build: in run
+full_9 every own check passed, and with the views committed from that
+build (commit cb84f8b) `signoff run` on it ended in SIGNOFF PASS with 30
+checks. On the same build and commit the drop's `signoff run` ended in
+SIGNOFF PASS with 31 checks, but the drop misses two own clock targets,
+the skew and review G3's arrival window (below and in `signoff/pending`).
+`runs/signoff.csv` holds the figures of those two runs (`runs/signoff.rst`). No `make signoff` from an empty build has been made
+at a commit with the views committed, and `signoff run --release` has not
+been called. The figures below come from runs full_8, drop_8, full_9 and
+drop_9 (`runs/full_8.rst`), made at commits e2ea58e and 9c8b153.
 
 ### Release 1.1: state
 
@@ -39,113 +40,114 @@ Done, and how it was judged:
   read gates on the exact read enable and write gates on a superset from
   bank flip-flops (G4), test enable on `scan_en`. The locked bench passes
   unchanged (2,666 grants per 1,000 clocks), and sign-off's gate-level runs
-  pass on the netlists of run full_6. Mutants as at 1.0: 29 of 30 caught
-  and the two survivors (numbered 11 and 92 since the gates) proved
-  equivalent by `make formal`.
+  pass on the netlists of runs full_8 and drop_8. Mutants as at 1.0: 29 of
+  30 caught and the two survivors (numbered 11 and 92 since the gates)
+  proved equivalent by `make formal`.
 - `make compare-gating` holds 1.1 against 1.0's RTL (taken from the reverse
   patch `eco/ungated_register_files.patch`) at every output on both edges
   of every clock of the bench's 11 runs: 86,026 clocks equal. Faults
   `read_gate_pass_missed` and `write_gate_arrival_missed` fail it, and both
-  passed sign-off's `faults` check in run full_6. CI runs it.
+  passed sign-off's `faults` check in runs full_8 and full_9. CI runs it.
 - Four-state reset with the 167 gate latches unknown at power-up, and the
   scan shift through all 17 chains with the 32 register-file gates on
-  `scan_en`, pass on run full_6's final netlist.
-- Clock scripts (G5): the tree builder never sees the register-file gates,
-  each register file keeps its own buffer, and the gate strength and
-  flavour within the DC family (one footprint) are chosen on the estimate
-  after the tree and again on the routing ECO stage's extraction, which
-  reads sign-off's arrivals on these pins exactly. The clock check lists
-  the gates as tree cells and holds each pin to release 1.0 at SS and FF
-  (`runs/regfile_clock_1_0_*.csv`).
+  `scan_en`, pass on the final netlists of both revisions (runs full_9 and
+  drop_9).
+- Clock scripts (G5): the tree builder never sees the register-file gates.
+  Each register file keeps its own buffer, which hangs four levels above
+  its nearest leaf beside the tree buffer of that net and drives its own
+  net to the file's two gates beside the macro. The buffer's flavour and
+  the gates' strength and flavour (each of one footprint) are chosen on
+  the estimate after the tree and again in the routing ECO stage, whose
+  extraction gave sign-off's arrivals on these pins within 0.2 ps, at SS
+  and FF, half a ps inside each edge of the window. The same stage takes
+  gated branches above the skew bound to faster flavours. The clock check
+  lists the gates as tree cells and holds each pin to release 1.0 at SS
+  and FF (`runs/regfile_clock_1_0_*.csv`).
 - Targets as `[[goal]]` entries: `power_mw` at most 70 mW (base) and 72 mW
-  (drop) (G2). The register files' share comes from sign-off's power per
-  instance (`scripts/power_share.py`).
+  (drop) (G2), met at 67.6 and 71.2 mW (estimates). The register files'
+  share comes from sign-off's power per instance (`scripts/power_share.py`).
 - H1: `make views` writes SDCs of each mode and corner that stand alone,
   with the port budgets resolved to numbers, and reads them back without
   the sign-off helper (integration notes, section 9.1).
 - H2: `make views` writes shift-mode Liberty models at each corner, one
-  session a corner, named under `[[rebuilt]]`.
+  session a corner, named under `[[rebuilt]]` and committed from run
+  full_9 and drop_9's build (commit cb84f8b).
 - H3: mutant 92 on the drop is proved equivalent at both request levels
   (`formal/waiting_filter_priority.sby`), and its case fails as it must;
   `make formal-drop` passed at commit a1496b7.
 - H4: the drop's fanout split moves ahead of global routing and is
   repaired there with a 25% slew margin, from the measured ratio of
-  extracted to estimated slew (block specification, section 7.3). In run
-  drop_6 the routed database had no pin over the limit before the routing
-  ECO stage, and the worst slew was 0.2521 ns.
+  extracted to estimated slew (block specification, section 7.3). In runs
+  drop_6, drop_8 and drop_9 the routing ECO stage found no pin over the
+  limit on the routed database.
 - H5: the targets check holds the floorplan figure to one point of its
   target and the later rise to the specification's allowance, so it fails
-  on the drop's 58.3% (run drop_6) as its listed miss.
+  on the drop's 58.3% as its listed miss.
 
-Run full_6 (base, commit a1496b7, `runs/full_6.rst`): power 66.7 mW
-against 113.0 mW at 1.0, the register files 49.6 mW with sign-off's share
-(estimate); setup +22.4 ps at SS, hold +5.2 ps at FF; IR 0.99%; no DRC
-marker outside the stock classes; SLVT 1.43%. Sign-off passed 28 checks
-and failed `rebuilt` (views not committed) and `faults` (three cases,
-renewed at commit e89cf0b and seen to fail as they must). The own clock
-check failed: skew 55.8 ps against 40, and bank 6's four pins 12.7 ps late
-at SS and 22 ps late at FF, with 14 more pins up to 3.1 ps late at FF. The
-gates had hung directly on the tree's tap nets, and the routed branch into
-the channel between bank 6's register files, loaded with four gates' clock
-pins, took twice its estimate. Since commit bac5eeb each register file
-keeps release 1.0's own buffer, which drives its two gates
-(`runs/gate_trial.rst`).
+Runs full_8 and drop_8 (one `make signoff` from an empty build on a clean
+clone of commit e2ea58e, 150 min 37 s): both ended in SIGNOFF FAIL on
+`rebuilt` alone (views not yet committed), with 29 and 30 checks passed,
+the drop's `frozen` among them. Base: setup +80.4 ps at SS, hold +5.4 ps
+at FF, power 67.6 mW (register files 49.6 mW with sign-off's share),
+IR 1.04%, skew 39.8 ps, and two register-file pins 0.04 and 0.09 ps later
+than release 1.0 at SS, which the routing ECO stage had left 0.1 ps inside
+its window. Drop: setup +8.3 ps, hold +5.9 ps, power 71.2 mW, IR 1.08%,
+skew 52.6 ps, bank 0's four pins up to 5.7 ps late at FF and bank 5's
+request pins 5.26 ps early at SS.
 
-Run drop_6 (drop, the tree stage of commit c4e64f5 over the placement of
-a1496b7, `runs/full_6.rst`): power 71.1 mW against 114.8 mW at 1.0
-(estimate), setup +4.2 ps at SS, hold +7.0 ps at FF, IR 1.08%, worst slew
-0.2521 ns with no pin over the limit before the routing ECO stage (H4),
-skew 39.9 ps and insertion 279.3 ps at SS. Nine register-file pins were up
-to 1.4 ps late at SS and 20 up to 9.0 ps late at FF. Sign-off failed
-`structure`, `routing`, `lvs` and `constrained` on one fault of the chain
-restitch, which left chain 16's first scan input on a destroyed net (fixed
-at commit 2f29b28), `frozen` because the base's pins had moved (the base
-keeps release 1.0's pins since commit 9e82bc6), and `rebuilt`. The
-targets check failed on the listed utilization miss, 58.3% at floorplan.
+Runs full_9 and drop_9 (commit 9c8b153, which keeps the routing ECO
+stage's choice half a ps inside each edge, on the same build, the stages
+up to routing unchanged by content): the base passed every own check,
+with skew 38.6 ps at SS and 33.5 ps at FF and every pin inside its window
+at both corners. Its sign-off failed `rebuilt` and the fault case
+`targets_damaged`, which lacked the floorplan database among its needs
+(named since commit 605c74d). At commit cb84f8b, with the views of both
+revisions committed from this build, `signoff run` of the base on the same
+build ended in SIGNOFF PASS with 30 checks passed, and the drop's with 31.
+The drop's own checks read as in run drop_8.
 
-Run full_7 (base, commit bac5eeb's tree with each register file's own
-buffer, routed in the working build without a sign-off run,
-`runs/gate_trial.rst`): skew 44.1 ps and insertion 276.2 ps at SS on the
-routing ECO stage's extraction, setup +39.1 ps and hold +3.7 ps there; 12
-register-file pins of banks 2, 6 and 7 were still up to 9.9 ps late at SS
-and 10.6 ps at FF, already in the fastest gate. The branches to banks 6 and
-7 route later than the estimate after the tree shows, which has not been
-analysed yet.
+The figures against release 1.0 are given in the following table
+(sign-off's, at SS unless a corner is named; power and IR rest on the
+register file's typical-only view and are estimates).
 
-The figures of the first release 1.1 build against release 1.0 are given
-in the following table (sign-off's, at SS unless a corner is named; power
-and IR rest on the register file's typical-only view and are estimates).
-
-| Figure | Base 1.0 (full_5) | Base full_6 | Drop 1.0 (drop_5) | Drop drop_6 |
+| Figure | Base 1.0 (full_5) | Base 1.1 (full_9) | Drop 1.0 (drop_5) | Drop 1.1 (drop_9) |
 |---|---|---|---|---|
-| Power at TT, workload | 113.0 mW | 66.7 mW | 114.8 mW | 71.1 mW |
+| Power at TT, workload | 113.0 mW | 67.6 mW | 114.8 mW | 71.2 mW |
 | Register files, with sign-off's 24 mW | 95.1 mW | 49.6 mW | 95.1 mW | 51.4 mW |
-| IR drop, worst rail | 1.86% | 0.99% | 2.07% | 1.08% |
-| Setup | +69.7 ps | +22.4 ps | +14.7 ps | +4.2 ps |
-| Hold at FF | +6.2 ps | +5.2 ps | +5.5 ps | +7.0 ps |
-| Clock skew, own check | 34.5 ps | 55.8 ps | 34.0 ps | 39.9 ps |
-| Insertion delay, own check | 268.2 ps | 289.2 ps | 274.5 ps | 279.3 ps |
-| Register-file pins later than 1.0 at SS | none | 4 (12.7 ps) | none | 9 (1.4 ps) |
-| Placed cells | 68,441 | 68,509 | 80,891 | 80,966 |
+| IR drop, worst rail | 1.86% | 1.04% | 2.07% | 1.08% |
+| Setup | +69.7 ps | +80.4 ps | +14.7 ps | +8.3 ps |
+| Hold at FF | +6.2 ps | +5.4 ps | +5.5 ps | +5.9 ps |
+| Clock skew, own check | 34.5 ps | 38.6 ps | 34.0 ps | 52.6 ps |
+| Insertion delay, own check | 268.2 ps | 268.7 ps | 274.5 ps | 290.6 ps |
+| Register-file pins outside G3's window | none | none | none | 6 |
+| Placed cells | 68,441 | 68,259 | 80,891 | 80,885 |
+| Cell area | 8,842.9 um2 | 8,852.0 um2 | 10,015.5 um2 | 10,093.9 um2 |
 | Utilization at floorplan | 52.1% | 52.3% | 58.1% | 58.3% |
 
 Open for release 1.1:
-- A build of both revisions with the changes made after runs full_6 and
-  drop_6 (the register files' own buffers ahead of their gates, release
-  1.0's pins for the base, the restitch fix), with the views committed
-  from it, and then the release's clean `make signoff` and `signoff run
-  --release`.
-- The register-file pins at FF: the gates' strength and flavour are chosen
-  on the slow corner alone, and in runs full_6 and drop_6 pins that met
-  their window at SS came up to 3.1 and 9.0 ps later than release 1.0 at
-  FF.
-- The clock targets of review G3 and the skew target. On the estimate
-  after the tree the base's pins lie within -3.7 and +1.9 ps of release 1.0
-  (four late) and the drop's 16 pins up to 3.4 ps late, but after routing
-  (run full_7) 12 of the base's pins were up to 9.9 ps late and the skew
-  44.1 ps. Three attempts so far (gates on the tap nets, run full_6; the
-  tap-net limit, run drop_6; each register file's own buffer, run full_7)
-  have not met both.
+- The drop's clock tree. Its latest flip-flops hang on a leaf in the
+  channel between bank 0's register files, fed from across bank 0's
+  request file; the router takes that net round the macro (24.6 ps
+  against 8.4 ps on the estimate), and the skew is 52.6 ps. The tree
+  builder's estimate does not see macros, which also caused run full_7's
+  late register-file branches; a check of the tree's nets on the global
+  route, and a change to the leaves that it finds, before detailed
+  routing, is the next attempt.
+- The drop's register-file pins against release 1.0 (G3): bank 0's buffer
+  nets run about 66 um with 35 ps of wire, which does not shrink at FF, so
+  bank 0 is up to 5.7 ps late at FF while 3.5 to 4.4 ps early at SS, and
+  bank 5's request pins are held between 5.26 ps early at SS and the FF
+  edge. Shorter buffer nets for the far register files (a buffer nearer
+  the macro, or a level nearer the leaf where it leaves room) are the next
+  attempt.
+- The tree stage sources `flow/scripts/eco_regfile.tcl`, which was not
+  among the tree stage's inputs in `flow/flow.mk` up to commit cb84f8b, so
+  a change to it alone did not rebuild the tree; commit 9c8b153 changed it
+  without changing the tree stage's choice, and the file is among the
+  inputs since. A build of the head therefore runs the tree stage again
+  where runs full_9 and drop_9 did not.
+- Then one `make signoff` from an empty build on a clean clone of the
+  release commit, and `signoff run --release` on both revisions.
 - The README's targets table below is still release 1.0's.
 
 ### Release note 1.0
