@@ -116,7 +116,11 @@ stage's estimate the wire between them took 8.4 ps; routed and extracted
 it took 24.6 ps, and the leaf's own delay rose with its slower input. As
 with run full_7's register-file branches, the estimate draws the net
 through the macro and the router takes it round. No register-file pin
-can come later than release 1.0, so the skew follows that leaf.
+can come later than release 1.0, so the skew follows that leaf. Over the
+drop's 575 leaf buffers, the tree stage's estimate of each leaf's output
+read a median of 25.3 ps above the final extraction; the six leaves 92 to
+97, all in that channel, read only 2.8 to 7.2 ps above it, and the next
+leaf 18.4 ps.
 
 Bank 0's four pins are late at FF (1.9 to 5.7 ps) while at SS they lie
 3.5 to 4.4 ps early. The buffer of bank 0's request file stands beside the

@@ -372,8 +372,9 @@ Debian packages that the scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` on a clean clone of commit 60a98e0, which
-adds the gating comparison and the drop's proof of mutant 92 at both
-request levels to the RTL checks, passed in 21 min 0 s on an otherwise
-idle 15-core machine (31 min 30 s at commit 9e82bc6 with a routing run
-beside it, and 10 min 51 s at commit b095903 before those checks).
+`.ci/run` with an empty `HOME` on a clean clone of commit 2ae4e2c passed in
+15 min 19 s on the 15-core machine, with two OpenROAD sessions of two
+threads beside it for its first three minutes (21 min 0 s at commit
+60a98e0, which added the gating comparison and the drop's proof of mutant
+92 at both request levels, 31 min 30 s at commit 9e82bc6 with a routing
+run beside it, and 10 min 51 s at commit b095903 before those checks).
