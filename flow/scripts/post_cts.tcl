@@ -145,8 +145,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Enables of the register-file gates on the built tree. A read gate takes
-# the exact read enable into a clock pin that is fed two levels above the
-# leaves, so this path has less time than one between flip-flops.
+# the exact read enable into a clock pin that its buffer feeds from four
+# levels above the leaves, so this path has less time than one between
+# flip-flops.
 set enables {}
 foreach entry $::regfile_gates {
   lappend enables [get_pins "[lindex $entry 0]/ENA"]
