@@ -119,6 +119,11 @@ export REGFILE_CLOCK_OFFSET   = -29.9
 export REGFILE_CLOCK_AIM      = 1.0
 export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
 export REGFILE_BUFFER_LEVEL   = 4
+# The buffers of the outer banks stood 61 to 78 um from their gates in run
+# drop_9, and wire that long takes about as long at FF as at SS, so their
+# pins could not meet release 1.0's arrival at both corners; a buffer
+# stands no further than this from its gates (post_cts.tcl).
+export REGFILE_BUFFER_REACH   = 40
 
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -66,7 +66,8 @@ GLOBAL_INPUTS   := flow/scripts/scan_stitch.tcl flow/scripts/pins_from_base.tcl 
 PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl flow/scripts/report_place.tcl \
                    flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
-CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl \
+CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_channels.tcl \
+                   flow/scripts/scan_restitch.tcl \
                    flow/scripts/clock_balance.tcl flow/scripts/regfile_clock.tcl flow/scripts/eco_regfile.tcl \
                    runs/regfile_clock_1_0_base.csv runs/regfile_clock_1_0_priority.csv
 ROUTE_INPUTS    := flow/scripts/pre_grt.tcl

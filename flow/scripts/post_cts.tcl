@@ -23,6 +23,14 @@ set block [ord::get_db_block]
 # buffer and gate come about 20 to 40 ps early, so that the buffer's
 # flavour and the gates' strength and flavour (regfile_clock.tcl, and
 # again on extracted wires in the routing ECO stage) have room both ways.
+# Where the gates stand further than REGFILE_BUFFER_REACH from that driver,
+# the buffer stands on the way to them, that far from the gates: in run
+# drop_9 the buffers of banks 0 and 5 drove 61 to 78 um of wire, which
+# takes about as long at FF as at SS while the cells' delay shrinks, so
+# those pins came late at FF (up to 5.7 ps) or, tuned to meet FF, more
+# than 5 ps early at SS.
+source $::env(FLOW_SCRIPTS)/clock_channels.tcl
+
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_regs [$net getName]]} {
@@ -103,9 +111,21 @@ dict for {inst_name gates} $regfiles {
     utl::error FLW 937 "[$parent getName] has no driver"
   }
   lassign [[$feeder getInst] getLocation] feeder_x feeder_y
+  # Beside the feeder, or on the way to the gates where they are further
+  # than REGFILE_BUFFER_REACH from it
+  set reach [expr {$::env(REGFILE_BUFFER_REACH) * $micron}]
+  set span  [expr {abs($feeder_x - $x) + abs($feeder_y - $pin_y)}]
+  if {$span > $reach} {
+    set along    [expr {1.0 - $reach / $span}]
+    set buffer_x [expr {round($feeder_x + $along * ($x - $feeder_x))}]
+    set buffer_y [expr {round($feeder_y + $along * ($pin_y - $feeder_y))}]
+  } else {
+    set buffer_x [expr {$feeder_x + round(2.0 * $micron)}]
+    set buffer_y $feeder_y
+  }
   regsub -all {[^A-Za-z0-9]+} $inst_name _ name
   set buffer [odb::dbInst_create $block $buffer_master "regfile_clock_buffer_$name"]
-  $buffer setLocation [expr {$feeder_x + round(2.0 * $micron)}] $feeder_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set net [odb::dbNet_create $block "regfile_clock_$name"]
@@ -117,9 +137,10 @@ dict for {inst_name gates} $regfiles {
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect $net
   }
-  utl::info FLW 933 [format "%s clocked through its buffer from %s, %d levels above a leaf %.1f um away, %.1f um from its pins" \
+  utl::info FLW 933 [format "%s clocked through its buffer from %s, %d levels above a leaf %.1f um away, %.1f um from its pins, buffer %.1f um from its gates" \
     $inst_name [$parent getName] $::env(REGFILE_BUFFER_LEVEL) [expr {$best_distance / $micron}] \
-    [expr {(abs($feeder_x - $pin_x) + abs($feeder_y - $pin_y)) / $micron}]]
+    [expr {(abs($feeder_x - $pin_x) + abs($feeder_y - $pin_y)) / $micron}] \
+    [expr {(abs($buffer_x - $x) + abs($buffer_y - $pin_y)) / $micron}]]
 }
 global_connect
 
