@@ -22,11 +22,11 @@
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-set channel_macros {}
+set ::channel_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend channel_macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::channel_macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
