@@ -122,8 +122,9 @@ export REGFILE_BUFFER_LEVEL   = 4
 # The buffers of the outer banks stood 61 to 78 um from their gates in run
 # drop_9, and wire that long takes about as long at FF as at SS, so their
 # pins could not meet release 1.0's arrival at both corners; a buffer
-# stands no further than this from its gates (post_cts.tcl).
-export REGFILE_BUFFER_REACH   = 40
+# stands no further than this from its gates (post_cts.tcl), or beside its
+# feeder where it is 0.
+export REGFILE_BUFFER_REACH   = 0
 
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1

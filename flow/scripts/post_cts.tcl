@@ -115,7 +115,7 @@ dict for {inst_name gates} $regfiles {
   # than REGFILE_BUFFER_REACH from it
   set reach [expr {$::env(REGFILE_BUFFER_REACH) * $micron}]
   set span  [expr {abs($feeder_x - $x) + abs($feeder_y - $pin_y)}]
-  if {$span > $reach} {
+  if {$reach > 0 && $span > $reach} {
     set along    [expr {1.0 - $reach / $span}]
     set buffer_x [expr {round($feeder_x + $along * ($x - $feeder_x))}]
     set buffer_y [expr {round($feeder_y + $along * ($pin_y - $feeder_y))}]
