@@ -120,10 +120,13 @@ export REGFILE_CLOCK_AIM      = 1.0
 export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
 export REGFILE_BUFFER_LEVEL   = 4
 # The buffers of the outer banks stood 61 to 78 um from their gates in run
-# drop_9, and wire that long takes about as long at FF as at SS, so their
-# pins could not meet release 1.0's arrival at both corners; a buffer
-# stands no further than this from its gates (post_cts.tcl), or beside its
-# feeder where it is 0.
+# drop_9, and wire that long takes about as long at FF as at SS. A buffer
+# can stand no further than REGFILE_BUFFER_REACH from its gates
+# (post_cts.tcl), or beside its feeder where it is 0. At 40 and 50 um the
+# longer branches of the feeder's net made the free tree 4 to 7 ps later
+# on global routing's parasitics (trials t1 and t2, runs/clock_channels.rst),
+# and the tree's channel copies alone gave the outer banks' pins as much
+# room between the corners, so the buffers stay beside their feeders.
 export REGFILE_BUFFER_REACH   = 0
 
 export HOLD_SLACK_MARGIN      = 10
