@@ -24,8 +24,8 @@ def main():
     arguments = parser.parse_args()
 
     root = Path(arguments.timing)
-    for mode, corner, kind in [("func", "SS", "setup"), ("func", "FF", "hold"),
-                               ("shift", "SS", "setup"), ("shift", "FF", "hold")]:
+    for mode, corner, kind in [(mode, corner, kind) for mode in ("func", "shift")
+                               for corner in ("SS", "FF") for kind in ("setup", "hold")]:
         report = root / mode / corner / f"{kind}.rpt"
         if not report.is_file():
             sys.exit(f"FAIL no report {report}")
