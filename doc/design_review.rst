@@ -405,7 +405,10 @@ following table, with the test or run that covers each.
        in sign-off. Met by the base in run full_9 (every pin inside at SS
        and FF, skew 38.6 ps); missed by the drop in runs drop_8 and drop_9
        (bank 0 up to 5.7 ps late at FF, bank 5 5.26 ps early at SS, skew
-       52.6 ps), with the cause in ``runs/full_8.rst``.
+       52.6 ps), with the cause in ``runs/full_8.rst``. Met by both
+       revisions in runs full_10 and drop_10 (every pin inside at SS and
+       FF, skew 37.8 and 36.2 ps at SS), with the tree's channel copies
+       (``runs/full_10.rst``).
    * - G4
      - The operation flags are loaded at the edge that reads the row. An
        even-port grant read at the end of c1 after an idle c0 sees every

@@ -313,14 +313,15 @@ so it is held low in functional mode.
 What can be handed over is release 1.0 (commit 44c5ca6), described in the
 rest of this section. Release 1.1 gates each register-file clock pin and
 changes no pin, outline, macro placement, grid or bump map. It draws
-67.6 mW on the workload against 113.0 mW (run full_9, an estimate on the
-register file's typical-only view). Its base revision passed every own
-check in run full_9 and, with that build's views committed, ended in
-SIGNOFF PASS; its drop misses its skew target and the register files'
-clock arrivals of release 1.0 (``runs/full_8.rst``), so release 1.1 is not
-released. Since commit cb84f8b, ``views/NAME`` holds the LEF and Liberty
-models of runs full_9 and drop_9, with the shift-mode models; the LEFs
-equal release 1.0's.
+67.6 mW on the workload against 113.0 mW (run full_10, an estimate on the
+register file's typical-only view). In runs full_10 and drop_10 both
+revisions passed every own check but the drop's listed utilization miss
+and, with that build's views committed (commit d94f6cc), ended in
+SIGNOFF PASS, with ``--release`` too (``runs/full_10.rst``). Release 1.1
+is not released until one ``make signoff`` from an empty build at a
+commit that holds those views reproduces them. Since commit d94f6cc,
+``views/NAME`` holds the LEF and Liberty models of runs full_10 and
+drop_10, with the shift-mode models; the LEFs equal release 1.0's.
 
 The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
 built it from an empty build folder with one ``make signoff`` call, to a

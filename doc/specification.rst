@@ -456,7 +456,9 @@ for the drop. Release 1.1 gates the 32 pins (section 3.4), with targets of
 70 mW for the base and 72 mW for the drop on the same workload. The
 register files' share is read from sign-off's power per instance
 (``scripts/power_share.py``). Runs full_8 and drop_8 read 67.6 and
-71.2 mW, with 49.6 and 51.4 mW in the register files (``runs/full_8.rst``).
+71.2 mW, with 49.6 and 51.4 mW in the register files (``runs/full_8.rst``),
+and runs full_10 and drop_10 67.6 and 71.3 mW, with 49.6 and 51.4 mW
+(``runs/full_10.rst``).
 All of these figures rest on the register file's typical-only view and are
 estimates.
 
@@ -532,6 +534,16 @@ The tree builder
 balances the branches behind clock gates coarsely, so a gate whose flops
 arrive early on average gets up to three buffers ahead of its clock pin,
 as long as its latest flop stays no later than the latest free flop.
+The register files block M1 to M4, so a tree net that the builder draws
+straight across one is routed round it. Where a tree buffer drives only
+tree buffers and some of them stand behind a macro from it (a macro lies
+between them in x and covers their whole y span), the tree stage gives
+those loads a copy of the driver at their centroid, fed from the driver's
+input (``flow/scripts/clock_channels.tcl``, since commit 04757e2). Before
+the copies, six leaves in bank 0's channel of the drop were fed from
+across bank 0's request file; the routed net took 24.6 ps against 8.4 ps
+on the estimate and set the skew at 52.6 ps in run drop_9
+(``runs/full_8.rst``, ``runs/clock_channels.rst``).
 The ``ref_clk`` tree serves a handful of flops beside its pin.
 
 After the tree, each scan chain keeps its flops but visits them leaf by

@@ -148,7 +148,7 @@ Commit     Change                                        ``gatesim``
            models
 cb5a3c1    ``scan_out`` is compared from the clock       24 of 24 passed
            after ``test_mode`` has fallen
-5c0dbf5    Checks held off for one clock of the reset     0 of 24 passed (the base copy's
+5c0dbf5    Checks held off for one clock of the reset    0 of 24 passed (the base copy's
            instead of six (reverted by d1a0c49)          check fired again); mutant 21 was
                                                          proved equivalent, not killed
 =========  ============================================  =====================================

@@ -2,9 +2,9 @@
 .. drop_trial_2.rst   area trials of the priority drop to global routing
 .. ============================================================================
 
-==================================================
+===================================================
 Run drop_trial_2: the drop's area to global routing
-==================================================
+===================================================
 
 The priority matching drop, with the enable in its own register (design
 review D3) and the two-level pointer rule (D1), was taken from a patched

@@ -11,7 +11,7 @@ repair, global routing and detailed routing at 8 threads, with the flow of
 commit 5d9c861. The stages up to placement have the same inputs at both
 commits, so their stamps were reused.
 
-=====================  ==========  ===========  ================================================
+====  ==========  ===========  ================================================
 Pass  Violations  Wall time    Main kinds
 ====  ==========  ===========  ================================================
 0     27,555      39 min

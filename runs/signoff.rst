@@ -12,7 +12,8 @@ Each run below is ``signoff run signoff/credit_scheduler.toml -j 8
 ``make signoff``, and signoff_5), in both modes (``func`` and ``shift``) at SS, TT and FF.
 The drop's run uses ``signoff/credit_scheduler_priority.toml`` at 12 jobs.
 The figures of the last run are in ``signoff.csv``, written by the
-command; since runs signoff_10 and drop_10 they are release 1.1's build's,
+command; since runs signoff_12 and drop_10 they are those of runs full_10
+and drop_10, release 1.1's build,
 and release 1.0's are in that file at commit 44c5ca6.
 
 ============  ==========================================  ====================================
@@ -50,8 +51,17 @@ signoff_9     run full_9, configuration of 9c8b153        SIGNOFF FAIL: 28 passe
 drop_9        run drop_9, drop's configuration of         SIGNOFF FAIL: 30 passed; failed:
               9c8b153                                     rebuilt
 signoff_10    run full_9, configuration of cb84f8b        SIGNOFF PASS: 30 passed
-drop_10       run drop_9, drop's configuration of         SIGNOFF PASS: 31 passed
+drop_9b       run drop_9, drop's configuration of         SIGNOFF PASS: 31 passed
               cb84f8b
+signoff_11    run full_10, configuration of 85f7f17       SIGNOFF FAIL: 29 passed; failed:
+                                                          rebuilt (run full_9's views)
+drop_10a      run drop_10, drop's configuration of        SIGNOFF FAIL: 30 passed; failed:
+              85f7f17                                     rebuilt
+signoff_12    run full_10, configuration of d94f6cc       SIGNOFF PASS: 30 passed
+drop_10       run drop_10, drop's configuration of        SIGNOFF PASS: 31 passed
+              d94f6cc
+release_2     run full_10, ``--release``, 61c3fe5         SIGNOFF PASS: 31 passed
+release_2p    run drop_10, ``--release``, 61c3fe5         SIGNOFF PASS: 32 passed
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -316,7 +326,7 @@ stage and everything after it again (``runs/full_8.rst``). At commit
 cb84f8b, with the views of that build committed, ``signoff run
 signoff/credit_scheduler.toml -j 6 --record`` and the drop's at 12 jobs
 ran on the same build in a second clone, one after the other (runs
-signoff_10 and drop_10)::
+signoff_10 and drop_9b)::
 
     PASS  rebuilt      7 of 7 items passed, 0 s
     PASS  faults       16 of 16 items passed, 396 s
@@ -331,3 +341,27 @@ so release 1.1 was not released. The configuration of commit cb84f8b
 names the floorplan database among the needs of the fault case
 ``targets_damaged`` (commit 605c74d), which failed without its fault in
 run signoff_9 and passed in run signoff_10.
+
+Runs signoff_11 to release_2p
+=============================
+
+Runs signoff_11 and drop_10a are the whole runs of ``make signoff`` on a
+clean clone of commit 85f7f17 (runs full_10 and drop_10,
+``runs/full_10.rst``); they failed ``rebuilt`` alone, since the committed
+views were run full_9's and drop_9's. At commit d94f6cc, with this build's
+views committed, ``signoff run`` of each configuration with ``-j 7
+--record`` ran side by side on the same build (runs signoff_12 and
+drop_10), and at commit 61c3fe5 ``signoff run`` of each with ``-j 7
+--release`` (runs release_2 and release_2p)::
+
+    SIGNOFF PASS credit_scheduler: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS credit_scheduler_priority: 31 passed; not applicable: antenna, levels, record
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS credit_scheduler: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS credit_scheduler_priority: 32 passed; not applicable: antenna, levels
+
+These judge run full_10's build, which was made at commit 85f7f17 with
+the earlier views committed. Release 1.1 still needs one ``make signoff``
+from an empty build at a commit that holds these views, which must
+reproduce them.

@@ -21,16 +21,18 @@ at commit 1373e5a, and the outline with it; the final drop is built from
 the patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
 
 Release 1.1, which gates the 32 register-file clock pins to recover
-power, is not released. The base revision is closed on its build: in run
-full_9 every own check passed, and with the views committed from that
-build (commit cb84f8b) `signoff run` on it ended in SIGNOFF PASS with 30
-checks. On the same build and commit the drop's `signoff run` ended in
-SIGNOFF PASS with 31 checks, but the drop misses two own clock targets,
-the skew and review G3's arrival window (below and in `signoff/pending`).
-`runs/signoff.csv` holds the figures of those two runs (`runs/signoff.rst`). No `make signoff` from an empty build has been made
-at a commit with the views committed, and `signoff run --release` has not
-been called. The figures below come from runs full_8, drop_8, full_9 and
-drop_9 (`runs/full_8.rst`), made at commits e2ea58e and 9c8b153.
+power, is not yet released. Runs full_10 and drop_10, one `make signoff`
+from an empty build on a clean clone of commit 85f7f17 (2 h 47 min), met
+every own target of both revisions but the drop's listed utilization miss,
+and failed sign-off on `rebuilt` alone, since the committed views were
+those of runs full_9 and drop_9. With this build's views committed (commit
+d94f6cc), `signoff run` on the same build ended in SIGNOFF PASS for both
+revisions, 30 and 31 checks (`runs/full_10.rst`, `runs/signoff.rst`),
+and `signoff run --release` on that build (commit 61c3fe5) ended in
+SIGNOFF PASS for both, 31 and 32 checks. Still open: one
+`make signoff` from an empty build on a clean clone of a commit that holds
+these views, which must reproduce them, and `--release` on its build. The
+figures below come from runs full_10 and drop_10.
 
 ### Release 1.1: state
 
@@ -63,9 +65,17 @@ Done, and how it was judged:
   gated branches above the skew bound to faster flavours. The clock check
   lists the gates as tree cells and holds each pin to release 1.0 at SS
   and FF (`runs/regfile_clock_1_0_*.csv`).
+- Clock tree (skew, G3): where a tree buffer's loads stand behind a
+  register file from it, the tree stage copies the buffer into their
+  channel (`flow/scripts/clock_channels.tcl`, since commit 04757e2;
+  trials in `runs/clock_channels.rst`). In runs full_10 and drop_10 the
+  clock check passed on both revisions at SS and FF: skew 37.8 and 36.2 ps
+  at SS, insertion 268.0 and 276.7 ps, every register-file pin inside
+  G3's window.
 - Targets as `[[goal]]` entries: `power_mw` at most 70 mW (base) and 72 mW
-  (drop) (G2), met at 67.6 and 71.2 mW (estimates). The register files'
-  share comes from sign-off's power per instance (`scripts/power_share.py`).
+  (drop) (G2), met at 67.6 and 71.3 mW in runs full_10 and
+  drop_10 (estimates). The register files' share comes from sign-off's
+  power per instance (`scripts/power_share.py`).
 - H1: `make views` writes SDCs of each mode and corner that stand alone,
   with the port budgets resolved to numbers, and reads them back without
   the sign-off helper (integration notes, section 9.1).
@@ -78,8 +88,9 @@ Done, and how it was judged:
 - H4: the drop's fanout split moves ahead of global routing and is
   repaired there with a 25% slew margin, from the measured ratio of
   extracted to estimated slew (block specification, section 7.3). In runs
-  drop_6, drop_8 and drop_9 the routing ECO stage found no pin over the
-  limit on the routed database.
+  drop_6, drop_8, drop_9 and drop_10 the routing ECO stage found no pin
+  over the limit on the routed database (drop_10: 0 flavour swaps for
+  slew; sign-off's worst 0.2599 ns).
 - H5: the targets check holds the floorplan figure to one point of its
   target and the later rise to the specification's allowance, so it fails
   on the drop's 58.3% as its listed miss.
@@ -106,49 +117,40 @@ revisions committed from this build, `signoff run` of the base on the same
 build ended in SIGNOFF PASS with 30 checks passed, and the drop's with 31.
 The drop's own checks read as in run drop_8.
 
+Runs full_10 and drop_10 (commit 85f7f17, `runs/full_10.rst`) add the
+tree's channel copies: the base got 4 and the drop 6, one of them for the
+leaves in bank 0's channel that had set run drop_9's skew at 52.6 ps.
+Both revisions passed every own check but the drop's utilization at
+floorplan (58.3%), its listed miss; `frozen` passed on the drop.
+
 The figures against release 1.0 are given in the following table
 (sign-off's, at SS unless a corner is named; power and IR rest on the
 register file's typical-only view and are estimates).
 
-| Figure | Base 1.0 (full_5) | Base 1.1 (full_9) | Drop 1.0 (drop_5) | Drop 1.1 (drop_9) |
+| Figure | Base 1.0 (full_5) | Base 1.1 (full_10) | Drop 1.0 (drop_5) | Drop 1.1 (drop_10) |
 |---|---|---|---|---|
-| Power at TT, workload | 113.0 mW | 67.6 mW | 114.8 mW | 71.2 mW |
+| Power at TT, workload | 113.0 mW | 67.6 mW | 114.8 mW | 71.3 mW |
 | Register files, with sign-off's 24 mW | 95.1 mW | 49.6 mW | 95.1 mW | 51.4 mW |
-| IR drop, worst rail | 1.86% | 1.04% | 2.07% | 1.08% |
-| Setup | +69.7 ps | +80.4 ps | +14.7 ps | +8.3 ps |
-| Hold at FF | +6.2 ps | +5.4 ps | +5.5 ps | +5.9 ps |
-| Clock skew, own check | 34.5 ps | 38.6 ps | 34.0 ps | 52.6 ps |
-| Insertion delay, own check | 268.2 ps | 268.7 ps | 274.5 ps | 290.6 ps |
-| Register-file pins outside G3's window | none | none | none | 6 |
-| Placed cells | 68,441 | 68,259 | 80,891 | 80,885 |
-| Cell area | 8,842.9 um2 | 8,852.0 um2 | 10,015.5 um2 | 10,093.9 um2 |
+| IR drop, worst rail | 1.86% | 1.04% | 2.07% | 1.13% |
+| Setup | +69.7 ps | +83.1 ps | +14.7 ps | +11.6 ps |
+| Hold at FF | +6.2 ps | +5.5 ps | +5.5 ps | +7.7 ps |
+| Worst slew (limit 320 ps) | not kept | 303.1 ps | 317.2 ps | 259.9 ps |
+| Clock skew, own check | 34.5 ps | 37.8 ps | 34.0 ps | 36.2 ps |
+| Insertion delay, own check | 268.2 ps | 268.0 ps | 274.5 ps | 276.7 ps |
+| Register-file pins outside G3's window | none | none | none | none |
+| Placed cells | 68,441 | 68,249 | 80,891 | 80,935 |
+| Cell area | 8,842.9 um2 | 8,851.9 um2 | 10,015.5 um2 | 10,098.2 um2 |
 | Utilization at floorplan | 52.1% | 52.3% | 58.1% | 58.3% |
 
 Open for release 1.1:
-- The drop's clock tree. Its latest flip-flops hang on a leaf in the
-  channel between bank 0's register files, fed from across bank 0's
-  request file; the router takes that net round the macro (24.6 ps
-  against 8.4 ps on the estimate), and the skew is 52.6 ps. The tree
-  builder's estimate does not see macros, which also caused run full_7's
-  late register-file branches; a check of the tree's nets on the global
-  route, and a change to the leaves that it finds, before detailed
-  routing, is the next attempt.
-- The drop's register-file pins against release 1.0 (G3): bank 0's buffer
-  nets run about 66 um with 35 ps of wire, which does not shrink at FF, so
-  bank 0 is up to 5.7 ps late at FF while 3.5 to 4.4 ps early at SS, and
-  bank 5's request pins are held between 5.26 ps early at SS and the FF
-  edge. Shorter buffer nets for the far register files (a buffer nearer
-  the macro, or a level nearer the leaf where it leaves room) are the next
-  attempt.
-- The tree stage sources `flow/scripts/eco_regfile.tcl`, which was not
-  among the tree stage's inputs in `flow/flow.mk` up to commit cb84f8b, so
-  a change to it alone did not rebuild the tree; commit 9c8b153 changed it
-  without changing the tree stage's choice, and the file is among the
-  inputs since. A build of the head therefore runs the tree stage again
-  where runs full_9 and drop_9 did not.
-- Then one `make signoff` from an empty build on a clean clone of the
-  release commit, and `signoff run --release` on both revisions.
-- The README's targets table below is still release 1.0's.
+- One `make signoff` from an empty build on a clean clone of a commit
+  that holds run full_10's and drop_10's views (commit d94f6cc or later),
+  which must end in SIGNOFF PASS for both revisions with the views
+  reproduced, and `signoff run --release` on its build. A `make signoff`
+  takes about 2 h 50 min on this machine and did not fit in the session
+  after run full_10.
+- The README's targets table below is still release 1.0's; run
+  full_10's figures are in the table above and in `runs/full_10.rst`.
 
 ### Release note 1.0
 
@@ -297,6 +299,12 @@ share of power and IR drop are estimates.
   outputs by a second set_max_delay of 6,000 ps, which names both ends and
   takes over from the one-period bound for those paths. Sign-off's timing
   of those paths rests on that precedence.
+- The tree stage copies a tree buffer into a macro channel only where its
+  loads lie behind a macro in x (a macro between them covering their
+  whole y span), and leaves a net as built when all its loads lie behind
+  one (warning FLW-0992; one net of the base in run full_10, bank 7's
+  credit file). The copies were judged on trials t1 and t2 and on runs
+  full_10 and drop_10 only.
 - The clock tree is balanced by own scripts after the tree builder: a
   buffer of its own for each register file, which drives the file's two
   gates, a choice of each gate's strength and flavour before and after
@@ -372,9 +380,10 @@ Debian packages that the scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` on a clean clone of commit 2ae4e2c passed in
-15 min 19 s on the 15-core machine, with two OpenROAD sessions of two
+`.ci/run` with an empty `HOME` on a clean clone of commit 7643cfa passed in
+22 min 11 s on the 15-core machine with nothing beside it (commit 2ae4e2c:
+15 min 19 s, with two OpenROAD sessions of two
 threads beside it for its first three minutes (21 min 0 s at commit
 60a98e0, which added the gating comparison and the drop's proof of mutant
 92 at both request levels, 31 min 30 s at commit 9e82bc6 with a routing
-run beside it, and 10 min 51 s at commit b095903 before those checks).
+run beside it, and 10 min 51 s at commit b095903 before those checks)).
