@@ -316,10 +316,10 @@ changes no pin, outline, macro placement, grid or bump map. It draws
 67.6 mW on the workload against 113.0 mW (run full_10, an estimate on the
 register file's typical-only view). In runs full_10 and drop_10 both
 revisions passed every own check but the drop's listed utilization miss
-and, with that build's views committed (commit d94f6cc), ended in
+and, with that build's views committed (commit 7a0cc7d), ended in
 SIGNOFF PASS, with ``--release`` too (``runs/full_10.rst``). Release 1.1
 is not released until one ``make signoff`` from an empty build at a
-commit that holds those views reproduces them. Since commit d94f6cc,
+commit that holds those views reproduces them. Since commit 7a0cc7d,
 ``views/NAME`` holds the LEF and Liberty models of runs full_10 and
 drop_10, with the shift-mode models; the LEFs equal release 1.0's.
 

@@ -7,14 +7,17 @@ Runs full_10 and drop_10: tree buffers copied into channels
 =============================================================
 
 One ``make signoff`` was started on 2026-12-22 at 15:23 from an empty build
-on a clean clone of commit 85f7f17 and ended at 18:10 (2 h 47 min). Against
+on a clean clone of commit d6e5a97 and ended at 18:10 (2 h 47 min). Against
 runs full_9 and drop_9 it adds the tree stage's channel copies
 (``flow/scripts/clock_channels.tcl``, ``runs/clock_channels.rst``): the
 base got 4 copies and the drop 6, among them one for bank 0's channel
 leaves, which set the drop's skew in run drop_9. Each register file's
 buffer still stands beside its feeder (``REGFILE_BUFFER_REACH`` 0). The
 views of runs full_9 and drop_9 were committed, so ``rebuilt`` was expected
-to fail.
+to fail. The commit named here for the build is the landed commit that
+holds its design files; the commit at which the build was made did not
+land, since the hand-in of its session was cut off (``runs/signoff.rst``,
+runs signoff_11 to release_2p).
 
 =====================================  ==============  ==============
 Stage                                  Base (s)        Drop (s)
@@ -47,7 +50,7 @@ figures and power goals::
     credit_scheduler_priority  power_mw=71.308 setup_slack_ns=0.011552 hold_slack_ns=0.007652
 
 The views of both revisions were committed from this build at commit
-d94f6cc, and ``signoff run`` of each at that commit on this build gave
+7a0cc7d, and ``signoff run`` of each at that commit on this build gave
 the verdicts of the last section.
 
 Own checks
@@ -93,7 +96,7 @@ branches went to a faster flavour.
 Sign-off with the views committed
 =================================
 
-The clean clone was moved to commit d94f6cc, which holds this build's
+The clean clone was moved to commit 7a0cc7d, which holds this build's
 views, and ``signoff run`` with ``--record`` was called for each revision
 on the same build at 18:31 (both at 7 threads, side by side, 21 min)::
 
@@ -137,7 +140,7 @@ sign-off's timing (``scripts/worst_paths.py``)::
 The layouts are ``runs/credit_scheduler_full_10.png`` and
 ``runs/credit_scheduler_priority_drop_10.png``.
 
-What this run does not show: it was built at commit 85f7f17, whose
+What this run does not show: it was built at commit d6e5a97, whose
 committed views were run drop_9's, so its own ``make signoff`` could not
 pass ``rebuilt``. Release 1.1 needs one ``make signoff`` from an empty
 build on a clean clone of a commit that holds these views, which must

@@ -55,8 +55,8 @@ full_9      9c8b153  final      +80.4     0          +5.4   0         0         
 drop_9      9c8b153  final      +8.3      0          +5.9   0         0         10,093.9    80,885  full_8.rst
 t1          04757e2  global     n/k       n/k        n/k    n/k       n/r       n/k         n/k     clock_channels.rst
 t2          a63cb6e  global     n/k       n/k        n/k    n/k       n/r       n/k         n/k     clock_channels.rst
-full_10     85f7f17  final      +83.1     0          +5.5   0         0         8,851.9     68,249  full_10.rst
-drop_10     85f7f17  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_10.rst
+full_10     d6e5a97  final      +83.1     0          +5.5   0         0         8,851.9     68,249  full_10.rst
+drop_10     d6e5a97  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_10.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that

@@ -53,15 +53,15 @@ drop_9        run drop_9, drop's configuration of         SIGNOFF FAIL: 30 passe
 signoff_10    run full_9, configuration of cb84f8b        SIGNOFF PASS: 30 passed
 drop_9b       run drop_9, drop's configuration of         SIGNOFF PASS: 31 passed
               cb84f8b
-signoff_11    run full_10, configuration of 85f7f17       SIGNOFF FAIL: 29 passed; failed:
+signoff_11    run full_10, configuration of d6e5a97       SIGNOFF FAIL: 29 passed; failed:
                                                           rebuilt (run full_9's views)
 drop_10a      run drop_10, drop's configuration of        SIGNOFF FAIL: 30 passed; failed:
-              85f7f17                                     rebuilt
-signoff_12    run full_10, configuration of d94f6cc       SIGNOFF PASS: 30 passed
+              d6e5a97                                     rebuilt
+signoff_12    run full_10, configuration of 7a0cc7d       SIGNOFF PASS: 30 passed
 drop_10       run drop_10, drop's configuration of        SIGNOFF PASS: 31 passed
-              d94f6cc
-release_2     run full_10, ``--release``, 61c3fe5         SIGNOFF PASS: 31 passed
-release_2p    run drop_10, ``--release``, 61c3fe5         SIGNOFF PASS: 32 passed
+              7a0cc7d
+release_2     run full_10, ``--release``, 2198420         SIGNOFF PASS: 31 passed
+release_2p    run drop_10, ``--release``, 2198420         SIGNOFF PASS: 32 passed
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -346,12 +346,12 @@ Runs signoff_11 to release_2p
 =============================
 
 Runs signoff_11 and drop_10a are the whole runs of ``make signoff`` on a
-clean clone of commit 85f7f17 (runs full_10 and drop_10,
+clean clone of commit d6e5a97 (runs full_10 and drop_10,
 ``runs/full_10.rst``); they failed ``rebuilt`` alone, since the committed
-views were run full_9's and drop_9's. At commit d94f6cc, with this build's
+views were run full_9's and drop_9's. At commit 7a0cc7d, with this build's
 views committed, ``signoff run`` of each configuration with ``-j 7
 --record`` ran side by side on the same build (runs signoff_12 and
-drop_10), and at commit 61c3fe5 ``signoff run`` of each with ``-j 7
+drop_10), and at commit 2198420 ``signoff run`` of each with ``-j 7
 --release`` (runs release_2 and release_2p)::
 
     SIGNOFF PASS credit_scheduler: 30 passed; not applicable: frozen, antenna, levels, record
@@ -361,7 +361,13 @@ drop_10), and at commit 61c3fe5 ``signoff run`` of each with ``-j 7
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS credit_scheduler_priority: 32 passed; not applicable: antenna, levels
 
-These judge run full_10's build, which was made at commit 85f7f17 with
+The commits at which these runs were made did not land, since the hand-in
+of their session was cut off. They are named here by the landed commits
+that hold the same design files: d6e5a97 (the same configuration; its
+change to ``flow/config.mk`` is a comment), 7a0cc7d (the same views) and
+2198420 (the same views, with the run records).
+
+These judge run full_10's build, which was made at commit d6e5a97 with
 the earlier views committed. Release 1.1 still needs one ``make signoff``
 from an empty build at a commit that holds these views, which must
 reproduce them.

@@ -22,13 +22,13 @@ the patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
 
 Release 1.1, which gates the 32 register-file clock pins to recover
 power, is not yet released. Runs full_10 and drop_10, one `make signoff`
-from an empty build on a clean clone of commit 85f7f17 (2 h 47 min), met
+from an empty build on a clean clone of commit d6e5a97 (2 h 47 min), met
 every own target of both revisions but the drop's listed utilization miss,
 and failed sign-off on `rebuilt` alone, since the committed views were
 those of runs full_9 and drop_9. With this build's views committed (commit
-d94f6cc), `signoff run` on the same build ended in SIGNOFF PASS for both
+7a0cc7d), `signoff run` on the same build ended in SIGNOFF PASS for both
 revisions, 30 and 31 checks (`runs/full_10.rst`, `runs/signoff.rst`),
-and `signoff run --release` on that build (commit 61c3fe5) ended in
+and `signoff run --release` on that build (commit 2198420) ended in
 SIGNOFF PASS for both, 31 and 32 checks. Still open: one
 `make signoff` from an empty build on a clean clone of a commit that holds
 these views, which must reproduce them, and `--release` on its build. The
@@ -117,7 +117,7 @@ revisions committed from this build, `signoff run` of the base on the same
 build ended in SIGNOFF PASS with 30 checks passed, and the drop's with 31.
 The drop's own checks read as in run drop_8.
 
-Runs full_10 and drop_10 (commit 85f7f17, `runs/full_10.rst`) add the
+Runs full_10 and drop_10 (commit d6e5a97, `runs/full_10.rst`) add the
 tree's channel copies: the base got 4 and the drop 6, one of them for the
 leaves in bank 0's channel that had set run drop_9's skew at 52.6 ps.
 Both revisions passed every own check but the drop's utilization at
@@ -144,7 +144,7 @@ register file's typical-only view and are estimates).
 
 Open for release 1.1:
 - One `make signoff` from an empty build on a clean clone of a commit
-  that holds run full_10's and drop_10's views (commit d94f6cc or later),
+  that holds run full_10's and drop_10's views (commit 7a0cc7d or later),
   which must end in SIGNOFF PASS for both revisions with the views
   reproduced, and `signoff run --release` on its build. A `make signoff`
   takes about 2 h 50 min on this machine and did not fit in the session
