@@ -408,7 +408,8 @@ following table, with the test or run that covers each.
        52.6 ps), with the cause in ``runs/full_8.rst``. Met by both
        revisions in runs full_10 and drop_10 (every pin inside at SS and
        FF, skew 37.8 and 36.2 ps at SS), with the tree's channel copies
-       (``runs/full_10.rst``).
+       (``runs/full_10.rst``), and again in runs full_11 and drop_11, the
+       release build, which equal them (``runs/full_11.rst``).
    * - G4
      - The operation flags are loaded at the edge that reads the row. An
        even-port grant read at the end of c1 after an idle c0 sees every

@@ -15,8 +15,8 @@ contains 16 ``fakeregfile_64x64`` register files. Ports, records, registers
 and reset behaviour are specified in *Tephroite-SCH credit scheduler
 interface* (the interface specification), and floorplan, power and budgets
 in *Tephroite-SCH credit scheduler specification* (the block specification).
-Figures marked with a run come from that run of the flow. The base
-revision is signed off (section 7).
+Figures marked with a run come from that run of the flow. Both revisions
+are signed off at release 1.1 (sections 7 and 8).
 
 The main figures of the macro are given in the following table.
 
@@ -29,8 +29,8 @@ Signal pins                414, on the north, east and south edges, none on the 
 Signal layers              M1 to M7
 Supply                     ``VDD`` and ``VSS``, straps on M8 and M9
 Register files             16 ``fakeregfile_64x64``, placed inside the block
-Placed cells               68,441 at ``UPDATE_QUEUE_DEPTH`` 4 (run full_4, final)
-Power                      113.0 mW with the functional workload at TT (run full_4), about 161 mA a rail at 0.7 V; 95.1 mW of it is the register files' typical-only Liberty power (estimate)
+Placed cells               68,249 at ``UPDATE_QUEUE_DEPTH`` 4 (run full_11, final)
+Power                      67.6 mW with the functional workload at TT (run full_11), about 97 mA a rail at 0.7 V; 49.6 mW of it is the register files' typical-only Liberty power with the 24 mW that sign-off adds to them (estimate)
 =========================  ==========================================================
 
 2. Physical view
@@ -142,19 +142,21 @@ The uncertainty is 40 ps for setup and 8 ps for hold in both modes. The
 ``core_clk`` tree inside the block targets 40 ps of skew and 300 ps of
 insertion delay at the slow corner. The insertion delay from the pin to the
 block's registers, which the chip must balance against, is given in the
-following table from the timing models of run full_4 (section 9), without
-derates.
+following table from the timing models of run full_11 (section 9), without
+derates, for release 1.1's base revision; release 1.0's (run full_4) was
+177.6 to 219.5 ps at SS.
 
 ======  =====================  =====================
 Corner  Earliest sink (ps)     Latest sink (ps)
 ======  =====================  =====================
-SS      177.6                  219.5
-TT      137.5                  170.7
-FF      115.2                  144.4
+SS      174.2                  220.6
+TT      132.7                  172.6
+FF      109.6                  147.0
 ======  =====================  =====================
 
-The block's own clock check measures 268.2 ps of mean insertion and 34.5 ps
-of skew at SS on sign-off's parasitics with its 5% derates (run full_4).
+The block's own clock check measures 268.0 ps of mean insertion and 37.8 ps
+of skew at SS on sign-off's parasitics with its 5% derates (run full_11),
+and 168.5 ps and 32.5 ps at FF.
 
 3.2 Resets
 ----------
@@ -310,49 +312,43 @@ so it is held low in functional mode.
 7. Delivery state
 =================
 
-What can be handed over is release 1.0 (commit 44c5ca6), described in the
-rest of this section. Release 1.1 gates each register-file clock pin and
-changes no pin, outline, macro placement, grid or bump map. It draws
-67.6 mW on the workload against 113.0 mW (run full_10, an estimate on the
-register file's typical-only view). In runs full_10 and drop_10 both
-revisions passed every own check but the drop's listed utilization miss
-and, with that build's views committed (commit 7a0cc7d), ended in
-SIGNOFF PASS, with ``--release`` too (``runs/full_10.rst``). Release 1.1
-is not released until one ``make signoff`` from an empty build at a
-commit that holds those views reproduces them. Since commit 7a0cc7d,
-``views/NAME`` holds the LEF and Liberty models of runs full_10 and
-drop_10, with the shift-mode models; the LEFs equal release 1.0's.
+What can be handed over is release 1.1 (commit 2198420), described in this
+section. It gates each register-file clock pin (block specification,
+section 5.2) and changes no pin, outline, macro placement, grid or bump map
+of release 1.0 (commit 44c5ca6), which a checkout of that commit rebuilds
+with ``make signoff``. Runs full_11 and drop_11, one ``make signoff`` of
+both revisions from an empty build folder on a clean clone of commit
+2198420, built the base and the drop to GDS and judged them: each whole
+sign-off run ends in SIGNOFF PASS, with 30 and 31 checks passed and the
+committed views reproduced byte for byte, and every own check passes but
+the drop's utilization at floorplan, its listed miss (``runs/full_11.rst``).
+``views/NAME`` holds the LEF and the Liberty models of both modes of runs
+full_11 and drop_11; the LEFs equal release 1.0's.
 
-The RTL is frozen at commit 1373e5a, and the outline with it. Run full_4
-built it from an empty build folder with one ``make signoff`` call, to a
-routed database and GDS (``runs/full_4.rst``). Run full_5, one ``make
-signoff`` of both revisions from an empty build folder on a clean clone of
-commit 44c5ca6, built the same database again (every figure, the views
-and the layout picture equal) and judged it: its whole sign-off run ends
-in SIGNOFF PASS with 30 checks passed, and every own check passes
-(``runs/full_5.rst``). What can be handed over is given in the following
-table.
+The RTL was frozen at commit 1373e5a, and the outline with it; release 1.1
+changes ``bank_memory`` alone (commit b8e21e5). What can be handed over is
+given in the following table.
 
 ==========================================  ===================================================
 Item                                        State
 ==========================================  ===================================================
-RTL, top module ``credit_scheduler``        Frozen at 1373e5a, ``UPDATE_QUEUE_DEPTH`` 4
+RTL, top module ``credit_scheduler``        Frozen at 1373e5a with the register-file clock
+                                            gates of b8e21e5, ``UPDATE_QUEUE_DEPTH`` 4
 Constraints, functional and scan shift      Complete, pass sign-off's constraint checks on the
                                             final database
 Register file simulation model              Written from the kit's Liberty view
 Reference model and testbench               11 runs, all pass
-Routed database, netlist, GDS               Run full_4 (``6_final.odb``, ``6_final.v``,
+Routed database, netlist, GDS               Run full_11 (``6_final.odb``, ``6_final.v``,
                                             ``6_final.gds``), rebuilt by ``make signoff``
-Scan chain map                              Run full_4 (``scan_chains_tree.txt``)
+Scan chain map                              Run full_11 (``scan_chains_tree.txt``)
 Extracted parasitics                        Sign-off's, at SS, TT and FF
 DRC                                         No marker outside the stock classes
-IR drop                                     VSS 1.86%, VDD 1.66% against 3% (estimate), for
+IR drop                                     VSS 1.04%, VDD 0.91% against 3% (estimate), for
                                             the bump map of section 2.3
-Abstract (LEF) and timing models (Liberty)  Run full_4, written by ``make views`` (section 9)
+Abstract (LEF) and timing models (Liberty)  Run full_11, written by ``make views`` (section 9)
 ==========================================  ===================================================
 
-The figures of run full_4, which run full_5 repeated, are given in the
-following table. Timing is
+The figures of run full_11 are given in the following table. Timing is
 sign-off's on extracted parasitics at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates unless a corner is named. Paths through the register files
 use their typical-only timing view with a 10% derate, so slack on those
@@ -361,22 +357,22 @@ paths is an estimate.
 =====================================  ==============================  ==========
 Figure                                 Value                           Source
 =====================================  ==============================  ==========
-Setup worst slack, ``core_clk``        +69.7 ps, TNS 0                 full_4
-Matcher phase slack                    No path under 200 ps at         full_4
+Setup worst slack, ``core_clk``        +83.1 ps, TNS 0                 full_11
+Matcher phase slack                    No path under 200 ps at         full_11
                                        placement
-Hold                                   +21.0 ps at SS, +14.8 ps at     full_4
-                                       TT, +6.2 ps at FF
-Clock skew and insertion delay         34.5 ps and 268.2 ps            full_4
-Utilization outside the register       52.1% at floorplan, 52.3%       full_4
+Hold                                   +18.4 ps at SS, +13.9 ps at     full_11
+                                       TT, +5.5 ps at FF
+Clock skew and insertion delay         37.8 ps and 268.0 ps            full_11
+Utilization outside the register       52.3% at floorplan, 52.4%       full_11
 files                                  final
-SLVT share of placed cells             2.2%                            full_4
-Power, functional workload             113.0 mW at TT, 95.1 mW of it   full_4
+SLVT share of placed cells             2.2%                            full_11
+Power, functional workload             67.6 mW at TT, 49.6 mW of it    full_11
                                        the register files (estimate)
 Sustained grants per 1,000 clocks      2,666                           Testbench
-Static IR drop                         VSS 1.86%, VDD 1.66%            full_4
+Static IR drop                         VSS 1.04%, VDD 0.91%            full_11
 =====================================  ==============================  ==========
 
-The placed cell count of 68,441 is above the first estimate of about
+The placed cell count of 68,249 is above the first estimate of about
 48,000, and the outline was sized for it. The register files' power and
 the block's IR figure rest on the register files' typical-only view, so
 the chip must still wait for a characterized view of them.
@@ -399,31 +395,35 @@ database. Its views come from the same ``make views`` with the name
 ``credit_scheduler_priority``, and its LEF abstract has the base's pins and
 layers.
 
-The drop is signed off. Run drop_5, the drop's half of the same ``make
-signoff`` call as run full_5 (commit 44c5ca6, empty build folder), took it
-to GDS with no router violation, and its whole sign-off run ends in
-SIGNOFF PASS with 31 checks passed, among them ``frozen`` against the
-base's final database, and every own check passes (``runs/full_5.rst``).
-The figures of run drop_5 are given in the following table, on the same
-terms as those of the base in section 7. The clock insertion is taken from
-the timing models, without derates, as in section 3.1.
+The drop is signed off at release 1.1. Run drop_11, the drop's half of the
+same ``make signoff`` call as run full_11 (commit 2198420, empty build
+folder), took it to GDS with no router violation, and its whole sign-off
+run ends in SIGNOFF PASS with 31 checks passed, among them ``frozen``
+against the base's final database. Every own check passes but the targets
+check, which fails on the drop's utilization at floorplan, its listed miss
+(``runs/full_11.rst``). The figures of run drop_11 are given in the
+following table, on the same terms as those of the base in section 7. The
+clock insertion is taken from the timing models, without derates, as in
+section 3.1. Release 1.0's (run drop_5) are in this document at commit
+44c5ca6.
 
 =====================================  ==============================  ==========
 Figure                                 Value                           Source
 =====================================  ==============================  ==========
-Setup worst slack, ``core_clk``        +14.7 ps at SS, +162.4 ps at    drop_5
-                                       TT, +239.6 ps at FF
-Hold                                   +17.6 ps at SS, +10.2 ps at     drop_5
-                                       TT, +5.5 ps at FF
-Clock insertion from the pin, from     SS 181.8 to 223.8 ps, TT 143.0  drop_5
-the timing models                      to 175.7 ps, FF 120.2 to
-                                       152.4 ps
-Clock skew and insertion delay         34.0 ps and 274.5 ps            drop_5
-Utilization outside the register       58.1% at floorplan, 59.2%       drop_5
+Setup worst slack, ``core_clk``        +11.6 ps at SS, +173.5 ps at    drop_11
+                                       TT, +249.2 ps at FF
+Hold                                   +14.0 ps at SS, +10.4 ps at     drop_11
+                                       TT, +7.7 ps at FF
+Clock insertion from the pin, from     SS 180.6 to 225.3 ps, TT 137.7  drop_11
+the timing models                      to 177.3 ps, FF 112.7 to
+                                       153.3 ps
+Clock skew and insertion delay         36.2 ps and 276.7 ps            drop_11
+Utilization outside the register       58.3% at floorplan, 59.6%       drop_11
 files                                  final
-SLVT share of placed cells             2.0%                            drop_5
-Power, functional workload             114.8 mW at TT (estimate)       drop_5
-Static IR drop                         VSS 2.07%, VDD 1.66%            drop_5
+SLVT share of placed cells             2.0%                            drop_11
+Power, functional workload             71.3 mW at TT, 51.4 mW of it    drop_11
+                                       the register files (estimate)
+Static IR drop                         VSS 1.13%, VDD 1.00%            drop_11
                                        (estimate), bump map of
                                        section 2.3
 Sustained grants per 1,000 clocks      2,666 at enable 0 and 1         Testbench
@@ -453,9 +453,8 @@ requirement of the drop, so it is left to the requirement's owner.
 where NAME is ``credit_scheduler`` for the base revision and
 ``credit_scheduler_priority`` for the drop. The views are given in the
 following table. Each whole sign-off run checks that the build reproduces
-the LEF abstract and the six Liberty models committed in ``views/NAME``. The
-shift models are committed with the next release's views, and until then
-that check fails on them.
+the LEF abstract and the six Liberty models committed in ``views/NAME``;
+runs full_11 and drop_11 reproduced them byte for byte.
 
 =============================  =============================  =========================================
 View                           File                           Source
@@ -495,34 +494,38 @@ a propagated clock at the chip. Each model is written in its own session,
 because with several corners loaded the fast model takes the slow corner's
 clock to output.
 
-The models built from release 1.0's final databases (runs full_5 and
-drop_5) were read back in OpenSTA by ``make views`` of this revision of the
-flow, and their worst figures at the pins are given in the following table.
-The abstracts and the functional models are equal byte for byte to those
-committed in ``views/NAME`` at release 1.0 (commit 44c5ca6). Setup and hold are the worst requirements at an input, and clock to
-output is taken at 5 fF. The abstract is 182.250 x 121.500 um with 414
-signal pins and the two supply pins.
+The models built from release 1.1's final databases (runs full_11 and
+drop_11) were read back in OpenSTA by ``make views``, and their worst
+figures at the pins are given in the following table. The abstracts and
+the six models of each revision are equal byte for byte to those committed
+in ``views/NAME`` (commit 7a0cc7d, from runs full_10 and drop_10), and the
+abstracts to release 1.0's. Setup and hold are the worst requirements at an
+input, and clock to output is taken at 5 fF. The abstract is
+182.250 x 121.500 um with 414 signal pins and the two supply pins. Release
+1.0's figures are in this document at commit 44c5ca6.
 
 ==================  ==================  ===============  ==================  ===============
 Model               Setup (ps)          Hold (ps)        Clock to output     ``core_clk``
                                                          (ps)                pin (fF)
 ==================  ==================  ===============  ==================  ===============
-SS, base            247.5               139.2            474.1               10.58
-                    (``grant_ready``)   (``pause[0]``)   (``grant_valid``)
-TT, base            158.3               114.4            354.6               10.77
-FF, base            126.3               104.6            285.8               11.07
-SS, base, shift     585.1               139.2            463.9               10.58
-                    (``core_rst_n``)    (``pause[0]``)
-TT, base, shift     423.2               114.4            347.8               10.77
-FF, base, shift     329.6               104.6            281.0               11.07
-SS, drop            290.6               136.4            505.7               11.34
-                    (``grant_ready``)   (``pause[2]``)
-TT, drop            197.6               112.1            385.5               11.54
-FF, drop            150.7               103.3            316.9               11.83
-SS, drop, shift     664.2               136.4            423.7               11.34
-                    (``core_rst_n``)    (``pause[2]``)
-TT, drop, shift     442.2               112.1            315.8               11.54
-FF, drop, shift     338.9               103.3            257.1               11.83
+SS, base            220.5               150.8            482.5               10.20
+                    (``grant_ready``)   (``pause[14]``)
+TT, base            158.8               121.8            361.6               10.39
+FF, base            139.5               108.8            292.5               10.69
+SS, base, shift     582.3               150.8            448.5               10.20
+                    (``core_rst_n``)    (``pause[14]``)
+TT, base, shift     415.0               121.8            336.1               10.39
+FF, base, shift     327.9               108.8            272.7               10.69
+SS, drop            268.9               142.8            504.0               11.86
+                    (``grant_ready``)   (``pause[5]``)
+TT, drop            174.2               116.0            383.1               12.06
+FF, drop            132.1               106.5            313.6               12.36
+                                        (``pause[9]``)
+SS, drop, shift     646.2               142.8            426.3               11.86
+                    (``core_rst_n``)    (``pause[5]``)
+TT, drop, shift     447.4               116.0            318.2               12.06
+FF, drop, shift     345.6               106.5            256.8               12.36
+                                        (``pause[9]``)
 ==================  ==================  ===============  ==================  ===============
 
 The worst shift setup is at ``core_rst_n``, which reaches the flip-flops
@@ -550,26 +553,27 @@ that clock and subtracted from each output delay, the early arrival in the
 delivered SDC therefore counts from the clock edge at the block's clock pin
 and holds the block's insertion delay at that corner. For example,
 ``req_valid`` at SS in functional mode has 650 ps outside and the late
-arrival of 249.06 ps, so its ``-max`` input delay is 899.06 ps. The written
+arrival of 253.93 ps in run full_11, so its ``-max`` input delay is
+903.93 ps. The written
 file propagates both clocks and carries every other constraint of the
 project's SDC unchanged. Its header names the file and ``make views``, and
 each clock's section names its reference register and arrivals.
 
-The reference arrivals of the base revision's final database (run full_5)
-are given in the following table. The delivered files name each reference
-register. In the base revision that of ``ref_clk`` is the second stage of
-its reset synchronizer in both modes and at every corner.
+The reference arrivals of the base revision's final database (run
+full_11) are given in the following table. The delivered files name each
+reference register. In the base revision that of ``ref_clk`` is the second
+stage of its reset synchronizer in both modes and at every corner.
 
 =====  ======  ===============  ===============  ===============  ===============
 Mode   Corner  ``core_clk``     ``core_clk``     ``ref_clk``      ``ref_clk``
                early (ps)       late (ps)        early (ps)       late (ps)
 =====  ======  ===============  ===============  ===============  ===============
-func   SS      212.35           249.06           75.89            86.05
-func   TT      163.64           187.42           56.68            64.23
-func   FF      134.92           156.65           45.99            52.01
-shift  SS      214.23           245.57           75.89            86.05
-shift  TT      163.99           187.48           56.68            64.23
-shift  FF      136.81           155.98           45.99            52.01
+func   SS      219.46           253.93           70.16            79.76
+func   TT      167.65           192.58           52.38            59.47
+func   FF      139.57           159.84           42.68            48.34
+shift  SS      218.00           251.34           70.16            79.76
+shift  TT      167.13           192.15           52.38            59.47
+shift  FF      139.86           160.24           42.68            48.34
 =====  ======  ===============  ===============  ===============  ===============
 
 The values hold only for the database they were written from, so a new

@@ -458,7 +458,8 @@ register files' share is read from sign-off's power per instance
 (``scripts/power_share.py``). Runs full_8 and drop_8 read 67.6 and
 71.2 mW, with 49.6 and 51.4 mW in the register files (``runs/full_8.rst``),
 and runs full_10 and drop_10 67.6 and 71.3 mW, with 49.6 and 51.4 mW
-(``runs/full_10.rst``).
+(``runs/full_10.rst``), which the release build, runs full_11 and drop_11,
+repeated (``runs/full_11.rst``).
 All of these figures rest on the register file's typical-only view and are
 estimates.
 

@@ -57,6 +57,8 @@ t1          04757e2  global     n/k       n/k        n/k    n/k       n/r       
 t2          a63cb6e  global     n/k       n/k        n/k    n/k       n/r       n/k         n/k     clock_channels.rst
 full_10     d6e5a97  final      +83.1     0          +5.5   0         0         8,851.9     68,249  full_10.rst
 drop_10     d6e5a97  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_10.rst
+full_11     2198420  final      +83.1     0          +5.5   0         0         8,851.9     68,249  full_11.rst
+drop_11     2198420  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_11.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -144,6 +146,12 @@ revisions run again on that build at commit 9c8b153, every earlier stage
 being unchanged by content; at commit cb84f8b, with the views committed,
 ``signoff run`` of each revision on that build followed
 (``full_8.rst``).
+Runs full_10 and drop_10 are one ``make signoff`` at commit d6e5a97 with
+the tree's channel copies (``full_10.rst``). Runs full_11 and drop_11 are
+release 1.1's ``make signoff`` from an empty build on a clean clone of
+commit 2198420, which holds run full_10's and drop_10's views; they gave
+the same figures and reproduced those views byte for byte
+(``full_11.rst``).
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

@@ -12,8 +12,9 @@ Each run below is ``signoff run signoff/credit_scheduler.toml -j 8
 ``make signoff``, and signoff_5), in both modes (``func`` and ``shift``) at SS, TT and FF.
 The drop's run uses ``signoff/credit_scheduler_priority.toml`` at 12 jobs.
 The figures of the last run are in ``signoff.csv``, written by the
-command; since runs signoff_12 and drop_10 they are those of runs full_10
-and drop_10, release 1.1's build,
+command; since runs signoff_13 and drop_11 they are those of runs full_11
+and drop_11, release 1.1's build (equal to those of runs full_10 and
+drop_10),
 and release 1.0's are in that file at commit 44c5ca6.
 
 ============  ==========================================  ====================================
@@ -62,6 +63,11 @@ drop_10       run drop_10, drop's configuration of        SIGNOFF PASS: 31 passe
               7a0cc7d
 release_2     run full_10, ``--release``, 2198420         SIGNOFF PASS: 31 passed
 release_2p    run drop_10, ``--release``, 2198420         SIGNOFF PASS: 32 passed
+signoff_13    run full_11, configuration of 2198420       SIGNOFF PASS: 30 passed
+drop_11       run drop_11, drop's configuration of        SIGNOFF PASS: 31 passed
+              2198420
+release_3     run full_11, ``--release``, 2198420         SIGNOFF PASS: 31 passed
+release_3p    run drop_11, ``--release``, 2198420         SIGNOFF PASS: 32 passed
 ============  ==========================================  ====================================
 
 Run signoff_1
@@ -368,6 +374,22 @@ change to ``flow/config.mk`` is a comment), 7a0cc7d (the same views) and
 2198420 (the same views, with the run records).
 
 These judge run full_10's build, which was made at commit d6e5a97 with
-the earlier views committed. Release 1.1 still needs one ``make signoff``
-from an empty build at a commit that holds these views, which must
-reproduce them.
+the earlier views committed. Release 1.1's own ``make signoff`` from an
+empty build, at a commit that holds these views, is runs signoff_13 to
+release_3p.
+
+Runs signoff_13 to release_3p
+=============================
+
+Runs signoff_13 and drop_11 are the whole runs of release 1.1's ``make
+signoff`` on a clean clone of commit 2198420 (runs full_11 and drop_11,
+``runs/full_11.rst``), with ``--record``; ``runs/signoff.csv`` came out
+byte for byte as committed. On the same build, ``signoff run --release``
+of the base ran at 3 cores while the drop's whole run was going, and that
+of the drop at 11 cores with its own output folder (runs release_3 and
+release_3p)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS credit_scheduler: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS credit_scheduler_priority: 32 passed; not applicable: antenna, levels

@@ -6,54 +6,83 @@ to 32 source chips, matching sources to ports every 6 clocks with three
 iterations of round-robin request, grant and accept. It is one flat block in
 ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files.
 
-![Final layout of runs full_4 and full_5](runs/credit_scheduler_full_4.png)
+![Final layout of runs full_10 and full_11, release 1.1's base](runs/credit_scheduler_full_10.png)
 
 ## Status
 
-Release 1.0 is signed off in both revisions and is commit 44c5ca6. One
+Release 1.1 is signed off in both revisions and is commit 2198420. One
 `make signoff` call from an empty `build/` on a clean clone of that commit
-built the base revision (run full_5) and the final drop (run drop_5) to GDS
-and judged each one: SIGNOFF PASS with 30 and 31 checks passed, every own
-check passing, and the views reproduced (`runs/full_5.rst`,
-`runs/signoff.rst`). `signoff run --release` passed on both. A checkout of
-44c5ca6 rebuilds it with `make signoff`. The RTL of release 1.0 was frozen
-at commit 1373e5a, and the outline with it; the final drop is built from
-the patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
+built the base revision (run full_11) and the final drop (run drop_11) to
+GDS and judged each one: SIGNOFF PASS with 30 and 31 checks passed, the
+committed views reproduced byte for byte (`rebuilt`), and every own check
+passing but the drop's utilization at floorplan, its listed miss
+(`runs/full_11.rst`, `runs/signoff.rst`). `signoff run --release` then
+passed on both, with 31 and 32 checks. A checkout of 2198420 rebuilds
+release 1.1 with `make signoff`. The figures below come from runs full_11
+and drop_11, which equal those of runs full_10 and drop_10, built from the
+same design files. The picture above is the base's final layout in run
+full_11, byte for byte that of run full_10 (the drop's is
+`runs/credit_scheduler_priority_drop_10.png`), in the colours given under
+release note 1.0.
 
-Release 1.1, which gates the 32 register-file clock pins to recover
-power, is not yet released. Runs full_10 and drop_10, one `make signoff`
-from an empty build on a clean clone of commit d6e5a97 (2 h 47 min), met
-every own target of both revisions but the drop's listed utilization miss,
-and failed sign-off on `rebuilt` alone, since the committed views were
-those of runs full_9 and drop_9. With this build's views committed (commit
-7a0cc7d), `signoff run` on the same build ended in SIGNOFF PASS for both
-revisions, 30 and 31 checks (`runs/full_10.rst`, `runs/signoff.rst`),
-and `signoff run --release` on that build (commit 2198420) ended in
-SIGNOFF PASS for both, 31 and 32 checks. Still open: one
-`make signoff` from an empty build on a clean clone of a commit that holds
-these views, which must reproduce them, and `--release` on its build. The
-figures below come from runs full_10 and drop_10.
+Release 1.0 is commit 44c5ca6, and a checkout of it rebuilds release 1.0
+with `make signoff` (runs full_5 and drop_5). The RTL of release 1.0 was
+frozen at commit 1373e5a, and the outline with it; release 1.1 changes the
+RTL of `bank_memory` alone (commit b8e21e5), with the pins, outline, macro
+placement, grid and bump map as at 1.0. The final drop is built from the
+patches in `eco/` as its own flow in a copy (`eco/drop.mk`).
 
-### Release 1.1: state
+### Release note 1.1
 
-Done, and how it was judged:
+Release 1.1 gates the 32 register-file clock pins to recover power. On the
+locked workload the base draws 67.6 mW against 113.0 mW at release 1.0,
+and the drop 71.3 mW against 114.8 mW (estimates on the register file's
+typical-only view).
+
+Closed, for both revisions: every sign-off check (timing at SS, TT and FF
+in both modes, hold, slew and capacitance, DRC, LVS, IR drop within 3% a
+rail, power within the release's goals of 70 and 72 mW, equivalence,
+crossings, constraints, the bench with 2,666 grants per 1,000 clocks,
+gate-level simulation, mutants, coverage, the faults, and the reproduced
+views), the drop's frozen outline, pins and pin order against the base's
+final database, and the own checks of scan shift, four-state reset, Vt
+mix, clock skew and insertion and the register-file clock window (review
+G3); the base's floorplan targets.
+
+Open at release 1.1:
+- The drop's utilization: 58.3% at floorplan against about 56% (59.6%
+  final), and its centre region near 75% against about 52%, with the cause
+  in the block specification, section 9. The targets check fails on it as
+  the listed miss, so `make signoff` ends with that one failing own check.
+- The cell count: 68,249 final at the lowest queue depth, against the
+  first estimate of about 48,000; the corrected plan is 65,495 at
+  placement (block specification, section 8).
+- Sign-off's `mutants` check passes, and lists mutants 11 and 92 as
+  survivors in both revisions, since its own proof cannot decide them;
+  `make formal` and `make formal-drop` prove them equivalent, mutant 92 on
+  the drop at both request levels.
+- The routing ECO stage adds cells only when `ECO_ADD_CELLS=1`, and that
+  round does not yet come clean (Known weaknesses).
+
+What each item of the release was judged by:
 - RTL (commit b8e21e5): each `rclk` and `wclk` pin behind its own clock
   gate in `bank_memory`, `ICGx8DC` by the wrapper's `DRIVE` parameter (G1),
   read gates on the exact read enable and write gates on a superset from
   bank flip-flops (G4), test enable on `scan_en`. The locked bench passes
   unchanged (2,666 grants per 1,000 clocks), and sign-off's gate-level runs
-  pass on the netlists of runs full_8 and drop_8. Mutants as at 1.0: 29 of
+  pass on the netlists of runs full_11 and drop_11. Mutants as at 1.0: 29 of
   30 caught and the two survivors (numbered 11 and 92 since the gates)
   proved equivalent by `make formal`.
 - `make compare-gating` holds 1.1 against 1.0's RTL (taken from the reverse
   patch `eco/ungated_register_files.patch`) at every output on both edges
   of every clock of the bench's 11 runs: 86,026 clocks equal. Faults
   `read_gate_pass_missed` and `write_gate_arrival_missed` fail it, and both
-  passed sign-off's `faults` check in runs full_8 and full_9. CI runs it.
+  passed sign-off's `faults` check in runs full_8, full_9 and full_11. CI
+  runs it.
 - Four-state reset with the 167 gate latches unknown at power-up, and the
   scan shift through all 17 chains with the 32 register-file gates on
-  `scan_en`, pass on the final netlists of both revisions (runs full_9 and
-  drop_9).
+  `scan_en`, pass on the final netlists of both revisions (runs full_11
+  and drop_11).
 - Clock scripts (G5): the tree builder never sees the register-file gates.
   Each register file keeps its own buffer, which hangs four levels above
   its nearest leaf beside the tree buffer of that net and drives its own
@@ -68,32 +97,35 @@ Done, and how it was judged:
 - Clock tree (skew, G3): where a tree buffer's loads stand behind a
   register file from it, the tree stage copies the buffer into their
   channel (`flow/scripts/clock_channels.tcl`, since commit 04757e2;
-  trials in `runs/clock_channels.rst`). In runs full_10 and drop_10 the
+  trials in `runs/clock_channels.rst`). In runs full_11 and drop_11 the
   clock check passed on both revisions at SS and FF: skew 37.8 and 36.2 ps
   at SS, insertion 268.0 and 276.7 ps, every register-file pin inside
   G3's window.
 - Targets as `[[goal]]` entries: `power_mw` at most 70 mW (base) and 72 mW
-  (drop) (G2), met at 67.6 and 71.3 mW in runs full_10 and
-  drop_10 (estimates). The register files' share comes from sign-off's
+  (drop) (G2), met at 67.6 and 71.3 mW in runs full_11 and
+  drop_11 (estimates). The register files' share comes from sign-off's
   power per instance (`scripts/power_share.py`).
 - H1: `make views` writes SDCs of each mode and corner that stand alone,
   with the port budgets resolved to numbers, and reads them back without
   the sign-off helper (integration notes, section 9.1).
 - H2: `make views` writes shift-mode Liberty models at each corner, one
-  session a corner, named under `[[rebuilt]]` and committed from run
-  full_9 and drop_9's build (commit cb84f8b).
+  session a corner, named under `[[rebuilt]]`. Those of runs full_10 and
+  drop_10 are committed (commit 7a0cc7d), and runs full_11 and drop_11
+  reproduced them byte for byte.
 - H3: mutant 92 on the drop is proved equivalent at both request levels
   (`formal/waiting_filter_priority.sby`), and its case fails as it must;
   `make formal-drop` passed at commit a1496b7.
 - H4: the drop's fanout split moves ahead of global routing and is
   repaired there with a 25% slew margin, from the measured ratio of
   extracted to estimated slew (block specification, section 7.3). In runs
-  drop_6, drop_8, drop_9 and drop_10 the routing ECO stage found no pin
-  over the limit on the routed database (drop_10: 0 flavour swaps for
-  slew; sign-off's worst 0.2599 ns).
+  drop_6, drop_8, drop_9, drop_10 and drop_11 the routing ECO stage found
+  no pin over the limit on the routed database (drop_11: 0 flavour swaps
+  for slew; sign-off's worst 0.2599 ns).
 - H5: the targets check holds the floorplan figure to one point of its
   target and the later rise to the specification's allowance, so it fails
   on the drop's 58.3% as its listed miss.
+
+#### How release 1.1 was reached
 
 Runs full_8 and drop_8 (one `make signoff` from an empty build on a clean
 clone of commit e2ea58e, 150 min 37 s): both ended in SIGNOFF FAIL on
@@ -127,7 +159,7 @@ The figures against release 1.0 are given in the following table
 (sign-off's, at SS unless a corner is named; power and IR rest on the
 register file's typical-only view and are estimates).
 
-| Figure | Base 1.0 (full_5) | Base 1.1 (full_10) | Drop 1.0 (drop_5) | Drop 1.1 (drop_10) |
+| Figure | Base 1.0 (full_5) | Base 1.1 (full_11) | Drop 1.0 (drop_5) | Drop 1.1 (drop_11) |
 |---|---|---|---|---|
 | Power at TT, workload | 113.0 mW | 67.6 mW | 114.8 mW | 71.3 mW |
 | Register files, with sign-off's 24 mW | 95.1 mW | 49.6 mW | 95.1 mW | 51.4 mW |
@@ -141,16 +173,6 @@ register file's typical-only view and are estimates).
 | Placed cells | 68,441 | 68,249 | 80,891 | 80,935 |
 | Cell area | 8,842.9 um2 | 8,851.9 um2 | 10,015.5 um2 | 10,098.2 um2 |
 | Utilization at floorplan | 52.1% | 52.3% | 58.1% | 58.3% |
-
-Open for release 1.1:
-- One `make signoff` from an empty build on a clean clone of a commit
-  that holds run full_10's and drop_10's views (commit 7a0cc7d or later),
-  which must end in SIGNOFF PASS for both revisions with the views
-  reproduced, and `signoff run --release` on its build. A `make signoff`
-  takes about 2 h 50 min on this machine and did not fit in the session
-  after run full_10.
-- The README's targets table below is still release 1.0's; run
-  full_10's figures are in the table above and in `runs/full_10.rst`.
 
 ### Release note 1.0
 
@@ -186,8 +208,9 @@ Open at release 1.0:
   in 80 s and its reach in 206 s, and its case failed as it must in 139 s
   (`formal/README.md`, section 5).
 
-The picture shows run full_4's final database, which run full_5's equals
-byte for byte: register files in dark blue, banks in light blue, matcher
+Release 1.0's picture, `runs/credit_scheduler_full_4.png`, shows run
+full_4's final database, which run full_5's equals byte for byte:
+register files in dark blue, banks in light blue, matcher
 in yellow inside the centre region, eligibility matrix in red, packer in
 purple, pacers in green and ingest in orange. The drop's is
 `runs/credit_scheduler_priority_drop_4.png` (runs drop_4 and drop_5).
@@ -215,39 +238,42 @@ section 9).
 
 ## Targets and results
 
-Every figure is from one `make signoff` at commit 44c5ca6 on an empty
-`build/`: run full_5 and its whole sign-off run signoff_6 for the base
-revision, run drop_5 and its whole sign-off run for the drop
-(`runs/full_5.rst`; sign-off's record is in `runs/signoff.csv`), with the
+Every figure is from one `make signoff` at commit 2198420 on an empty
+`build/` (release 1.1): run full_11 and its whole sign-off run signoff_13
+for the base revision, run drop_11 and its whole sign-off run for the drop
+(`runs/full_11.rst`; sign-off's record is in `runs/signoff.csv`), with the
 bench, mutant and coverage runs of those runs. Timing is sign-off's on
 extracted parasitics with 5% derates, at SS (0.63 V, 100 C) unless a corner
 is named. Paths through the register files use their typical-only timing
 view with a 10% derate, so slack on those paths and the register files'
-share of power and IR drop are estimates.
+share of power and IR drop are estimates. Release 1.0's figures are in
+this file at commit 44c5ca6.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 40 ps uncertainty | worst setup slack +69.7 ps at SS, +208.2 ps at TT, +269.2 ps at FF in functional mode; +235.7 ps at SS in shift mode | met |
+| Core clock | 800 MHz, setup at SS with 40 ps uncertainty | worst setup slack +83.1 ps at SS, +197.0 ps at TT, +248.1 ps at FF in functional mode; +207.3 ps at SS in shift mode | met |
 | Matcher phases | 100 ps positive slack at placement | no path under 200 ps at placement | met |
 | Reference clock | 156.25 MHz, asynchronous | both crossings pass sign-off's `crossings` | met |
-| Scan shift | 100 MHz, full scan | 17 chains, core 511 to 512 flip-flops, each behind its port buffer; shift simulation clean on the final netlist; setup met in shift mode at every corner | met |
-| Hold | 8 ps uncertainty, at SS and FF | +21.0 ps at SS, +14.8 ps at TT, +6.2 ps at FF | met |
+| Scan shift | 100 MHz, full scan | 17 chains, core 511 to 512 flip-flops, each behind its port buffer; 8,357 scan enables on `scan_en`, the 32 register-file clock gates among them; shift simulation clean on the final netlist; setup met in shift mode at every corner | met |
+| Hold | 8 ps uncertainty, at SS and FF | +18.4 ps at SS, +13.9 ps at TT, +5.5 ps at FF | met |
 | Port budgets | inputs 650/500/450 ps, outputs 625/600 ps | in the SDC from the mean clock arrival, read again after the tree; no miss | met |
 | Outline | 3:2, wide side north | die 182.250 x 121.500 um, within the locked die-area goal | met, frozen |
-| Utilization | 52% at the start | 52.1% at floorplan, 52.3% final (60.9% with the register files) | met |
+| Utilization | 52% at the start | 52.3% at floorplan, 52.4% final (60.9% with the register files) | met |
 | Routing layers | signals on M1 to M7 | M2 to M6, no router violation, no open or short | met |
-| Power grid and IR drop | M8 and M9, 3% per rail | VSS 1.86% (13.0 mV), VDD 1.66% (11.6 mV) at 113.0 mW, 95.1 mW of it the register files' Liberty power (estimate) | met |
+| Power grid and IR drop | M8 and M9, 3% per rail | VSS 1.04% (7.3 mV), VDD 0.91% (6.4 mV) at 67.6 mW (estimate) | met |
+| Power, release 1.1 | at most 70 mW on the locked workload at TT (goal) | 67.6 mW, 49.6 mW of it the register files with the 24 mW that sign-off adds to them (estimate) | met |
 | DRC | the kit's deck | no marker outside the stock classes in the windows that sign-off draws | met |
-| Vt mix | SLVT at most 28% of cells | 2.2% of 68,441 cells | met |
+| Vt mix | SLVT at most 28% of cells | 2.2% of 68,249 cells | met |
+| Register-file clock pins | no later than release 1.0 at SS and FF, nor more than 5 ps earlier at SS (review G3) | all 32 inside at both corners (own clock check) | met |
 | Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
 | Recovery after `grant_ready` low | a cycle within 7 clocks of the release (interface, section 5.2) | bound met after 24 holds at every phase of the cycle (run `recovery`) | met in RTL simulation |
-| Hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; LEF and functional Liberty of both reproduced in runs signoff_6 and drop_5 (`rebuilt`); after release 1.0, `make views` also writes shift-mode Liberty and an SDC of each mode and corner that needs no sign-off file, whose Liberty is not yet committed from a release database | met at release 1.0 |
-| Cells | about 48,000 placed (first estimate) | 68,441 final, 65,495 at placement at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 | over the first estimate, at the corrected plan |
-| Clock skew and insertion | 40 ps and 300 ps at SS | 34.5 ps and 268.2 ps over 8,221 sinks on sign-off's SS parasitics (own check) | met |
-| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, every target of the specification | run drop_5: base's pins, order and outline (`frozen` passes); setup +14.7 ps at SS, +162.4 ps at TT, +239.6 ps at FF, +83.2 ps at SS in shift mode; hold +17.6 ps at SS, +5.5 ps at FF; no pin over the slew limit; matcher phases +148.9 ps at placement; 2,666 grants per 1,000 clocks at enable 0 and 1; SLVT 2.0%; IR VDD 1.66%, VSS 2.07% (estimate); skew 34.0 ps, insertion 274.5 ps; 58.1% at floorplan, 56.4% at placement, 59.2% final, centre 75.3% | met but the area budgets, which are listed with their cause |
-| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_6) | met |
-| Sign-off, drop | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (run drop_5) | met |
+| Hand-off views | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; the LEF and the six Liberty models of each reproduced byte for byte in runs full_11 and drop_11 (`rebuilt`); SDCs of each mode and corner that need no sign-off file | met |
+| Cells | about 48,000 placed (first estimate) | 68,249 final at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 at placement | over the first estimate, at the corrected plan |
+| Clock skew and insertion | 40 ps and 300 ps at SS | 37.8 ps and 268.0 ps over 8,221 sinks on sign-off's SS parasitics (own check); 32.5 ps and 168.5 ps at FF | met |
+| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, at most 72 mW, every target of the specification | run drop_11: base's pins, order and outline (`frozen` passes); setup +11.6 ps at SS, +173.5 ps at TT, +249.2 ps at FF, +82.0 ps at SS in shift mode; hold +14.0 ps at SS, +7.7 ps at FF; worst slew 0.2599 ns, with no pin over the limit before the routing ECO stage; matcher phases +139.9 ps at placement; 71.3 mW at TT (estimate); 2,666 grants per 1,000 clocks at enable 0 and 1; SLVT 2.0%; IR VDD 1.00%, VSS 1.13% (estimate); skew 36.2 ps, insertion 276.7 ps, all 32 register-file pins inside G3's window; 58.3% at floorplan, 56.4% at placement, 59.6% final, centre 75.8% | met but the area budgets, which are listed with their cause |
+| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_13); `--release` 31 (release_3) | met |
+| Sign-off, drop | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (run drop_11); `--release` 32 (release_3p) | met |
 
 ## Known weaknesses
 
@@ -261,14 +287,15 @@ share of power and IR drop are estimates.
   SS before the ECO's slew round (worst 0.3172 ns against 0.32 ns after
   it). The drop's flow now splits ahead of global routing and repairs
   there with a 25% margin, derived from the measured ratio of extracted to
-  estimated slew (block specification, section 7.3). In run drop_6 the
-  routed database had no pin over the limit before the ECO stage, and the
-  worst slew was 0.2521 ns; the margin rests on that one run.
+  estimated slew (block specification, section 7.3). In runs drop_6 to
+  drop_11 the routed database had no pin over the limit before the ECO
+  stage (worst 0.2599 ns in run drop_11); the margin rests on those runs
+  of one design.
 - The floorplan check holds the floorplan figure within one point of its
   target and the final figure within 2.0 points above it (block
-  specification, section 4.1). It fails on the drop, at 58.1% against
-  56%, the listed area miss, so the drop's own checks and `make signoff`
-  end in a failure until that miss is resolved. On release 1.0's
+  specification, section 4.1). It fails on the drop, at 58.3% against
+  56% in run drop_11, the listed area miss, so the drop's own checks and
+  `make signoff` end in a failure until that miss is resolved. On release 1.0's
   databases the base passes and the drop fails on that item alone
   (run slew_trial).
 - The drop's matcher mutant 21 (`needs_two` loaded in every clock) is
@@ -328,8 +355,13 @@ share of power and IR drop are estimates.
   40% planned, and two pacers are placed south of it.
 - The whole design is timed with the register file's typical-only view,
   derated by 10%, and its Liberty power dominates the total and the IR
-  drop (95.1 of 113.0 mW at release 1.0, 49.6 of 66.7 mW with the gates of
-  run full_6), so both are estimates.
+  drop (95.1 of 113.0 mW at release 1.0, 49.6 of 67.6 mW at release 1.1,
+  run full_11), so both are estimates.
+- The proofs' time limits hold CI's time, and a limit reached fails the
+  proof. The drop's reach task of `formal/waiting_filter_priority.sby`
+  (600 s) took 206 s on a quiet machine at commit 02087eb, and ended in
+  TIMEOUT in a local `.ci/run` at commit 9221886 that shared the machine
+  with release 1.1's `make signoff`, so CI needs the machine to itself.
 - DRC ran on the windows that sign-off draws by default, and the grid check
   (`make grid-drc`) on the west and east columns of the die; other windows
   were not checked with the deck.
@@ -380,10 +412,16 @@ Debian packages that the scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` on a clean clone of commit 7643cfa passed in
-22 min 11 s on the 15-core machine with nothing beside it (commit 2ae4e2c:
-15 min 19 s, with two OpenROAD sessions of two
-threads beside it for its first three minutes (21 min 0 s at commit
-60a98e0, which added the gating comparison and the drop's proof of mutant
-92 at both request levels, 31 min 30 s at commit 9e82bc6 with a routing
-run beside it, and 10 min 51 s at commit b095903 before those checks)).
+`.ci/run` with an empty `HOME` passed in 22 min 11 s on the 15-core
+machine with nothing beside it, on the tree of the last commit of the run
+records of runs full_10 and drop_10, whose commit did not land; commit
+2198420 holds the same files but for documents and run records, and later
+commits change documents and run records only. A local run at commit 9221886 that shared
+the machine with release 1.1's `make signoff` failed after 58 min, when
+the drop's reach proof of mutant 92 reached its 600 s limit (Known
+weaknesses). Earlier times: 15 min 19 s at commit 2ae4e2c, with two
+OpenROAD sessions of two threads beside it for its first three minutes;
+21 min 0 s at commit 60a98e0, which added the gating comparison and the
+drop's proof of mutant 92 at both request levels; 31 min 30 s at commit
+9e82bc6 with a routing run beside it; 10 min 51 s at commit b095903 before
+those checks.
