@@ -135,7 +135,9 @@ brings them inside at SS without making them late at FF.
 
 Both faults come from wires that the placement estimate draws through a
 macro or that are long for their corner mix, and both need a change
-before the tree is routed (left open in the README).
+before the tree is routed. They were left open at this run and closed by
+runs full_10 and drop_10 (*Tephroite-SCH credit scheduler release notes*,
+section 3.4).
 
 Runs full_9 and drop_9: the routing ECO stage again
 ===================================================

@@ -69,8 +69,8 @@ modes  = ["func"]
 from   = ["core_rst_n", "ref_rst_n"]
 reason = "asynchronous assertion, release through each domain's own reset synchronizer"
 
-# frozen outline (README, RTL freeze and outline): the final drop must fit
-# the same die and core
+# frozen outline (Tephroite-SCH credit scheduler release notes, section 2.2):
+# the final drop must fit the same die and core
 [[goal]]
 figure = "die_width_um"
 min    = 182.249
