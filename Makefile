@@ -19,7 +19,7 @@ help:
 	@echo "make compare-gating  gated register-file clocks against the ungated RTL"
 	@echo "make place      synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make early      early sign-off on the placed database"
-	@echo "make signoff    both revisions to GDS, their views and a full sign-off run of each"
+	@echo "make signoff    both revisions and the per-port priority ECO to GDS, with a sign-off run of each"
 	@echo "make views      hand-off views of a finished build (flow/views.mk)"
 
 # ============================================================================
@@ -70,23 +70,56 @@ compare-gating:
 	python3 scripts/compare_gating.py --ungated-root $(GATING_OUT)/ungated --out $(GATING_OUT) \
 	  --jobs $(GATING_THREADS)
 
-# Equivalence proofs of the two surviving mutants of the frozen RTL, and a
-# case for each on which its proof must fail (formal/README.md)
+# Per-port priority drop against release 1.1's drop, every output in every
+# clock of every run of the drop bench. Both drops are laid from the
+# committed tree and this checkout's eco/ patches (eco/drop.mk). With
+# PORT_PRIORITY_SOURCE the patched drop's RTL is read from that copy
+# instead, so that a fault patch planted in build/port_priority/src is seen.
+PORT_PRIORITY_NAME    ?= port_priority_compare
+PORT_PRIORITY_THREADS ?= 3
+PORT_PRIORITY_SOURCE  ?=
+PORT_PRIORITY_OUT     := $(BUILD)/$(PORT_PRIORITY_NAME)
+PORT_PRIORITY_DROP    := $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
+                           priority_matching_doc.patch priority_matching_flow.patch)
+
+.PHONY: compare-port-priority
+
+compare-port-priority:
+	$(MAKE) -f eco/drop.mk drop-source DROP_NAME=$(PORT_PRIORITY_NAME)/release \
+	  DROP_PATCHES="$(PORT_PRIORITY_DROP)"
+	$(if $(PORT_PRIORITY_SOURCE),,$(MAKE) -f eco/drop.mk drop-source DROP_NAME=$(PORT_PRIORITY_NAME)/patched \
+	  DROP_PATCHES="$(PORT_PRIORITY_DROP) $(ROOT)/eco/port_priority.patch")
+	python3 scripts/compare_port_priority.py --release-root $(PORT_PRIORITY_OUT)/release/src \
+	  --patched-root $(or $(PORT_PRIORITY_SOURCE),$(PORT_PRIORITY_OUT)/patched/src) \
+	  --out $(PORT_PRIORITY_OUT) --jobs $(PORT_PRIORITY_THREADS)
+
+# Equivalence proofs of the two surviving mutants of the frozen RTL, each
+# with its reach task, and a case for each on which its proof must fail
+# (formal/README.md). CI runs the proofs alone. The reach tasks and cases
+# show that a proof is not empty and can fail, so they are run again when a
+# proof, its patches or the RTL it reads change.
 FORMAL_OUT ?= $(BUILD)/formal
 
-.PHONY: formal formal-cases
+.PHONY: formal formal-proofs formal-cases
 
 formal:
-	formal/prove.sh $(FORMAL_OUT) tick_base_valid
-	formal/prove.sh $(FORMAL_OUT) waiting_filter
+	status=0; \
+	formal/prove.sh $(FORMAL_OUT) tick_base_valid || status=1; \
+	formal/prove.sh $(FORMAL_OUT) waiting_filter || status=1; \
+	$(MAKE) formal-cases || status=1; \
+	exit $$status
+
+formal-proofs:
+	formal/prove.sh --no-reach $(FORMAL_OUT) tick_base_valid
+	formal/prove.sh --no-reach $(FORMAL_OUT) waiting_filter
 
 formal-cases:
 	formal/prove.sh $(FORMAL_OUT) tick_base_valid tick_running_gate
 	formal/prove.sh $(FORMAL_OUT) waiting_filter waiting_other_pairs
 
-# The proofs of the drop's surviving mutants and their cases, in the
-# drop's patched copy (eco/drop.mk)
-.PHONY: formal-drop
+# The proofs of the drop's surviving mutants, their reach tasks and their
+# cases, in the drop's patched copy (eco/drop.mk), and the proofs alone
+.PHONY: formal-drop formal-drop-proofs
 
 formal-drop:
 	$(MAKE) -f eco/drop.mk drop-source
@@ -94,6 +127,10 @@ formal-drop:
 	$(MAKE) -f eco/drop.mk drop-formal || status=1; \
 	$(MAKE) -f eco/drop.mk drop-formal-cases || status=1; \
 	exit $$status
+
+formal-drop-proofs:
+	$(MAKE) -f eco/drop.mk drop-source
+	$(MAKE) -f eco/drop.mk drop-formal-proofs
 
 # ============================================================================
 # Flow
@@ -202,51 +239,59 @@ check-cases:
 ci-checks: global-place
 	$(MAKE) check-targets check-scan check-vt CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=place
 
-# Thread budget of a 15-core runner. The flow to global placement runs at 8
-# threads beside the RTL checks at 6 sign-off cores. The checks of the placed
-# database then run three at a time: early sign-off at its own 8 jobs, the
-# floorplan check at 4 threads and the own checks at 2 or fewer.
+# Thread budget of a 15-core runner, in three lanes that run at once. The
+# flow runs to global placement at 8 threads, then the checks of the placed
+# database three at a time: early sign-off at its own 8 jobs (three long
+# checks at once), the floorplan check at 4 threads for about a minute and
+# the own checks on one. The sign-off lane runs at 5 sign-off cores, and its
+# comparisons at 3 threads. The proof lane runs one proof at a time on 1 or
+# 2 processes, since k-induction runs its base case and its step at once.
+# The reach tasks and cases of the proofs are left to make formal and make
+# formal-drop (formal/README.md).
 CI_FLOW_THREADS  ?= 8
-CI_SIGNOFF_CORES ?= 6
+CI_SIGNOFF_CORES ?= 5
 CI_CHECK_THREADS ?= 4
 CI_LOGS          := $(BUILD)/ci
-RTL_CHECKS       := lint bench compare-gating mutants coverage formal formal-cases formal-drop
+
+# Release 1.2's port priority checks join the sign-off lane here
+CI_PORT_PRIORITY_CHECKS := compare-port-priority
+
+RTL_CHECKS       := lint bench mutants coverage compare-gating $(CI_PORT_PRIORITY_CHECKS)
+PROOF_CHECKS     := formal-proofs formal-drop-proofs
 PLACED_CHECKS    := early check-floorplan ci-checks
 
-.PHONY: ci-rtl ci-flow
+.PHONY: ci-rtl ci-proofs ci-flow
 
-# RTL checks one at a time, each of them run even when another fails
-ci-rtl:
+# A lane's checks one at a time, each of them run even when another fails
+ci-rtl:    LANE_CHECKS = $(RTL_CHECKS)
+ci-proofs: LANE_CHECKS = $(PROOF_CHECKS)
+
+ci-rtl ci-proofs:
 	mkdir -p $(CI_LOGS); \
 	{ status=0; \
-	  for check in $(RTL_CHECKS); do \
+	  for check in $(LANE_CHECKS); do \
 	    $(MAKE) $$check SIGNOFF_CORES=$(CI_SIGNOFF_CORES) || status=1; \
 	  done; \
-	  exit $$status; } 2>&1 | tee $(CI_LOGS)/rtl.log
+	  exit $$status; } 2>&1 | tee $(CI_LOGS)/$(@:ci-%=%).log
 
 # The flow stages call the ORFS make with several goals that must run in
-# order, so this side leaves the job server with -j1, which make reports in
-# a warning.
+# order, so this lane leaves the job server with -j1, which make reports in
+# a warning. When global placement fails the placed checks are not run,
+# because make would start the flow again or judge an older database.
 ci-flow:
 	mkdir -p $(CI_LOGS); \
-	$(MAKE) -j1 global-place FLOW_THREADS=$(CI_FLOW_THREADS) 2>&1 | tee $(CI_LOGS)/flow.log
+	{ if $(MAKE) -j1 global-place FLOW_THREADS=$(CI_FLOW_THREADS); then \
+	    $(MAKE) -j3 -k --output-sync=target $(PLACED_CHECKS) FLOW_THREADS=$(CI_CHECK_THREADS); \
+	  else \
+	    echo "no globally placed database: $(PLACED_CHECKS) not run"; exit 1; \
+	  fi; } 2>&1 | tee $(CI_LOGS)/flow.log
 
-# Both sides at once, each side's output printed whole when it ends, then
-# the placed checks. Every check runs even when another fails, and the target
-# fails if any did. When global placement failed the placed checks are not
-# run, because make would start the flow again or judge an older database.
-# build/ci holds the logs while they grow.
+# The three lanes at once, each lane's output printed whole when it ends.
+# Every check runs even when another fails, and the target fails if any
+# did. build/ci holds the logs while they grow.
 ci:
 	rm -rf $(CI_LOGS)
-	status=0; \
-	$(MAKE) -j2 -k --output-sync=recurse ci-rtl ci-flow || status=1; \
-	if [ -e $(GLOBAL_STAMP) ]; then \
-	  $(MAKE) -j3 -k --output-sync=target $(PLACED_CHECKS) FLOW_THREADS=$(CI_CHECK_THREADS) 2>&1 \
-	    | tee $(CI_LOGS)/placed.log || status=1; \
-	else \
-	  echo "no globally placed database: $(PLACED_CHECKS) not run"; status=1; \
-	fi; \
-	exit $$status
+	$(MAKE) -j3 -k --output-sync=recurse ci-rtl ci-proofs ci-flow
 
 test: ci
 
@@ -264,7 +309,7 @@ test: ci
 # any did.
 FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock check-clock-ff
 
-.PHONY: judge-base base-flow drop-flow base-signoff drop-signoff-all
+.PHONY: judge-base base-flow drop-flow base-signoff drop-signoff-all eco-signoff-all
 
 # Both revisions side by side, each flow with its own make at -j1 as in CI
 # and judged as soon as it ends. Detailed routing needs up to 27 GB, so the
@@ -273,7 +318,9 @@ FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock check-
 # other revision routes and more once it has. Each sign-off run adds its
 # figures to runs/signoff.csv, so the two runs take turns through a second
 # lock. The drop's sign-off holds it to the base revision's final database,
-# so it waits for the base's flow through a third.
+# so it waits for the base's flow through a third. The ECO waits for the
+# drop's flow to end, marked by a file, and routes only its own nets, so it
+# takes no turn at the route lock.
 REVISION_THREADS       ?= 7
 REVISION_ROUTE_THREADS ?= 12
 JUDGE_CORES            ?= 10
@@ -281,6 +328,7 @@ JUDGE_BUSY_CORES       ?= 3
 REVISION_ROUTE_LOCK    := $(BUILD)/route.lock
 REVISION_RECORD_LOCK   := $(BUILD)/record.lock
 REVISION_BASE_LOCK     := $(BUILD)/base.lock
+REVISION_DROP_DONE     := $(BUILD)/drop.done
 REVISION_FLAGS          = FLOW_THREADS=$(REVISION_THREADS) ROUTE_THREADS=$(REVISION_ROUTE_THREADS) \
                           ROUTE_LOCK=$(REVISION_ROUTE_LOCK) SIGNOFF_CORES=$(JUDGE_CORES) \
                           SIGNOFF_BUSY_CORES=$(JUDGE_BUSY_CORES) SIGNOFF_LOCK=$(REVISION_RECORD_LOCK) \
@@ -288,7 +336,8 @@ REVISION_FLAGS          = FLOW_THREADS=$(REVISION_THREADS) ROUTE_THREADS=$(REVIS
 
 signoff:
 	mkdir -p $(BUILD)
-	$(MAKE) -j2 -k --output-sync=recurse base-signoff drop-signoff-all $(REVISION_FLAGS)
+	rm -f $(REVISION_DROP_DONE)
+	$(MAKE) -j3 -k --output-sync=recurse base-signoff drop-signoff-all eco-signoff-all $(REVISION_FLAGS)
 
 BASE_LOCK ?=
 base-signoff:
@@ -296,9 +345,20 @@ base-signoff:
 	$(MAKE) judge-base
 
 drop-signoff-all:
-	$(MAKE) -j1 drop-flow
+	$(MAKE) -j1 drop-flow || { touch $(REVISION_DROP_DONE); exit 1; }
+	touch $(REVISION_DROP_DONE)
 	$(if $(BASE_LOCK),flock $(BASE_LOCK) true)
 	$(MAKE) -f eco/drop.mk drop-signoff
+
+# The per-port priority ECO (eco/port_priority.mk): its copy and synthesis
+# at the start, then, once the drop's flow has ended, the ECO stage on the
+# drop's final database beside the drop's sign-off, and its own sign-off
+eco-signoff-all:
+	$(MAKE) -j1 -f eco/port_priority.mk pp-source
+	$(MAKE) -j1 -f eco/port_priority.mk pp-synth
+	while [ ! -e $(REVISION_DROP_DONE) ]; do sleep 60; done
+	$(MAKE) -j1 -f eco/port_priority.mk pp-final
+	$(MAKE) -f eco/port_priority.mk pp-signoff
 
 base-flow:
 	$(MAKE) -j1 final-report

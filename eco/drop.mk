@@ -17,7 +17,7 @@ DROP_THREADS   ?= 4
 export TMPDIR  := /tmp
 
 .PHONY: drop-source drop-base drop-design drop-pins drop-lint drop-place drop-cts drop-grt drop-final drop-signoff \
-        drop-bench drop-formal drop-formal-cases
+        drop-bench drop-formal drop-formal-proofs drop-formal-cases
 .NOTPARALLEL:
 
 # The copy is laid anew from the committed tree, so the drop never meets
@@ -143,12 +143,19 @@ drop-bench:
 # it is, and the matrix's waiting filter mutant at both request levels; and
 # the cases of the drop's own proofs (formal/README.md). The base's
 # waiting_filter proof compares the normal-level requests only, so the
-# drop runs waiting_filter_priority instead.
+# drop runs waiting_filter_priority instead. CI runs the proofs without
+# their reach tasks (drop-formal-proofs).
 drop-formal:
 	test -f $(DROP_SRC)/design.json
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal matcher_needs_two
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal tick_base_valid
 	cd $(DROP_SRC) && formal/prove.sh $(DROP)/formal waiting_filter_priority
+
+drop-formal-proofs:
+	test -f $(DROP_SRC)/design.json
+	cd $(DROP_SRC) && formal/prove.sh --no-reach $(DROP)/formal matcher_needs_two
+	cd $(DROP_SRC) && formal/prove.sh --no-reach $(DROP)/formal tick_base_valid
+	cd $(DROP_SRC) && formal/prove.sh --no-reach $(DROP)/formal waiting_filter_priority
 
 drop-formal-cases:
 	test -f $(DROP_SRC)/design.json

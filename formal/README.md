@@ -108,9 +108,9 @@ logic in the top rather than by an assumption. Signal correspondence with
 two frames of induction (`scorr -F 2`) merges the two copies' registers.
 Two frames are needed because the two `needs_two` registers are equal in
 the clock after `cycle_end`, not in every clock. In the proof's log PDR
-then reports each of the five outputs proved in frame 0. The proof took
-4 min 8 s, its case 45 s and its reach task 18 s, beside other runs on the
-15-core machine. PDR without signal correspondence was not run to an end.
+then reports each of the five outputs proved in frame 0, and nearly all of
+the proof's time is spent in signal correspondence (section 5). PDR without
+signal correspondence was not run to an end.
 The matcher's own assertions are removed and left to the bench. The
 `reach` task covers a run in which the two `needs_two` registers differ,
 and it and the case search with requests from sources 0 to 3 on ports 0
@@ -146,56 +146,86 @@ both bits rests on the proof alone, without a failing case.
 
 ## 4. Running
 
-`make formal` runs the proofs of the frozen RTL and `make formal-cases`
-their cases, each through `prove.sh`, which copies the RTL, applies the
-patches and calls SymbiYosys. `make -f eco/drop.mk drop-formal` runs
-`prove.sh` in the drop's copy for the `matcher_needs_two`,
-`tick_base_valid` and `waiting_filter_priority` proofs, and
-`drop-formal-cases` for the cases of `matcher_needs_two` and
-`waiting_filter_priority`, with results in `build/drop/formal`. `make
-formal-drop` lays the drop's copy anew and runs both.
-Results of the frozen RTL go to `$(BUILD)/formal` unless `FORMAL_OUT` names
-another folder. A proof passes only on a PASS from SymbiYosys, and a case
-only on a failed assertion. An undecided proof, a time-out or an error fails
-both. The `waiting_filter_priority` tasks stop at a time limit of 300 s for
-the proof and 600 s for its reach and its case, which ends them in TIMEOUT.
+Every proof runs through `prove.sh`, which copies the RTL, applies the
+patches and calls SymbiYosys. A proof passes only on a PASS from
+SymbiYosys and, where its reach task is run, only when that task covers its
+statements. A case passes only on a failed assertion. An undecided proof, a
+time-out or an error fails both. `prove.sh --no-reach` runs a proof without
+its reach task and says so in its last line. The targets are given in the
+following table.
+
+| Target | Tasks | Run by |
+|---|---|---|
+| `make formal` | proofs of the frozen RTL with their reach tasks, then their cases | hand |
+| `make formal-proofs` | proofs of the frozen RTL without reach tasks | CI |
+| `make formal-cases` | cases of the frozen RTL | hand |
+| `make formal-drop` | a new drop copy, then `drop-formal` (the drop's three proofs with their reach tasks) and `drop-formal-cases` | hand |
+| `make formal-drop-proofs` | a new drop copy, then `drop-formal-proofs` (the drop's three proofs without reach tasks) | CI |
+
+The drop's targets are in `eco/drop.mk`. They run `prove.sh` in the drop's
+copy, which is laid from the committed tree, so they see a change to
+`prove.sh` or to the formal files only once it is committed. Results of the
+frozen RTL go to `$(BUILD)/formal` unless `FORMAL_OUT` names another
+folder, and the drop's go to `build/drop/formal`.
+
+The reach tasks and the cases show that a proof is not empty and that it
+can fail. They are not run in CI, so `make formal` or `make formal-drop`
+must be run again, and section 5 brought up to date, whenever a proof's
+files, its mutant or case patches, the RTL files that its `.sby` file
+lists or the tools change.
+
+Each task stops at a time limit, which ends it in TIMEOUT. The limit is
+600 s for both tasks of `tick_base_valid`, 900 s for the
+`waiting_filter_priority` proof, which bounds CI's time, and 1800 s for
+every other task.
 
 ## 5. Results
 
-`make formal` and `make formal-cases` were run on the frozen RTL with Yosys
-0.69 and Yices. Their results are given in the following table.
+The last recorded result of every task is given in the following tables,
+with the time of an earlier run for comparison. The results were made on
+2026-12-23 with Yosys 0.69 and Yices on a clean clone of commit 4a42bea, by
+`make formal`, `make formal-cases` and `make formal-drop` as they stood at
+that commit. Those targets ran the same tasks as the targets of section 4,
+with limits of 300 s for the `waiting_filter_priority` proof and 600 s for
+its reach and case. The machine was shared with routing and sign-off runs,
+at a load average of 3.7 to 9.8 on its 15 cores. `make formal` took
+509 s, `make formal-cases` 275 s and `make formal-drop` 1776 s.
 
-| Run | Result | Time |
-|---|---|---|
-| `tick_base_valid` proof | PASS (`abc pdr`) | under 1 s |
-| `tick_base_valid` with `tick_running_gate` | FAIL, `tick_equal` at step 9 | under 1 s |
-| `waiting_filter` proof | PASS, k-induction of depth 8 | 70 s |
-| `waiting_filter` reach | `bits_differ` covered at step 76 | 322 s |
-| `waiting_filter` with `waiting_other_pairs` | FAIL, `request_equal` of port 14 at step 76 | 245 s |
+The results of the frozen RTL are given in the following table.
 
-`make formal` was run again with the formal files of commit 4c0e016,
-after the register-file clock gates, and both proofs passed (`waiting_filter` in 36 s, its reach in
-141 s). `make formal-cases` at commit c1440b5 failed both cases as they
-must (`waiting_other_pairs` on `request_equal` of port 14 at step 76 in
-104 s).
+| Task | Result at 4a42bea | Time | Earlier time |
+|---|---|---|---|
+| `tick_base_valid` proof | PASS (`abc pdr`) | under 1 s | under 1 s |
+| `waiting_filter` proof | PASS, k-induction of depth 8 | 105 s | 36 s (4c0e016) |
+| `waiting_filter` reach | `bits_differ` covered at step 76 | 401 s | 141 s (4c0e016) |
+| `tick_base_valid` with `tick_running_gate` | FAIL, `tick_equal` at step 9 | under 1 s | under 1 s |
+| `waiting_filter` with `waiting_other_pairs` | FAIL, `request_equal` of port 14 at step 76 | 269 s | 104 s (c1440b5) |
 
-`make formal-drop` was run at commit 02087eb with the same tools, beside
-other runs on the 15-core machine, and ended without error in 10 min 42 s.
-Its results are given in the following table.
+The results of the drop are given in the following table. The earlier
+times are those of `make formal-drop` at commit 02087eb, which took
+10 min 42 s.
 
-| Run | Result | Time |
-|---|---|---|
-| `matcher_needs_two` proof | PASS (`abc scorr -F 2; pdr`) | 176 s |
-| `matcher_needs_two` reach | `needs_two_differs` covered at step 10 | 8 s |
-| `tick_base_valid` proof | PASS (`abc pdr`) | under 1 s |
-| `waiting_filter_priority` proof | PASS, k-induction of depth 8 | 80 s |
-| `waiting_filter_priority` reach | `bits_differ` and `high_bits_differ` covered at step 76 | 206 s |
-| `matcher_needs_two` with `needs_two_last_accept` | FAIL, `match_valid_equal` and `match_source_equal` at step 20 | 27 s |
-| `waiting_filter_priority` with `high_other_pairs` | FAIL, `request_high_equal` of port 4 at step 76 | 139 s |
+| Task | Result at 4a42bea | Time | Earlier time |
+|---|---|---|---|
+| `matcher_needs_two` proof | PASS (`abc scorr -F 2; pdr`) | 638 s | 176 s |
+| `matcher_needs_two` reach | `needs_two_differs` covered at step 10 | 23 s | 8 s |
+| `tick_base_valid` proof | PASS (`abc pdr`) | under 1 s | under 1 s |
+| `waiting_filter_priority` proof | PASS, k-induction of depth 8 | 248 s | 80 s |
+| `waiting_filter_priority` reach | `bits_differ` and `high_bits_differ` covered at step 76 | 458 s | 206 s |
+| `matcher_needs_two` with `needs_two_last_accept` | FAIL, `match_source_equal` at step 30 | 73 s | 27 s |
+| `waiting_filter_priority` with `high_other_pairs` | FAIL, `request_high_equal` of port 4 at step 76 | 328 s | 139 s |
 
-The `waiting_filter_priority` proof with its reach took 4 min 48 s from the
-start of its first task to the end of its last. A run before the time
-limits were set took 78 s for the proof and 213 s for the reach.
+The `matcher_needs_two` proof used 649 s of processor time in its 638 s,
+nearly all of it in signal correspondence before PDR started, so it was
+not waiting for a core. Why it took 3.6 times as long as at commit 02087eb was not found.
+At commit 02087eb the matcher case failed at step 20 on
+`match_valid_equal` and `match_source_equal`.
+
+In a local CI run on the same day, on commit 15900f3 with the targets of
+section 4, the proofs alone passed beside the flow and the sign-off checks:
+`waiting_filter` in 110 s, `matcher_needs_two` in 706 s,
+`waiting_filter_priority` in 232 s and both `tick_base_valid` proofs in
+under 1 s (run record "CI of release 1.2", section "CI after the change").
 
 The sign-off `mutants` check alone (`--only mutants`, 2 jobs) was run on
 the drop's copy of commit 02087eb from the project's root, as the drop's
