@@ -988,3 +988,106 @@ the lock, design and bench checks, the flow through global placement, the
 early check on the placed database and the floorplan check. ``make signoff``
 rebuilds the design from a clean checkout to GDS and runs sign-off and the
 scripts, outside continuous integration.
+
+11. Per-port priority matching (release 1.2)
+============================================
+
+11.1 Function
+-------------
+
+Release 1.2 lets each port take part in priority matching on its own. The
+register ``PRIORITY_PORTS`` (``0x0009``, bits 15:0, reset ``0xFFFF``) holds
+one bit a port, and a port arbitrates at two levels only while its bit and
+bit 0 of ``PRIORITY`` are both 1 (*Tephroite-SCH credit scheduler
+interface*, sections 4 and 5.7, as patched for the release). The matcher's
+one ``priority_active`` flip-flop becomes 16, one a port, each loaded with
+``priority_enable & priority_ports[port]`` at ``cycle_end`` and driving
+that port's 32 high-level request terms. At the reset value the drop
+behaves as at release 1.1, and with every bit at 0 as with ``PRIORITY`` at
+0. The base revision is not changed. The change is made in
+``eco/port_priority.patch`` (RTL and proof), ``eco/port_priority_bench.patch``
+(testbench and model) and ``eco/port_priority_doc.patch`` (interface),
+applied after the drop's patches to a copy under ``build/port_priority``.
+
+A source still accepts a high-level grant ahead of any other. A port whose
+first-iteration grant goes to a source that another port grants at the
+high level is refused and keeps its pointer, so the normal-level wait at
+that port has no bound while the source's high-level load lasts. The
+interface states the bound that holds (section 5.7). Avoiding it would make
+a normal-level first-iteration grant skip every source that holds a
+high-level request at a two-level port, which puts 32 sixteen-input ORs
+ahead of the grant arbiters on the matcher loop and changes the matching
+rules, so it is not part of the release.
+
+11.2 Method
+-----------
+
+The drop's layout is closed (centre region 75.8%, setup +11.6 ps at SS in
+run drop_11), so the change is made as an ECO on the drop's final routed
+database, which make rebuilds from the drop's unchanged patches and
+scripts. ``eco/port_priority.mk`` runs the following steps in a stage of
+its own, which runs again when the content of any input changes.
+
+1. The patched RTL is synthesized as the drop is. That netlist is
+   ``files.synth`` of the release's sign-off configuration.
+2. ``flow/scripts/eco_port_priority_plan.py`` compares the registers of
+   the matcher and the configuration registers in both netlists. For each
+   new register it copies the fan-in cone from the new netlist back to
+   registers and module ports, without its buffers. Register names are
+   kept, so the equivalence check matches them.
+3. ``flow/scripts/eco_port_priority_cells.tcl`` edits the drop's
+   ``6_final.odb``. The old flag, its next-state gates and the buffer tree
+   to its 512 request terms are removed. Each request term is found by
+   tracing that tree and assigned to the port whose grant arbiter it
+   feeds, and goes to its port's new flag. Each input of the copied logic
+   joins the nearest net of its signal's buffer tree that carries the right
+   polarity.
+4. The port flags and their gates are placed at the centre of their
+   port's 32 request terms, and the port bits and their decode beside the
+   ``PRIORITY`` register. Fill is taken out, every start cell is locked,
+   the new cells are legalized, and fill goes back wherever no new cell
+   landed.
+5. The new flip-flops are scan flip-flops on ``scan_en``, shared out by
+   count so that the core chains end within one flip-flop of each other,
+   and assigned to chains in order of place from west to east. Each goes in
+   ahead of its chain's nearest flip-flop on a leaf of the core tree, takes
+   over that flip-flop's scan input and hangs on the same leaf, so both new
+   shift paths stay on one leaf. The chain map is written again. No
+   register-file clock net is touched.
+6. Only the nets whose pins changed are routed again, with every other net
+   held, and the result is checked for rule markers in a separate session.
+
+11.3 Cells and nets
+-------------------
+
+The change's cells, as the plan copies them from the synthesized netlist,
+are given in the following table.
+
+==============================  =====  ==========================================================
+Group                           Cells  Content
+==============================  =====  ==========================================================
+Port bits                       16     Scan flip-flops ``priority_ports[0-15]``
+Port bit next state             48     Write, hold and reset for each bit (OR3, OAI21, AO21)
+Port bit outputs                16     Inverters from each flip-flop's inverted output
+Address decode and reset        10     Decode of ``0x0009`` with the write valid, reset inverter
+Port flags                      16     Scan flip-flops ``priority_active[0-15]``
+Port flag load                  32     AO32 load gate and an inverter for each flag, the inverter
+                                       driving the port's 32 request terms
+Cycle-end decode                7      Copy of the phase decode that loads the flags
+Total                           145
+==============================  =====  ==========================================================
+
+The old flag, its two next-state gates and its 27 buffers and inverters (30
+cells) are removed, and each is named under ``except`` in the
+configuration's ``[frozen]`` table. Sign-off's placement comparison does
+not count the 199 fill cells taken out under new cells.
+Hold and slew repair of the new nets may add up to 15 cells, so the goal
+for cells added is 160, and no start cell may move.
+
+Every new cell drives one new net (145). Old nets whose pins change are the
+nets joined by the copied logic's 38 inputs (16 address bits, 16 data bits,
+the write valid, the enable, three phase bits and the reset), one clock leaf
+and one scan enable net for each new flip-flop (32 each), the 33 scan inputs
+whose driver changes (one for each new flip-flop and the old flag's
+successor), and at most 8 nets that lose a load to the removed cells, 143 at
+most. With the 15 repair cells the bound is 303 nets routed again.
