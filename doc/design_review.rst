@@ -451,3 +451,106 @@ following table, with the test or run that covers each.
      - The flow of runs full_6, drop_6, full_8 and drop_8 from an empty
        build, sign-off's ``power`` (gated macro clocks), and the clock
        check's list of gates and their pins.
+
+4. Findings on release 1.2
+==========================
+
+The plan of release 1.2, which lets each port take part in priority
+matching on its own and makes the change as an ECO on the drop's routed
+database (specification, section 11), was reviewed against the
+requirements, the whole plan and the design's files before the RTL change.
+No requirement or target was eased. The findings are given in the
+following table, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 9 24 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``PRIORITY`` 1 with only ports 1 to 3 at two levels. Source 0 keeps
+       class 0 backlogs at ports 1 to 3 and a class 4 backlog at port 4,
+       sources 1 to 31 class 4 backlogs at port 4. In every cycle a
+       storage port grants source 0 at the high level in the first
+       iteration, source 0 accepts it and refuses port 4, whose pointer
+       stays at 0. Port 4 then matches sources 1 and 2 in turn in the
+       second iteration, and sources 3 to 31 wait as long as source 0's
+       storage load lasts. The claim that a one-level port behaves as a
+       base port is false, and so is the first bound of interface section
+       5.7, which the drop has broken since release 1.0 for any port
+       without high-level requesters.
+     - serious
+     - The claim is withdrawn. The interface states the bound that holds
+       (section 5.7), and the README lists the case with the cost of the
+       alternative, a first-iteration normal-level grant that skips
+       sources holding a high-level request at a two-level port (32
+       sixteen-input ORs ahead of the grant arbiters on the matcher loop),
+       which changes the matching rules and is not in the release.
+     - Interface section 5.7 as patched (``eco/port_priority_doc.patch``) and
+       the README's known weaknesses. The bench run that measures this
+       case's waits is part of the release's bench patch.
+   * - E2
+     - The drop's core chains hold 547 or 548 flip-flops each. The 16
+       ``PRIORITY_PORTS`` flip-flops stand together beside the
+       configuration registers, so stitching each into its nearest chain
+       grows one or two chains by 8 to 16 and the scan and targets checks
+       fail on any spread over one.
+     - serious
+     - New flip-flops are shared out by count so that the core chains end
+       within one flip-flop of each other, assigned to chains from west
+       to east, and each goes in ahead of its chain's nearest flip-flop on
+       a core-tree leaf and hangs on the same leaf, so both new shift
+       paths stay on one leaf. The chain map is written again.
+     - The ECO's cell session in run pp_trial: core chains of 549 and 550
+       flip-flops, every new shift path +15.1 ps or more at FF on the
+       estimate (``runs/port_priority_trial.rst``). The scan shift check,
+       the targets check and sign-off's shift-mode hold wait for a routed
+       database.
+   * - E3
+     - The stock ECO round runs pin access on every cell and a first pass
+       over every clip, about as long as routing the block again
+       (``runs/eco_trial.rst``). At release 1.1's times the drop's final
+       database is ready about 4 h 21 min into ``make signoff``, and a full
+       route, one repair round and the ECO's sign-off end near 8 h 50 min.
+       The router also moves neighbours and clock trunks, which breaks the
+       nets-rerouted goal and risks review G3's window. The project's
+       held-net method is local but has never come clean.
+     - serious
+     - Only the ECO's nets are routed again, and every other net keeps its
+       wires, clock nets included. The held-net method's open items are
+       closed at their cause on a trial on run drop_11's database, and the
+       result must come clean in DRC. The ``make signoff`` schedule is set
+       from the trial's measured times.
+     - Run pp_trial: the cell session leaves the wires of all 81,300 other
+       nets equal to run drop_11's, and sign-off's ``equiv``, ``rtl``,
+       ``structure`` and ``frozen`` judge its netlist. Local routing of the
+       252 changed nets has not come clean (``runs/route_trial.rst``,
+       ``runs/port_priority_trial.rst``), so this finding is open.
+   * - E4
+     - With the drop's bench patch the bench already has 12 runs,
+       sign-off's limit, so a new run for the port bits makes the ECO's
+       sign-off fail.
+     - minor
+     - The port-bit cases join existing runs, under 40 s together, and the
+       comparison with release 1.1's drop is a make target beside the
+       gating comparison.
+     - ``make compare-port-priority`` in CI, 12 of 12 runs and 116,159
+       clocks equal, with the faults ``port_bits_every_clock`` and
+       ``port_bit_neighbour`` failing it, and the port-bit cases of the
+       release's bench patch in existing runs.
+
+Checked and found sound in the same review: at the reset value each port's
+flag equals release 1.1's ``priority_active``; with every bit at 0 the
+high-level requests, grants and offers are 0 and both pointer-advance terms
+are 1, as with ``PRIORITY`` at 0; the flags load at ``cycle_end``, so a
+write mid-cycle leaves the cycle at one setting; no write can land in the
+first clock after a core reset while the banks initialize; ``0x0009`` is
+unlisted in the base and in release 1.1's drop, and the locked bench never
+writes it; the new paths have a full period and little hold risk; new
+sinks hang on existing leaves. The review's estimate of about 10 um2 for
+the change compares with 20.92 um2 of added cells in run pp_trial, 32
+scan flip-flops among them, before the 30 removed cells are counted.

@@ -59,6 +59,9 @@ full_10     d6e5a97  final      +83.1     0          +5.5   0         0         
 drop_10     d6e5a97  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_10.rst
 full_11     2198420  final      +83.1     0          +5.5   0         0         8,851.9     68,249  full_11.rst
 drop_11     2198420  final      +11.6     0          +7.7   0         0         10,098.2    80,935  full_11.rst
+local_1     fd84a25  routing    n/r       n/r        n/r    n/r       36        n/r         n/r     route_trial.rst
+                     ECO                                              (check)
+pp_trial    fd84a25  ECO cells  +13.8     0          +7.7   n/r       n/r       n/k         81,050  port_priority_trial.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -151,7 +154,13 @@ the tree's channel copies (``full_10.rst``). Runs full_11 and drop_11 are
 release 1.1's ``make signoff`` from an empty build on a clean clone of
 commit 2198420, which holds run full_10's and drop_10's views; they gave
 the same figures and reproduced those views byte for byte
-(``full_11.rst``).
+(``full_11.rst``). Run pp_trial is release 1.2's ECO stage on run
+drop_11's final database, through the cell session and a first local
+routing that did not come clean, and run local_1 the local routing
+method on an exercise of 28 nets on the same database
+(``port_priority_trial.rst``, ``route_trial.rst``). Their timing is the
+estimate before routing, with run drop_11's parasitics on every untouched
+net.
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

@@ -33,7 +33,23 @@ full_5 and drop_5). A checkout of either commit rebuilds its release with
 scheduler release notes](doc/releases.rst).
 
 Release 1.2, per-port priority matching as an ECO on the drop's routed
-database, is in progress and not yet signed off.
+database, is in progress and not signed off. Its function is in
+`eco/port_priority*.patch` (register `PRIORITY_PORTS` at `0x0009`, one
+priority flag a port), and `make compare-port-priority` holds it clock by
+clock against release 1.1's drop in CI. The ECO stage
+(`eco/port_priority.mk`, block specification, section 11) adds the change's
+145 cells to run drop_11's final database, removes 30, moves none and
+leaves the wires of every other net as they were. On that database, before
+routing, sign-off's `equiv` (against the resynthesized patched RTL), `rtl`
+and `structure` pass, and `frozen` counts 145 cells added, 30 removed and
+none moved. Routing the 252 changed nets locally has not yet come clean,
+so no routed ECO database has been judged ([ECO trial of release
+1.2](runs/port_priority_trial.rst), [local routing on run
+drop_11](runs/route_trial.rst)). Open for release 1.2: clean local routing
+(review E3), the bench patch with the port-bit cases and the waits of
+review E1's case (review E4), and then one `make signoff` of the base, the
+drop and the ECO from an empty build. `make signoff` runs the ECO as a
+third chain once the drop's flow has ended, but has not been run with it.
 
 Closed at release 1.1, for both revisions: every sign-off check, the drop's
 frozen outline, pins and pin order, the own checks of scan shift, four-state
@@ -112,13 +128,23 @@ The release notes, section 3.7, give each item in full.
   macro in x, and were judged on trials t1 and t2 and runs full_10 and drop_10.
 - The centre region holds the matrix and matcher at 45.8% rather than the
   40% planned, and two pacers are placed south of it.
+- With priority matching on, a port whose first-iteration grant goes to a
+  source that another port grants at the high level is refused and keeps
+  its pointer, so its normal-level requesters can wait without bound while
+  that load lasts (interface, section 5.7, as patched for release 1.2). The
+  drop has had this since release 1.0. Avoiding it would make a
+  first-iteration normal-level grant skip every source holding a
+  high-level request at a two-level port, 32 sixteen-input ORs ahead of
+  the grant arbiters on the matcher loop, and change the matching rules.
 - The routing ECO stage adds cells only with `ECO_ADD_CELLS=1`, which left 33
   corner spacing markers on run full_4, so by default a fix that needs a new
   cell goes back to placement.
 - Detailed routing takes over an hour a revision at 12 threads (1 h 4 min in
   run full_5), and the flow cannot stop the router early and keep its work.
-- CI needs the machine to itself, since the drop's reach proof of mutant 92
-  took 206 s of its 600 s limit on a quiet machine and timed out when shared.
+- CI no longer runs the proofs' reach tasks and failing cases, so after a
+  change to a proof's files, its patches or the RTL they read, `make formal`
+  and `make formal-drop` must be run by hand; their last results are in the
+  formal proofs' notes, section 5.
 - DRC ran on sign-off's default windows, and `make grid-drc` on the west and
   east columns of the die. Other windows were not checked with the deck.
 
@@ -153,7 +179,7 @@ scripts use.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs, sized for a 15-core machine: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 6 cores, the gating comparison at 3 threads and the mutant proofs (the drop's in its copy) beside the flow through global placement at 8 threads, then on the placed database the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
+| `make test` | What CI runs, sized for a 15-core machine, in three lanes at once: lint, the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` at 5 cores and the gating and port priority comparisons at 3 threads in one; the mutant proofs without their reach tasks (the drop's in its copy) in a second; the flow through global placement at 8 threads in a third, followed there by the flow's constraint, macro and supply checks, `signoff run --early` and the own checks of floorplan targets, scan chains and Vt mix. The logs are kept in `build/ci/` |
 | `make signoff` | Both revisions' flows to GDS from an empty `build/`, side by side at 7 threads each, with detailed routing one revision at a time at 12 threads (a lock in `build/`, since one router takes up to 27 GB); then for each revision as soon as its flow ends, its views, a whole `signoff run` with its figures added to `runs/signoff.csv` (3 cores while the other revision routes, 10 after), and the own checks on its final database (scan shift, four-state reset, Vt mix, targets, clock tree); `make judge-base` judges a built base alone |
 | `make bench` | Sign-off checks `lock`, `design` and `bench` |
 | `make compare-gating` | The gated register-file clocks against the ungated RTL (the committed RTL with `eco/ungated_register_files.patch`), every output at both edges of every clock in all bench runs, at 3 threads (block specification, section 10.2) |
@@ -161,24 +187,24 @@ scripts use.
 | `make check-targets`, `make check-scan`, `make check-reset`, `make check-vt`, `make check-clock`, `make check-clock-ff` | The project's own checks on a database (`CHECK_DB`, and `CHECK_CHAINS` for the chain map); `check-targets` also needs `CHECK_STAGE` (`place` or `final`) and reads the run's floorplan database (`CHECK_FLOORPLAN_DB`); the clock check runs at SS or FF (`CHECK_SPEF`, `CHECK_SPEF_FF`), with `CHECK_ARRIVALS` naming a release 1.0 table of register file clock arrivals in `runs/` |
 | `make check-cases` | The same checks on damaged copies, each of which must fail |
 | `make regfile-arrivals` | The register file clock arrival table of a final database at SS and FF (`ARRIVALS_DB`, `ARRIVALS_SPEF` for the folder of sign-off's parasitics), as committed for release 1.0 in `runs/` |
-| `make formal`, `make formal-cases`, `make formal-drop` | Equivalence proofs of the frozen RTL's two surviving mutants, the non-equivalent cases on which they must fail, and the proofs and cases of the drop's surviving mutants in the drop's copy |
+| `make formal`, `make formal-cases`, `make formal-drop` | Equivalence proofs of the frozen RTL's two surviving mutants with their reach tasks, the non-equivalent cases on which they must fail, and the proofs, reach tasks and cases of the drop's surviving mutants in the drop's copy; `make formal-proofs` and `make formal-drop-proofs` run the proofs alone, as CI does |
 | `make grid-drc` | The kit's DRC deck on the floorplan's power grid, before placement |
 | `make views` | The hand-off views of a finished build (`flow/views.mk`), read back, with the SDC cases of `tests/cases` that must fail the read-back; another revision names its results, chain map and name |
 | `make -f eco/drop.mk drop-source drop-final drop-signoff` | The final drop applied to a copy under `build/drop`, its flow to GDS, and its views, whole sign-off run and own checks; `drop-grt` stops after global routing |
+| `make compare-port-priority` | The per-port priority drop against release 1.1's drop, every output at both edges of every clock in all drop bench runs, with port bits 0 against `PRIORITY` 0 and the reset value against `PRIORITY` 1, at 3 threads |
+| `make -f eco/port_priority.mk pp-source pp-synth pp-final pp-signoff` | Release 1.2: the drop's copy with the port priority patches under `build/port_priority`, its synthesis, the ECO stage on the drop's final database (cells, scan, clock, local routing) and the final stage, then its whole sign-off run and own checks |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` passed in 22 min 11 s on the 15-core
-machine with nothing beside it, on the tree of the last commit of the run
-records of runs full_10 and drop_10, whose commit did not land; commit
-2198420 holds the same files but for documents and run records, and later
-commits change documents and run records only. A local run at commit 9221886 that shared
-the machine with release 1.1's `make signoff` failed after 58 min, when
-the drop's reach proof of mutant 92 reached its 600 s limit (Known
-weaknesses). Earlier times: 15 min 19 s at commit 2ae4e2c, with two
-OpenROAD sessions of two threads beside it for its first three minutes;
-21 min 0 s at commit 60a98e0, which added the gating comparison and the
-drop's proof of mutant 92 at both request levels; 31 min 30 s at commit
-9e82bc6 with a routing run beside it; 10 min 51 s at commit b095903 before
-those checks.
+`.ci/run` with an empty `HOME` passed in 22 min 8 s on a clean clone of
+commit fd84a25, on the 15-core machine with other jobs of a few
+threads beside it (load average 4 to 13). CI runs three lanes at once: the
+sign-off checks with the gating and port priority comparisons, the mutant
+proofs without their reach tasks, and the flow to global placement
+followed by the placed checks, which sets its time (run record *CI of
+release 1.2*). At release 1.1, with every check in one lane and without the
+port priority comparison, CI took 22 min 11 s on a quiet machine. Earlier
+times: 15 min 19 s at commit 2ae4e2c, 21 min 0 s at commit 60a98e0, which
+added the gating comparison and the drop's proof of mutant 92 at both
+request levels, and 10 min 51 s at commit b095903 before those checks.
