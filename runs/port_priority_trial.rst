@@ -104,8 +104,10 @@ corrected list has not been run.
 ================
 
 The stage routes the changed nets with ``flow/scripts/eco_local_route.sh``
-and ``eco_local_route.tcl``, which keep every other net's wires and route
-in a window around the nets to route (runs/route_trial.rst). On the ECO's database
+and ``eco_local_route.tcl``, as they stood at commit 783918e, which keep
+every other net's wires and route in a window around the nets to route
+(``runs/route_trial.rst``; the later version there ends a stuck route after
+five passes). On the ECO's database
 the window took 34,629 cells and 43,266 held nets with 787,484 shapes
 (18,318 gcells), and pin access covered 79,232 cell pins. The router's
 passes, at 4 threads, went as follows:

@@ -23,26 +23,28 @@ the cells within three gcells of the guides and pins of the nets to route,
 and the wires of the nets around them. Fill, taps and supply shapes away
 from the window are dropped, and every other routed net becomes a special
 net whose shapes near the window are special wires, as in the held-net
-method of ``runs/eco_trial.rst``. The new wires are written as text, and a
-second session encodes them into the unchanged database, reads them back
-and refills gaps. A third session checks the result.
+method of run eco_trial (sections 5 and 6). The new wires are written as
+text, and a second session encodes them into the unchanged database, reads
+them back and refills gaps. A third session checks the result.
 
-Pin access covered 2,834 pins in 1 s, against 170,697 pins in 7 to 9
-minutes on the whole block:
+Pin access covered 2,834 pins in 1 s, against 134,272 to 170,697 pins in
+7 to 9 minutes on the whole block in run eco_trial:
 
 .. code-block:: text
 
-    [INFO FLW-0992] 28 wires removed; 15586 cells and 25212 held nets with 378430 shapes near the window (7169 gcells); 0 keep-outs; 43 s
+    [INFO FLW-0992] 28 wires removed; 15586 cells and 25212 held nets with 378430 shapes near the window (7169 gcells); 0 keep-outs, 0 held nets of earlier keep-outs away; 56 s
     #stdCellPinCnt         = 2834
     [INFO DRT-0199]   Number of violations = 258.
     [INFO DRT-0199]   Number of violations = 31.
     [INFO DRT-0199]   Number of violations = 12.
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO DRT-0267] cpu time = 00:24:58, elapsed time = 00:06:51, memory = 4964.52 (MB), peak = 5593.64 (MB)
+    [INFO DRT-0267] cpu time = 00:31:41, elapsed time = 00:09:01, memory = 5598.64 (MB), peak = 6267.09 (MB)
+    [INFO FLW-0993] detailed routing left 0 violations
 
-The first two passes still visit every clip of the die and take about
-3 minutes each, most of the 9 minutes of the session. Routing is
-repeatable: a second run wrote the same wires.
+The first two passes still visit every clip of the die and took 4 min 3 s
+and 4 min 34 s of the 10 minutes of the session (3 min 4 s and 3 min 26 s
+on a quieter machine). Routing is repeatable: three runs wrote the same
+wires.
 
 2. Cause of the corner spacing markers
 ======================================
@@ -88,11 +90,11 @@ routing. Violations are the router's count after each pass.
 Keep-outs                                       Count      Violations by pass                End                            Peak     Markers left
 ==============================================  =========  ================================  =============================  =======  ============
 none (first routing, 28 nets)                   0          258, 31, 12, 0                    clean, 6 min 51 s              6.0 GB   36
-every convex corner near the guides, M2 and M3  262,762    1753, 1365, 1345, 970, 825, 776   stopped after 41 min           9.7 GB   not checked
+every convex corner near the guides, M2 and M3  262,762    1753, 1365, 1345, 970, 825, 776   stopped after 30 min           9.4 GB   not checked
 marked corners (19 nets)                        36         231, 29, 16, 0                    clean, 7 min 52 s session      5.7 GB   16
 marked corners and those within one pitch       73         259, 61, 37, 25, 25               stopped in pass 6              15.1 GB  not checked
 marked corners and those within three pitches   124        259, 68, 45, 33, 33               stopped in pass 6              15.1 GB  not checked
-marked corners of both checks (11 nets)         52         151, 43, 33, 25, 25               25 left, stage fails           4.8 GB   not checked
+marked corners of both checks (11 nets)         52         151, 43, 33, 25, 25               25 left, stage fails           4.6 GB   not checked
 ==============================================  =========  ================================  =============================  =======  ============
 
 Kept out at the marked corner alone, most routes moved one track to the
@@ -114,7 +116,7 @@ More access points (``-min_access_points 10``) gave the same counts pass
 for pass. With the routing stage's access points kept instead of built
 afresh, the counts were again the same and the router crashed after its
 last pass while writing access points back (``dbITerm::setAccessPoint``),
-as in runs/eco_trial.rst with added cells.
+as run eco_trial found with added cells (section 5.2).
 
 4. Check
 ========
@@ -145,36 +147,113 @@ end-of-line keep-out marker on ``net7118`` at y = 83.789 um (a tile edge
 lies at 83.790 um) and three end-of-line keep-out markers on ``_03528_`` on
 M5 at x = 91.728 to 91.752 um (a tile edge at 91.770 um).
 
-5. Times and memory
+5. Sign-off's routing check
+===========================
+
+Sign-off's routing check was run on the result of the first reroute
+(sections 3 and 6), with ``-D results=`` pointing at a folder that holds
+it as ``6_final.odb``. It took 1,017 s for the check and 17 min in all, at
+a resident peak of 9.6 GB, and fails with 16 corner spacing markers:
+
+.. code-block:: text
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  routing      4 of 6 items passed, 1017 s
+            fail rules/Corner_Spacing/M2: 11 in .../routing/violations.txt: high_priority[112] and u_matcher/net7127 at 47.621 63.855 um, ...
+            fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: high_priority[34] and u_matcher/net7121 at 75.483 83.220 um, ...
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+These are the same 16 net pairs on the same layers as the stage's own
+check. None of the 84 markers that the check left out as tile edges is in
+sign-off's list, and no open, short or other rule was reported, so the
+markers on one net are the checker's tile edges and the two-tiling check
+agrees with sign-off on this result. No result of the trial passes
+sign-off's routing check.
+
+6. Times and memory
 ===================
 
-The sessions of the driver's first round on the exercise are given in the
-following table, at 4 threads with other jobs on the machine.
+The driver was run end to end on the exercise with its default of three
+rounds, and it failed in the second reroute. Its sessions are given in the
+following table. The whole run took 50 min, and nothing was written.
 
-=================  =======  =========  ==========================================
-Session            Time     Peak       End
-=================  =======  =========  ==========================================
-Route              522 s    6.0 GB     clean, 28 nets
-Splice             14 s     0.8 GB     28 wires written into the database
-Check              783 s    6.1 GB     36 markers on nets routed again, fails
-=================  =======  =========  ==========================================
+=======  =====================  =========  ==========================  =============  =======
+Round    Nets routed            Keep-outs  Route (violations by pass)  Check          Markers
+=======  =====================  =========  ==========================  =============  =======
+0        28                     0          607 s, 6.1 GB, 258 to 0     712 s, 6.2 GB  36
+1        19 named by the check  36         412 s, 5.5 GB, 231 to 0     827 s, 6.3 GB  16
+2        11 named by the check  52         411 s, 4.6 GB, 25 left      not run        none
+=======  =====================  =========  ==========================  =============  =======
 
-6. Open
+The splice took 14 s at 0.8 GB in each round. The last lines of the run
+read as follows:
+
+.. code-block:: text
+
+    [INFO FLW-0992] 11 wires removed; 8572 cells and 17720 held nets with 219941 shapes near the window (3809 gcells); 50 keep-outs, 2 held nets of earlier keep-outs away; 40 s
+    [INFO FLW-0993] detailed routing left 25 violations
+    eco_local_route: FAIL 25 routing violations left (.../round2/route_drc.rpt)
+    eco_local_route: FAIL routing of round 2 failed (.../round2/route.log)
+
+New nets have no guides. The route pass then runs the global router in its
+own session, after the wires of the nets to route are removed, since it
+routes only nets without wires. With the guides of the 28 nets cleared it
+gave them new guides in 10 s (``GRT-0014 Routed nets: 28``), and the
+router ended clean (212, 22, 7, 0) in a session of 10 min 57 s at
+6.8 GB. That result was not checked. The incremental global router, started
+and ended in such a session with each net's first pin disconnected and
+connected again, gave no guide.
+
+7. Failures seen
+================
+
+The driver (``flow/scripts/eco_local_route.sh``) and the passes were seen
+to fail on these inputs:
+
+- A net that is not in the database (``FAIL net u_matcher/no_such_net is
+  not in the database``, and the driver's ``routing of round 0 failed``),
+  an empty list of nets, a missing database, ``ECO_LOCAL_ROUNDS`` set to a
+  word, and a keep-out line that cannot be read.
+- A result in which one routed net lost its wire (``ODB-0232 Net
+  u_matcher/net7132 is not routed``, then ``FAIL nets are left open``).
+- A check told of 27 of the 28 nets, so that the other counts as held
+  (``FAIL 1 nets not routed again have changed: u_matcher/net7132``).
+- Markers on nets routed again (exit 2 with 36, then 16 markers, which
+  start the next round), and routing violations left after the last pass
+  (``FAIL 25 routing violations left``).
+- A router stop (``FAIL detailed routing stopped: DRT-0222``), met while
+  trying to keep the marked held nets as routed nets, with guides added
+  at their pins (``Pin u_matcher/_07579_/B is not visited by any guide``).
+
+Refill was tried once: with 112 fillers removed from 18.6 um of row near
+the nets, the splice placed 112 fillers and its placement check passed.
+
+8. Open
 =======
 
-- No variant of the keep-outs has brought the check to zero on the
-  exercise. Keep-outs at the marked corners alone move the routes to the
-  held pad's other corner, and keep-outs at both corners leave pins whose
-  one legal access is taken. Releasing the held pads next to the pins to
-  route, so that both sides of each pair are routed and checked by the
-  router, has not been measured.
-- On the ECO's own 252 nets (``runs/port_priority_trial.rst``) the same
-  script stalled at 23 violations in its eighth pass and was stopped, so
-  its check never ran there.
-- Sign-off's routing check, the final stage and the deck were not run on
-  any result of this script.
-- The scripts are committed as the ECO stage's routing step in the state
-  that routed the ECO's nets in ``runs/port_priority_trial.rst``. The
-  driver fails on a missing database or list of nets, a bad round count
-  and a stop of any session, but this record does not show which of those
-  failures were exercised, and the bound of three rounds was not reached.
+- The exercise does not come clean. After one round, 16 corner spacing
+  markers are left against held nets, and keep-outs at both corners of a
+  held pad leave seven pins without an access that the router accepts.
+  The original routes of those pins are legal, so the loss is the
+  router's, which judges corners and end-of-line keep-outs of held wires
+  otherwise than the checker. Keeping the marked held nets as routed nets,
+  so that the router sees their corners, stopped in guide processing and
+  was not pursued. A router change was not tried.
+- Both stuck routing sessions reached 15.1 GB in their sixth pass and were
+  stopped. The route now ends after its fifth pass, so a stuck route fails
+  at about 5 GB. One check over the whole region in a single call took
+  22.7 GB, over the limit of 16 GB; the check now runs one row at a time.
+- The check counts only markers on nets routed again. Fill placed in a gap
+  beside a held net is not checked against it.
+- Held clock nets are held to the layer spacing, not to their double
+  spacing rule. Sign-off's routing check notes the same, and no marker of
+  that kind came up.
+- Guides made for new nets ignore the usage of routed nets, and the global
+  router's fresh route of the exercise was not checked.
+- On the ECO's own database (252 nets, new cells under held wires) the
+  script as it stood at commit 783918e, without the five-pass bound,
+  stalled at 23 violations and was stopped
+  (``runs/port_priority_trial.rst``). The present version was not run
+  there. A router stop on DRT-1231, an antenna violation (the kit has none) and the two-hour limit
+  were not exercised. Timing, extraction, the GDS, the DRC deck and LVS
+  were not run on any result.

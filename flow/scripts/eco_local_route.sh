@@ -9,8 +9,8 @@ if [ $# -ne 4 ]; then
   echo "usage: eco_local_route.sh INPUT.odb NETS.txt RESULT.odb WORK_DIR" >&2
   exit 1
 fi
-input=$(realpath "$1")
-nets=$(realpath "$2")
+input=$(realpath -m "$1")
+nets=$(realpath -m "$2")
 result=$(realpath -m "$3")
 work=$(realpath -m "$4")
 rounds=${ECO_LOCAL_ROUNDS:-3}
@@ -59,18 +59,22 @@ keepouts=
 round=0
 while true; do
   folder=$work/round$round
+  # A session stopped by a signal can end with status 0, so each pass must
+  # also leave its output
+  rm -f "$folder/wires.txt" "$folder/result.odb" "$folder/markers.txt"
   session route "$folder" ECO_LOCAL_DB="$database" ECO_LOCAL_NETS="$todo" ECO_LOCAL_KEEPOUTS="$keepouts" \
-    || fail "routing of round $round failed ($folder/route.log)"
+    && [ -s "$folder/wires.txt" ] || fail "routing of round $round failed ($folder/route.log)"
   session splice "$folder" ECO_LOCAL_DB="$database" ECO_LOCAL_RESULT="$folder/result.odb" \
-    || fail "splicing of round $round failed ($folder/splice.log)"
+    && [ -s "$folder/result.odb" ] || fail "splicing of round $round failed ($folder/splice.log)"
   database=$folder/result.odb
   status=0
   session check "$folder" ECO_LOCAL_DB="$database" ECO_LOCAL_NETS="$routed" ECO_LOCAL_INPUT="$input" \
     || status=$?
+  [ $status -eq 0 ] || [ $status -eq 2 ] || fail "rule check of round $round failed ($folder/check.log)"
+  [ -f "$folder/markers.txt" ] || fail "rule check of round $round ended without its markers ($folder/check.log)"
   if [ $status -eq 0 ]; then
     break
   fi
-  [ $status -eq 2 ] || fail "rule check of round $round failed ($folder/check.log)"
   [ "$round" -lt "$rounds" ] || fail "rule markers on nets routed again after $rounds rounds ($folder/markers.txt)"
   [ -s "$folder/reroute.txt" ] || fail "round $round named no net to route again"
   # Keep-outs stay for the later rounds, since a held corner that one

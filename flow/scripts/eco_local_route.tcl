@@ -252,8 +252,19 @@ if {$pass eq "route"} {
     dict set targets [$net getName] $net
   }
 
-  # Nets without guides, or with a pin outside them, are routed globally
-  # again. The other nets' guides stand, and their usage is loaded as is.
+  set destroyed 0
+  dict for {name net} $targets {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+
+  # Nets without guides, or with a pin outside them, need new guides. The
+  # incremental global router gave them none when started and ended in this
+  # session, since it routes only what is edited in between. Run anew, the
+  # global router routes only nets without wires, and it does not count the
+  # usage of routed nets, so these guides may cross crowded gcells.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set ::gcell_step [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
   set unguided {}
@@ -274,15 +285,8 @@ if {$pass eq "route"} {
   if {[llength $unguided] > 0} {
     set_global_routing_layer_adjustment M2-M7 0.25
     source [file join [file dirname [info script]] pre_grt.tcl]
-    global_route -start_incremental
-    # A pin taken off and put back marks its net for the incremental router
-    foreach net $unguided {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    if {[catch {global_route -end_incremental -congestion_iterations 30} message]} {
-      local_fail "incremental global routing: $message"
+    if {[catch {global_route -congestion_iterations 30} message]} {
+      local_fail "global routing: $message"
     }
     foreach net $unguided {
       if {[llength [$net getGuides]] == 0} {
@@ -290,20 +294,12 @@ if {$pass eq "route"} {
       }
     }
   }
-  utl::info FLW 990 "[dict size $targets] nets to route, [llength $unguided] of them routed globally again"
-
-  set destroyed 0
-  dict for {name net} $targets {
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
+  utl::info FLW 990 "[dict size $targets] nets to route, [llength $unguided] of them without guides to every pin"
 
   # The routing session keeps only the cells and wires around the nets
   # to route. Pin access then covers those cells alone, and the router's
   # passes find empty clips elsewhere (15 to 25 minutes on the whole block
-  # at 4 threads, runs/eco_trial.rst).
+  # at 4 threads, run eco_trial, section 6).
   set margin 3
   set window [dict create]
   set near   [dict create]
@@ -345,10 +341,10 @@ if {$pass eq "route"} {
   # again and a held net lies at a convex corner of the held net, and the
   # router does not weigh the corners of fixed shapes. A box the size of
   # the rule's spacing in the corner's diagonal is an obstruction to it,
-  # whose spacing it keeps. Kept out at the marked corner alone, a route
-  # moved by one track to the next corner of the same held shape (16 of 36
-  # markers left after one round), so every convex corner of the held net
-  # within three pitches of the marker is kept out.
+  # whose spacing it keeps. Only the marked corner is kept out. With every
+  # convex corner of the held nets kept out from the start, or also the
+  # corners within one pitch of a marker, the router found no access to
+  # some pins and stopped with violations left.
   set corner_rules [dict create]
   foreach layer [$tech getLayers] {
     set property [odb::dbStringProperty_find $layer LEF58_CORNERSPACING]
@@ -440,15 +436,12 @@ if {$pass eq "route"} {
     foreach marker [dict get $markers [$net getName]] {
       lassign $marker layer mx1 my1 mx2 my2
       set side [dict get $corner_rules $layer]
-      set around [expr {3 * [[$tech findLayer $layer] getPitch]}]
-      lassign [list [expr {$mx1 - $around}] [expr {$my1 - $around}] [expr {$mx2 + $around}] [expr {$my2 + $around}]] \
-        ax1 ay1 ax2 ay2
       set found 0
       set list [expr {[dict exists $rects $layer] ? [dict get $rects $layer] : {}}]
       foreach rect $list {
         lassign $rect x1 y1 x2 y2
         foreach {px py qx qy} [list $x2 $y2 1 1 $x1 $y2 -1 1 $x2 $y1 1 -1 $x1 $y1 -1 -1] {
-          if {$px < $ax1 || $px > $ax2 || $py < $ay1 || $py > $ay2} {
+          if {$px < $mx1 || $px > $mx2 || $py < $my1 || $py > $my2} {
             continue
           }
           # Convex when no other shape covers one of the three outer quadrants
@@ -481,22 +474,29 @@ if {$pass eq "route"} {
       }
     }
   }
+  # Keep-outs of earlier rounds may lie away from this round's window
+  set away 0
   foreach name [dict keys $markers] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [llength [$net getSWires]] == 0} {
-      local_fail "keep-out net $name is not held near the window"
+    if {$net eq "NULL"} {
+      local_fail "keep-out net $name is not in the database"
+    }
+    if {[llength [$net getSWires]] == 0} {
+      incr away
     }
   }
   foreach keepout [lsort -unique $keepouts] {
     lassign $keepout layer x1 y1 x2 y2
     odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
   }
-  utl::info FLW 992 [format "%d wires removed; %d cells and %d held nets with %d shapes near the window (%d gcells); %d keep-outs; %d s" \
-    $destroyed $kept $held $boxes [dict size $window] [llength [lsort -unique $keepouts]] [expr {[clock seconds] - $start}]]
+  utl::info FLW 992 [format "%d wires removed; %d cells and %d held nets with %d shapes near the window (%d gcells); %d keep-outs, %d held nets of earlier keep-outs away; %d s" \
+    $destroyed $kept $held $boxes [dict size $window] [llength [lsort -unique $keepouts]] $away [expr {[clock seconds] - $start}]]
 
   # Pin access catalog. Cells that an ECO adds have no pin access index
   # while the others keep the routing stage's, and with such a mix the
-  # router crashed while writing access points back (runs/eco_trial.rst).
+  # router crashed while writing access points back (run eco_trial,
+  # section 5.2). With cells removed around the window it crashed there
+  # too, so the catalog is always built afresh.
   set slots -1
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -517,10 +517,13 @@ if {$pass eq "route"} {
     odb::dbAccessPoint_destroy $point
   }
 
+  # Clean routes of the trial were clean after the fourth pass. Where keep-outs
+  # left no access the count stayed flat from the fourth pass on, and the
+  # sixth took 15 GB, so routing ends after the fifth.
   set capture $work/route.txt
   utl::teeFileBegin $capture
   set failed [catch {
-    detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 4 -verbose 1
   } message]
   utl::teeFileEnd
   if {$failed} {
@@ -841,10 +844,10 @@ if {$pass eq "check"} {
         [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}]]
     }
   }
-  # Cells under the boxes, and wires and supply shapes near the region,
-  # are kept in this session alone, since the checker builds every net of
-  # the block. A via left on the pin of a dropped cell would be marked for
-  # its area.
+  # Cells under the boxes, and nets and supply shapes near the region, are
+  # kept in this session alone, since the checker builds every net of the
+  # block. A via left on the pin of a dropped cell would be marked for its
+  # area.
   set under [dict create]
   foreach box $boxes {
     gcells_mark under {*}$box 1
@@ -867,12 +870,13 @@ if {$pass eq "check"} {
       }
       continue
     }
-    if {[$net getWire] ne "NULL" && ([dict exists $routed [$net getName]] || [gcells_net region $net])} {
+    if {[dict exists $routed [$net getName]]
+        || ([$net getWire] ne "NULL" && [gcells_net region $net])} {
       incr kept
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+    } else {
+      odb::dbNet_destroy $net
     }
-    $net clearGuides
   }
 
   utl::info FLW 998 "[llength $boxes] boxes over [dict size $region] gcells, $kept nets kept around them"
