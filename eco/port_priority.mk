@@ -18,7 +18,7 @@ PP_ECO         := $(PP_WORK)/eco
 PP_THREADS     ?= 4
 PP_PATCHES     := $(addprefix $(ROOT)/eco/,priority_matching.patch priority_matching_bench.patch \
                     priority_matching_doc.patch priority_matching_flow.patch port_priority.patch \
-                    port_priority_doc.patch)
+                    port_priority_bench.patch port_priority_doc.patch)
 
 DROP_WORK      := $(ROOT)/build/drop/build/flow
 DROP_RESULTS   := $(DROP_WORK)/results/asap7/credit_scheduler/base
