@@ -84,7 +84,7 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
  
    output logic             record_valid,
    output logic [11:0]      record,
-@@ -449,6 +451,9 @@
+@@ -470,6 +472,9 @@
    logic              has_next;
    logic              below_next;
    logic              message_value;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
  
    // The flags of an operation are written one clock after it, which keeps
    // their 64-way fanout off the read data path. The next operation takes a
-@@ -473,6 +478,16 @@
+@@ -494,6 +499,16 @@
                           op_arrival ? (has_request_row & below_after_arrival) :
                                        (has_request_row & below);
  
@@ -111,7 +111,7 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        flag_has_write   <= 1'b0;
-@@ -511,24 +526,28 @@
+@@ -532,22 +547,26 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -122,7 +122,6 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
 -      record_valid <= 1'b0;
 -      record       <= '0;
 -      refund       <= '0;
--      update_pop   <= 1'b0;
 +      elig_valid      <= 1'b0;
 +      elig_row        <= '0;
 +      elig_value      <= 1'b0;
@@ -132,7 +131,6 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
 +      record_valid    <= 1'b0;
 +      record          <= '0;
 +      refund          <= '0;
-+      update_pop      <= 1'b0;
      end else begin
 -      elig_valid   <= op_grant | op_request | op_arrival | op_pass;
 -      elig_row     <= op_row;
@@ -142,7 +140,6 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
 -      record       <= {op_row[4:0], BANK_NUMBER, op_row[5], class_code};
 -      refund[0]    <= op_grant & ~grant_ok & ~op_row[5];
 -      refund[1]    <= op_grant & ~grant_ok & op_row[5];
--      update_pop   <= take_queue;
 +      elig_valid      <= op_grant | op_request | op_arrival | op_pass;
 +      elig_row        <= op_row;
 +      elig_value      <= message_value;
@@ -153,7 +150,6 @@ diff -ruN a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
 +      record          <= {op_row[4:0], BANK_NUMBER, op_row[5], class_code};
 +      refund[0]       <= op_grant & ~grant_ok & ~op_row[5];
 +      refund[1]       <= op_grant & ~grant_ok & op_row[5];
-+      update_pop      <= take_queue;
      end
    end
  

@@ -72,12 +72,20 @@ module bank_pipeline #(
   // Update queue
   // ==========================================================================
 
+  // The queue holds two entries beyond UPDATE_QUEUE_DEPTH. A record
+  // transferred at an edge leaves the queue three edges later at the
+  // earliest, and in those three clocks the bank would have taken two
+  // updates at its rate, so the two entries hold the updates in transit and
+  // the bank absorbs UPDATE_QUEUE_DEPTH updates beyond its rate.
+  localparam int QUEUE_ENTRIES = UPDATE_QUEUE_DEPTH + 2;
+
   logic              queue_valid;
+  logic              queue_last;
   logic [17:0]       queue_entry;
   logic              queue_pop;
 
   update_queue #(
-    .UPDATE_QUEUE_DEPTH (UPDATE_QUEUE_DEPTH)
+    .ENTRIES     (QUEUE_ENTRIES)
   ) u_update_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -86,6 +94,7 @@ module bank_pipeline #(
     .push_entry  (update_entry),
     .pop         (queue_pop),
     .head_valid  (queue_valid),
+    .head_last   (queue_last),
     .head_entry  (queue_entry)
   );
 
@@ -95,14 +104,14 @@ module bank_pipeline #(
 
   logic              even_slot;
   logic              odd_slot;
-  logic              update_slot;
   logic              take_grant;
   logic              take_pass;
   logic              take_queue;
+  logic              pass_select;
 
-  logic              pass_active;
+  logic [1:0][5:0]   pass_left;
+  logic [1:0][4:0]   pass_index;
   logic              pass_port;
-  logic [4:0]        pass_index;
   logic              pass_turn;
 
   logic [5:0]        read_row;
@@ -111,74 +120,81 @@ module bank_pipeline #(
 
   assign even_slot   = init_done & (phase == 3'd1);
   assign odd_slot    = init_done & (phase == 3'd2);
-  assign update_slot = init_done & (phase == 3'd3 | phase == 3'd4 | phase == 3'd5 | phase == 3'd0);
 
-  // Update slots alternate between the queue and a cap pass when both wait
   assign take_grant  = (even_slot & match_held[0]) | (odd_slot & match_held[1]);
-  assign take_pass   = update_slot & pass_active & (~queue_valid | pass_turn);
-  assign take_queue  = update_slot & queue_valid & ~take_pass;
   assign queue_pop   = take_queue;
+  assign update_pop  = take_queue;
+
+  // The slot of each update clock (c3 to c5 and c0) is chosen one clock
+  // ahead from the next values of its inputs, so that the pop leaves the
+  // bank in a flip-flop in the clock in which it is taken, and the ingest
+  // has the credit back at the edge that frees the entry. Update slots
+  // alternate between the queue and a cap pass when both wait, and the two
+  // ports' passes take the pass slots in turn when both run.
+  logic              update_slot_next;
+  logic              queue_valid_next;
+  logic [1:0][5:0]   pass_left_next;
+  logic [1:0]        pass_active_next;
+  logic              pass_port_next;
+  logic              pass_turn_next;
+  logic              take_pass_next;
+  logic              take_queue_next;
+  logic              pass_select_next;
+
+  assign update_slot_next = (init_done | (init_row == 6'd63)) &
+                            (phase == 3'd2 | phase == 3'd3 | phase == 3'd4 | phase == 3'd5);
+  assign queue_valid_next = update_valid | (queue_valid & ~(queue_last & take_queue));
+
+  // A cap write gives its port's pass 32 more steps from the row it has
+  // reached, so every row of the port is checked against the new cap within
+  // 32 steps of the write, however often the port is written.
+  for (genvar port = 0; port < 2; port++) begin : g_pass_left
+    assign pass_left_next[port]   = cap_write[port] ? 6'd32 :
+                                    pass_left[port] - {5'd0, take_pass & (pass_select == port[0])};
+    assign pass_active_next[port] = pass_left_next[port] != 6'd0;
+  end
+
+  assign pass_port_next   = take_pass ? ~pass_select : pass_port;
+  assign pass_turn_next   = (take_pass | take_queue) ? take_queue : pass_turn;
+  assign take_pass_next   = update_slot_next & (pass_active_next != 2'b00) & (~queue_valid_next | pass_turn_next);
+  assign take_queue_next  = update_slot_next & queue_valid_next & ~take_pass_next;
+  assign pass_select_next = (pass_active_next == 2'b11) ? pass_port_next : pass_active_next[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_turn <= 1'b0;
-    end else if (take_pass | take_queue) begin
-      pass_turn <= take_queue;
+      take_pass   <= 1'b0;
+      take_queue  <= 1'b0;
+      pass_select <= 1'b0;
+      pass_left   <= '0;
+      pass_port   <= 1'b0;
+      pass_turn   <= 1'b0;
+    end else begin
+      take_pass   <= take_pass_next;
+      take_queue  <= take_queue_next;
+      pass_select <= pass_select_next;
+      pass_left   <= pass_left_next;
+      pass_port   <= pass_port_next;
+      pass_turn   <= pass_turn_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (!rst_n) begin
+        pass_index[port] <= '0;
+      end else if (take_pass & (pass_select == port[0])) begin
+        pass_index[port] <= pass_index[port] + 5'd1;
+      end
     end
   end
 
   assign read_row = even_slot ? {1'b0, source_held[0]} :
                     odd_slot  ? {1'b1, source_held[1]} :
-                    take_pass ? {pass_port, pass_index} :
+                    take_pass ? {pass_select, pass_index[pass_select]} :
                                 queue_entry[16:11];
 
   assign read_request = take_grant | (take_queue & ~queue_entry[17]);
   assign read_credit  = take_grant | (take_queue & queue_entry[17]) | take_pass;
-
-  // ==========================================================================
-  // Cap passes
-  // ==========================================================================
-
-  logic [1:0]        pass_pending;
-  logic [1:0]        pass_wanted;
-  logic              pass_abort;
-  logic              pass_start;
-  logic              pass_next_port;
-
-  // A cap write to the port under way ends its pass, which is then started
-  // again from row 0. Pending ports are served in turn, so that repeated
-  // writes to one port cannot hold back the other.
-  assign pass_wanted    = pass_pending | cap_write;
-  assign pass_abort     = pass_active & cap_write[pass_port];
-  assign pass_start     = ~pass_active & (pass_wanted != 2'b00);
-  assign pass_next_port = (pass_wanted == 2'b11) ? ~pass_port : pass_wanted[1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_pending <= '0;
-    end else if (pass_start) begin
-      pass_pending <= pass_wanted & ~(pass_next_port ? 2'b10 : 2'b01);
-    end else begin
-      pass_pending <= pass_wanted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_active <= 1'b0;
-      pass_port   <= 1'b0;
-      pass_index  <= '0;
-    end else if (pass_start) begin
-      pass_active <= 1'b1;
-      pass_port   <= pass_next_port;
-      pass_index  <= '0;
-    end else if (pass_abort) begin
-      pass_active <= 1'b0;
-    end else if (take_pass) begin
-      pass_active <= (pass_index != 5'd31);
-      pass_index  <= pass_index + 5'd1;
-    end
-  end
 
   // ==========================================================================
   // Execute stage registers
@@ -530,7 +546,6 @@ module bank_pipeline #(
       record_valid <= 1'b0;
       record       <= '0;
       refund       <= '0;
-      update_pop   <= 1'b0;
     end else begin
       elig_valid   <= op_grant | op_request | op_arrival | op_pass;
       elig_row     <= op_row;
@@ -540,7 +555,6 @@ module bank_pipeline #(
       record       <= {op_row[4:0], BANK_NUMBER, op_row[5], class_code};
       refund[0]    <= op_grant & ~grant_ok & ~op_row[5];
       refund[1]    <= op_grant & ~grant_ok & op_row[5];
-      update_pop   <= take_queue;
     end
   end
 

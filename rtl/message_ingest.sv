@@ -33,7 +33,9 @@ module message_ingest #(
   output logic [31:0]       config_data
 );
 
-  localparam logic [3:0] CREDIT_RESET = 4'(UPDATE_QUEUE_DEPTH);
+  // One credit for each entry of a bank's queue, which holds two entries
+  // beyond UPDATE_QUEUE_DEPTH for the updates in transit (bank_pipeline)
+  localparam logic [3:0] CREDIT_RESET = 4'(UPDATE_QUEUE_DEPTH + 2);
 
   // ==========================================================================
   // Pin registers
@@ -123,7 +125,6 @@ module message_ingest #(
   // ==========================================================================
 
   logic [7:0][3:0]   credit;
-  logic [7:0]        pop_q;
   logic              init_all;
 
   logic              request_want;
@@ -159,15 +160,16 @@ module message_ingest #(
 
   assign update_valid_next = request_to_bank | arrival_to_bank;
 
-  // Pops and init_done come from banks across the die, so both are
-  // registered on arrival. The extra clock only delays a credit's return.
+  // init_done comes from banks across the die, so it is registered on
+  // arrival. Each bank's pop comes from a flip-flop in the clock in which
+  // the bank takes the entry, so a credit is taken at the send and given
+  // back at the edge that frees the entry: the credits and the entries in
+  // flight and in the queue always add up to the queue's depth.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop_q         <= '0;
       init_all      <= 1'b0;
       arrival_first <= 1'b0;
     end else begin
-      pop_q         <= update_pop;
       init_all      <= &init_done;
       arrival_first <= arrival_first ^ conflict;
     end
@@ -178,7 +180,7 @@ module message_ingest #(
       if (!rst_n) begin
         credit[bank] <= CREDIT_RESET;
       end else begin
-        credit[bank] <= credit[bank] - {3'b000, update_valid_next[bank]} + {3'b000, pop_q[bank]};
+        credit[bank] <= credit[bank] - {3'b000, update_valid_next[bank]} + {3'b000, update_pop[bank]};
       end
     end
   end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module update_queue #(
-  parameter int UPDATE_QUEUE_DEPTH = 8
+  parameter int ENTRIES = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,19 +12,20 @@ module update_queue #(
   input  logic [17:0] push_entry,
   input  logic        pop,
   output logic        head_valid,
+  output logic        head_last,
   output logic [17:0] head_entry
 );
 
-  localparam int POINTER_WIDTH = $clog2(UPDATE_QUEUE_DEPTH);
-  localparam int COUNT_WIDTH   = $clog2(UPDATE_QUEUE_DEPTH + 1);
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH   = $clog2(ENTRIES + 1);
 
-  localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(UPDATE_QUEUE_DEPTH - 1);
-  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(UPDATE_QUEUE_DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(ENTRIES - 1);
+  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(ENTRIES);
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
-  logic [17:0]              entry [UPDATE_QUEUE_DEPTH];
+  logic [17:0]              entry [ENTRIES];
 
   // ==========================================================================
   // Pointers and occupancy
@@ -55,6 +56,7 @@ module update_queue #(
   end
 
   assign head_valid = (count != '0);
+  assign head_last  = (count == COUNT_WIDTH'(1));
   assign head_entry = entry[read_pointer];
 
   // ==========================================================================
@@ -63,7 +65,7 @@ module update_queue #(
 
   // Each entry loads only when written, so it runs on its own gated clock.
   // The gate also opens during reset to let the synchronous reset through.
-  for (genvar index = 0; index < UPDATE_QUEUE_DEPTH; index++) begin : g_entry
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic        load;
     logic        entry_clk;
     logic [17:0] value;
