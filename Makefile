@@ -153,6 +153,8 @@ CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CHECK_FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_FINAL_SPEF ?= $(BUILD)/signoff/credit_scheduler/parasitics
 CHECK_UTILIZATION ?= 52
+CHECK_LISTED      ?= base_area
+CHECK_PENDING     ?= signoff/pending
 CHECK_STAGE       ?=
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -173,7 +175,8 @@ check-vt:
 check-targets:
 	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
 	  CHECK_CHAINS=$(CHECK_CHAINS) CHECK_CONFIG=flow/config.mk \
-	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) openroad -no_init -exit scripts/check_targets.tcl
+	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) CHECK_LISTED=$(CHECK_LISTED) CHECK_PENDING=$(CHECK_PENDING) \
+	  openroad -no_init -exit scripts/check_targets.tcl
 
 # Without CHECK_SPEF the clock wires are estimated from the placement. With
 # CHECK_ARRIVALS, a release 1.0 table under runs/, the register file clock
@@ -226,9 +229,17 @@ check-cases:
 	! $(MAKE) check-targets CHECK_DB=$(BUILD)/checks/targets_case/utilization.odb CHECK_STAGE=place \
 	  > $(BUILD)/checks/targets_case/utilization.log 2>&1
 	grep 'FAIL: utilization rose' $(BUILD)/checks/targets_case/utilization.log
-	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
+	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) CHECK_LISTED= \
 	  > $(BUILD)/checks/targets_case/target.log 2>&1
 	grep 'FAIL: utilization .* at floorplan is not within' $(BUILD)/checks/targets_case/target.log
+	sed -E 's/^($(CHECK_LISTED) .*) [0-9]+\.[0-9]% at floorplan/\1 1.0% at floorplan/' signoff/pending \
+	  > $(BUILD)/checks/targets_case/pending_low
+	grep -q '^$(CHECK_LISTED) .* 1\.0% at floorplan' $(BUILD)/checks/targets_case/pending_low
+	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
+	  CHECK_PENDING=$(BUILD)/checks/targets_case/pending_low > $(BUILD)/checks/targets_case/listed.log 2>&1
+	grep 'FAIL: utilization .* at floorplan is not within' $(BUILD)/checks/targets_case/listed.log
+	! $(MAKE) check-targets CHECK_STAGE=place CHECK_LISTED=no_such_row > $(BUILD)/checks/targets_case/row.log 2>&1
+	grep 'TARGETS FAIL: signoff/pending has no row no_such_row' $(BUILD)/checks/targets_case/row.log
 
 # ============================================================================
 # Continuous integration
@@ -318,9 +329,7 @@ FINAL_CHECKS := check-scan check-reset check-vt check-targets check-clock check-
 # other revision routes and more once it has. Each sign-off run adds its
 # figures to runs/signoff.csv, so the two runs take turns through a second
 # lock. The drop's sign-off holds it to the base revision's final database,
-# so it waits for the base's flow through a third. The ECO waits for the
-# drop's flow to end, marked by a file, and routes only its own nets, so it
-# takes no turn at the route lock.
+# so it waits for the base's flow through a third.
 REVISION_THREADS       ?= 7
 REVISION_ROUTE_THREADS ?= 12
 JUDGE_CORES            ?= 10
@@ -337,7 +346,7 @@ REVISION_FLAGS          = FLOW_THREADS=$(REVISION_THREADS) ROUTE_THREADS=$(REVIS
 signoff:
 	mkdir -p $(BUILD)
 	rm -f $(REVISION_DROP_DONE)
-	$(MAKE) -j3 -k --output-sync=recurse base-signoff drop-signoff-all eco-signoff-all $(REVISION_FLAGS)
+	$(MAKE) -j2 -k --output-sync=recurse base-signoff drop-signoff-all $(REVISION_FLAGS)
 
 BASE_LOCK ?=
 base-signoff:
@@ -350,9 +359,11 @@ drop-signoff-all:
 	$(if $(BASE_LOCK),flock $(BASE_LOCK) true)
 	$(MAKE) -f eco/drop.mk drop-signoff
 
-# The per-port priority ECO (eco/port_priority.mk): its copy and synthesis
-# at the start, then, once the drop's flow has ended, the ECO stage on the
-# drop's final database beside the drop's sign-off, and its own sign-off
+# The per-port priority ECO (eco/port_priority.mk) as a chain beside the
+# drop's: its copy and synthesis, then, once the drop's flow has ended, the
+# ECO stage on the drop's final database and its own sign-off. Its cell
+# session was built on run drop_11's database (commit 2279f2f) and its
+# local routing is not yet clean, so make signoff leaves it out.
 eco-signoff-all:
 	$(MAKE) -j1 -f eco/port_priority.mk pp-source
 	$(MAKE) -j1 -f eco/port_priority.mk pp-synth

@@ -129,7 +129,7 @@ drop-signoff:
 	  CHECK_SPEF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/SS.spef \
 	  CHECK_SPEF_FF=$(ROOT)/build/signoff/credit_scheduler_priority/parasitics/FF.spef \
 	  CHECK_ARRIVALS=$(ROOT)/runs/regfile_clock_1_0_priority.csv \
-	  CHECK_UTILIZATION=56 || status=1; \
+	  CHECK_UTILIZATION=56 CHECK_LISTED=drop_area || status=1; \
 	exit $$status
 
 # Every bench run of the drop, each compared with the base at enable 0

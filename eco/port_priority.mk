@@ -135,7 +135,7 @@ pp-signoff:
 	$(MAKE) -C $(PP_SRC) -k $(PP_CHECKS) CHECK_DB=$(PP_RESULTS)/6_final.odb CHECK_STAGE=final \
 	  CHECK_FLOORPLAN_DB=$(DROP_RESULTS)/2_floorplan.odb CHECK_CHAINS=$(PP_WORK)/scan_chains_tree.txt \
 	  CHECK_SPEF=$(PP_PARASITICS)/SS.spef CHECK_SPEF_FF=$(PP_PARASITICS)/FF.spef \
-	  CHECK_ARRIVALS=$(ROOT)/runs/regfile_clock_1_0_priority.csv CHECK_UTILIZATION=56 || status=1; \
+	  CHECK_ARRIVALS=$(ROOT)/runs/regfile_clock_1_0_priority.csv CHECK_UTILIZATION=56 CHECK_LISTED=drop_area || status=1; \
 	exit $$status
 
 # Every bench run of the patched copy

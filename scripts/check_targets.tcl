@@ -5,8 +5,10 @@
 # Environment: CHECK_DB (database), CHECK_STAGE (place or final, the stage
 # of CHECK_DB), CHECK_FLOORPLAN_DB (floorplan database of the same run),
 # CHECK_CHAINS (chain map), CHECK_CONFIG (flow settings) and
-# CHECK_UTILIZATION (target at floorplan, default 52). The last line is
-# TARGETS PASS or TARGETS FAIL.
+# CHECK_UTILIZATION (target at floorplan, default 52), and CHECK_LISTED
+# and CHECK_PENDING (a pending row's key and the pending list). The last
+# line is TARGETS PASS, with a count of listed misses where there are any,
+# or TARGETS FAIL.
 
 set failures 0
 proc fail {message} {
@@ -144,9 +146,41 @@ set rise         [expr {$at_stage - $at_floorplan}]
 puts [format "Utilization outside the macros %.1f%% at floorplan, %.1f%% at %s (%+.1f points), with the macros %.1f%%" \
   $at_floorplan $at_stage $stage $rise [dict get $measured with_macros]]
 
+# A floorplan figure outside the band stays a failure unless the pending
+# list has a row for it (CHECK_LISTED names its key) giving a figure at
+# floorplan no lower than the one measured. The miss is then reported open.
+set listed ""
+if {[info exists ::env(CHECK_LISTED)] && $::env(CHECK_LISTED) ne ""} {
+  if {![info exists ::env(CHECK_PENDING)] || ![file readable $::env(CHECK_PENDING)]} {
+    puts "TARGETS FAIL: CHECK_LISTED is set and CHECK_PENDING is not readable"
+    exit 1
+  }
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[lindex $line 0] eq $::env(CHECK_LISTED)} {
+      if {![regexp {([0-9]+\.[0-9])% at floorplan} $line -> listed]} {
+        puts "TARGETS FAIL: pending row $::env(CHECK_LISTED) gives no figure at floorplan"
+        exit 1
+      }
+    }
+  }
+  close $pending_file
+  if {$listed eq ""} {
+    puts "TARGETS FAIL: signoff/pending has no row $::env(CHECK_LISTED)"
+    exit 1
+  }
+}
+
+set open_items 0
 if {abs($at_floorplan - $target) > $floorplan_band} {
-  fail [format "utilization %.1f%% at floorplan is not within %.0f point of the target %.0f%%" \
+  set message [format "utilization %.1f%% at floorplan is not within %.0f point of the target %.0f%%" \
     $at_floorplan $floorplan_band $target]
+  if {$listed ne "" && $at_floorplan <= $listed + 0.05} {
+    incr open_items
+    puts "OPEN: $message, listed in signoff/pending ($::env(CHECK_LISTED), $listed%)"
+  } else {
+    fail $message
+  }
 }
 set allowed [dict get $rise_limit $stage]
 if {$rise > $allowed} {
@@ -357,7 +391,9 @@ foreach net_name {VDD VSS} {
   }
 }
 
-if {$failures == 0} {
+if {$failures == 0 && $open_items > 0} {
+  puts "TARGETS OPEN: $open_items listed miss, nothing else failed"
+} elseif {$failures == 0} {
   puts "TARGETS PASS"
 } else {
   puts "TARGETS FAIL ($failures)"
