@@ -171,18 +171,20 @@ Event                       Outcome
 ``core_rst_n`` low          ``req_ready``, ``arr_ready`` and ``grant_valid`` fall at once, even
                             with ``core_clk`` stopped. No transfer takes place, and all registers,
                             counters and grants in flight of the core domain are lost.
-``core_rst_n`` released     The banks clear their counter memories, which takes about 70 core
-                            clocks with synchronization. ``req_ready`` and ``arr_ready`` then
-                            rise, and a transfer may take place on the first edge at which ready
-                            is 1.
+``core_rst_n`` released     The banks clear their counter memories, then ``req_ready`` and
+                            ``arr_ready`` rise. They are first 1 after the 68th rising edge of
+                            ``core_clk`` that follows the release of ``core_rst_n``, so the first
+                            transfer can take place at the 69th.
 ``ref_rst_n`` low alone     No tokens accrue. The core domain goes on and spends the tokens
                             already in the buckets.
-``ref_rst_n`` released      Tokens accrue again after two equal samples of the reference count.
-                            None are added for the time in reset.
+``ref_rst_n`` released      Tokens accrue again from the fourth rising edge of ``ref_clk`` after
+                            the release. None are added for the time in reset.
 ==========================  ======================================================================
 
 The reset pins need no synchronization at the chip level. Their paths are
-bounded to 1.25 ns inside the block. After a core reset, sources must drop
+bounded to 1.25 ns inside the block. The edge counts of the table hold in
+functional mode, and a release close to a clock edge can add one edge when
+the reset synchronizer resolves late. After a core reset, sources must drop
 their record of earlier grants and send no request until those credits have
 been reported (interface specification, section 7).
 
@@ -196,8 +198,8 @@ alone leaves the registers as they are.
 
 #. Hold both resets low while the clocks start, then release them in
    either order.
-#. Wait for ``req_ready``, about 70 core clocks after the core reset is
-   released.
+#. Wait for ``req_ready``, which rises 68 ``core_clk`` edges after the core
+   reset is released (section 3.2).
 #. Write ``CHIP_ID``, which every grant word carries.
 #. Write ``RATE`` and ``DEPTH`` of each port whose rate or bucket differs from
    the reset values, and ``QUANTUM2`` to ``QUANTUM7`` if classes 2 to 7 are
@@ -236,11 +238,16 @@ port's rate.
 All three streams use the valid/ready handshake, and a transfer takes place
 on a rising edge of ``core_clk`` at which valid and ready are both 1. A
 sender must hold valid and data until the transfer. ``pause`` is sampled on
-every clock and needs no handshake. Every input is captured in a flip-flop
-at the pin, and every output is driven from a flip-flop. The only gate after
-an output flip-flop is the AND of ``req_ready``, ``arr_ready`` and
-``grant_valid`` with the core domain's reset, which makes them fall at once
-with ``core_rst_n``.
+every clock and needs no handshake. Every stream input but ``grant_ready`` is
+captured in a flip-flop at the pin, and so is ``pause``. ``grant_ready``
+drives the grant packer's shift and clock-gate enables directly, within its
+560 ps inside budget. Its setup at the pin in the timing models is therefore
+positive (220.5 ps at SS in the base revision, section 9), while that of
+every other stream input is negative. Every output is driven from a
+flip-flop. The gates after an output flip-flop are the AND of ``req_ready``,
+``arr_ready`` and ``grant_valid`` with the core domain's reset, which makes
+them fall at once with ``core_rst_n``, and the AND of each ``scan_out`` with
+``test_mode`` (section 6).
 
 The budgets are given in the following table. Outside delays apply in
 functional mode at the slow corner and count from the mean clock arrival at
@@ -363,8 +370,8 @@ Matcher phase slack                    No path under 200 ps at         full_11
 Hold                                   +18.4 ps at SS, +13.9 ps at     full_11
                                        TT, +5.5 ps at FF
 Clock skew and insertion delay         37.8 ps and 268.0 ps            full_11
-Utilization outside the register       52.3% at floorplan, 52.4%       full_11
-files                                  final
+Utilization outside register files     52.3% at floorplan, 52.4%       full_11
+                                       final
 SLVT share of placed cells             2.2%                            full_11
 Power, functional workload             67.6 mW at TT, 49.6 mW of it    full_11
                                        the register files (estimate)
@@ -414,12 +421,12 @@ Setup worst slack, ``core_clk``        +11.6 ps at SS, +173.5 ps at    drop_11
                                        TT, +249.2 ps at FF
 Hold                                   +14.0 ps at SS, +10.4 ps at     drop_11
                                        TT, +7.7 ps at FF
-Clock insertion from the pin, from     SS 180.6 to 225.3 ps, TT 137.7  drop_11
-the timing models                      to 177.3 ps, FF 112.7 to
+Clock insertion from the pin           SS 180.6 to 225.3 ps, TT 137.7  drop_11
+                                       to 177.3 ps, FF 112.7 to
                                        153.3 ps
 Clock skew and insertion delay         36.2 ps and 276.7 ps            drop_11
-Utilization outside the register       58.3% at floorplan, 59.6%       drop_11
-files                                  final
+Utilization outside register files     58.3% at floorplan, 59.6%       drop_11
+                                       final
 SLVT share of placed cells             2.0%                            drop_11
 Power, functional workload             71.3 mW at TT, 51.4 mW of it    drop_11
                                        the register files (estimate)

@@ -18,12 +18,15 @@ specified here, precisely enough to build a model and a testbench from it.
 2. Ports
 ========
 
-Every stream input is captured in a flip-flop at the pin, and every output is
+Every stream input but ``grant_ready`` is captured in a flip-flop at the pin,
+and so is ``pause``. ``grant_ready`` drives the grant packer's shift and
+clock-gate enables directly, within its 560 ps inside budget. Every output is
 driven from a flip-flop. The only gates after an output flip-flop are on
 ``req_ready``, ``arr_ready`` and ``grant_valid``, which are ANDed with the
-core domain's running signal (section 7). The ports are listed in the
-following table. Budgets apply in functional mode and count from the mean
-clock arrival at the registers.
+core domain's running signal (section 7), and on each ``scan_out``, which is
+ANDed with ``test_mode`` (section 8). The ports are listed in the following
+table. Budgets apply in functional mode and count from the mean clock arrival
+at the registers.
 
 =================  =====  =====  ======  =============================================
 Port               Dir    Width  Side    Description
@@ -139,7 +142,9 @@ Bits      Field      Meaning
 
 Valid words fill lanes from lane 0 upwards, and an empty lane is all zeros.
 A beat with ``grant_valid`` high has a valid word in lane 0. The order of the
-grants of one grant cycle, across lanes and across beats, is free. The
+grants of one grant cycle, across lanes and across beats, is free. Words of
+different grant cycles leave in the order of the cycles, and where two cycles
+share a beat, the earlier cycle's words are in the lower lanes. The
 sequence number counts grant cycles that were started, from 0 after a core
 reset, and wraps at 16,384. The chip identifier is the one configured when the
 word was packed.
@@ -239,9 +244,14 @@ Each port has a token bucket, counted in credits with 12 fractional bits.
 Every ``ref_clk`` period (a tick) adds ``RATE`` to the bucket, which saturates
 at ``DEPTH`` credits. Each grant of the port takes one credit. A port takes
 part in a grant cycle only if its bucket holds one credit or more, or two
-credits or more when the port was matched in the previous cycle, because that
-match has not yet been subtracted when the next cycle starts. A rate change
-takes effect at the next tick.
+credits or more when the port was matched in the cycle slot just before,
+because that match has not yet been subtracted when the next cycle starts. A
+rate change takes effect at the next tick. A lowered ``DEPTH`` holds the
+bucket at the new depth from the port's next tick, grant or returned token,
+and until then the bucket keeps its value.
+
+A tick reaches the token check 7 ``core_clk`` edges after the rising edge of
+``ref_clk`` that ends its period, or 8 when a synchronizer resolves late.
 
 5.5 Pause
 ---------
@@ -255,12 +265,17 @@ pause, and its grant word is sent.
 
 A cap write makes the port's bank pass over the port's 32 pairs and
 recompute whether each is below the new cap. Pass steps and queued updates
-take turns at the bank's update slots, so a cap write takes effect for every
-pair of the port within 256 clocks, even with a full update queue. Until then,
-a pair whose cap was lowered below its outstanding count can still be
-matched, and that grant is dropped at the check of section 5.3. A pair whose
-cap was raised becomes eligible without any further request or arrival
-report. A second cap write to a port during its pass starts the pass again.
+take turns at the bank's update slots, and the passes of the bank's two ports
+take the pass steps in turn. A cap write therefore takes effect for every
+pair of the port within 256 clocks, even with a full update queue and
+whatever writes follow to either port of the bank. Until then, a pair whose
+cap was lowered below its outstanding count can still be matched, and that
+grant is dropped at the check of section 5.3. A pair whose cap was raised
+becomes eligible without any further request or arrival report.
+
+A cap write to a port whose pass is under way gives the pass 32 more steps
+from the row it has reached. Until the pass reaches them, the port's other
+pairs keep the eligibility of their last check.
 
 6. Ordering and contention
 ==========================
@@ -277,7 +292,8 @@ A grant and an update to one pair                       Both are applied, and th
 Two configuration writes                                Applied in the order of transfer
 A cap write and grants in flight                        Each grant is checked against the cap in force at its check
 A quantum write and a deficit round                     The new quantum is used from the next refill
-A rate or depth write and a tick                        The new value is used from the next tick
+A rate or depth write and a tick                        The new rate is used from the next tick, and the new
+                                                        depth from the port's next tick, grant or returned token
 A chip identifier write and grants in flight            Words packed after the write carry the new identifier
 A pause bit and a match in flight                       The match stands, and the pause applies from the next cycle
 ======================================================  ============================================================
@@ -285,29 +301,41 @@ A pause bit and a match in flight                       The match stands, and th
 The freedom of order in the table is bounded in time. An update or a
 configuration write is in force within the bound of the following table,
 counted in core clocks from the edge of its transfer. A check or a packed
-word after that sees it, and one before may or may not.
+word after that sees it, and one before may or may not. The bound of an
+update depends on D, the update queue depth that the block is built with
+(``UPDATE_QUEUE_DEPTH``, accepted from 4 to 12 and 4 in the delivered block).
 
-=============================  ==========  ==============================================================
-Record                         Bound       In force
-=============================  ==========  ==============================================================
-Request or arrival report      32 clocks   Applied to the pair's counters and seen by every later check
-Configuration write            12 clocks   Held in its register
-=============================  ==========  ==============================================================
+=============================  ===============================  ==============================================================
+Record                         Bound                            In force
+=============================  ===============================  ==============================================================
+Request or arrival report      3D + 16 clocks at even D and     Applied to the pair's counters and seen by every later check,
+                               3D + 17 at odd D (28 at D = 4,   and by the pair's eligibility for matching 3 clocks later
+                               40 at 8, 52 at 12)
+Configuration write            12 clocks                        Held in its register
+=============================  ===============================  ==============================================================
 
-Both bounds follow from the pipeline given in *Tephroite-SCH credit
-scheduler units*, sections 3 and 6, with an update queue depth of 4, cap
-passes running and both streams sending to one bank. Ready is raised only
+Both bounds follow from the pipeline given in *Tephroite-SCH credit scheduler
+units*, sections 3 and 6, and hold at each accepted depth. The worst case has
+cap passes running and both streams sending to one bank. Ready is raised only
 while the ingest can hold every record offered, so at most one record of the
-same stream is ahead of a transferred record. A record at the head of its
-stream waits for a credit of its bank. A bank with queued entries takes one
-in at least every other update slot, even during a cap pass, and the credit
-returns 3 clocks after the take. Two credits therefore return within 9
-clocks, and the head, which shares them with the other stream, takes the
-second. The record ahead has left within 9 clocks, and a configuration write
-behind it is in force 3 clocks later, at 12 clocks. An update
-reaches the head within 10 clocks and is sent within 19. Its bank takes it
-within 12 clocks more, behind at most the three entries that hold the
-bank's other credits, and the bank's next operation sees it, at 32 clocks.
+same stream is ahead of a transferred record, and that record is at the head
+of its stream in the clock before the transfer at the latest. A record at the
+head waits for a credit of its bank. The bank's queue and the ingest's update
+register hold D + 2 entries less the bank's credits, and a credit returns at
+the edge at which its entry leaves the queue. A bank with queued entries
+takes one in at least every other update slot, even during a cap pass, so at
+the slowest its credits return 2 and 4 clocks apart in turn. The head, which
+shares them with the other stream, takes the second and is sent within 5
+clocks of reaching the head. The record ahead has therefore been sent within
+4 clocks of the transfer, and a configuration write behind it is in force 3
+clocks later, at 7 clocks, within the 12 of the table. An update reaches the
+head within 5 clocks and is sent within 10. At most D + 1 entries are then
+ahead of it, and with takes 2 and 4 clocks apart in turn the bank has taken
+them and the update within 3D + 5 clocks more at even D and 3D + 6 at odd D.
+The bank's next operation sees the update, at 3D + 16 clocks at even D and
+3D + 17 at odd D. The eligibility that the matcher reads (section 5.1)
+follows 3 clocks later, because the bank's message is registered after the
+operation and again at the matrix.
 
 7. Resets
 =========
@@ -323,15 +351,23 @@ Event                            Outcome
                                  the clock stopped. No transfer takes place while it is low. All
                                  counters, registers, pointers and queued work of the core domain are
                                  cleared, and grants in flight are lost.
-``core_rst_n`` released          The block clears its counter memories (64 clocks and a few more of
-                                 synchronization), then raises ``req_ready`` and ``arr_ready``. The first
-                                 transfer may take place on the clock edge at which ready is first 1.
+``core_rst_n`` released          The block clears its counter memories, then raises ``req_ready`` and
+                                 ``arr_ready``. They are first 1 after the 68th rising edge of
+                                 ``core_clk`` that follows the release of ``core_rst_n``, so the first
+                                 transfer can take place at the 69th. Grant cycle 0 starts at the edge
+                                 at which ready rises.
 ``ref_rst_n`` low alone          No tokens accrue. The core domain goes on running and spends the tokens
                                  already in the buckets.
-``ref_rst_n`` released           Tokens accrue again once the core side has seen two equal samples of
-                                 the reference count. No tokens are added for the time in reset.
+``ref_rst_n`` released           The first tick ends at the fourth rising edge of ``ref_clk`` after
+                                 ``ref_rst_n`` rises, and reaches the token check as given in section
+                                 5.4. No tokens are added for the time in reset.
 ``core_rst_n`` low alone         The reference domain goes on counting. Ticks during the reset are lost.
 ===============================  ========================================================================
+
+The edge counts of the table hold with ``test_mode`` at 0. A reset release
+close to a clock edge can add one edge to them when the reset synchronizer
+resolves late. With ``test_mode`` at 1 the synchronizers are bypassed, and
+each count is two edges lower.
 
 After a core reset the block holds no outstanding count. Sources must drop
 their own record of credits granted before the reset, and must send no

@@ -21,7 +21,7 @@ Module                    Instances  Function
 ``config_registers``      1          Register map of the interface specification, section 4
 ``bank_pipeline``         8          One bank, two ports: update queue, both memories, class
                                      choice, counter updates, eligibility messages, grant records
-``update_queue``          8          First-in first-out queue of ``UPDATE_QUEUE_DEPTH`` updates
+``update_queue``          8          First-in first-out queue of ``UPDATE_QUEUE_DEPTH`` + 2 updates
 ``bank_memory``           16         One ``fakeregfile_64x64`` macro with a clock gate on each clock pin
 ``eligibility_matrix``    1          32 x 16 eligibility bits and the grant-done bookkeeping
 ``matcher``               1          Grant cycle timer, masks, pointers, pause and token gating
@@ -93,9 +93,11 @@ Signal                         From, to                Meaning
 ``update_valid[b]``,           ingest, bank ``b``      One update for bank ``b`` this clock. Entry bits: 17 kind
 ``update_entry[b][17:0]``                              (0 request, 1 arrival), 16:11 row, 10:8 class, 7:0 credits.
                                                        The row is ``{port[0], source}``.
-``update_pop[b]``              bank ``b``, ingest      One entry left bank ``b``'s queue. The ingest keeps a credit
-                                                       counter per bank, starting at ``UPDATE_QUEUE_DEPTH``, and
-                                                       sends only with a credit in hand.
+``update_pop[b]``              bank ``b``, ingest      Bank ``b`` takes its queue head in this clock, and the entry
+                                                       leaves at the coming edge. The ingest keeps a credit counter
+                                                       per bank, starting at the queue's ``UPDATE_QUEUE_DEPTH`` + 2
+                                                       entries, takes a credit at each send, gives it back at that
+                                                       edge, and sends only with a credit in hand.
 ``init_done[b]``               bank ``b``, ingest,     Bank ``b`` has cleared all 64 rows of both memories.
                                matcher                 Nothing is accepted and no cycle starts until all 8 are 1.
 ``config_valid``, address,     ingest, registers       One configuration write this clock
@@ -125,7 +127,7 @@ value, done                                            operation of the last clo
 
 In c0 the matcher forms ``port_ok[p]``, which is 1 when the cycle is active,
 the registered ``pause[p]`` is 0, and the port's token bit allows a grant:
-``token_two[p]`` when the port was matched in the previous cycle, else
+``token_two[p]`` when the port was matched in the cycle slot just before, else
 ``token_one[p]``. The result is used in c0 and held in a register for c2 and
 c4.
 
@@ -162,7 +164,18 @@ A bank performs one operation a clock, fixed by ``phase``: the even port's
 grant reads in c1, the odd port's grant in c2, and updates read in c3, c4, c5
 and c0. A grant slot with no match stays idle. An update slot takes, in
 turn, the next queued update or the next step of a cap pass, when both are
-waiting.
+waiting. The choice of each update slot is made one clock ahead from the
+next values of the queue count and the pass state, and held in flip-flops
+(``take_queue``, ``take_pass``). ``update_pop`` is the ``take_queue``
+flip-flop itself, so it crosses the die to the ingest from a register in the
+clock in which the bank takes the entry.
+
+The queue holds ``UPDATE_QUEUE_DEPTH`` + 2 entries. A record transferred at
+an edge can leave the queue three edges later at the earliest, and at its
+rate of two updates in three clocks the bank would have taken two updates in
+that time, so the two entries beyond the depth hold the updates in transit
+and the bank absorbs ``UPDATE_QUEUE_DEPTH`` updates beyond its rate before
+the ingest holds a stream (*Tephroite-SCH block specification*, section 2.2).
 
 Each operation reads its row in one clock and writes it back at the end of
 the next. The memory is never used for a read and a write of one row at the
@@ -181,13 +194,22 @@ outstanding count, updates the deficits, and registers the grant record and
 a grant-done message. If the check fails, nothing is written, a grant-done
 message carries the pair's present eligibility, and ``refund`` is pulsed.
 
-A cap pass reads the credit memory row of each of the port's 32 pairs,
-recomputes ``below_cap``, and sends a plain message for each. A cap write to
-the port whose pass is running stops that pass and queues the port again,
-and waiting ports are served in turn, so repeated writes to one port cannot
-hold back the other. The cap is registered with each operation as it reads,
-so a grant check or pass step uses the cap of one clock earlier. With a full
-update queue a pass of both ports ends within 195 clocks, against the 256 of
+A cap pass reads the credit memory row of the port's pairs one a step,
+recomputes ``below_cap``, and sends a plain message for each. Each port has
+a pass of its own, with a row index and a count of steps left. A cap write
+sets the count to 32 and leaves the index where it is, so the pass goes on
+from the row it has reached and reads every row of the port after the last
+write. When both ports of a bank have a pass under way, they take the pass
+steps in turn, so writes to one port never hold back the other. The cap is
+registered with each operation as it reads, so a grant check or pass step
+uses the cap of one clock earlier.
+
+With a full update queue, update slots go to the queue and to a pass in
+turn, and with both passes under way each port gets one step every 6
+clocks. The write's pulse reaches the bank one clock after the register, the
+first step reads within 8 clocks more, the 31 steps after it take 186
+clocks, and the last flag is written 2 clocks after its read, so every pair
+is checked against a cap within 197 clocks of the write, against the 256 of
 the interface specification.
 
 7. Pacers and reference time
@@ -245,7 +267,7 @@ Each clock pin of a register file has a gate of its own inside
 ``bank_memory``, which instantiates ``ICGx8DC`` (``GATE_DRIVE``). The read
 gate of a memory opens on the same signal as its ``ren_in``
 (``read_request`` or ``read_credit``), formed in the clock of the read from
-the phase, ``match_held``, the queue head and the pass flags. The write gate
+the phase, ``match_held``, the slot flip-flops and the queue head. The write gate
 opens on ``request_write_early`` or ``credit_write_early``, which are
 ``~init_done | op_request | op_grant`` and ``~init_done | op_arrival |
 op_grant``. They cover ``request_write`` and ``credit_write``, since

@@ -47,7 +47,7 @@ Section  Rule
          beyond it are ignored.
 7        After a core reset, sources drop their record of earlier grants
          and send no request until those credits have been reported.
-5.4      A port matched in the previous cycle takes part only with two
+5.4      A port matched in the cycle slot just before takes part only with two
          credits or more in its bucket.
 5.2      A pair matched in one grant cycle is not matched in the next.
 4        Caps reset to 0, and nothing is granted until they are written.
@@ -107,21 +107,25 @@ Cap pass of one port, queue full   96 clocks    32 steps alternating with 32 upd
 =================================  ===========  ===============================================
 
 The sustained load uses 37% of a bank's capacity even with one credit in
-each record, so the update queue only absorbs bursts. A queue of
-``UPDATE_QUEUE_DEPTH`` entries (D) absorbs D updates beyond the bank's rate
-before the ingest holds the stream. With one bank offered one update a clock,
-the queue grows by a third of an entry a clock, so it fills after 3D clocks
-and drains in 1.5D clocks. Each entry is 18 bits. The following table gives
+each record, so the update queue only absorbs bursts. A bank absorbs
+``UPDATE_QUEUE_DEPTH`` (D) updates beyond its rate before the ingest holds
+the stream. With one bank offered one update a clock, the backlog grows by a
+third of an update a clock, so the stream is held after 3D records at the
+earliest and the queue drains in 1.5D clocks. A record transferred at an
+edge leaves the queue three edges later at the earliest, and in those three
+clocks the bank would have taken two updates at its rate. The queue
+therefore holds D + 2 entries, with one credit each, and the two beyond D
+hold the updates in transit. Each entry is 18 bits. The following table gives
 the accepted range, with the flop area from the scan flop ``SDFHx1`` at
 0.3645 um2 (an estimate that leaves out the read multiplexers).
 
-=====  ======================  ============  ===========  ===========
-Depth  Burst before hold       Drain time    Queue flops  Flop area
-=====  ======================  ============  ===========  ===========
-4      12 clocks, 12 updates   6 clocks      576          210 um2
-8      24 clocks, 24 updates   12 clocks     1,152        420 um2
-12     36 clocks, 36 updates   18 clocks     1,728        630 um2
-=====  ======================  ============  ===========  ===========
+=====  =======  ======================  ============  ===========  ===========
+Depth  Entries  Burst before hold       Drain time    Queue flops  Flop area
+=====  =======  ======================  ============  ===========  ===========
+4      6        12 clocks, 12 updates   6 clocks      864          315 um2
+8      10       24 clocks, 24 updates   12 clocks     1,440        525 um2
+12     14       36 clocks, 36 updates   18 clocks     2,016        735 um2
+=====  =======  ======================  ============  ===========  ===========
 
 Each step of four entries moves the cell area by about 3% and the
 utilization by about 1.7 points, more than any other parameter. The depth
@@ -206,7 +210,7 @@ file is clocked during shift.
 Gated clock                        Gates  Cell                 Enable
 =================================  =====  ===================  ==============================
 Configuration registers, by group  55     ``ICGx1``, RVT       write to the group
-Update queue entries               32     ``ICGx1``, RVT       push into the entry
+Update queue entries               48     ``ICGx1``, RVT       push into the entry
 Packer buffer entries              48     ``ICGx1``, RVT       write of the entry
 Register file ``rclk``             16     DC family, 4 to 8    exact read enable
 Register file ``wclk``             16     DC family, 4 to 8    superset of the write enable
@@ -589,6 +593,8 @@ Ports                              Outside delay   Budget    Before derate
 =================================  ==============  ========  ================
 
 An input budget covers the input buffer, the wire and the pin flop's setup.
+``grant_ready`` has no pin flop, and its budget covers the path into the
+grant packer's shift and clock-gate enables.
 An output budget covers clock to output, the AND gate on the ready and valid
 outputs, the wire and the output buffer. Hold is checked with zero minimum
 outside delay.

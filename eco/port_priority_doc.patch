@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 036da28..14be4fb 100644
+index a277223..29d0042 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -151,16 +151,17 @@ Registers are written by configuration records only and cannot be read back.
+@@ -156,16 +156,17 @@ Registers are written by configuration records only and cannot be read back.
  A write to an address that is not listed has no effect. Every register takes
  its reset value on a core reset. The map is given in the following table.
  
@@ -30,7 +30,7 @@ index 036da28..14be4fb 100644
  
  The reset value of ``RATE`` (1280) is one port at 400 Gb/s, 0.3125 credits a
  reference tick. A cap of 0 allows no grant, so the block grants nothing after
-@@ -168,7 +169,10 @@ a reset until the caps have been written.
+@@ -173,7 +174,10 @@ a reset until the caps have been written.
  
  ``PRIORITY`` has an address of its own, so a ``CHIP_ID`` write never changes
  it, whatever its upper data bits hold. The base revision has no ``PRIORITY``
@@ -42,7 +42,7 @@ index 036da28..14be4fb 100644
  
  5. Operation
  ============
-@@ -272,14 +276,25 @@ report. A second cap write to a port during its pass starts the pass again.
+@@ -287,14 +291,25 @@ pairs keep the eligibility of their last check.
  5.7 Priority matching
  ---------------------
  
@@ -74,9 +74,9 @@ index 036da28..14be4fb 100644
 +1.1, in which every port matched at two levels while ``PRIORITY`` bit 0
 +was 1.
  
- Pointers still move only on an accept in the first iteration. The move is
- given in the following table, where the pointer is the port's for the grant
-@@ -299,12 +314,31 @@ These moves give the following bounds, with N the number of other sources
+ Pointers still move only on an accept in the first iteration. The port's
+ pointer follows the requests at the port, and the source's pointer the grants
+@@ -316,12 +331,31 @@ These moves give the following bounds, with N the number of other sources
  that hold a normal-level request for the port.
  
  - While no two high-level requests meet at the port in a first iteration,
@@ -114,12 +114,12 @@ index 036da28..14be4fb 100644
  - Two or more high-level requesters of a port, as under incast, are granted
    in round-robin order while they keep their requests, because a
    first-iteration accept with another high-level request present moves the
-@@ -339,6 +373,8 @@ A chip identifier write and grants in flight            Words packed after the w
+@@ -357,6 +391,8 @@ A chip identifier write and grants in flight            Words packed after the w
  A pause bit and a match in flight                       The match stands, and the pause applies from the next cycle
  A ``PRIORITY`` write and a grant cycle in progress      The cycle keeps the setting it started with, and the new one
                                                          applies from a later cycle
-+A ``PRIORITY_PORTS`` write and a grant cycle in         The cycle keeps every port's setting it started with, and the
-+progress                                                new ones apply from a later cycle
- A request or grant that changes a pair's class 0 or 1   The pair's level changes together with its eligibility, and
- counters                                                a granted pair requests at its new level at its next match
++A ``PRIORITY_PORTS`` write and a cycle in progress      The cycle keeps every port's setting it started with, and the
++                                                        new ones apply from a later cycle
+ A request or grant that changes a class 0 or 1 counter  The pair's level changes together with its eligibility, and
+                                                         a granted pair requests at its new level at its next match
  ======================================================  ============================================================

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst	2026-12-20 20:03:46.198154655 +0000
 +++ b/doc/interface.rst	2026-12-20 20:03:46.201480961 +0000
-@@ -155,6 +155,7 @@
+@@ -160,6 +160,7 @@
  Address                Name            Bits  Reset  Meaning
  =====================  ==============  ====  =====  ====================================================
  ``0x0000``             ``CHIP_ID``     4:0   0      Chip identifier placed in every grant word
@@ -8,7 +8,7 @@
  ``0x0012``-``0x0017``  ``QUANTUM2-7``  7:0   1      Deficit quantum of classes 2 to 7, where 0 acts as 1
  ``0x0100``-``0x010F``  ``RATE0-15``    15:0  1280   Port pacing rate, credits per reference tick, 4.12
  ``0x0200``-``0x020F``  ``DEPTH0-15``   7:0   8      Port token bucket depth, whole credits
-@@ -165,6 +166,10 @@
+@@ -170,6 +171,10 @@
  reference tick. A cap of 0 allows no grant, so the block grants nothing after
  a reset until the caps have been written.
  
@@ -19,7 +19,7 @@
  5. Operation
  ============
  
-@@ -193,6 +198,8 @@
+@@ -198,6 +203,8 @@
  iteration, the port's pointer moves to one beyond the source and the
  source's pointer to one beyond the port. Pointers do not move in later
  iterations. A cycle issues at most one grant to each source and each port.
@@ -28,9 +28,9 @@
  
  Every pointer is 0 after a core reset. The first grants after a reset
  therefore go to the lowest-numbered eligible source of each port, and each
-@@ -253,6 +260,56 @@
- cap was raised becomes eligible without any further request or arrival
- report. A second cap write to a port during its pass starts the pass again.
+@@ -277,6 +284,58 @@
+ from the row it has reached. Until the pass reaches them, the port's other
+ pairs keep the eligibility of their last check.
  
 +5.7 Priority matching
 +---------------------
@@ -44,19 +44,21 @@
 +sampled at the start of each grant cycle, so every cycle runs wholly at one
 +setting. With bit 0 at 0 the block behaves exactly as the base revision.
 +
-+Pointers still move only on an accept in the first iteration. The move is
-+given in the following table, where the pointer is the port's for the grant
-+and the source's for the accept.
++Pointers still move only on an accept in the first iteration. The port's
++pointer follows the requests at the port, and the source's pointer the grants
++at the source, so each moves on its own condition. The moves are given in the
++following table.
 +
-+==============================================================  ======================================
-+Accept in the first iteration                                   Pointer after it
-+==============================================================  ======================================
-+Of a normal-level grant                                         One beyond the matched source or port
-+Of a high-level grant, with another high-level request at the   One beyond the matched source or port
-+port, or another high-level grant at the source
-+Of a high-level grant that was the only high-level request at   Unchanged
-+the port, or the only high-level grant at the source
-+==============================================================  ======================================
++==========  ===============================================  ===============================================
++Pointer     One beyond the match after the accept            Unchanged after the accept
++==========  ===============================================  ===============================================
++Port's      Of a normal-level grant, or of a high-level      Of a high-level grant that was the only
++            grant with another high-level request at the     high-level request at the port
++            port
++Source's    Of a normal-level grant, or of a high-level      Of a high-level grant that was the only
++            grant with another high-level grant at the       high-level grant at the source
++            source
++==========  ===============================================  ===============================================
 +
 +These moves give the following bounds, with N the number of other sources
 +that hold a normal-level request for the port.
@@ -85,14 +87,14 @@
  6. Ordering and contention
  ==========================
  
-@@ -271,6 +328,10 @@
- A rate or depth write and a tick                        The new value is used from the next tick
+@@ -296,6 +355,10 @@
+                                                         depth from the port's next tick, grant or returned token
  A chip identifier write and grants in flight            Words packed after the write carry the new identifier
  A pause bit and a match in flight                       The match stands, and the pause applies from the next cycle
 +A ``PRIORITY`` write and a grant cycle in progress      The cycle keeps the setting it started with, and the new one
 +                                                        applies from a later cycle
-+A request or grant that changes a pair's class 0 or 1   The pair's level changes together with its eligibility, and
-+counters                                                a granted pair requests at its new level at its next match
++A request or grant that changes a class 0 or 1 counter  The pair's level changes together with its eligibility, and
++                                                        a granted pair requests at its new level at its next match
  ======================================================  ============================================================
  
  The freedom of order in the table is bounded in time. An update or a
