@@ -112,10 +112,10 @@ index f682636..7c55f68 100644
            sequence_count = (sequence_count + 1) % SEQUENCE_SPAN;
            match_cycle();
 diff --git a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
-index a8ad35f..de4e655 100644
+index 2c3744f..28722dc 100644
 --- a/tb/credit_scheduler_bench_pkg.sv
 +++ b/tb/credit_scheduler_bench_pkg.sv
-@@ -915,7 +915,8 @@ package credit_scheduler_bench_pkg;
+@@ -920,7 +920,8 @@ package credit_scheduler_bench_pkg;
    // match and the eligible pairs. A listed pair is eligible while credits
    // are left, and a pair whose returns are held only while it is below its
    // port's cap. With the priority enable set, a pair with class 0 or 1
@@ -125,7 +125,7 @@ index a8ad35f..de4e655 100644
    class match_predictor;
      bit  priority_on;
      int  remaining      [SOURCES][PORTS];
-@@ -929,13 +930,23 @@ package credit_scheduler_bench_pkg;
+@@ -934,13 +935,23 @@ package credit_scheduler_bench_pkg;
      int  expected       [$];
      int  cycles;
  
@@ -150,7 +150,7 @@ index a8ad35f..de4e655 100644
      bit  grant_wrap     [PORTS][SOURCES];
      bit  grant_upper    [PORTS][SOURCES];
      bit  accept_wrap    [SOURCES][PORTS];
-@@ -951,7 +962,12 @@ package credit_scheduler_bench_pkg;
+@@ -956,7 +967,12 @@ package credit_scheduler_bench_pkg;
      bit  high_decided_accept [SOURCES][PORTS];
  
      function new();
@@ -164,7 +164,7 @@ index a8ad35f..de4e655 100644
        for (int s = 0; s < SOURCES; s++) begin
          source_pointer[s] = 0;
          for (int p = 0; p < PORTS; p++) begin
-@@ -992,7 +1008,7 @@ package credit_scheduler_bench_pkg;
+@@ -997,7 +1013,7 @@ package credit_scheduler_bench_pkg;
      endfunction
  
      function bit high(int source, int port);
@@ -173,7 +173,7 @@ index a8ad35f..de4e655 100644
      endfunction
  
      function bit any_eligible();
-@@ -1024,6 +1040,9 @@ package credit_scheduler_bench_pkg;
+@@ -1029,6 +1045,9 @@ package credit_scheduler_bench_pkg;
        end
  
        for (int iteration = 0; iteration < 3; iteration++) begin
@@ -183,7 +183,7 @@ index a8ad35f..de4e655 100644
  
          // Grant
          for (int p = 0; p < PORTS; p++) begin
-@@ -1039,7 +1058,7 @@ package credit_scheduler_bench_pkg;
+@@ -1044,7 +1063,7 @@ package credit_scheduler_bench_pkg;
            end
            offer[p]      = two_level(request, request_high, SOURCES, port_pointer[p], grant_advance[p]);
            offer_high[p] = request_high != '0;
@@ -192,7 +192,7 @@ index a8ad35f..de4e655 100644
              bit unused;
              if (request_high[s] && two_level(request, request_high & ~(32'd1 << s), SOURCES, port_pointer[p],
                                               unused) != offer[p]) begin
-@@ -1066,7 +1085,7 @@ package credit_scheduler_bench_pkg;
+@@ -1071,7 +1090,7 @@ package credit_scheduler_bench_pkg;
              request_high[p] = offer[p] == s && offer_high[p];
            end
            accepted = two_level(request, request_high, PORTS, source_pointer[s], accept_advance);
@@ -201,7 +201,7 @@ index a8ad35f..de4e655 100644
              bit unused;
              if (request_high[p] && two_level(request, request_high & ~(32'd1 << p), PORTS, source_pointer[s],
                                               unused) != accepted) begin
-@@ -1125,16 +1144,59 @@ package credit_scheduler_bench_pkg;
+@@ -1130,16 +1149,59 @@ package credit_scheduler_bench_pkg;
          cycle();
          cycles++;
        end
@@ -261,7 +261,7 @@ index a8ad35f..de4e655 100644
      function void observe(int now, int sequence_number, int port, int source);
        if (sequence_number < first_sequence) begin
          return;
-@@ -1145,6 +1207,9 @@ package credit_scheduler_bench_pkg;
+@@ -1150,6 +1212,9 @@ package credit_scheduler_bench_pkg;
        if (sequence_number > last_sequence) begin
          last_sequence = sequence_number;
        end
@@ -271,7 +271,7 @@ index a8ad35f..de4e655 100644
        observed[sequence_number * PORTS + port] = source;
      endfunction
  
-@@ -1166,14 +1231,14 @@ package credit_scheduler_bench_pkg;
+@@ -1171,14 +1236,14 @@ package credit_scheduler_bench_pkg;
      endfunction
  
      // The phase's words against the prediction, from the first cycle that
@@ -288,7 +288,7 @@ index a8ad35f..de4e655 100644
            board.error(now, $sformatf("%s: no grant seen, %0d cycles of matches predicted", label, cycles));
          end
          return cycles;
-@@ -1186,7 +1251,7 @@ package credit_scheduler_bench_pkg;
+@@ -1191,7 +1256,7 @@ package credit_scheduler_bench_pkg;
            seen = observed.exists(key) ? observed[key] : -1;
            if (seen != expected[k * PORTS + p]) begin
              mismatches++;
@@ -297,7 +297,7 @@ index a8ad35f..de4e655 100644
                board.error(now, $sformatf("%s: cycle %0d (%0d of the phase) port %0d matched source %0d, expected %0d",
                                           label, start + k, k, p, seen, expected[k * PORTS + p]));
              end
-@@ -1196,7 +1261,7 @@ package credit_scheduler_bench_pkg;
+@@ -1201,7 +1266,7 @@ package credit_scheduler_bench_pkg;
        foreach (observed[key]) begin
          if (key / PORTS >= start + cycles) begin
            mismatches++;
@@ -307,7 +307,7 @@ index a8ad35f..de4e655 100644
                                         label, key / PORTS, key % PORTS, observed[key]));
            end
 diff --git a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
-index 4df15c2..95e5d74 100644
+index 105987b..4c32759 100644
 --- a/tb/credit_scheduler_tb.sv
 +++ b/tb/credit_scheduler_tb.sv
 @@ -97,10 +97,12 @@ module credit_scheduler_tb;
@@ -423,7 +423,7 @@ index 4df15c2..95e5d74 100644
      reset_traffic();
      wait_clocks(1200);
      check_pacer_rate("after the second core reset", PACED_PORT, now - 1000, now, 4);
-@@ -2069,6 +2110,9 @@ module credit_scheduler_tb;
+@@ -2411,6 +2452,9 @@ module credit_scheduler_tb;
                                        high_ports, held_sources, held_ports));
      end
  
@@ -433,7 +433,7 @@ index 4df15c2..95e5d74 100644
      // Ports at a cap of two. A pair whose returns are held stops at the cap
      // with credits left, and later requests must leave it ineligible.
      for (int p = 0; p < PORTS; p++) begin
-@@ -2112,6 +2156,301 @@ module credit_scheduler_tb;
+@@ -2454,6 +2498,301 @@ module credit_scheduler_tb;
      drain(5000);
    endtask
  
@@ -735,7 +735,7 @@ index 4df15c2..95e5d74 100644
    // ==========================================================================
    // Priority matching
    // ==========================================================================
-@@ -2297,8 +2636,17 @@ module credit_scheduler_tb;
+@@ -2639,8 +2978,17 @@ module credit_scheduler_tb;
      end
      probe_check("port 0, enable clear", 31, 1'b0);
  
@@ -754,7 +754,7 @@ index 4df15c2..95e5d74 100644
      wait_clocks(400);
      probe_clear();
      wait_clocks(4200);
-@@ -2322,8 +2670,10 @@ module credit_scheduler_tb;
+@@ -2664,8 +3012,10 @@ module credit_scheduler_tb;
      end_phase();
  
      // Accept side: source 20 with class 6 backlogs on every port but 3, and
@@ -766,7 +766,7 @@ index 4df15c2..95e5d74 100644
      for (int p = 0; p < PORTS; p++) begin
        if (p != 3) begin
          traffic.backlog[20][p][6] = 2;
-@@ -2345,7 +2695,9 @@ module credit_scheduler_tb;
+@@ -2687,7 +3037,9 @@ module credit_scheduler_tb;
      end_phase();
  
      // Incast: eight class 0 sources on one port matched at most every other
@@ -777,7 +777,7 @@ index 4df15c2..95e5d74 100644
      traffic.write_register(ADDRESS_RATE + INCAST_PORT, 4096);
      traffic.write_register(ADDRESS_DEPTH + INCAST_PORT, 1);
      incast_port    = INCAST_PORT;
-@@ -2382,6 +2734,9 @@ module credit_scheduler_tb;
+@@ -2724,6 +3076,9 @@ module credit_scheduler_tb;
      request_transfers          = 0;
      arrival_transfers          = 0;
      lockstep_on                = 1'b1;
@@ -787,7 +787,7 @@ index 4df15c2..95e5d74 100644
      lockstep_clocks            = 0;
      lockstep_differences       = 0;
      probe_on                   = 1'b0;
-@@ -2400,6 +2755,7 @@ module credit_scheduler_tb;
+@@ -2742,6 +3097,7 @@ module credit_scheduler_tb;
      driver_hold                = 1'b0;
      driver_reload              = 1'b0;
      first_request_edge         = -1;
@@ -795,7 +795,7 @@ index 4df15c2..95e5d74 100644
      first_arrival_edge         = -1;
      last_request_edge          = -1;
      last_arrival_edge          = -1;
-@@ -2451,7 +2807,7 @@ module credit_scheduler_tb;
+@@ -2793,7 +3149,7 @@ module credit_scheduler_tb;
  
    // Watchdog
    initial begin

@@ -179,7 +179,7 @@ diff -ruN a/model/credit_scheduler_model.sv b/model/credit_scheduler_model.sv
 diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
 --- a/tb/credit_scheduler_bench_pkg.sv
 +++ b/tb/credit_scheduler_bench_pkg.sv
-@@ -914,9 +914,12 @@
+@@ -919,9 +919,12 @@
    // started cycle follow exactly from the pointers, each port's previous
    // match and the eligible pairs. A listed pair is eligible while credits
    // are left, and a pair whose returns are held only while it is below its
@@ -193,7 +193,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      int  outstanding    [SOURCES][PORTS];
      bit  held           [SOURCES][PORTS];
      int  cap            [PORTS];
-@@ -939,16 +942,27 @@
+@@ -944,16 +947,27 @@
      bit  accept_upper   [SOURCES][PORTS];
      int  later_matches;
      int  total_cycles;
@@ -222,7 +222,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
            grant_wrap[p][s]   = 1'b0;
            grant_upper[p][s]  = 1'b0;
          end
-@@ -960,6 +974,8 @@
+@@ -965,6 +979,8 @@
        end
        later_matches  = 0;
        total_cycles   = 0;
@@ -231,7 +231,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
        first_sequence = 0;
        first_time     = -1;
        last_sequence  = -1;
-@@ -975,6 +991,10 @@
+@@ -980,6 +996,10 @@
        return remaining[source][port] > 0 && (!held[source][port] || outstanding[source][port] < cap[port]);
      endfunction
  
@@ -242,7 +242,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      function bit any_eligible();
        for (int s = 0; s < SOURCES; s++) begin
          for (int p = 0; p < PORTS; p++) begin
-@@ -992,6 +1012,8 @@
+@@ -997,6 +1017,8 @@
        bit source_matched [SOURCES];
        int match          [PORTS];
        int offer          [PORTS];
@@ -251,7 +251,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
  
        for (int p = 0; p < PORTS; p++) begin
          port_matched[p] = 1'b0;
-@@ -1002,30 +1024,53 @@
+@@ -1007,30 +1029,53 @@
        end
  
        for (int iteration = 0; iteration < 3; iteration++) begin
@@ -323,7 +323,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
              end
            end
            if (accepted >= 0) begin
-@@ -1037,9 +1082,18 @@
+@@ -1042,9 +1087,18 @@
              source_matched[s]      = 1'b1;
              port_matched[accepted] = 1'b1;
              match[accepted]        = s;
@@ -344,7 +344,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
              end else begin
                later_matches++;
              end
-@@ -1052,6 +1106,9 @@
+@@ -1057,6 +1111,9 @@
          expected.push_back(match[p]);
          if (match[p] >= 0) begin
            remaining[match[p]][p]--;
@@ -354,7 +354,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
            if (held[match[p]][p]) begin
              outstanding[match[p]][p]++;
            end
-@@ -1148,6 +1205,17 @@
+@@ -1153,6 +1210,17 @@
        return mismatches;
      endfunction
  
@@ -372,7 +372,7 @@ diff -ruN a/tb/credit_scheduler_bench_pkg.sv b/tb/credit_scheduler_bench_pkg.sv
      function string summary();
        int wraps_granted;
        int wraps_accepted;
-@@ -1166,6 +1234,9 @@
+@@ -1171,6 +1239,9 @@
          end
        end
        return {$sformatf("%0d cycles predicted, %0d matches in later iterations, ", total_cycles, later_matches),
@@ -646,7 +646,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      drain(4000);
    endtask
  
-@@ -1579,9 +1715,85 @@
+@@ -1921,9 +2057,85 @@
    localparam int MATCH_SETTLE = 60;
    localparam int FIRST_WORD   = 32;
  
@@ -734,7 +734,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    endfunction
  
    // Zero-credit requests to pairs outside the phase leave them ineligible
-@@ -1645,9 +1857,12 @@
+@@ -1987,9 +2199,12 @@
    endtask
  
    task automatic test_matching();
@@ -750,7 +750,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
  
      power_on();
      traffic.write_register(ADDRESS_CHIP_ID, 14);
-@@ -1721,6 +1936,139 @@
+@@ -2063,6 +2278,139 @@
      hold_length = '{60, 200, 90};
      matching_phase("held grant stream", hold_start, hold_length);
  
@@ -890,7 +890,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      // Ports at a cap of two. A pair whose returns are held stops at the cap
      // with credits left, and later requests must leave it ineligible.
      for (int p = 0; p < PORTS; p++) begin
-@@ -1765,6 +2113,264 @@
+@@ -2107,6 +2455,264 @@
    endtask
  
    // ==========================================================================
@@ -1155,7 +1155,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
    // Run
    // ==========================================================================
  
-@@ -1775,6 +2381,11 @@
+@@ -2117,6 +2723,11 @@
      predicting                 = 1'b0;
      request_transfers          = 0;
      arrival_transfers          = 0;
@@ -1167,7 +1167,7 @@ diff -ruN a/tb/credit_scheduler_tb.sv b/tb/credit_scheduler_tb.sv
      for (int p = 0; p < PORTS; p++) begin
        cap_write_time[p] = -1;
      end
-@@ -1832,6 +2443,7 @@
+@@ -2174,6 +2785,7 @@
        "pacing":     test_pacing();
        "matching":   test_matching();
        "ports":      test_ports();

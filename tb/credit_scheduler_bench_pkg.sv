@@ -5,9 +5,14 @@
 package credit_scheduler_bench_pkg;
   import credit_scheduler_model_pkg::*;
 
+  // UPDATE_QUEUE_DEPTH of the design. Sign-off keeps the bench out of the
+  // design's hierarchy, so the value is stated here, and the burst check of
+  // the limits run fails on a design built at another depth.
+  localparam int UPDATE_QUEUE_DEPTH = 4;
+
   // Interface bounds from transfer to effect, in core clocks
   localparam int CONFIG_LATENCY   = 12;
-  localparam int UPDATE_LATENCY   = 32;
+  localparam int UPDATE_LATENCY   = 3 * UPDATE_QUEUE_DEPTH + 16 + UPDATE_QUEUE_DEPTH % 2;
 
   // Words of the first cycle started after grant_ready rises, all sent,
   // counted from the first edge with grant_ready high again

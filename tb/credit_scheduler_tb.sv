@@ -1055,6 +1055,10 @@ module credit_scheduler_tb;
     drain(4000);
     cap_passes();
     drain(4000);
+    repeated_cap_writes();
+    drain(4000);
+    other_port_rewrites();
+    drain(4000);
   endtask
 
   // ==========================================================================
@@ -1195,6 +1199,222 @@ module credit_scheduler_tb;
   endtask
 
   // ==========================================================================
+  // Cap rewrites on one bank
+  // ==========================================================================
+
+  localparam int REWRITE_PORT  = 14;
+  localparam int REPEAT_GAP    = 21;
+  localparam int REPEAT_WRITES = 40;
+  localparam int GRANT_FOLLOW  = 150;
+
+  int first_grant    [SOURCES][PORTS];
+  int delivered_mark [SOURCES][PORTS];
+
+  // Every pair is in force CAP_PASS clocks after the write. The last of n
+  // waiting pairs is then matched in a cycle started within 6n clocks, and
+  // its word leaves within that cycle's 6 clocks and the 7 after its last
+  // accept.
+  function automatic int pairs_granted_limit(int pairs);
+    return CAP_PASS + 6 * pairs + 13;
+  endfunction
+
+  function automatic void mark_first_grants();
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        first_grant[s][p]    = -1;
+        delivered_mark[s][p] = traffic.delivered[s][p];
+      end
+    end
+  endfunction
+
+  // Polled every clock. A pair's next grant comes two cycles after its
+  // first at the earliest, so last_grant_time still holds the first.
+  task automatic follow_first_grants(int clocks);
+    repeat (clocks) begin
+      @(posedge core_clk);
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (first_grant[s][p] < 0 && traffic.delivered[s][p] > delivered_mark[s][p]) begin
+            first_grant[s][p] = traffic.last_grant_time[s][p];
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sent ahead of queued records, so that the writes keep their spacing
+  // while the flood holds the request stream
+  function automatic void send_cap_first(int port, int value);
+    traffic.req_queue.push_front(config_record(ADDRESS_CAP + port, value));
+  endfunction
+
+  function automatic void check_cap_sent(string label, int port, int written, int closed);
+    if (written <= closed) begin
+      scoreboard.error(now, $sformatf("%s: cap write to port %0d not transferred within %0d clocks", label, port,
+                                      REPEAT_GAP));
+    end
+  endfunction
+
+  function automatic void check_first_grants(string label, int port, logic [31:0] sources, int written,
+                                             int limit);
+    int granted;
+    int latest;
+    granted = 0;
+    latest  = 0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (sources[s]) begin
+        int delay;
+        delay = first_grant[s][port] - written;
+        if (first_grant[s][port] < 0) begin
+          scoreboard.error(now, $sformatf("%s: source %0d port %0d not granted since the cap write at clock %0d",
+                                          label, s, port, written));
+        end else begin
+          granted++;
+          if (delay > latest) begin
+            latest = delay;
+          end
+          if (delay < 0 || delay > limit) begin
+            scoreboard.error(now, $sformatf("%s: source %0d port %0d first granted %0d clocks after the cap write at clock %0d, limit %0d",
+                                            label, s, port, delay, written, limit));
+          end
+        end
+      end
+    end
+    $display("%s: %0d pairs granted, last %0d clocks after the first write", label, granted, latest);
+  endfunction
+
+  // Cap 0 on the ports, in force on return
+  task automatic close_rewrite_ports(logic [15:0] ports, output int closed);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        traffic.write_register(ADDRESS_CAP + p, 0);
+      end
+    end
+    wait_streams_idle(400);
+    wait_clocks(CAP_PASS + 60);
+    closed = now;
+  endtask
+
+  task automatic check_port_closed(string label, int port, int closed);
+    int seen;
+    seen = scoreboard.port_grants_between(port, closed, now);
+    if (seen != 0) begin
+      scoreboard.error(now, $sformatf("%s: port %0d granted %0d credits at a cap of 0", label, port, seen));
+    end
+  endtask
+
+  // Every pair of one port waits at cap 0, and the raised cap is written
+  // again every REPEAT_GAP clocks, faster than a pass, with nothing else
+  // sent. Every pair must be granted while the writes go on.
+  task automatic repeated_cap_writes();
+    int closed;
+    int written;
+
+    for (int p = 0; p < PORTS; p++) begin
+      traffic.write_register(ADDRESS_RATE + p, 'hFFFF);
+      traffic.write_register(ADDRESS_DEPTH + p, 255);
+      traffic.write_register(ADDRESS_CAP + p, 'hFFFF);
+    end
+    close_rewrite_ports(16'h0001 << REWRITE_PORT, closed);
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.return_hold[s][REWRITE_PORT] = 1'b1;
+      traffic.send_request(s, REWRITE_PORT, s % CLASSES, 2);
+    end
+    wait_streams_idle(400);
+    wait_clocks(400);
+    check_port_closed("cap rewrites", REWRITE_PORT, closed);
+
+    mark_first_grants();
+    written = -1;
+    for (int write = 0; write < REPEAT_WRITES; write++) begin
+      send_cap_first(REWRITE_PORT, 'hFFFF);
+      follow_first_grants(REPEAT_GAP);
+      if (write == 0) begin
+        written = cap_write_time[REWRITE_PORT];
+      end
+    end
+    check_cap_sent("cap rewrites", REWRITE_PORT, written, closed);
+    follow_first_grants(GRANT_FOLLOW);
+    check_first_grants("cap rewrites", REWRITE_PORT, '1, written, pairs_granted_limit(SOURCES));
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.release_held(s, REWRITE_PORT);
+    end
+  endtask
+
+  // The odd port of the bank is written every REPEAT_GAP clocks and the
+  // even port once, while the flood keeps the bank's queue full. Each port
+  // waits with 16 sources of its own, so that both match a pair a cycle.
+  task automatic other_port_rewrites();
+    string       once_label;
+    string       again_label;
+    int          closed;
+    int          written_first;
+    int          written_once;
+    int          stretch;
+    int          moved;
+    int          writes;
+    logic [31:0] even_sources;
+
+    once_label   = $sformatf("port %0d written once", REWRITE_PORT);
+    again_label  = $sformatf("port %0d rewritten", REWRITE_PORT + 1);
+    even_sources = 32'h5555_5555;
+    close_rewrite_ports(16'h0003 << REWRITE_PORT, closed);
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.return_hold[s][REWRITE_PORT + s % 2] = 1'b1;
+      traffic.send_request(s, REWRITE_PORT + s % 2, 2 + s % 6, 1);
+    end
+    wait_streams_idle(400);
+    wait_clocks(60);
+    check_port_closed(once_label, REWRITE_PORT, closed);
+    check_port_closed(again_label, REWRITE_PORT + 1, closed);
+
+    mark_first_grants();
+    traffic.flood_request_ports = 16'h0003 << REWRITE_PORT;
+    traffic.flood_arrival_ports = 16'h0003 << REWRITE_PORT;
+    traffic.flood_enabled       = 1'b1;
+    follow_first_grants(30);
+    stretch       = now;
+    moved         = request_transfers + arrival_transfers;
+    written_first = -1;
+    written_once  = -1;
+    writes        = 0;
+    for (int write = 0; write < 30; write++) begin
+      send_cap_first(REWRITE_PORT + 1, 'hFFFF);
+      writes++;
+      if (write == 3) begin
+        send_cap_first(REWRITE_PORT, 'hFFFF);
+        writes++;
+      end
+      follow_first_grants(REPEAT_GAP);
+      if (write == 0) begin
+        written_first = cap_write_time[REWRITE_PORT + 1];
+      end
+      if (write == 3) begin
+        written_once = cap_write_time[REWRITE_PORT];
+      end
+    end
+    check_cap_sent(again_label, REWRITE_PORT + 1, written_first, closed);
+    check_cap_sent(once_label, REWRITE_PORT, written_once, closed);
+
+    // A bank with queued entries takes one in at least every other update
+    // slot, a third of the clocks, with both passes under way
+    moved = request_transfers + arrival_transfers - moved - writes;
+    $display("%s: bank %0d took %0d updates in %0d clocks", again_label, REWRITE_PORT / 2, moved, now - stretch);
+    if (4 * moved < now - stretch) begin
+      scoreboard.error(now, $sformatf("%s: bank %0d took only %0d updates in %0d clocks", again_label,
+                                      REWRITE_PORT / 2, moved, now - stretch));
+    end
+    traffic.flood_enabled = 1'b0;
+    follow_first_grants(GRANT_FOLLOW);
+    check_first_grants(once_label, REWRITE_PORT, even_sources, written_once, pairs_granted_limit(16));
+    check_first_grants(again_label, REWRITE_PORT + 1, ~even_sources, written_first, pairs_granted_limit(16));
+    wait_streams_idle(400);
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.release_held(s, REWRITE_PORT + s % 2);
+    end
+  endtask
+
+  // ==========================================================================
   // Counter limits and configuration writes against traffic
   // ==========================================================================
 
@@ -1231,6 +1451,33 @@ module credit_scheduler_tb;
     wait_quiet(4000);
     if (scoreboard.undrained(now) > 0) begin
       scoreboard.error(now, "credits of the deficit rounds never granted");
+    end
+  endtask
+
+  // The complement of the quanta above, so that every quantum bit is seen
+  // at 0 and at 1. Each pair holds one class past its quantum and a few
+  // credits of the next class, which keeps each port's round short.
+  task automatic complement_rounds();
+    int quanta [CLASSES] = '{1, 1, 125, 185, 165, 155, 126, 175};
+
+    pause_value = '1;
+    for (int c = 2; c < CLASSES; c++) begin
+      traffic.write_register(ADDRESS_QUANTUM + c, quanta[c]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int first;
+      first = 2 + p % 6;
+      traffic.write_register(ADDRESS_RATE + p, 8192);
+      traffic.write_register(ADDRESS_CAP + p, 1000);
+      traffic.send_request(p, p, first, quanta[first] + 5);
+      traffic.send_request(p, p, 2 + (p + 1) % 6, 3);
+    end
+    wait_streams_idle(400);
+    wait_clocks(CAP_PASS);
+    pause_value = '0;
+    wait_quiet(4000);
+    if (scoreboard.undrained(now) > 0) begin
+      scoreboard.error(now, "credits of the complement rounds never granted");
     end
   endtask
 
@@ -1340,6 +1587,130 @@ module credit_scheduler_tb;
     drain(5000);
     deficit_rounds();
     drain(5000);
+    complement_rounds();
+    drain(5000);
+    update_bursts();
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Update bursts to one bank
+  // ==========================================================================
+
+  localparam int BURST_PORT    = 14;
+  localparam int BURST_RECORDS = 6 * UPDATE_QUEUE_DEPTH + 12;
+  localparam int BURST_MIN     = 3 * UPDATE_QUEUE_DEPTH;
+
+  // The bank takes four updates in every six clocks, so over a burst its
+  // takes can run two ahead of two thirds of the records, and the hold can
+  // come up to 6 records after 3D. A later hold means a deeper queue than
+  // UPDATE_QUEUE_DEPTH states.
+  localparam int BURST_MAX     = 3 * UPDATE_QUEUE_DEPTH + 6;
+
+  task automatic wait_inputs_idle(int limit);
+    int start;
+    start = now;
+    while (traffic.req_queue.size() > 0 || traffic.arr_queue.size() > 0 || traffic.return_fifo.size() > 0 ||
+           req_valid || arr_valid) begin
+      @(posedge core_clk);
+      if (now - start > limit) begin
+        scoreboard.error(now, "input streams did not drain");
+        return;
+      end
+    end
+  endtask
+
+  // Records transferred on one stream before it is first held with valid
+  // high. Sampled between edges, where valid and ready are settled for the
+  // edge to come.
+  task automatic count_until_held(bit arrival, output int count, output int first_edge);
+    int start;
+    count      = 0;
+    first_edge = -1;
+    start      = now;
+    forever begin
+      bit valid;
+      bit ready;
+      @(negedge core_clk);
+      valid = arrival ? arr_valid : req_valid;
+      ready = arrival ? arr_ready : req_ready;
+      if (valid && ready) begin
+        if (count == 0) begin
+          first_edge = now + 1;
+        end
+        count++;
+      end else if (valid || count > 0 || now - start > 100) begin
+        break;
+      end
+    end
+  endtask
+
+  // One record a clock for one bank, of 0 or 1 credit, from idle, on one
+  // stream alone, starting once at every phase of the grant cycle. The
+  // port's grants are held at the sources during the request bursts, and
+  // the arrival bursts report them.
+  task automatic update_bursts();
+    string    label;
+    int       fewest;
+    int       most;
+    bit [5:0] phases;
+
+    traffic.write_register(ADDRESS_CAP + BURST_PORT, 4000);
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.return_hold[s][BURST_PORT] = 1'b1;
+    end
+    wait_inputs_idle(400);
+    wait_clocks(CAP_PASS + 60);
+
+    for (int stream = 0; stream < 2; stream++) begin
+      label  = stream == 0 ? "request bursts" : "arrival bursts";
+      fewest = 1 << 30;
+      most   = 0;
+      phases = '0;
+      for (int phase = 0; phase < 6; phase++) begin
+        int count;
+        int first_edge;
+
+        wait_inputs_idle(400);
+        wait_clocks(60);
+        while ((now - ready_edge) % 6 != phase) begin
+          wait_clocks(1);
+        end
+        for (int i = 0; i < BURST_RECORDS; i++) begin
+          int source;
+          int credits;
+          source  = traffic.random_range(0, SOURCES - 1);
+          credits = traffic.random_range(0, 1);
+          if (stream == 0) begin
+            traffic.send_request(source, BURST_PORT, traffic.random_range(0, CLASSES - 1), credits);
+          end else begin
+            credits = traffic.held[source][BURST_PORT] > 0 ? credits : 0;
+            traffic.held[source][BURST_PORT]     -= credits;
+            traffic.reported[source][BURST_PORT] += credits;
+            traffic.arr_queue.push_back(arrival_record(source, BURST_PORT, credits));
+          end
+        end
+        count_until_held(stream == 1, count, first_edge);
+        if (first_edge >= 0) begin
+          phases[(first_edge - ready_edge) % 6] = 1'b1;
+        end
+        fewest = count < fewest ? count : fewest;
+        most   = count > most ? count : most;
+        if (count < BURST_MIN || count > BURST_MAX) begin
+          scoreboard.error(now, $sformatf("%s: held after %0d records from clock %0d, expected %0d to %0d at UPDATE_QUEUE_DEPTH %0d",
+                                          label, count, first_edge, BURST_MIN, BURST_MAX, UPDATE_QUEUE_DEPTH));
+        end
+      end
+      $display("%s to one bank: held after %0d to %0d records over the six start phases, at least %0d required",
+               label, fewest, most, BURST_MIN);
+      if (phases != '1) begin
+        scoreboard.error(now, $sformatf("%s: start phases %b, all six required", label, phases));
+      end
+    end
+    wait_inputs_idle(400);
+    for (int s = 0; s < SOURCES; s++) begin
+      traffic.release_held(s, BURST_PORT);
+    end
   endtask
 
   // ==========================================================================
