@@ -415,3 +415,45 @@ The weaknesses known at release 1.1 are the following.
 - DRC ran on the windows that sign-off draws by default, and the grid check
   (``make grid-drc``) on the west and east columns of the die. Other windows
   were not checked with the deck.
+
+4. Bank update path repair
+==========================
+
+4.1 Change
+----------
+
+Commit 3fcd56d mends two faults that both revisions had since release 1.0.
+A cap write to a port whose pass was under way started the pass again from
+row 0, so cap writes closer together than a pass kept the port's later
+pairs on the old cap. Each port now has a pass of its own, a write gives it
+32 more steps from the row reached, and the passes of a bank's two ports
+take the pass steps in turn. A bank's credit came back two clocks after its
+entry left the queue, so the stream was held about two updates early. The
+bank's slot choice is now made a clock ahead, its pop reaches the ingest
+from a flip-flop in the clock of the take, and the queue holds
+``UPDATE_QUEUE_DEPTH`` + 2 entries. The interface's update bound becomes
+3D + 16 clocks at even depth and 3D + 17 at odd depth (28 at the delivered
+depth 4).
+
+4.2 Results
+-----------
+
+Runs full_12 and drop_12 built both revisions from commit 3fcd56d in the
+frozen outline and pins (*Runs full_12 and drop_12: the repaired update
+path*). The following table gives them against release 1.1.
+
+==========================================  =================  ==================  =================  ==================
+Figure                                      Base, full_11      Base, full_12       Drop, drop_11      Drop, drop_12
+==========================================  =================  ==================  =================  ==================
+Setup at SS, functional                     +83.1 ps           +58.2 ps            +11.6 ps           +23.5 ps
+Hold at FF                                  +5.5 ps            +4.5 ps             +7.7 ps            +6.9 ps
+Clock skew at SS (own check)                37.8 ps            42.9 ps             36.2 ps            38.0 ps
+Clock insertion at SS (own check)           268.0 ps           274.8 ps            276.7 ps           276.4 ps
+Power at TT (estimate)                      67.6 mW            67.95 mW            71.3 mW            71.79 mW
+Utilization at floorplan                    52.3%              54.0%               58.3%              60.4%
+Placed cells, final                         68,249             69,783              80,935             82,235
+==========================================  =================  ==================  =================  ==================
+
+The base misses the skew target at SS and its utilization band, both
+listed in ``signoff/pending``. The repair is not a release, since the base
+is not signed off.

@@ -847,11 +847,17 @@ Run             Content
                 outstanding counts of 31 pairs of a port in mid-traffic (the remaining
                 pair must still be served). Caps of both ports of every bank written
                 back to back with busy update queues must take effect within 256
-                clocks, and a bank must keep its update capacity during a pass.
+                clocks, and a bank must keep its update capacity during a pass. A
+                port whose cap is written every 21 clocks must have all 32 pairs
+                in force within 461 clocks of the first write, and a port written
+                once beside one written every 21 clocks within its bound.
 ``limits``      Class counters driven past 255 while the port is paused, oversized
                 arrival reports, chip identifier and quantum writes against
                 backlogged traffic, writes to unlisted addresses and discarded record
-                types, and deficit rounds with quanta of 70 to 130 on every bank.
+                types, deficit rounds with quanta of 70 to 130 on every bank and
+                with their complements, so every quantum bit is seen at 0 and 1, and
+                one record a clock to one bank on each stream alone from each phase
+                of the cycle, which must hold ready for 3D records at least.
 ``pacing``      Ports at several rates and bucket depths of 1 and 2 (the two-credit
                 rule after a match), and a port paused in random stretches.
 ``matching``    Exact matches of every cycle against the round-robin rules, in

@@ -62,6 +62,8 @@ drop_11     2198420  final      +11.6     0          +7.7   0         0         
 local_1     fd84a25  routing    n/r       n/r        n/r    n/r       36        n/r         n/r     route_trial.rst
                      ECO                                              (check)
 pp_trial    fd84a25  ECO cells  +13.8     0          +7.7   n/r       n/r       n/k         81,050  port_priority_trial.rst
+full_12     3fcd56d  final      +58.2     0          +4.5   0         0         9,142.7     69,783  full_12.rst
+drop_12     3fcd56d  final      +23.5     0          +6.9   0         0         10,424.2    82,235  full_12.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that

@@ -8,106 +8,83 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files. The final drop
 adds priority matching, and is built from the patches in `eco/` as its own
 flow in a copy (`eco/drop.mk`).
 
-![Final layout of runs full_10 and full_11, release 1.1's base](runs/credit_scheduler_full_10.png)
+![Final layout of run full_12, the base after the bank update path repair](runs/credit_scheduler_full_12.png)
 
-The picture is the base's final layout in run full_11, byte for byte that of
-run full_10 (the drop's is `runs/credit_scheduler_priority_drop_10.png`).
-Register files are dark blue, banks light blue, the matcher yellow in the
-centre region, the eligibility matrix red, the packer purple, the pacers
-green and the ingest orange.
+The picture is the base's final layout in run full_12 (the drop's is
+`runs/credit_scheduler_priority_drop_12.png`). Register files are dark blue,
+banks light blue, the matcher yellow in the centre region, the eligibility
+matrix red, the packer purple, the pacers green and the ingest orange.
 
 ## Status
 
-Release 1.1 is signed off in both revisions and is commit 2198420, with its
-documents and run records at commit 4a42bea. One `make signoff` from an empty
-`build/` on a clean clone of 2198420 built the base (run full_11) and the
-final drop (run drop_11) to GDS and judged each one with SIGNOFF PASS and the
-committed views reproduced byte for byte ([Runs full_11 and
-drop_11](runs/full_11.rst)). Every own check passes but the drop's
-utilization at floorplan, its listed miss.
+The figures below are from runs full_12 and drop_12: both revisions built
+to GDS from commit 3fcd56d in the frozen outline and pins, judged at commit
+8d5e2d3 ([Runs full_12 and drop_12](runs/full_12.rst)). The RTL at 3fcd56d
+mends two faults of the bank update path: a cap write now gives its port's
+pass 32 more steps from the row reached, the two ports' passes take turns,
+and each bank's queue holds two entries beyond `UPDATE_QUEUE_DEPTH` with
+its credit back at the edge that frees the entry.
 
-Release 1.1 gates the 32 register-file clock pins, and changes the RTL of
-`bank_memory` alone (commit b8e21e5). Release 1.0 is commit 44c5ca6 (runs
-full_5 and drop_5). A checkout of either commit rebuilds its release with
-`make signoff`. Both releases are described in the [Tephroite-SCH credit
-scheduler release notes](doc/releases.rst).
+The drop is signed off if its whole run with `--record` ends in SIGNOFF
+PASS (its trial passed every check but `record`); the base is not signed
+off. Open on the base, listed in `signoff/pending`:
 
-Release 1.2, per-port priority matching as an ECO on the drop's routed
-database, is in progress and not signed off. Its function is in
-`eco/port_priority*.patch` (register `PRIORITY_PORTS` at `0x0009`, one
-priority flag a port), and `make compare-port-priority` holds it clock by
-clock against release 1.1's drop in CI. The ECO stage
-(`eco/port_priority.mk`, block specification, section 11) adds the change's
-145 cells to run drop_11's final database, removes 30, moves none and
-leaves the wires of every other net as they were. On that database, before
-routing, sign-off's `equiv` (against the resynthesized patched RTL), `rtl`
-and `structure` pass, and `frozen` counts 145 cells added, 30 removed and
-none moved. Routing the 252 changed nets locally has not yet come clean,
-so no routed ECO database has been judged ([ECO trial of release
-1.2](runs/port_priority_trial.rst), [local routing on run
-drop_11](runs/route_trial.rst)). Open for release 1.2: clean local routing
-(review E3), the bench patch with the port-bit cases and the waits of
-review E1's case (review E4), and then one `make signoff` of the base, the
-drop and the ECO from an empty build. `make signoff` runs the ECO as a
-third chain once the drop's flow has ended, but has not been run with it.
+- core_clk skew 42.9 ps at SS against 40 ps (own clock check), from one
+  flip-flop placed 40 um from its gated leaf, which also stops the
+  `clock_leaf_delayed` fault of sign-off's `faults` check from being shown;
+- utilization 54.0% at floorplan against 52% within a point, since the
+  repair adds 275 um2 at synthesis in the frozen outline.
 
-Closed at release 1.1, for both revisions: every sign-off check, the drop's
-frozen outline, pins and pin order, the own checks of scan shift, four-state
-reset, Vt mix and the clock tree (skew, insertion and review G3's
-register-file window), and the base's floorplan targets. What is open is
-listed under Known weaknesses.
+Every other sign-off check and own check passes on both. Release 1.1 is
+commit 2198420 (runs full_11 and drop_11) and release 1.0 commit 44c5ca6;
+a checkout of either rebuilds it with `make signoff`. They are described in
+the [release notes](doc/releases.rst). Release 1.2, per-port priority
+matching as an ECO on the drop's routed database, is deferred: its RTL
+patches apply and `make compare-port-priority` passes in CI, but its ECO
+stage (`eco/port_priority.mk`) was built on run drop_11's database and runs
+at commit 2279f2f, and `make signoff` leaves it out.
 
 ## Targets and results
 
-Every figure is from one `make signoff` at commit 2198420 on an empty
-`build/`: run full_11 with its whole sign-off run signoff_13 for the base,
-run drop_11 with its whole sign-off run for the drop, and the bench, mutant
-and coverage runs of those runs (sign-off's record is `runs/signoff.csv`).
 Timing is sign-off's on extracted parasitics with 5% derates, at SS (0.63 V,
 100 C) unless a corner is named. Paths through the register files use their
 typical-only view with a 10% derate, so slack on them and the register
-files' share of power and IR drop are estimates. Release 1.0's figures are in
-this file at commit 44c5ca6 and in the release notes, section 3.5.
+files' share of power and IR drop are estimates.
 
-| Target | Required | Measured | State |
+| Target | Required | Base, run full_12 | Drop, run drop_12 |
 |---|---|---|---|
-| Core clock | 800 MHz, setup at SS with 40 ps uncertainty | worst setup slack +83.1 ps at SS, +197.0 ps at TT, +248.1 ps at FF in functional mode; +207.3 ps at SS in shift mode | met |
-| Matcher phases | 100 ps positive slack at placement | no path under 200 ps at placement | met |
-| Reference clock | 156.25 MHz, asynchronous | both crossings pass sign-off's `crossings` | met |
-| Scan shift | 100 MHz, full scan | 17 chains, core 511 to 512 flip-flops, each behind its port buffer; 8,357 scan enables on `scan_en`, the 32 register-file clock gates among them; shift simulation clean on the final netlist; setup met in shift mode at every corner | met |
-| Hold | 8 ps uncertainty, at SS and FF | +18.4 ps at SS, +13.9 ps at TT, +5.5 ps at FF | met |
-| Port budgets | inputs 650/500/450 ps, outputs 625/600 ps | in the SDC from the mean clock arrival, read again after the tree; no miss | met |
-| Outline | 3:2, wide side north | die 182.250 x 121.500 um, within the locked die-area goal | met, frozen |
-| Utilization | 52% at the start | 52.3% at floorplan, 52.4% final (60.9% with the register files) | met |
-| Routing layers | signals on M1 to M7 | M2 to M6, no router violation, no open or short | met |
-| Power grid and IR drop | M8 and M9, 3% per rail | VSS 1.04% (7.3 mV), VDD 0.91% (6.4 mV) at 67.6 mW (estimate) | met |
-| Power, release 1.1 | at most 70 mW on the locked workload at TT (goal) | 67.6 mW, 49.6 mW of it the register files with the 24 mW that sign-off adds to them (estimate) | met |
-| DRC | the kit's deck | no marker outside the stock classes in the windows that sign-off draws | met |
-| Vt mix | SLVT at most 28% of cells | 2.2% of 68,249 cells | met |
-| Register-file clock pins | no later than release 1.0 at SS and FF, nor more than 5 ps earlier at SS (review G3) | all 32 inside at both corners (own clock check) | met |
-| Grant cycle and latency | 6 clocks, 7 clocks | 6-clock cycle (`cycle_length`), records on the stream within 7 clocks of the last accept (`a_record_window`, `a_two_clock_wait`), in every bench run | met in RTL simulation |
-| Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | met |
-| Recovery after `grant_ready` low | a cycle within 7 clocks of the release (interface, section 5.2) | bound met after 24 holds at every phase of the cycle (run `recovery`) | met in RTL simulation |
-| Hand-off views | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDCs, chain map | written by `make views` for each revision; the LEF and the six Liberty models of each reproduced byte for byte in runs full_11 and drop_11 (`rebuilt`); SDCs of each mode and corner that need no sign-off file | met |
-| Cells | about 48,000 placed (first estimate) | 68,249 final at `UPDATE_QUEUE_DEPTH` 4, the lowest; corrected plan 65,495 at placement | over the first estimate, at the corrected plan |
-| Clock skew and insertion | 40 ps and 300 ps at SS | 37.8 ps and 268.0 ps over 8,221 sinks on sign-off's SS parasitics (own check); 32.5 ps and 168.5 ps at FF | met |
-| Final drop | same outline and pins, about 56%, 100 ps on the matcher phases at placement, at most 72 mW, every target of the specification | run drop_11: base's pins, order and outline (`frozen` passes); setup +11.6 ps at SS, +173.5 ps at TT, +249.2 ps at FF, +82.0 ps at SS in shift mode; hold +14.0 ps at SS, +7.7 ps at FF; worst slew 0.2599 ns, with no pin over the limit before the routing ECO stage; matcher phases +139.9 ps at placement; 71.3 mW at TT (estimate); 2,666 grants per 1,000 clocks at enable 0 and 1; SLVT 2.0%; IR VDD 1.00%, VSS 1.13% (estimate); skew 36.2 ps, insertion 276.7 ps, all 32 register-file pins inside G3's window; 58.3% at floorplan, 56.4% at placement, 59.6% final, centre 75.8% | met but the area budgets, which are listed with their cause |
-| Sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (signoff_13); `--release` 31 (release_3) | met |
-| Sign-off, drop | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (run drop_11); `--release` 32 (release_3p) | met |
+| Core clock | 800 MHz with 40 ps uncertainty | setup +58.2 ps SS, +210.8 TT, +278.1 FF; shift +242.0 SS | +23.5 ps SS, +191.0 TT, +265.5 FF; shift +67.5 SS |
+| Hold | 8 ps uncertainty, SS and FF | +25.0 ps SS, +4.5 ps FF | +24.3 ps SS, +6.9 ps FF |
+| Scan shift | 100 MHz, full scan | 17 chains, core 538 to 539, shift simulation clean | passes |
+| Outline and pins | 3:2, frozen | die 182.250 x 121.500 um | base's pins, order and outline (`frozen`) |
+| Utilization | 52% at the start, the drop near 56% | 54.0% at floorplan, 54.1% final: **open** | 60.4% at floorplan, 61.6% final: **open** (listed since release 1.0 at 58.1%) |
+| Routing, DRC, LVS | M1 to M7, the kit's deck | no router violation, no DRC marker outside the stock classes, LVS clean | same |
+| IR drop | 3% a rail | 1.00% worst rail (estimate) | 1.09% (estimate) |
+| Power | at most 70 mW base, 72 mW drop, at TT | 67.95 mW (estimate) | 71.79 mW (estimate) |
+| Vt mix | SLVT at most 28% | 2.28% of 69,783 cells | 2.10% of 82,235 cells |
+| Clock skew and insertion | 40 ps and 300 ps at SS | 42.9 ps and 274.8 ps: **open**; 36.1 ps at FF | 38.0 ps and 276.4 ps; 35.9 ps at FF |
+| Register-file clock pins | review G3's window | all 32 inside at SS and FF | all 32 inside |
+| Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | 2,666 |
+| Grant cycle and latency | 6 and 7 clocks | met in every bench run (assertions) | met |
+| Update queue | D updates beyond the bank's rate | held after 12 to 16 records at depth 4, at every phase (bench) | same |
+| Cap writes | in force within 256 clocks | 202 clocks in the reported case (bench) | same |
+| Cells | about 48,000 placed | 69,783 final at depth 4, the lowest: over the estimate | 82,235 |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | written by `make views`, committed in `views/` | same |
 
 ## Known weaknesses
 
 The release notes, section 3.7, give each item in full.
 
-- The drop misses two area budgets (block specification, section 9): 58.3%
-  at floorplan against about 56%, and a centre region near 75% against about
-  52% (run drop_11). The targets check fails on the first as the listed
-  miss, so `make signoff` ends with that one failing own check.
-- The cell count is 68,249 final (run full_11) against the first estimate
-  of about 48,000. The corrected plan is 65,495 at placement (block
-  specification, section 8).
+- The drop misses two area budgets (block specification, section 9): 60.4%
+  at floorplan against about 56%, and a centre region near 76% against about
+  52% (run drop_12). The targets check reports both revisions' utilization
+  as listed misses.
+- The cell count is 69,783 final (run full_12) against the first estimate
+  of about 48,000. The corrected plan of 65,495 at placement (block
+  specification, section 8) predates the repair, which adds about 1,400
+  placed cells.
 - The register file's view is typical-only and its power dominates the total
-  (49.6 of 67.6 mW in run full_11), so power and IR drop are estimates.
+  (49.6 of 67.95 mW in run full_12), so power and IR drop are estimates.
 - The timing models carry no derates, and the delivered SDCs hold the port
   budgets as numbers for their own database (integration notes, section 9.1).
 - The shift-mode reset paths to the ready and valid outputs are timed on the
@@ -119,9 +96,13 @@ The release notes, section 3.7, give each item in full.
   Icarus cannot compile the reference model.
 - Sign-off's `mutants` check lists mutants 11 and 92 (and 21 on the drop in
   some runs) as survivors, and `make formal` and `make formal-drop` prove them.
-- The latency bounds (32 clocks for an update, 12 for a configuration
-  write) are derived by hand and not proved, and run `recovery` catches the
-  fault of review finding R3 at one phase of the cycle only.
+  A quantum-bit mutant that survived the trial runs of full_12 and drop_12
+  is killed by the complement quanta of run `limits`.
+- The latency bounds (3D + 16 clocks for an update, 28 at depth 4, and 12
+  for a configuration write) are derived by hand and not proved, and run
+  `recovery` catches the fault of review finding R3 at one phase of the
+  cycle only. The bench checks the update queue at depth 4 alone; depths 8
+  and 12 were run by hand.
 - The drop's slew rests on a 25% repair margin at global routing, judged on
   runs drop_6 to drop_11 of one design (worst 0.2599 ns in run drop_11).
 - Channel copies of the clock tree are made only where loads lie behind a
@@ -192,13 +173,13 @@ scripts use.
 | `make views` | The hand-off views of a finished build (`flow/views.mk`), read back, with the SDC cases of `tests/cases` that must fail the read-back; another revision names its results, chain map and name |
 | `make -f eco/drop.mk drop-source drop-final drop-signoff` | The final drop applied to a copy under `build/drop`, its flow to GDS, and its views, whole sign-off run and own checks; `drop-grt` stops after global routing |
 | `make compare-port-priority` | The per-port priority drop against release 1.1's drop, every output at both edges of every clock in all drop bench runs, with port bits 0 against `PRIORITY` 0 and the reset value against `PRIORITY` 1, at 3 threads |
-| `make -f eco/port_priority.mk pp-source pp-synth pp-final pp-signoff` | Release 1.2: the drop's copy with the port priority patches under `build/port_priority`, its synthesis, the ECO stage on the drop's final database (cells, scan, clock, local routing) and the final stage, then its whole sign-off run and own checks |
+| `make -f eco/port_priority.mk pp-source pp-synth pp-final pp-signoff` | Release 1.2, outside `make signoff` and CI, built on run drop_11's database and run at commit 2279f2f: the drop's copy with the port priority patches under `build/port_priority`, its synthesis, the ECO stage on the drop's final database (cells, scan, clock, local routing) and the final stage, then its whole sign-off run and own checks |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` with an empty `HOME` passed in 22 min 8 s on a clean clone of
-commit fd84a25, on the 15-core machine with other jobs of a few
+`.ci/run` was not timed for the bank update path repair. It passed in
+22 min 8 s on a clean clone of commit fd84a25, on the 15-core machine with other jobs of a few
 threads beside it (load average 4 to 13). CI runs three lanes at once: the
 sign-off checks with the gating and port priority comparisons, the mutant
 proofs without their reach tasks, and the flow to global placement
