@@ -64,7 +64,27 @@ Sign-off
 Trial whole runs without ``--record`` (trial_base, trial_drop) passed every
 check but ``record``, whose figures had moved with the RTL, and, on the
 base, ``faults``. The whole runs with ``--record`` followed on the same
-databases. Their figures:
+databases. The drop's ended::
+
+    PASS  faults       3 of 3 items passed, 227 s
+    SIGNOFF PASS credit_scheduler_priority: 30 passed; not applicable: lock, antenna, levels, record
+
+The base's ended with every check passed but ``faults``::
+
+    ERROR faults       13 of 16 items passed, 1116 s
+    SIGNOFF FAIL credit_scheduler (not signed off): 28 passed; failed: faults; not applicable: lock, frozen, antenna, levels, record
+
+Three faults could not be shown. ``cap_without_pass`` no longer applied to
+the repaired ``bank_pipeline``, and now disables the cap write's 32 steps
+instead (run ``caps`` fails with it, by hand). The clean run of
+``targets_damaged`` failed on the listed utilization, since it called the
+targets check without the pending list, which it now reads. The third,
+``clock_leaf_delayed``, stands with the base's skew miss. The two mended
+faults were judged again in a run of ``faults`` alone at commit bbb98e7
+(15 of 16 faults shown, only clock_leaf_delayed left).
+
+Both mutant draws left survivors 11 and 92 alone, which the formal proofs
+cover. The figures:
 
 ==========================================  ==================  ==================
 Figure                                      Base, full_12       Drop, drop_12
@@ -83,9 +103,8 @@ Router violations, DRC markers              0, 0                0, 0
 Grants per 1,000 clocks                     2,666               2,666
 ==========================================  ==================  ==================
 
-The base's ``faults`` check fails on ``clock_leaf_delayed``. Its clean run
-is the own clock check on the placement estimate, which reads 44.5 ps of
-skew without the fault, so the fault cannot be seen to fail it alone.
+The clean run of ``clock_leaf_delayed`` is the own clock check on the
+placement estimate, which reads 44.5 ps of skew without the fault.
 
 Own checks
 ==========

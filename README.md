@@ -25,9 +25,10 @@ pass 32 more steps from the row reached, the two ports' passes take turns,
 and each bank's queue holds two entries beyond `UPDATE_QUEUE_DEPTH` with
 its credit back at the edge that frees the entry.
 
-The drop is signed off if its whole run with `--record` ends in SIGNOFF
-PASS (its trial passed every check but `record`); the base is not signed
-off. Open on the base, listed in `signoff/pending`:
+The drop is signed off: its whole run with `--record` ended in SIGNOFF
+PASS with 30 checks passed, and every own check passes but its listed
+utilization. The base is not signed off. Open on the base, listed in
+`signoff/pending`:
 
 - core_clk skew 42.9 ps at SS against 40 ps (own clock check), from one
   flip-flop placed 40 um from its gated leaf, which also stops the
@@ -35,7 +36,11 @@ off. Open on the base, listed in `signoff/pending`:
 - utilization 54.0% at floorplan against 52% within a point, since the
   repair adds 275 um2 at synthesis in the frozen outline.
 
-Every other sign-off check and own check passes on both. Release 1.1 is
+The base's whole run with `--record` passed every check but `faults`,
+which also could not apply `cap_without_pass` to the repaired bank and ran
+`targets_damaged` without the pending list; both were mended at commit
+bbb98e7, and a run of `faults` alone then showed 15 of 16, all but `clock_leaf_delayed` (run record). Every other sign-off check and own check passes on
+both. Release 1.1 is
 commit 2198420 (runs full_11 and drop_11) and release 1.0 commit 44c5ca6;
 a checkout of either rebuilds it with `make signoff`. They are described in
 the [release notes](doc/releases.rst). Release 1.2, per-port priority
@@ -57,6 +62,7 @@ files' share of power and IR drop are estimates.
 | Hold | 8 ps uncertainty, SS and FF | +25.0 ps SS, +4.5 ps FF | +24.3 ps SS, +6.9 ps FF |
 | Scan shift | 100 MHz, full scan | 17 chains, core 538 to 539, shift simulation clean | passes |
 | Outline and pins | 3:2, frozen | die 182.250 x 121.500 um | base's pins, order and outline (`frozen`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, `faults` failed (see Status) | SIGNOFF PASS, 30 checks passed |
 | Utilization | 52% at the start, the drop near 56% | 54.0% at floorplan, 54.1% final: **open** | 60.4% at floorplan, 61.6% final: **open** (listed since release 1.0 at 58.1%) |
 | Routing, DRC, LVS | M1 to M7, the kit's deck | no router violation, no DRC marker outside the stock classes, LVS clean | same |
 | IR drop | 3% a rail | 1.00% worst rail (estimate) | 1.09% (estimate) |
