@@ -1,19 +1,7 @@
 diff -ruN a/flow/config.mk b/flow/config.mk
 --- a/flow/config.mk
 +++ b/flow/config.mk
-@@ -53,6 +53,11 @@
- export SYNTH_ARGS              = -noabc
- export ADDER_MAP_FILE         :=
- 
-+# The port pacers map for area within the clock period, which brings the
-+# drop nearer the planned utilization in the frozen outline
-+# (flow/scripts/synth_area.tcl).
-+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_area.tcl
-+
- # ============================================================================
- # Floorplan
- # ============================================================================
-@@ -107,15 +112,15 @@
+@@ -114,15 +114,15 @@
  # buffer four levels above the register file's nearest leaf, where the
  # fastest buffer and gate come about 20 to 40 ps early on the estimate
  # (post_cts.tcl), and drives its own net to the gates beside the macro.
@@ -34,19 +22,6 @@ diff -ruN a/flow/config.mk b/flow/config.mk
  export REGFILE_CLOCK_AIM      = 1.0
  export REGFILE_GATE_STRENGTHS = x4DC x5p33DC x6p67DC x8DC
  export REGFILE_BUFFER_LEVEL   = 4
-diff -ruN a/flow/flow.mk b/flow/flow.mk
---- a/flow/flow.mk
-+++ b/flow/flow.mk
-@@ -58,7 +58,8 @@
-                    'import json; print(" ".join(json.load(open("design.json"))["files"]))')
- SYNTH_INPUTS    := $(FLOW_RTL) \
-                    constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
--                   flow/scripts/report_units.tcl
-+                   flow/scripts/report_units.tcl flow/scripts/synth_area.tcl \
-+                   flow/scripts/abc_area_recovery.script
- FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
-                    flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
-                    flow/scripts/report_floorplan.tcl
 diff -ruN a/flow/scripts/pre_grt.tcl b/flow/scripts/pre_grt.tcl
 --- a/flow/scripts/pre_grt.tcl
 +++ b/flow/scripts/pre_grt.tcl

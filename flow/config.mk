@@ -53,6 +53,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 
+# The port pacers map for area within the clock period
+# (flow/scripts/synth_area.tcl), 37 against 58 um2 a pacer in the drop's
+# trials, with their slowest path at 787 ps against the 1,250 ps period.
+# The repair of the bank update path took the base to 54.0% at floorplan
+# in the frozen outline (run full_12) without it.
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_area.tcl
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -128,6 +135,10 @@ export REGFILE_BUFFER_LEVEL   = 4
 # and the tree's channel copies alone gave the outer banks' pins as much
 # room between the corners, so the buffers stay beside their feeders.
 export REGFILE_BUFFER_REACH   = 0
+
+# Flip-flops further than this from their leaf buffer are brought to it
+# after the tree is built (clock_sinks.tcl), in um
+export CLOCK_SINK_REACH       = 20
 
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -58,7 +58,8 @@ FLOW_RTL        := $(shell cd $(FLOW_ROOT) && python3 -c \
                    'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS    := $(FLOW_RTL) \
                    constraints/credit_scheduler_flow.sdc constraints/credit_scheduler_func.sdc \
-                   flow/scripts/report_units.tcl
+                   flow/scripts/report_units.tcl flow/scripts/synth_area.tcl \
+                   flow/scripts/abc_area_recovery.script
 FLOORPLAN_INPUTS := flow/scripts/macro_placement.tcl flow/scripts/io_constraints.tcl \
                    flow/scripts/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/regions.tcl \
                    flow/scripts/report_floorplan.tcl
@@ -67,7 +68,7 @@ PLACE_INPUTS    := flow/scripts/repair_place.tcl flow/scripts/fence_release.tcl 
                    flow/scripts/layout_image.py
 CHECK_INPUTS    := flow/scripts/check_floorplan.tcl constraints/credit_scheduler_shift.sdc
 CTS_INPUTS      := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_channels.tcl \
-                   flow/scripts/scan_restitch.tcl \
+                   flow/scripts/clock_sinks.tcl flow/scripts/scan_restitch.tcl \
                    flow/scripts/clock_balance.tcl flow/scripts/regfile_clock.tcl flow/scripts/eco_regfile.tcl \
                    runs/regfile_clock_1_0_base.csv runs/regfile_clock_1_0_priority.csv
 ROUTE_INPUTS    := flow/scripts/pre_grt.tcl

@@ -144,6 +144,7 @@ dict for {inst_name gates} $regfiles {
 }
 global_connect
 
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # Port budgets count from the mean clock arrival at the registers, which is
