@@ -153,7 +153,7 @@ CHECK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
 CHECK_FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_FINAL_SPEF ?= $(BUILD)/signoff/credit_scheduler/parasitics
 CHECK_UTILIZATION ?= 52
-CHECK_LISTED      ?= base_area
+CHECK_LISTED      ?=
 CHECK_PENDING     ?= signoff/pending
 CHECK_STAGE       ?=
 CHECK_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_floorplan.odb
@@ -208,6 +208,12 @@ regfile-arrivals:
 	python3 scripts/regfile_clock_table.py --ss $(BUILD)/checks/arrivals/SS.csv \
 	  --ff $(BUILD)/checks/arrivals/FF.csv --source "$(ARRIVALS_SOURCE)" --out $(ARRIVALS_TABLE)
 
+# The listed-miss cases read a real row of the pending list, the drop's
+# utilization, against the base's database with its target moved three
+# points: the miss is reported open as listed, and fails once the row's
+# figure is lowered under the measured one.
+TARGETS_CASE_ROW := drop_area
+
 # Each check run on a damaged copy of the database must fail. The clock case
 # needs a database with a built tree, and the register file window cases a
 # final database with sign-off's parasitics, judged against its own
@@ -232,11 +238,15 @@ check-cases:
 	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) CHECK_LISTED= \
 	  > $(BUILD)/checks/targets_case/target.log 2>&1
 	grep 'FAIL: utilization .* at floorplan is not within' $(BUILD)/checks/targets_case/target.log
-	sed -E 's/^($(CHECK_LISTED) .*) [0-9]+\.[0-9]% at floorplan/\1 1.0% at floorplan/' signoff/pending \
+	$(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
+	  CHECK_LISTED=$(TARGETS_CASE_ROW) > $(BUILD)/checks/targets_case/open.log 2>&1
+	grep 'TARGETS OPEN: 1 listed miss' $(BUILD)/checks/targets_case/open.log
+	sed -E 's/^($(TARGETS_CASE_ROW) .*) [0-9]+\.[0-9]% at floorplan/\1 1.0% at floorplan/' signoff/pending \
 	  > $(BUILD)/checks/targets_case/pending_low
-	grep -q '^$(CHECK_LISTED) .* 1\.0% at floorplan' $(BUILD)/checks/targets_case/pending_low
+	grep -q '^$(TARGETS_CASE_ROW) .* 1\.0% at floorplan' $(BUILD)/checks/targets_case/pending_low
 	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
-	  CHECK_PENDING=$(BUILD)/checks/targets_case/pending_low > $(BUILD)/checks/targets_case/listed.log 2>&1
+	  CHECK_LISTED=$(TARGETS_CASE_ROW) CHECK_PENDING=$(BUILD)/checks/targets_case/pending_low \
+	  > $(BUILD)/checks/targets_case/listed.log 2>&1
 	grep 'FAIL: utilization .* at floorplan is not within' $(BUILD)/checks/targets_case/listed.log
 	! $(MAKE) check-targets CHECK_STAGE=place CHECK_LISTED=no_such_row > $(BUILD)/checks/targets_case/row.log 2>&1
 	grep 'TARGETS FAIL: signoff/pending has no row no_such_row' $(BUILD)/checks/targets_case/row.log

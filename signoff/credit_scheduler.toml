@@ -207,7 +207,7 @@ name    = "targets_damaged"
 needs   = ["build/flow/results/asap7/credit_scheduler/base/6_final.odb",
            "build/flow/results/asap7/credit_scheduler/base/2_floorplan.odb"]
 build   = "bash signoff/faults/damage_final.sh targets_damaged"
-command = "env CHECK_DB=build/flow/results/asap7/credit_scheduler/base/6_final.odb CHECK_STAGE=final CHECK_FLOORPLAN_DB=build/flow/results/asap7/credit_scheduler/base/2_floorplan.odb CHECK_CHAINS=build/flow/scan_chains_tree.txt CHECK_CONFIG=flow/config.mk CHECK_LISTED=base_area CHECK_PENDING=signoff/pending openroad -no_init -no_splash -threads 2 -exit scripts/check_targets.tcl"
+command = "env CHECK_DB=build/flow/results/asap7/credit_scheduler/base/6_final.odb CHECK_STAGE=final CHECK_FLOORPLAN_DB=build/flow/results/asap7/credit_scheduler/base/2_floorplan.odb CHECK_CHAINS=build/flow/scan_chains_tree.txt CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -threads 2 -exit scripts/check_targets.tcl"
 says    = "pin req_valid is on south"
 
 # Own clock check: eight buffers in front of one core clock leaf
