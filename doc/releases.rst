@@ -440,20 +440,27 @@ depth 4).
 
 Runs full_12 and drop_12 built both revisions from commit 3fcd56d in the
 frozen outline and pins (*Runs full_12 and drop_12: the repaired update
-path*). The following table gives them against release 1.1.
+path*). The base then missed its skew target at SS (42.9 ps) and its
+utilization band (54.0% at floorplan). With the RTL unchanged, the base's
+port pacers now map for area as the drop's do, flip-flops far from their
+leaf buffer are moved after the tree, and the base repairs slew with the
+drop's margin at global routing. Runs full_14 and drop_13 were built so and
+both are signed off (*Runs full_13, full_14 and drop_13: area and skew
+mended*). The following table gives them against release 1.1.
 
 ==========================================  =================  ==================  =================  ==================
-Figure                                      Base, full_11      Base, full_12       Drop, drop_11      Drop, drop_12
+Figure                                      Base, full_11      Base, full_14       Drop, drop_11      Drop, drop_13
 ==========================================  =================  ==================  =================  ==================
-Setup at SS, functional                     +83.1 ps           +58.2 ps            +11.6 ps           +23.5 ps
-Hold at FF                                  +5.5 ps            +4.5 ps             +7.7 ps            +6.9 ps
-Clock skew at SS (own check)                37.8 ps            42.9 ps             36.2 ps            38.0 ps
-Clock insertion at SS (own check)           268.0 ps           274.8 ps            276.7 ps           276.4 ps
-Power at TT (estimate)                      67.6 mW            67.95 mW            71.3 mW            71.79 mW
-Utilization at floorplan                    52.3%              54.0%               58.3%              60.4%
-Placed cells, final                         68,249             69,783              80,935             82,235
+Setup at SS, functional                     +83.1 ps           +18.3 ps            +11.6 ps           +18.0 ps
+Hold at FF                                  +5.5 ps            +5.4 ps             +7.7 ps            +4.2 ps
+Clock skew at SS (own check)                37.8 ps            37.5 ps             36.2 ps            36.6 ps
+Clock insertion at SS (own check)           268.0 ps           269.6 ps            276.7 ps           275.6 ps
+Power at TT (estimate)                      67.6 mW            67.96 mW            71.3 mW            71.78 mW
+Utilization at floorplan                    52.3%              52.0%               58.3%              60.4%
+Placed cells, final                         68,249             68,791              80,935             82,247
 ==========================================  =================  ==================  =================  ==================
 
-The base misses the skew target at SS and its utilization band, both
-listed in ``signoff/pending``. The repair is not a release, since the base
-is not signed off.
+The base's worst setup path at SS runs from the ``grant_ready`` input to a
+packer entry (+18.3 ps in run full_14). The drop's utilization miss
+stays listed in ``signoff/pending``. The repair is not yet a release:
+``signoff run --release`` was not run on these runs.

@@ -334,7 +334,7 @@ since global placement removes more area in synthesis buffers than its
 repair adds, and a higher placed figure means that the netlist grew. The
 final database may lie at most 2.0 points above its floorplan figure. This
 covers the clock tree and hold buffers (2.4 points in both runs) and the
-repair at global routing with the drop's slew margin and fanout split of
+repair at global routing with the slew margin and fanout split of
 section 7.3. The global routing stage added 0.85 points in its trial on run
 drop_5's tree database, against 0.39 in run drop_5, which takes the drop's
 rise to about 1.5 points. The last 0.5 points are left for differences in
@@ -635,11 +635,14 @@ Every pin is held to the kit's Liberty slew limit of 320 ps and to its
 capacitance limits, at SS and FF, on sign-off's extracted parasitics. The
 flow repairs slew before detailed routing, on its own estimate of each
 net, which takes the platform's resistance and capacitance for each layer
-over the global route. The base revision's flow repairs to the limit
-itself, and its sign-off passed with no pin over it (run full_5). The
-drop's flow splits signal nets to at most 32 loads ahead of global
-routing, and its repair at global routing works to 25% below the limit,
-that is to 240 ps on the estimate.
+over the global route. The base revision's flow repaired to the limit
+itself, and its sign-off passed with no pin over it up to run full_12.
+With its port pacers mapped for area (section 9), run full_13 kept 24 pins
+at FF over the limit after its routing ECO stage, up to 331 ps in
+sign-off's extraction, in two pacers and on four matcher nets. Both
+revisions' flows now split signal nets to at most 32 loads ahead of global
+routing, and their repair at global routing works to 25% below the limit,
+that is to 240 ps on the estimate, as the drop's has since run drop_5.
 
 The margin follows from the ratio of extracted to estimated slew, taken pin
 by pin at SS on run drop_5: the global-route estimate on its database
@@ -809,6 +812,13 @@ than one point from its target (section 4.1).
 The rest of the block outside the centre stays near 52%. Run drop_5, the
 drop's signed-off build, gives run drop_2's placement figures, and after its routing
 repairs ends at 59.2% outside the register files with the centre at 75.3%.
+
+The base's port pacers map for area in the same way since run full_13,
+because the repair of the bank update path (section 2.2) had taken the base
+to 54.0% at floorplan in the frozen outline (run full_12). Its synthesized
+cell area fell from 8,482 to 8,145 um2, and its floorplan figure to 52.0%
+(runs full_13 and full_14). Its repair at global routing then works to the
+drop's slew margin (section 7.3).
 
 10. Verification and sign-off
 =============================

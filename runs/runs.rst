@@ -64,6 +64,9 @@ local_1     fd84a25  routing    n/r       n/r        n/r    n/r       36        
 pp_trial    fd84a25  ECO cells  +13.8     0          +7.7   n/r       n/r       n/k         81,050  port_priority_trial.rst
 full_12     3fcd56d  final      +58.2     0          +4.5   0         0         9,142.7     69,783  full_12.rst
 drop_12     3fcd56d  final      +23.5     0          +6.9   0         0         10,424.2    82,235  full_12.rst
+full_13     9361098  final      +11.7     0          +3.6   0         n/r       8,846.9     67,833  full_13.rst
+full_14     2bf409b  final      +18.3     0          +5.4   0         0         8,975.3     68,791  full_13.rst
+drop_13     9361098  final      +18.0     0          +4.2   0         0         10,426.7    82,247  full_13.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -163,6 +166,14 @@ method on an exercise of 28 nets on the same database
 (``port_priority_trial.rst``, ``route_trial.rst``). Their timing is the
 estimate before routing, with run drop_11's parasitics on every untouched
 net.
+
+Runs full_12 and drop_12 built both revisions from the RTL of the bank
+update path repair (``full_12.rst``). Runs full_13 and drop_13 followed
+with the base's pacers mapped for area and the flip-flops far from their
+leaf buffer moved after the tree. Run full_13's timing figures are those
+of sign-off's timing group alone, which found 24 pins over the slew limit
+at FF, and run full_14 is run full_13 again from its tree database with the
+slew margin at global routing (``full_13.rst``).
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

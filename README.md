@@ -8,39 +8,38 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files. The final drop
 adds priority matching, and is built from the patches in `eco/` as its own
 flow in a copy (`eco/drop.mk`).
 
-![Final layout of run full_12, the base after the bank update path repair](runs/credit_scheduler_full_12.png)
+![Final layout of run full_14, the base after the bank update path repair](runs/credit_scheduler_full_14.png)
 
-The picture is the base's final layout in run full_12 (the drop's is
-`runs/credit_scheduler_priority_drop_12.png`). Register files are dark blue,
+The picture is the base's final layout in run full_14 (the drop's is
+`runs/credit_scheduler_priority_drop_13.png`). Register files are dark blue,
 banks light blue, the matcher yellow in the centre region, the eligibility
 matrix red, the packer purple, the pacers green and the ingest orange.
 
 ## Status
 
-The figures below are from runs full_12 and drop_12: both revisions built
-to GDS from commit 3fcd56d in the frozen outline and pins, judged at commit
-8d5e2d3 ([Runs full_12 and drop_12](runs/full_12.rst)). The RTL at 3fcd56d
-mends two faults of the bank update path: a cap write now gives its port's
-pass 32 more steps from the row reached, the two ports' passes take turns,
-and each bank's queue holds two entries beyond `UPDATE_QUEUE_DEPTH` with
-its credit back at the edge that frees the entry.
+Both revisions are signed off with the bank update path repair: SIGNOFF
+PASS with 29 checks passed on the base (run full_14) and 30 on the drop
+(run drop_13), in whole runs with `--record`, and every own check passes
+but the drop's listed utilization. The figures below are from those runs
+([Runs full_13, full_14 and drop_13](runs/full_13.rst)): the RTL of commit
+3fcd56d, the flow of commit 2bf409b for the base and of 9361098 for the
+drop (whose patched flow files are the same byte for byte at 2bf409b),
+judged at commits fd88dea (base) and 5727f44 (drop). The repair gives each
+port a cap pass of its own, which a cap write extends by 32 steps from the
+row reached, and holds two entries beyond `UPDATE_QUEUE_DEPTH` in each
+bank's queue, with the credit back at the edge that frees the entry. With
+the RTL unchanged, the base's port pacers map for area as the drop's do, a
+flip-flop more than 20 um from its leaf buffer is moved to it after the
+tree, and the base repairs slew at global routing with the drop's margin.
+That took back the base's utilization (54.0% at floorplan in run full_12,
+now 52.0%) and core clock skew (42.9 ps at SS, now 37.5 ps). Run full_14
+is run full_13 again from its tree database with the slew margin, and
+neither revision was rebuilt from an empty `build/` in one `make signoff`
+at the commits named.
 
-The drop is signed off: its whole run with `--record` ended in SIGNOFF
-PASS with 30 checks passed, and every own check passes but its listed
-utilization. The base is not signed off. Open on the base, listed in
-`signoff/pending`:
-
-- core_clk skew 42.9 ps at SS against 40 ps (own clock check), from one
-  flip-flop placed 40 um from its gated leaf, which also stops the
-  `clock_leaf_delayed` fault of sign-off's `faults` check from being shown;
-- utilization 54.0% at floorplan against 52% within a point, since the
-  repair adds 275 um2 at synthesis in the frozen outline.
-
-The base's whole run with `--record` passed every check but `faults`,
-which also could not apply `cap_without_pass` to the repaired bank and ran
-`targets_damaged` without the pending list; both were mended at commit
-bbb98e7, and a run of `faults` alone then showed 15 of 16, all but `clock_leaf_delayed` (run record). Every other sign-off check and own check passes on
-both. Release 1.1 is
+Open: the drop's utilization (60.4% at floorplan against about 56%, listed
+in `signoff/pending`), and `signoff run --release`, which was not run on
+these runs, so the repair is not yet a release. Release 1.1 is
 commit 2198420 (runs full_11 and drop_11) and release 1.0 commit 44c5ca6;
 a checkout of either rebuilds it with `make signoff`. They are described in
 the [release notes](doc/releases.rst). Release 1.2, per-port priority
@@ -56,25 +55,25 @@ Timing is sign-off's on extracted parasitics with 5% derates, at SS (0.63 V,
 typical-only view with a 10% derate, so slack on them and the register
 files' share of power and IR drop are estimates.
 
-| Target | Required | Base, run full_12 | Drop, run drop_12 |
+| Target | Required | Base, run full_14 | Drop, run drop_13 |
 |---|---|---|---|
-| Core clock | 800 MHz with 40 ps uncertainty | setup +58.2 ps SS, +210.8 TT, +278.1 FF; shift +242.0 SS | +23.5 ps SS, +191.0 TT, +265.5 FF; shift +67.5 SS |
-| Hold | 8 ps uncertainty, SS and FF | +25.0 ps SS, +4.5 ps FF | +24.3 ps SS, +6.9 ps FF |
-| Scan shift | 100 MHz, full scan | 17 chains, core 538 to 539, shift simulation clean | passes |
+| Core clock | 800 MHz with 40 ps uncertainty | setup +18.3 ps SS, +175.1 TT, +254.0 FF; shift +125.4 SS | +18.0 ps SS, +169.4 TT, +240.9 FF; shift +75.1 SS |
+| Hold | 8 ps uncertainty, SS and FF | +23.6 ps SS, +5.4 ps FF | +22.6 ps SS, +4.2 ps FF |
+| Scan shift | 100 MHz, full scan | 17 chains, core 538 to 539, shift simulation clean | 17 chains, core 573 to 574, clean |
 | Outline and pins | 3:2, frozen | die 182.250 x 121.500 um | base's pins, order and outline (`frozen`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, `faults` failed (see Status) | SIGNOFF PASS, 30 checks passed |
-| Utilization | 52% at the start, the drop near 56% | 54.0% at floorplan, 54.1% final: **open** | 60.4% at floorplan, 61.6% final: **open** (listed since release 1.0 at 58.1%) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
+| Utilization | 52% at the start, the drop near 56% | 52.0% at floorplan, 53.1% final | 60.4% at floorplan, 61.6% final: **open** (listed since release 1.0 at 58.1%) |
 | Routing, DRC, LVS | M1 to M7, the kit's deck | no router violation, no DRC marker outside the stock classes, LVS clean | same |
-| IR drop | 3% a rail | 1.00% worst rail (estimate) | 1.09% (estimate) |
-| Power | at most 70 mW base, 72 mW drop, at TT | 67.95 mW (estimate) | 71.79 mW (estimate) |
-| Vt mix | SLVT at most 28% | 2.28% of 69,783 cells | 2.10% of 82,235 cells |
-| Clock skew and insertion | 40 ps and 300 ps at SS | 42.9 ps and 274.8 ps: **open**; 36.1 ps at FF | 38.0 ps and 276.4 ps; 35.9 ps at FF |
+| IR drop | 3% a rail | 1.08% worst rail (estimate) | 1.05% (estimate) |
+| Power | at most 70 mW base, 72 mW drop, at TT | 67.96 mW (estimate) | 71.78 mW (estimate) |
+| Vt mix | SLVT at most 28% | 2.43% of 68,791 cells | 2.09% of 82,247 cells |
+| Clock skew and insertion | 40 ps and 300 ps at SS | 37.5 ps and 269.6 ps; 37.1 ps at FF | 36.6 ps and 275.6 ps; 34.7 ps at FF |
 | Register-file clock pins | review G3's window | all 32 inside at SS and FF | all 32 inside |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | 2,666 |
 | Grant cycle and latency | 6 and 7 clocks | met in every bench run (assertions) | met |
 | Update queue | D updates beyond the bank's rate | held after 12 to 16 records at depth 4, at every phase (bench) | same |
 | Cap writes | in force within 256 clocks | 202 clocks in the reported case (bench) | same |
-| Cells | about 48,000 placed | 69,783 final at depth 4, the lowest: over the estimate | 82,235 |
+| Cells | about 48,000 placed | 68,791 final at depth 4, the lowest: over the estimate | 82,247 |
 | Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | written by `make views`, committed in `views/` | same |
 
 ## Known weaknesses
@@ -83,14 +82,12 @@ The release notes, section 3.7, give each item in full.
 
 - The drop misses two area budgets (block specification, section 9): 60.4%
   at floorplan against about 56%, and a centre region near 76% against about
-  52% (run drop_12). The targets check reports both revisions' utilization
-  as listed misses.
-- The cell count is 69,783 final (run full_12) against the first estimate
+  52% (run drop_13). The targets check reports it as a listed miss.
+- The cell count is 68,791 final (run full_14) against the first estimate
   of about 48,000. The corrected plan of 65,495 at placement (block
-  specification, section 8) predates the repair, which adds about 1,400
-  placed cells.
+  specification, section 8) predates the repair.
 - The register file's view is typical-only and its power dominates the total
-  (49.6 of 67.95 mW in run full_12), so power and IR drop are estimates.
+  (49.6 of 67.96 mW in run full_14), so power and IR drop are estimates.
 - The timing models carry no derates, and the delivered SDCs hold the port
   budgets as numbers for their own database (integration notes, section 9.1).
 - The shift-mode reset paths to the ready and valid outputs are timed on the
@@ -102,15 +99,18 @@ The release notes, section 3.7, give each item in full.
   Icarus cannot compile the reference model.
 - Sign-off's `mutants` check lists mutants 11 and 92 (and 21 on the drop in
   some runs) as survivors, and `make formal` and `make formal-drop` prove them.
-  A quantum-bit mutant that survived the trial runs of full_12 and drop_12
-  is killed by the complement quanta of run `limits`.
+  A quantum-bit mutant that survived trial runs before run full_12 is
+  killed by the complement quanta of run `limits`.
 - The latency bounds (3D + 16 clocks for an update, 28 at depth 4, and 12
   for a configuration write) are derived by hand and not proved, and run
   `recovery` catches the fault of review finding R3 at one phase of the
   cycle only. The bench checks the update queue at depth 4 alone; depths 8
   and 12 were run by hand.
-- The drop's slew rests on a 25% repair margin at global routing, judged on
-  runs drop_6 to drop_11 of one design (worst 0.2599 ns in run drop_11).
+- Both revisions' slew rests on a 25% repair margin at global routing,
+  judged on runs drop_6 to drop_13 and on run full_14; without it, run
+  full_13 kept 24 pins at FF over the limit.
+- The base's setup slack at SS is +18.3 ps (run full_14), against +58.2 ps
+  before its pacers were mapped for area.
 - Channel copies of the clock tree are made only where loads lie behind a
   macro in x, and were judged on trials t1 and t2 and runs full_10 and drop_10.
 - The centre region holds the matrix and matcher at 45.8% rather than the
@@ -184,7 +184,8 @@ scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` was not timed for the bank update path repair. It passed in
+`.ci/run` was not timed locally for the bank update path repair; on the
+landing of commit c8bdc94 it passed in 14 min 6 s. Earlier, it passed in
 22 min 8 s on a clean clone of commit fd84a25, on the 15-core machine with other jobs of a few
 threads beside it (load average 4 to 13). CI runs three lanes at once: the
 sign-off checks with the gating and port priority comparisons, the mutant
