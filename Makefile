@@ -211,7 +211,8 @@ regfile-arrivals:
 # The listed-miss cases read a real row of the pending list, the drop's
 # utilization, against the base's database with its target moved three
 # points: the miss is reported open as listed, and fails once the row's
-# figure is lowered under the measured one.
+# figure is lowered under the measured one. The row's first figure at
+# floorplan is the one the check reads, so that is the one lowered.
 TARGETS_CASE_ROW := drop_area
 
 # Each check run on a damaged copy of the database must fail. The clock case
@@ -241,7 +242,7 @@ check-cases:
 	$(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \
 	  CHECK_LISTED=$(TARGETS_CASE_ROW) > $(BUILD)/checks/targets_case/open.log 2>&1
 	grep 'TARGETS OPEN: 1 listed miss' $(BUILD)/checks/targets_case/open.log
-	sed -E 's/^($(TARGETS_CASE_ROW) .*) [0-9]+\.[0-9]% at floorplan/\1 1.0% at floorplan/' signoff/pending \
+	sed -E 's/^($(TARGETS_CASE_ROW) [^%]*) [0-9]+\.[0-9]% at floorplan/\1 1.0% at floorplan/' signoff/pending \
 	  > $(BUILD)/checks/targets_case/pending_low
 	grep -q '^$(TARGETS_CASE_ROW) .* 1\.0% at floorplan' $(BUILD)/checks/targets_case/pending_low
 	! $(MAKE) check-targets CHECK_STAGE=place CHECK_UTILIZATION=$$(($(CHECK_UTILIZATION) - 3)) \

@@ -124,6 +124,15 @@ flip-flops, 9,367 scan enables), four-state reset and the Vt mix (SLVT
 (60.4% at floorplan). The clock check passes at SS (36.6 ps, 275.6 ps over
 9,215 sinks) and at FF (34.7 ps, 173.9 ps).
 
+``make check-cases`` ran on run full_14's databases at commit ecdc9df.
+Every case failed as it should up to the targets check's listed-miss case,
+whose step lowered the last figure at floorplan in the drop's pending row,
+while the check reads the first; the check then reported the miss open and
+the case stopped the list. The step now lowers the first figure, and that
+case and the missing-row case after it fail as they should.
+
+``.ci/run`` passed in 834 s on a clean clone of commit ecdc9df.
+
 What was not checked
 ====================
 
@@ -131,4 +140,4 @@ The drop's patched flow files were compared byte for byte with those that
 run drop_13 built from; its flow was not run again from commit 2bf409b.
 The per-port priority ECO (``eco/port_priority.mk``) was not run on run
 drop_13's database; its cell session was built on run drop_11's, at commit
-2279f2f. ``.ci/run`` was not run on the machine before the landing.
+2279f2f.

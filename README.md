@@ -184,8 +184,9 @@ scripts use.
 Build results go to `build/`, which may be a link to a cache folder. Stages
 follow a hash of their inputs, so a fresh checkout rebuilds only what changed.
 
-`.ci/run` was not timed locally for the bank update path repair; on the
-landing of commit c8bdc94 it passed in 14 min 6 s. Earlier, it passed in
+`.ci/run` passed in 13 min 54 s on a clean clone of commit ecdc9df, with
+`make check-cases` at one or two threads beside it, and in 14 min 6 s on the
+landing of commit c8bdc94. Earlier, it passed in
 22 min 8 s on a clean clone of commit fd84a25, on the 15-core machine with other jobs of a few
 threads beside it (load average 4 to 13). CI runs three lanes at once: the
 sign-off checks with the gating and port priority comparisons, the mutant
