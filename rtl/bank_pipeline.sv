@@ -72,17 +72,32 @@ module bank_pipeline #(
   // Update queue
   // ==========================================================================
 
-  // The queue holds two entries beyond UPDATE_QUEUE_DEPTH. A record
-  // transferred at an edge leaves the queue three edges later at the
-  // earliest, and in those three clocks the bank would have taken two
-  // updates at its rate, so the two entries hold the updates in transit and
-  // the bank absorbs UPDATE_QUEUE_DEPTH updates beyond its rate.
-  localparam int QUEUE_ENTRIES = UPDATE_QUEUE_DEPTH + 2;
+  // The queue holds one entry beyond UPDATE_QUEUE_DEPTH, and the ingest's
+  // update register for this bank serves as one more: it is written only
+  // when the ingest sends to this bank, and a record that meets a full queue
+  // waits there until the queue has room. A record leaves the queue three edges after
+  // its send at the earliest, and in those clocks the bank would have taken
+  // two updates at its rate, so the two hold the updates in transit and the
+  // bank absorbs UPDATE_QUEUE_DEPTH updates beyond its rate. The ingest
+  // gives the bank UPDATE_QUEUE_DEPTH + 2 credits.
+  localparam int QUEUE_ENTRIES = UPDATE_QUEUE_DEPTH + 1;
 
   logic              queue_valid;
-  logic              queue_last;
+  logic              queue_full;
   logic [17:0]       queue_entry;
   logic              queue_pop;
+  logic              queue_push;
+  logic              update_held;
+
+  assign queue_push = (update_valid | update_held) & ~queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_held <= 1'b0;
+    end else begin
+      update_held <= (update_valid | update_held) & ~queue_push;
+    end
+  end
 
   update_queue #(
     .ENTRIES     (QUEUE_ENTRIES)
@@ -90,11 +105,11 @@ module bank_pipeline #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_valid  (update_valid),
+    .push_valid  (queue_push),
     .push_entry  (update_entry),
     .pop         (queue_pop),
     .head_valid  (queue_valid),
-    .head_last   (queue_last),
+    .head_full   (queue_full),
     .head_entry  (queue_entry)
   );
 
@@ -104,14 +119,14 @@ module bank_pipeline #(
 
   logic              even_slot;
   logic              odd_slot;
+  logic              update_slot;
   logic              take_grant;
   logic              take_pass;
   logic              take_queue;
-  logic              pass_select;
 
-  logic [1:0][5:0]   pass_left;
-  logic [1:0][4:0]   pass_index;
-  logic              pass_port;
+  logic [6:0]        pass_left;
+  logic [5:0]        pass_row;
+  logic              pass_active;
   logic              pass_turn;
 
   logic [5:0]        read_row;
@@ -120,81 +135,67 @@ module bank_pipeline #(
 
   assign even_slot   = init_done & (phase == 3'd1);
   assign odd_slot    = init_done & (phase == 3'd2);
+  assign update_slot = init_done & (phase == 3'd3 | phase == 3'd4 | phase == 3'd5 | phase == 3'd0);
 
+  // Update slots alternate between the queue and the cap pass when both wait
   assign take_grant  = (even_slot & match_held[0]) | (odd_slot & match_held[1]);
+  assign take_pass   = update_slot & pass_active & (~queue_valid | pass_turn);
+  assign take_queue  = update_slot & queue_valid & ~take_pass;
   assign queue_pop   = take_queue;
-  assign update_pop  = take_queue;
-
-  // The slot of each update clock (c3 to c5 and c0) is chosen one clock
-  // ahead from the next values of its inputs, so that the pop leaves the
-  // bank in a flip-flop in the clock in which it is taken, and the ingest
-  // has the credit back at the edge that frees the entry. Update slots
-  // alternate between the queue and a cap pass when both wait, and the two
-  // ports' passes take the pass slots in turn when both run.
-  logic              update_slot_next;
-  logic              queue_valid_next;
-  logic [1:0][5:0]   pass_left_next;
-  logic [1:0]        pass_active_next;
-  logic              pass_port_next;
-  logic              pass_turn_next;
-  logic              take_pass_next;
-  logic              take_queue_next;
-  logic              pass_select_next;
-
-  assign update_slot_next = (init_done | (init_row == 6'd63)) &
-                            (phase == 3'd2 | phase == 3'd3 | phase == 3'd4 | phase == 3'd5);
-  assign queue_valid_next = update_valid | (queue_valid & ~(queue_last & take_queue));
-
-  // A cap write gives its port's pass 32 more steps from the row it has
-  // reached, so every row of the port is checked against the new cap within
-  // 32 steps of the write, however often the port is written.
-  for (genvar port = 0; port < 2; port++) begin : g_pass_left
-    assign pass_left_next[port]   = cap_write[port] ? 6'd32 :
-                                    pass_left[port] - {5'd0, take_pass & (pass_select == port[0])};
-    assign pass_active_next[port] = pass_left_next[port] != 6'd0;
-  end
-
-  assign pass_port_next   = take_pass ? ~pass_select : pass_port;
-  assign pass_turn_next   = (take_pass | take_queue) ? take_queue : pass_turn;
-  assign take_pass_next   = update_slot_next & (pass_active_next != 2'b00) & (~queue_valid_next | pass_turn_next);
-  assign take_queue_next  = update_slot_next & queue_valid_next & ~take_pass_next;
-  assign pass_select_next = (pass_active_next == 2'b11) ? pass_port_next : pass_active_next[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_pass   <= 1'b0;
-      take_queue  <= 1'b0;
-      pass_select <= 1'b0;
-      pass_left   <= '0;
-      pass_port   <= 1'b0;
-      pass_turn   <= 1'b0;
-    end else begin
-      take_pass   <= take_pass_next;
-      take_queue  <= take_queue_next;
-      pass_select <= pass_select_next;
-      pass_left   <= pass_left_next;
-      pass_port   <= pass_port_next;
-      pass_turn   <= pass_turn_next;
+      pass_turn <= 1'b0;
+    end else if (take_pass | take_queue) begin
+      pass_turn <= take_queue;
     end
   end
 
+  // The pop leaves the bank in a flip-flop one clock after the take; the
+  // ingest can send on the freed entry in that clock.
   always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      if (!rst_n) begin
-        pass_index[port] <= '0;
-      end else if (take_pass & (pass_select == port[0])) begin
-        pass_index[port] <= pass_index[port] + 5'd1;
-      end
+    if (!rst_n) begin
+      update_pop <= 1'b0;
+    end else begin
+      update_pop <= take_queue;
     end
   end
 
   assign read_row = even_slot ? {1'b0, source_held[0]} :
                     odd_slot  ? {1'b1, source_held[1]} :
-                    take_pass ? {pass_select, pass_index[pass_select]} :
+                    take_pass ? pass_row :
                                 queue_entry[16:11];
 
   assign read_request = take_grant | (take_queue & ~queue_entry[17]);
   assign read_credit  = take_grant | (take_queue & queue_entry[17]) | take_pass;
+
+  // ==========================================================================
+  // Cap pass
+  // ==========================================================================
+
+  // One pass walks the 64 rows of both ports in turn. A cap write to either
+  // port gives it 64 more steps from the row it has reached, so every row
+  // of the bank is checked against the caps in force within 64 steps of the
+  // last write, however often either port is written.
+  assign pass_active = (pass_left != 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_left <= '0;
+    end else if (cap_write != 2'b00) begin
+      pass_left <= 7'd64;
+    end else if (take_pass) begin
+      pass_left <= pass_left - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_row <= '0;
+    end else if (take_pass) begin
+      pass_row <= pass_row + 6'd1;
+    end
+  end
 
   // ==========================================================================
   // Execute stage registers

@@ -106,6 +106,7 @@ module credit_scheduler #(
   ) u_message_ingest (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .running         (port_rst_n_sync),
     .init_done       (bank_init_done),
     .req_valid       (req_valid),

@@ -7,6 +7,7 @@ module message_ingest #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              running,
   input  logic [7:0]        init_done,
 
@@ -33,8 +34,9 @@ module message_ingest #(
   output logic [31:0]       config_data
 );
 
-  // One credit for each entry of a bank's queue, which holds two entries
-  // beyond UPDATE_QUEUE_DEPTH for the updates in transit (bank_pipeline)
+  // One credit for each entry of a bank's queue, which holds one entry
+  // beyond UPDATE_QUEUE_DEPTH, and one for the bank's update register,
+  // which holds a record until the queue has room (bank_pipeline)
   localparam logic [3:0] CREDIT_RESET = 4'(UPDATE_QUEUE_DEPTH + 2);
 
   // ==========================================================================
@@ -139,8 +141,19 @@ module message_ingest #(
   logic [7:0]        arrival_to_bank;
   logic [7:0]        update_valid_next;
 
-  assign request_want = request_head_valid & ~request_head_config & (credit[request_bank] != 4'd0);
-  assign arrival_want = arrival_head_valid & (credit[arrival_bank] != 4'd0);
+  // A bank's pop comes from a flip-flop in the clock after the bank took the
+  // entry, which left the queue at the edge that began that clock, so a
+  // send in that clock may use the credit.
+  logic [7:0]        credit_free;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      credit_free[bank] = (credit[bank] != 4'd0) | update_pop[bank];
+    end
+  end
+
+  assign request_want = request_head_valid & ~request_head_config & credit_free[request_bank];
+  assign arrival_want = arrival_head_valid & credit_free[arrival_bank];
 
   // A bank takes one update a clock, so the two streams take turns when
   // they meet at one bank.
@@ -161,10 +174,10 @@ module message_ingest #(
   assign update_valid_next = request_to_bank | arrival_to_bank;
 
   // init_done comes from banks across the die, so it is registered on
-  // arrival. Each bank's pop comes from a flip-flop in the clock in which
-  // the bank takes the entry, so a credit is taken at the send and given
-  // back at the edge that frees the entry: the credits and the entries in
-  // flight and in the queue always add up to the queue's depth.
+  // arrival. A credit is taken at the send and given back in the clock after
+  // the one that freed the entry: the credits, the pops on their way back,
+  // the records in the update register and the entries in the queue always
+  // add up to UPDATE_QUEUE_DEPTH + 2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_all      <= 1'b0;
@@ -189,12 +202,34 @@ module message_ingest #(
     for (int bank = 0; bank < 8; bank++) begin
       if (!rst_n) begin
         update_valid[bank] <= 1'b0;
-        update_entry[bank] <= '0;
       end else begin
         update_valid[bank] <= update_valid_next[bank];
-        update_entry[bank] <= arrival_to_bank[bank] ? arrival_entry : request_entry;
       end
     end
+  end
+
+  // Each bank's update register is written only by a send to the bank, and
+  // holds its record until the bank's queue takes it.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_update_entry
+    logic        entry_clk;
+    logic [17:0] value;
+
+    clock_gate u_clock_gate (
+      .clk          (clk),
+      .enable       (~rst_n | update_valid_next[bank]),
+      .test_enable  (scan_en),
+      .gated_clk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= arrival_to_bank[bank] ? arrival_entry : request_entry;
+      end
+    end
+
+    assign update_entry[bank] = value;
   end
 
   // ==========================================================================
@@ -290,7 +325,7 @@ module message_ingest #(
       a_request_slot_room: assert (!(request_slot_valid[1] && !request_pop && request_pin_taken));
       a_arrival_slot_room: assert (!(arrival_slot_valid[1] && !arrival_pop && arrival_pin_taken));
       for (int bank = 0; bank < 8; bank++) begin
-        a_credit_held: assert (!(update_valid_next[bank] && credit[bank] == 4'd0));
+        a_credit_held: assert (!(update_valid_next[bank] && credit[bank] == 4'd0 && !update_pop[bank]));
         a_credit_bound: assert (credit[bank] <= CREDIT_RESET);
       end
     end

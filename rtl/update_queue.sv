@@ -12,7 +12,7 @@ module update_queue #(
   input  logic [17:0] push_entry,
   input  logic        pop,
   output logic        head_valid,
-  output logic        head_last,
+  output logic        head_full,
   output logic [17:0] head_entry
 );
 
@@ -56,7 +56,7 @@ module update_queue #(
   end
 
   assign head_valid = (count != '0);
-  assign head_last  = (count == COUNT_WIDTH'(1));
+  assign head_full  = (count == FULL_COUNT);
   assign head_entry = entry[read_pointer];
 
   // ==========================================================================
@@ -97,7 +97,8 @@ module update_queue #(
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      // The sender holds a credit for every entry, so a full queue takes no push
+      // The sender holds a credit for every entry and its update register,
+      // and the register keeps a record that meets a full queue
       no_overflow: assert (~push_valid | (count != FULL_COUNT));
       no_underflow: assert (~pop | head_valid);
     end
