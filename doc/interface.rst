@@ -263,19 +263,19 @@ pause, and its grant word is sent.
 5.6 Caps
 --------
 
-A cap write makes the port's bank pass over the port's 32 pairs and
-recompute whether each is below the new cap. Pass steps and queued updates
-take turns at the bank's update slots, and the passes of the bank's two ports
-take the pass steps in turn. A cap write therefore takes effect for every
-pair of the port within 256 clocks, even with a full update queue and
-whatever writes follow to either port of the bank. Until then, a pair whose
+A cap write makes the port's bank pass over its 64 pairs, those of both its
+ports, and recompute whether each is below the cap of its port. Pass steps
+and queued updates take turns at the bank's update slots. A cap write
+therefore takes effect for every pair of the port within 256 clocks, even
+with a full update queue and whatever writes follow to either port of the
+bank. Until then, a pair whose
 cap was lowered below its outstanding count can still be matched, and that
 grant is dropped at the check of section 5.3. A pair whose cap was raised
 becomes eligible without any further request or arrival report.
 
-A cap write to a port whose pass is under way gives the pass 32 more steps
-from the row it has reached. Until the pass reaches them, the port's other
-pairs keep the eligibility of their last check.
+A cap write to either port of a bank whose pass is under way gives the pass
+64 more steps from the row it has reached. Until the pass reaches them, the
+bank's other pairs keep the eligibility of their last check.
 
 6. Ordering and contention
 ==========================
@@ -321,8 +321,8 @@ while the ingest can hold every record offered, so at most one record of the
 same stream is ahead of a transferred record, and that record is at the head
 of its stream in the clock before the transfer at the latest. A record at the
 head waits for a credit of its bank. The bank's queue and the ingest's update
-register hold D + 2 entries less the bank's credits, and a credit returns at
-the edge at which its entry leaves the queue. A bank with queued entries
+register hold D + 2 entries less the bank's credits, and a credit can be
+used from the edge at which its entry leaves the queue. A bank with queued entries
 takes one in at least every other update slot, even during a cap pass, so at
 the slowest its credits return 2 and 4 clocks apart in turn. The head, which
 shares them with the other stream, takes the second and is sent within 5

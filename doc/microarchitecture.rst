@@ -92,12 +92,16 @@ Signal                         From, to                Meaning
 =============================  ======================  ===============================================================
 ``update_valid[b]``,           ingest, bank ``b``      One update for bank ``b`` this clock. Entry bits: 17 kind
 ``update_entry[b][17:0]``                              (0 request, 1 arrival), 16:11 row, 10:8 class, 7:0 credits.
-                                                       The row is ``{port[0], source}``.
-``update_pop[b]``              bank ``b``, ingest      Bank ``b`` takes its queue head in this clock, and the entry
-                                                       leaves at the coming edge. The ingest keeps a credit counter
-                                                       per bank, starting at the queue's ``UPDATE_QUEUE_DEPTH`` + 2
-                                                       entries, takes a credit at each send, gives it back at that
-                                                       edge, and sends only with a credit in hand.
+                                                       The row is ``{port[0], source}``. The entry register loads
+                                                       only at a send to bank ``b`` and keeps its record until the
+                                                       bank's queue takes it.
+``update_pop[b]``              bank ``b``, ingest      Bank ``b`` took its queue head in the clock before, and the
+                                                       entry left at the edge that began this clock. The ingest
+                                                       keeps a credit counter per bank, starting at
+                                                       ``UPDATE_QUEUE_DEPTH`` + 2 (the queue's entries and the
+                                                       update register), takes a credit at each send, and sends
+                                                       with a credit in hand or in a clock of ``update_pop``, whose
+                                                       credit the counter takes back at the coming edge.
 ``init_done[b]``               bank ``b``, ingest,     Bank ``b`` has cleared all 64 rows of both memories.
                                matcher                 Nothing is accepted and no cycle starts until all 8 are 1.
 ``config_valid``, address,     ingest, registers       One configuration write this clock
@@ -163,19 +167,21 @@ every message after a grant-done reflects the state after the grant.
 A bank performs one operation a clock, fixed by ``phase``: the even port's
 grant reads in c1, the odd port's grant in c2, and updates read in c3, c4, c5
 and c0. A grant slot with no match stays idle. An update slot takes, in
-turn, the next queued update or the next step of a cap pass, when both are
-waiting. The choice of each update slot is made one clock ahead from the
-next values of the queue count and the pass state, and held in flip-flops
-(``take_queue``, ``take_pass``). ``update_pop`` is the ``take_queue``
-flip-flop itself, so it crosses the die to the ingest from a register in the
-clock in which the bank takes the entry.
+turn, the next queued update or the next step of the cap pass, when both
+are waiting. ``update_pop`` is registered from the take, so it crosses the
+die to the ingest from a flip-flop in the clock after the bank took the
+entry, and the ingest may send on it in that clock.
 
-The queue holds ``UPDATE_QUEUE_DEPTH`` + 2 entries. A record transferred at
-an edge can leave the queue three edges later at the earliest, and at its
-rate of two updates in three clocks the bank would have taken two updates in
-that time, so the two entries beyond the depth hold the updates in transit
-and the bank absorbs ``UPDATE_QUEUE_DEPTH`` updates beyond its rate before
-the ingest holds a stream (*Tephroite-SCH block specification*, section 2.2).
+The queue holds ``UPDATE_QUEUE_DEPTH`` + 1 entries, and the ingest's update
+register for the bank holds one record more: it loads only at a send to the
+bank, behind a clock gate of its own, and a record that meets a full queue
+stays in it, marked by the bank's ``update_held`` flip-flop, until the queue
+has room. A record transferred at an edge can leave the queue three edges
+later at the earliest, and at its rate of two updates in three clocks the
+bank would have taken two updates in that time, so these two hold the
+updates in transit and the bank absorbs ``UPDATE_QUEUE_DEPTH`` updates
+beyond its rate before the ingest holds a stream (*Tephroite-SCH block
+specification*, section 2.2).
 
 Each operation reads its row in one clock and writes it back at the end of
 the next. The memory is never used for a read and a write of one row at the
@@ -194,23 +200,25 @@ outstanding count, updates the deficits, and registers the grant record and
 a grant-done message. If the check fails, nothing is written, a grant-done
 message carries the pair's present eligibility, and ``refund`` is pulsed.
 
-A cap pass reads the credit memory row of the port's pairs one a step,
-recomputes ``below_cap``, and sends a plain message for each. Each port has
-a pass of its own, with a row index and a count of steps left. A cap write
-sets the count to 32 and leaves the index where it is, so the pass goes on
-from the row it has reached and reads every row of the port after the last
-write. When both ports of a bank have a pass under way, they take the pass
-steps in turn, so writes to one port never hold back the other. The cap is
-registered with each operation as it reads, so a grant check or pass step
-uses the cap of one clock earlier.
+A cap pass reads the credit memory rows of the bank's 64 pairs one a step,
+recomputes ``below_cap``, and sends a plain message for each. A bank has one
+pass, with a row index over both ports and a count of steps left. A cap
+write to either port sets the count to 64 and leaves the index where it is,
+so the pass goes on from the row it has reached and reads every row of the
+bank after the last write, and writes to one port never hold back the
+other. The cap is registered with each operation as it reads, so a grant
+check or pass step uses the cap of one clock earlier.
 
-With a full update queue, update slots go to the queue and to a pass in
-turn, and with both passes under way each port gets one step every 6
-clocks. The write's pulse reaches the bank one clock after the register, the
-first step reads within 8 clocks more, the 31 steps after it take 186
+With a full update queue, update slots go to the queue and to the pass in
+turn, so the pass takes two steps in every 6 clocks, 2 and 4 clocks apart.
+The write's pulse reaches the bank one clock after the register, the first
+step reads within 4 clocks more, the 63 steps after it take at most 190
 clocks, and the last flag is written 2 clocks after its read, so every pair
 is checked against a cap within 197 clocks of the write, against the 256 of
-the interface specification.
+the interface specification. In simulation at depths 4, 5, 8 and 12 the
+flag of the last pair reached the matrix at most 202 clocks after the
+write's transfer, which includes the 7 clocks to the register and 2 from the
+flag to the matrix.
 
 7. Pacers and reference time
 ============================

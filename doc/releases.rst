@@ -422,18 +422,19 @@ The weaknesses known at release 1.1 are the following.
 4.1 Change
 ----------
 
-Commit 3fcd56d mends two faults that both revisions had since release 1.0.
-A cap write to a port whose pass was under way started the pass again from
-row 0, so cap writes closer together than a pass kept the port's later
-pairs on the old cap. Each port now has a pass of its own, a write gives it
-32 more steps from the row reached, and the passes of a bank's two ports
-take the pass steps in turn. A bank's credit came back two clocks after its
-entry left the queue, so the stream was held about two updates early. The
-bank's slot choice is now made a clock ahead, its pop reaches the ingest
-from a flip-flop in the clock of the take, and the queue holds
-``UPDATE_QUEUE_DEPTH`` + 2 entries. The interface's update bound becomes
-3D + 16 clocks at even depth and 3D + 17 at odd depth (28 at the delivered
-depth 4).
+Commits 3fcd56d and 78e034a mend two faults that both revisions had since
+release 1.0. A cap write to a port whose pass was under way started the pass
+again from row 0, so cap writes closer together than a pass kept the port's
+later pairs on the old cap. Each bank now has one pass over the rows of both
+its ports, and a cap write to either port gives it 64 more steps from the
+row reached. A bank's credit came back two clocks after its entry left the
+queue, so the stream was held about two updates early. The ingest now sends
+on a bank's pop in the clock in which it arrives, the queue holds
+``UPDATE_QUEUE_DEPTH`` + 1 entries, and the ingest's update register for the
+bank keeps a record that meets a full queue, so the bank holds D + 2
+records and a stream into one bank is held after 3D records at the
+earliest. The interface's update bound becomes 3D + 16 clocks at even depth
+and 3D + 17 at odd depth (28 at the delivered depth 4).
 
 4.2 Results
 -----------

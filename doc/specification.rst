@@ -102,8 +102,8 @@ Offered load, one bank, peak       1/clock      One update a bank a clock from t
                                                 (units description, section 3)
 Offered load, one bank, sustained  0.244/clock  2 ports, one record and one report for each
                                                 credit at 0.0610 credits a clock
-Cap pass of one port, queue full   96 clocks    32 steps alternating with 32 updates, 4 slots
-                                                in 6 clocks, and 192 clocks for both ports
+Cap pass of one bank, queue full   192 clocks   64 steps over both ports alternating with 64
+                                                updates, 4 slots in 6 clocks
 =================================  ===========  ===============================================
 
 The sustained load uses 37% of a bank's capacity even with one credit in
@@ -113,18 +113,21 @@ the stream. With one bank offered one update a clock, the backlog grows by a
 third of an update a clock, so the stream is held after 3D records at the
 earliest and the queue drains in 1.5D clocks. A record transferred at an
 edge leaves the queue three edges later at the earliest, and in those three
-clocks the bank would have taken two updates at its rate. The queue
-therefore holds D + 2 entries, with one credit each, and the two beyond D
-hold the updates in transit. Each entry is 18 bits. The following table gives
-the accepted range, with the flop area from the scan flop ``SDFHx1`` at
-0.3645 um2 (an estimate that leaves out the read multiplexers).
+clocks the bank would have taken two updates at its rate. The bank
+therefore holds D + 2 records, with one credit each, and the two beyond D
+hold the updates in transit: its queue holds D + 1 entries, and the ingest's
+update register for the bank, which keeps a record that meets a full queue,
+holds the other. Each entry is 18 bits. The following table gives the
+accepted range, with the flop area from the scan flop ``SDFHx1`` at 0.3645
+um2 (an estimate that leaves out the read multiplexers and the update
+registers, 144 flops at every depth).
 
 =====  =======  ======================  ============  ===========  ===========
 Depth  Entries  Burst before hold       Drain time    Queue flops  Flop area
 =====  =======  ======================  ============  ===========  ===========
-4      6        12 clocks, 12 updates   6 clocks      864          315 um2
-8      10       24 clocks, 24 updates   12 clocks     1,440        525 um2
-12     14       36 clocks, 36 updates   18 clocks     2,016        735 um2
+4      5        12 clocks, 12 updates   6 clocks      720          262 um2
+8      9        24 clocks, 24 updates   12 clocks     1,296        472 um2
+12     13       36 clocks, 36 updates   18 clocks     1,872        682 um2
 =====  =======  ======================  ============  ===========  ===========
 
 Each step of four entries moves the cell area by about 3% and the
@@ -210,7 +213,8 @@ file is clocked during shift.
 Gated clock                        Gates  Cell                 Enable
 =================================  =====  ===================  ==============================
 Configuration registers, by group  55     ``ICGx1``, RVT       write to the group
-Update queue entries               48     ``ICGx1``, RVT       push into the entry
+Update queue entries               40     ``ICGx1``, RVT       push into the entry
+Ingest update registers            8      ``ICGx1``, RVT       send to the register's bank
 Packer buffer entries              48     ``ICGx1``, RVT       write of the entry
 Register file ``rclk``             16     DC family, 4 to 8    exact read enable
 Register file ``wclk``             16     DC family, 4 to 8    superset of the write enable

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a277223..29d0042 100644
+index 8d6ef5d..d84fd5c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -156,16 +156,17 @@ Registers are written by configuration records only and cannot be read back.
@@ -42,7 +42,7 @@ index a277223..29d0042 100644
  
  5. Operation
  ============
-@@ -287,14 +291,25 @@ pairs keep the eligibility of their last check.
+@@ -287,14 +291,25 @@ bank's other pairs keep the eligibility of their last check.
  5.7 Priority matching
  ---------------------
  

@@ -29,8 +29,8 @@
  Every pointer is 0 after a core reset. The first grants after a reset
  therefore go to the lowest-numbered eligible source of each port, and each
 @@ -277,6 +284,58 @@
- from the row it has reached. Until the pass reaches them, the port's other
- pairs keep the eligibility of their last check.
+ 64 more steps from the row it has reached. Until the pass reaches them, the
+ bank's other pairs keep the eligibility of their last check.
  
 +5.7 Priority matching
 +---------------------

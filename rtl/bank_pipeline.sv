@@ -589,6 +589,10 @@ module bank_pipeline #(
       // Grants execute in c2 for the even port and in c3 for the odd port
       grant_even_slot: assert (~op_grant | op_row[5] | (phase == 3'd2));
       grant_odd_slot: assert (~op_grant | ~op_row[5] | (phase == 3'd3));
+
+      // The ingest sends the bank no record while its update register keeps
+      // one that the queue has not taken
+      update_kept: assert (~(update_valid & update_held));
     end
   end
 `endif
