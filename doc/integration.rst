@@ -319,8 +319,19 @@ so it is held low in functional mode.
 7. Delivery state
 =================
 
-What can be handed over is release 1.1 (commit 2198420), described in this
-section. It gates each register-file clock pin (block specification,
+The repository holds both revisions with the bank update path repaired and
+mended for area (commits 3fcd56d and 78e034a, release notes section 4), which
+is not a release and not signed off. Runs full_15 and drop_14, one ``make
+signoff`` of both revisions from an empty build folder on a clean clone of
+commit 3866336, built them to GDS in the frozen outline and pins, and both
+whole sign-off runs ended in SIGNOFF FAIL (*Runs full_15 and drop_14: the
+update path mended for area*). ``views/NAME`` holds the LEF and Liberty
+models of runs full_14 and drop_13, the repaired RTL's layouts before the
+mend, which were signed off; they are not the views of the present RTL, and
+are replaced once a layout of it is signed off.
+
+What can be handed over signed off is release 1.1 (commit 2198420),
+described in the rest of this section and in sections 8 and 9. It gates each register-file clock pin (block specification,
 section 5.2) and changes no pin, outline, macro placement, grid or bump map
 of release 1.0 (commit 44c5ca6), which a checkout of that commit rebuilds
 with ``make signoff``. Runs full_11 and drop_11, one ``make signoff`` of
@@ -329,12 +340,13 @@ both revisions from an empty build folder on a clean clone of commit
 sign-off run ends in SIGNOFF PASS, with 30 and 31 checks passed and the
 committed views reproduced byte for byte, and every own check passes but
 the drop's utilization at floorplan, its listed miss (``runs/full_11.rst``).
-``views/NAME`` holds the LEF and the Liberty models of both modes of runs
-full_11 and drop_11; the LEFs equal release 1.0's.
+Release 1.1 delivers the LEF and the Liberty models of both modes of runs
+full_11 and drop_11 (``views/NAME`` at commit 2198420); the LEFs equal
+release 1.0's.
 
-The RTL was frozen at commit 1373e5a, and the outline with it; release 1.1
-changes ``bank_memory`` alone (commit b8e21e5). What can be handed over is
-given in the following table.
+For release 1.1 the RTL was frozen at commit 1373e5a, and the outline with
+it; release 1.1 changes ``bank_memory`` alone (commit b8e21e5). What it
+hands over is given in the following table.
 
 ==========================================  ===================================================
 Item                                        State
@@ -461,7 +473,9 @@ where NAME is ``credit_scheduler`` for the base revision and
 ``credit_scheduler_priority`` for the drop. The views are given in the
 following table. Each whole sign-off run checks that the build reproduces
 the LEF abstract and the six Liberty models committed in ``views/NAME``;
-runs full_11 and drop_11 reproduced them byte for byte.
+runs full_11 and drop_11 reproduced release 1.1's byte for byte. The
+repository now holds those of runs full_14 and drop_13 (section 7), and the
+figures of this section are release 1.1's.
 
 =============================  =============================  =========================================
 View                           File                           Source

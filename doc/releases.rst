@@ -465,3 +465,15 @@ The base's worst setup path at SS runs from the ``grant_ready`` input to a
 packer entry (+18.3 ps in run full_14). The drop's utilization miss
 stays listed in ``signoff/pending``. The repair is not yet a release:
 ``signoff run --release`` was not run on these runs.
+
+Commit 78e034a mends the repair's area, and runs full_15 and drop_14, one
+``make signoff`` from an empty build folder at commit 3866336, built both
+revisions with it (*Runs full_15 and drop_14: the update path mended for
+area*). The base has setup +21.0 ps at SS, hold +4.4 ps at FF, 67.37 mW
+(estimate), 51.2% at floorplan and 68,476 placed cells; the drop +16.2 ps,
++5.2 ps, 71.06 mW (estimate), 59.1% at floorplan and 80,353 cells. Neither
+is signed off: both whole sign-off runs fail ``rebuilt``, since
+``views/`` still holds the views of runs full_14 and drop_13, the base's
+also ``faults`` on the clock estimate of ``clock_leaf_delayed``, both clock
+checks fail on register-file clock pins and the drop's also on core skew
+(43.3 ps at SS), and the drop's targets check fails above its listed 58.3%.

@@ -67,6 +67,8 @@ drop_12     3fcd56d  final      +23.5     0          +6.9   0         0         
 full_13     9361098  final      +11.7     0          +3.6   0         n/r       8,846.9     67,833  full_13.rst
 full_14     2bf409b  final      +18.3     0          +5.4   0         0         8,975.3     68,791  full_13.rst
 drop_13     9361098  final      +18.0     0          +4.2   0         0         10,426.7    82,247  full_13.rst
+full_15     3866336  final      +21.0     0          +4.4   0         0         8,858.9     68,476  full_15.rst
+drop_14     3866336  final      +16.2     0          +5.2   0         0         10,199.1    80,353  full_15.rst
 ==========  =======  =========  ========  =========  =====  ========  ========  ==========  ======  ==============
 
 In the table, n/r marks a figure whose stage was not run, and n/k one that
@@ -174,6 +176,10 @@ leaf buffer moved after the tree. Run full_13's timing figures are those
 of sign-off's timing group alone, which found 24 pins over the slew limit
 at FF, and run full_14 is run full_13 again from its tree database with the
 slew margin at global routing (``full_13.rst``).
+
+Runs full_15 and drop_14 are one ``make signoff`` of both revisions from an
+empty ``build/`` at commit 3866336, with the update path mended for area
+(``full_15.rst``). Neither is signed off.
 
 Results do not depend on the thread count. The globally placed database of
 a 4-thread CI run at commit 2dd113c equals run full_4's, made at 8 threads,

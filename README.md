@@ -8,41 +8,52 @@ ASAP7 at 800 MHz with 16 `fakeregfile_64x64` register files. The final drop
 adds priority matching, and is built from the patches in `eco/` as its own
 flow in a copy (`eco/drop.mk`).
 
-![Final layout of run full_14, the base after the bank update path repair](runs/credit_scheduler_full_14.png)
+![Final layout of run full_15, the base with the bank update path mended for area](runs/credit_scheduler_full_15.png)
 
-The picture is the base's final layout in run full_14 (the drop's is
-`runs/credit_scheduler_priority_drop_13.png`). Register files are dark blue,
+The picture is the base's final layout in run full_15 (the drop's is
+`runs/credit_scheduler_priority_drop_14.png`). Register files are dark blue,
 banks light blue, the matcher yellow in the centre region, the eligibility
 matrix red, the packer purple, the pacers green and the ingest orange.
 
 ## Status
 
-Both revisions are signed off with the bank update path repair: SIGNOFF
-PASS with 29 checks passed on the base (run full_14) and 30 on the drop
-(run drop_13), in whole runs with `--record`, and every own check passes
-but the drop's listed utilization. The figures below are from those runs
-([Runs full_13, full_14 and drop_13](runs/full_13.rst)): the RTL of commit
-3fcd56d, the flow of commit 2bf409b for the base and of 9361098 for the
-drop (whose patched flow files are the same byte for byte at 2bf409b),
-judged at commits fd88dea (base) and 5727f44 (drop). The repair gives each
-port a cap pass of its own, which a cap write extends by 32 steps from the
-row reached, and holds two entries beyond `UPDATE_QUEUE_DEPTH` in each
-bank's queue, with the credit back at the edge that frees the entry. With
-the RTL unchanged, the base's port pacers map for area as the drop's do, a
-flip-flop more than 20 um from its leaf buffer is moved to it after the
-tree, and the base repairs slew at global routing with the drop's margin.
-That took back the base's utilization (54.0% at floorplan in run full_12,
-now 52.0%) and core clock skew (42.9 ps at SS, now 37.5 ps). Run full_14
-is run full_13 again from its tree database with the slew margin, and
-neither revision was rebuilt from an empty `build/` in one `make signoff`
-at the commits named.
+Neither revision is signed off at this commit. The bank update path repair
+(commit 3fcd56d) is mended for area (commit 78e034a): each bank's queue holds
+one entry beyond `UPDATE_QUEUE_DEPTH` and the ingest's update register for
+the bank, which keeps a record that meets a full queue, holds the other, and
+one cap pass walks a bank's 64 rows, extended by 64 steps from the row
+reached at each cap write. A stream into one bank is still held after 3D
+records at the earliest at depths 4, 8 and 12, and every bench run passes.
+Runs full_15 and drop_14 are one `make signoff` of both revisions from an
+empty `build/` on a clean clone of commit 3866336 (the RTL and flow of this
+commit; later commits change documents, records and an assertion that
+synthesis leaves out) ([Runs full_15 and drop_14](runs/full_15.rst)). What
+that run showed:
 
-Open: the drop's utilization (60.4% at floorplan against about 56%, listed
-in `signoff/pending`), and `signoff run --release`, which was not run on
-these runs, so the repair is not yet a release. Release 1.1 is
-commit 2198420 (runs full_11 and drop_11) and release 1.0 commit 44c5ca6;
-a checkout of either rebuilds it with `make signoff`. They are described in
-the [release notes](doc/releases.rst). Release 1.2, per-port priority
+- Base: SIGNOFF FAIL with 28 checks passed. `rebuilt` fails because
+  `views/` holds the views of runs full_14 and drop_13, built before the
+  mend and not replaced; `faults` fails because the clock check that the
+  `clock_leaf_delayed` fault runs on the placement estimate fails without
+  the fault (45.9 ps). The own clock check fails on two register-file clock
+  pins of bank 2 and bank 5, up to 5.28 ps earlier than release 1.0's window
+  at SS (5.0 ps allowed) and up to 1.18 ps later at FF; core skew is 36.8 ps.
+  Scan, reset, Vt and targets pass.
+- Drop: SIGNOFF FAIL with 30 checks passed, `rebuilt` alone failing. Its
+  targets check fails: 59.1% at floorplan against the 58.3% at which the
+  miss stands listed. Its clock check fails: core skew 43.3 ps at SS and
+  45.4 ps at FF against 40 ps, and bank 0's credit file pins outside their
+  window.
+
+Open: the drop's utilization (59.1% at floorplan against the listed 58.3%,
+and about 56% planned; the mend took back 1.3 of the repair's 2.1 points,
+and a stream held for 3D records needs D + 2 records of room in each bank),
+the base's cells (68,476 against run full_11's 68,249), both revisions' clock
+trees, the views, and `signoff run --release`. The signed-off layouts of
+the repair before the mend are runs full_14 and drop_13 at commits fd88dea
+and 5727f44 (the RTL of 3fcd56d). Release 1.1 is commit 2198420 (runs
+full_11 and drop_11) and release 1.0 commit 44c5ca6; a checkout of either
+rebuilds it with `make signoff`. They are described in the
+[release notes](doc/releases.rst). Release 1.2, per-port priority
 matching as an ECO on the drop's routed database, is deferred: its RTL
 patches apply and `make compare-port-priority` passes in CI, but its ECO
 stage (`eco/port_priority.mk`) was built on run drop_11's database and runs
@@ -55,39 +66,39 @@ Timing is sign-off's on extracted parasitics with 5% derates, at SS (0.63 V,
 typical-only view with a 10% derate, so slack on them and the register
 files' share of power and IR drop are estimates.
 
-| Target | Required | Base, run full_14 | Drop, run drop_13 |
+| Target | Required | Base, run full_15 | Drop, run drop_14 |
 |---|---|---|---|
-| Core clock | 800 MHz with 40 ps uncertainty | setup +18.3 ps SS, +175.1 TT, +254.0 FF; shift +125.4 SS | +18.0 ps SS, +169.4 TT, +240.9 FF; shift +75.1 SS |
-| Hold | 8 ps uncertainty, SS and FF | +23.6 ps SS, +5.4 ps FF | +22.6 ps SS, +4.2 ps FF |
-| Scan shift | 100 MHz, full scan | 17 chains, core 538 to 539, shift simulation clean | 17 chains, core 573 to 574, clean |
+| Core clock | 800 MHz with 40 ps uncertainty | setup +21.0 ps SS, +171.3 TT, +240.9 FF; shift +104.6 SS | +16.2 ps SS, +165.2 TT, +242.6 FF; shift +91.0 SS |
+| Hold | 8 ps uncertainty, SS and FF | +18.5 ps SS, +4.4 ps FF | +16.9 ps SS, +5.2 ps FF |
+| Scan shift | 100 MHz, full scan | 17 chains, core 523 to 524, shift simulation clean | 17 chains, core 559 to 560, clean |
 | Outline and pins | 3:2, frozen | die 182.250 x 121.500 um | base's pins, order and outline (`frozen`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
-| Utilization | 52% at the start, the drop near 56% | 52.0% at floorplan, 53.1% final | 60.4% at floorplan, 61.6% final: **open** (listed since release 1.0 at 58.1%) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (`rebuilt`, `faults`): **open** | SIGNOFF FAIL (`rebuilt`): **open** |
+| Utilization | 52% at the start, the drop near 56% | 51.2% at floorplan, 52.4% final | 59.1% at floorplan, 60.2% final: **open** (listed at 58.3%, the check fails) |
 | Routing, DRC, LVS | M1 to M7, the kit's deck | no router violation, no DRC marker outside the stock classes, LVS clean | same |
-| IR drop | 3% a rail | 1.08% worst rail (estimate) | 1.05% (estimate) |
-| Power | at most 70 mW base, 72 mW drop, at TT | 67.96 mW (estimate) | 71.78 mW (estimate) |
-| Vt mix | SLVT at most 28% | 2.43% of 68,791 cells | 2.09% of 82,247 cells |
-| Clock skew and insertion | 40 ps and 300 ps at SS | 37.5 ps and 269.6 ps; 37.1 ps at FF | 36.6 ps and 275.6 ps; 34.7 ps at FF |
-| Register-file clock pins | review G3's window | all 32 inside at SS and FF | all 32 inside |
+| IR drop | 3% a rail | 0.98% worst rail (estimate) | 1.13% (estimate) |
+| Power | at most 70 mW base, 72 mW drop, at TT | 67.37 mW (estimate) | 71.06 mW (estimate) |
+| Vt mix | SLVT at most 28% | 2.41% of 68,476 cells | 2.06% of 80,353 cells |
+| Clock skew and insertion | 40 ps and 300 ps at SS | 36.8 ps and 268.7 ps; 35.1 ps at FF | 43.3 ps and 280.1 ps; 45.4 ps at FF: **open** |
+| Register-file clock pins | review G3's window | 30 of 32 inside at SS and at FF: **open** | 31 of 32 at SS, 30 at FF: **open** |
 | Throughput | at least 2,600 grants per 1,000 clocks | 2,666 | 2,666 |
 | Grant cycle and latency | 6 and 7 clocks | met in every bench run (assertions) | met |
-| Update queue | D updates beyond the bank's rate | held after 12 to 16 records at depth 4, at every phase (bench) | same |
+| Update queue | D updates beyond the bank's rate | held after 12 to 16 records at depth 4, at every phase (bench); 24 to 28 at 8 and 36 to 40 at 12 (by hand) | same |
 | Cap writes | in force within 256 clocks | 202 clocks in the reported case (bench) | same |
-| Cells | about 48,000 placed | 68,791 final at depth 4, the lowest: over the estimate | 82,247 |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | written by `make views`, committed in `views/` | same |
+| Cells | about 48,000 placed | 68,476 final at depth 4, the lowest: over the estimate and over run full_11's 68,249 | 80,353 |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | `views/` holds runs full_14 and drop_13's, not this RTL's: **open** | same |
 
 ## Known weaknesses
 
 The release notes, section 3.7, give each item in full.
 
-- The drop misses two area budgets (block specification, section 9): 60.4%
-  at floorplan against about 56%, and a centre region near 76% against about
-  52% (run drop_13). The targets check reports it as a listed miss.
-- The cell count is 68,791 final (run full_14) against the first estimate
-  of about 48,000. The corrected plan of 65,495 at placement (block
-  specification, section 8) predates the repair.
+- The drop misses two area budgets (block specification, section 9): 59.1%
+  at floorplan in run drop_14 against about 56% and above its listed 58.3%,
+  and a centre region near 76% against about 52% (run drop_13).
+- The cell count is 68,476 final (run full_15) against the first estimate
+  of about 48,000; the plan of 65,495 at placement (block specification,
+  section 8) stands against 64,626 in run full_15.
 - The register file's view is typical-only and its power dominates the total
-  (49.6 of 67.96 mW in run full_14), so power and IR drop are estimates.
+  (49.7 of 67.37 mW in run full_15), so power and IR drop are estimates.
 - The timing models carry no derates, and the delivered SDCs hold the port
   budgets as numbers for their own database (integration notes, section 9.1).
 - The shift-mode reset paths to the ready and valid outputs are timed on the
@@ -97,20 +108,24 @@ The release notes, section 3.7, give each item in full.
 - The scan simulation maps every Vt flavour onto RVT and does not test
   capture. The four-state reset check compares with the RTL run, because
   Icarus cannot compile the reference model.
-- Sign-off's `mutants` check lists mutants 11 and 92 (and 21 on the drop in
-  some runs) as survivors, and `make formal` and `make formal-drop` prove them.
+- Sign-off's `mutants` check lists mutants 11 and 91 (91 was numbered 92
+  before commit 78e034a; and 21 on the drop in some runs) as survivors, and `make formal` and `make formal-drop` prove them.
   A quantum-bit mutant that survived trial runs before run full_12 is
   killed by the complement quanta of run `limits`.
 - The latency bounds (3D + 16 clocks for an update, 28 at depth 4, and 12
   for a configuration write) are derived by hand and not proved, and run
   `recovery` catches the fault of review finding R3 at one phase of the
   cycle only. The bench checks the update queue at depth 4 alone; depths 8
-  and 12 were run by hand.
+  and 12 were run by hand, and the exact bounds (28, 32, 40 and 52 clocks at
+  depths 4, 5, 8 and 12) come from scratch simulations that are not kept.
 - Both revisions' slew rests on a 25% repair margin at global routing,
   judged on runs drop_6 to drop_13 and on run full_14; without it, run
   full_13 kept 24 pins at FF over the limit.
-- The base's setup slack at SS is +18.3 ps (run full_14), against +58.2 ps
+- The base's setup slack at SS is +21.0 ps (run full_15), against +58.2 ps
   before its pacers were mapped for area.
+- The routing ECO stage lists register-file clock gates and buffers to swap
+  when a pin leaves its window, but made no swap in runs full_15 and
+  drop_14; why was not analysed.
 - Channel copies of the clock tree are made only where loads lie behind a
   macro in x, and were judged on trials t1 and t2 and runs full_10 and drop_10.
 - The centre region holds the matrix and matcher at 45.8% rather than the
